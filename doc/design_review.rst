@@ -1,0 +1,185 @@
+========================
+Cowrie-AED design review
+========================
+
+Before design work began, the plan was reviewed against the requirements by
+readers who had no part in it. Each worked concrete cases through it to show
+a fault. Rows R1 to R15 are those findings. Rows S1 to S4 come from a second
+review of the plan's cases, made after the packet placement and
+de-embedding rules had changed. For each row the table gives the failing
+case, its severity, the fix now in *Cowrie-AED specification* (or why there
+is none) and the bench run or check that covers it. Bench runs are named by
+their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - 1080i59.94 with all four groups owned: if replaced packets were only
+       marked deleted, the 8 deleted packets of a 2-sample line (248 words)
+       would leave 20 of 268 HANC words, no new packet would fit, and the
+       embed FIFO would overflow within about 75 lines.
+     - high
+     - New packets are written over replaceable packets of the same length,
+       only the surplus is appended, and only slots left over are marked
+       deleted. Samples that don't fit wait for the next line (section
+       Packet placement).
+     - bench run test=hd_1080i, bench run test=workload (3G 1080p59.94, 16
+       channels each way)
+   * - R2
+     - AND/OR glitch-free muxes delay the falling edge by 0.3 to 0.6 ns each
+       at ss, so two in series leave a 3G low phase of 5.5 to 6.3 ns, under
+       6.7 ns, without any switch.
+     - high
+     - NAND-NAND muxes, a tree of inverter pairs or matched buffers, a
+       minimum pulse width of 6.7 ns on vclk, rx_vclk and tx_vclk in every
+       mode, and a delay-line read budget on the measured low phase
+       (sections Duty cycle, Delay-line read).
+     - signoff timing slack, pulse width, the project clock script (high and
+       low phase at both exported ports per corner), bench run
+       test=rate_switch (pulse monitor) on RTL and the final netlist
+   * - R3
+     - Scan exit with scan_clk stopped leaves the scan leg enabled, since its
+       enable could only clear on a scan_clk edge, so every clock root stays
+       at 0. At power-up enables without reset leave every clock unknown.
+     - high
+     - test_mode clears asynchronously the enable of the leg that it turns
+       off, in both directions, and the leg that it turns on is enabled
+       through a synchronizer in its own clock.
+     - bench run test=scan_power, project four-state simulation
+   * - R4
+     - After vrst_n the delay line reads about 380 unwritten or stale rows,
+       so tx_valid and tx_format are unknown, or old video leaves flagged
+       valid, for 5 to 10 us.
+     - high
+     - A fill counter cleared by vrst_n forces the output flags to 0 until
+       382 words have been written (section Latency).
+     - bench run test=resets, project four-state simulation
+   * - R5
+     - hresetn alone (a host reboot) returns CTRL.RATE to its reset value,
+       and two ref_clk cycles later the live video changes rate and stays
+       wrong.
+     - high
+     - The running rate is a ref_clk register that follows CTRL.RATE only
+       during vrst_n and otherwise changes only at a CTRL write event
+       (section Rate switch).
+     - bench run test=resets
+   * - R6
+     - Insertion delay in HD at ss: divider, buffer and two AND/OR muxes take
+       2.1 ns before any wire, and about 3 mm of wire brings the estimate to
+       3.8 to 5.8 ns against 3.5 ns.
+     - medium
+     - NAND muxes, one small buffer where ref_div2 is made, a per-stage
+       budget, the ref_clk pin facing a clear channel to the root and a tree
+       built for ss. The 3.5 ns target stays at every corner, and a miss at
+       ss stays listed with its figure (section Clock tree and insertion
+       delay).
+     - project clock script (insertion and skew per domain, mode and
+       corner, placed and routed)
+   * - R7
+     - The latency goal read only the workload run, so a 720p run at 401
+       cycles would have passed.
+     - medium
+     - Every run prints its latency and fails on any word not at 400. The
+       goals bound the least and the largest value over all runs.
+     - every bench run (latency_cycles), signoff goals
+       bench_min_latency_cycles, bench_max_latency_cycles
+   * - R8
+     - Nothing bounded INTERP_TAPS, so 4 or 40 taps would have passed.
+     - medium
+     - A goal holds INTERP_TAPS between 8 and 32.
+     - bench run test=workload (interp_taps), signoff goal
+       bench_interp_taps
+   * - R9
+     - The catch-all clock entry allowed 0.404 ns of setup uncertainty on
+       inner clocks of 26.9 or 40.7 ns.
+     - medium
+     - In the functional modes the catch-all asks at least 1.221 ns, the
+       largest 3% of any functional clock.
+     - signoff timing sdc, every mode
+   * - R10
+     - video_words_per_cycle counted output words over all cycles, so the
+       400-cycle fill gave 0.9997 and the goal could never pass.
+     - medium
+     - The figure counts tx_valid words over the cycles from the first
+       tx_valid word to the last.
+     - bench run test=workload (video_words_per_cycle), signoff goal
+       bench_video_words_per_cycle
+   * - R11
+     - A synchronizer on hresetn would lose a transfer in the first two hclk
+       cycles after release, which is the access that the requirements ask
+       to test.
+     - medium
+     - hresetn is used as the AHB system releases it, in step with hclk,
+       and its release is timed at the port.
+     - bench run test=resets, bench run test=reset_min
+   * - R12
+     - A truncated packet near the end of the HANC (DC = 24 starting at word
+       250 of 268) would have its checksum rewritten over the SAV.
+     - medium
+     - Only complete packets wholly inside the HANC are replaced or marked
+       deleted. The checksum condition of the first fix was dropped by S2,
+       and the truncation case stays covered by the completeness rule.
+     - bench run test=errors
+   * - R13
+     - vrst_n asserted in HD cleared the divider asynchronously and cut a
+       vclk high phase to anything between 0 and 13.5 ns.
+     - medium
+     - Every clock_reset register takes a synchronous reset from vrst_n
+       synchronized to ref_clk.
+     - bench run test=resets, bench run test=rate_switch (pulse monitor)
+   * - R14
+     - Audio control packets travel in the Y stream, so a parser that
+       searched only C words would miss them and never delete a replaced
+       group's control packet.
+     - medium
+     - The parser searches both streams, and the accounting keeps a count
+       for each stream's HANC.
+     - bench run test=replace
+   * - R15
+     - One full HANC of look-ahead can't hold at exactly 400 cycles in
+       1080p24 and 23.98 (818 HANC words) or in 720p at 30 Hz and below.
+     - medium
+     - The requirements conflict, and the genlocked latency wins. The
+       accounting covers HANC words below HANC_CUTOFF = 728 in those formats,
+       listed as a deviation (section Look-ahead and the HANC cut-off).
+     - bench run test=hd_1080p24 (existing packets beyond word 728)
+   * - S1
+     - A group that is absent, or lost and then back, fed the interpolator
+       with stale or missing history, so its channels played garbage.
+     - high
+     - Each group keeps a fresh count, cleared when the group is lost, and
+       its channels are silent with V = 1 until INTERP_TAPS new samples
+       exist (section De-embedding).
+     - bench run test=absent_groups
+   * - S2
+     - An owned packet with a bad checksum was not replaceable, so it stayed
+       beside the new packet of its group.
+     - medium
+     - The checksum is no longer required for replacement.
+     - bench run test=replace
+   * - S3
+     - Deleted packets (DID 180h) were never reused, so their space was lost
+       to later lines.
+     - medium
+     - Deleted packets of the stream's length are replaceable.
+     - bench run test=replace
+   * - S4
+     - In 720p24 a line is 4125 words, so every other line starts in the
+       second slot and a fixed TRS phase lost lock on it.
+     - high
+     - The TRS phase is found on every line and carried in the delay-line
+       word, and the CRC check and regeneration work in both phases.
+     - bench run test=hd_720p24
+
+The planned cell count in the limits (76,000) was also questioned as too
+loose, since the size check allows 1.5 times it. It was kept. It is twice
+the 38,000 estimate on purpose, because synthesis settings alone move the
+count by half, and the design's own count is held to 38,000 through
+INTERP_TAPS.

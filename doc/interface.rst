@@ -1,0 +1,673 @@
+====================
+Cowrie-AED interface
+====================
+
+This document gives everything that you can see at the ports and registers
+of Cowrie-AED, so that you can connect the block and verify it. How the
+block works inside is in *Cowrie-AED specification*, which the sections
+named below refer to.
+
+
+Ports
+=====
+
+Timing figures are the specification's limits. Input delays are the latest
+arrival after the clock edge at the named pin, output delays are the time
+that the receiver needs before its next edge, and every minimum (hold) delay
+is 0 ns. Every port is taken as driven by a sky130_fd_sc_hd__buf_4 and
+loaded with 20 fF.
+
+Video (west and east)
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 6 6 10 22 44
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Timing
+     - Description
+   * - rx_vclk
+     - out
+     - 1
+     - clock
+     - vclk at the pin
+     - vclk forwarded to the receive PHY, 74.25 MHz in 3G, 37.125 MHz in
+       HD, high and low phases at least 6.7 ns
+   * - rx_data
+     - in
+     - 40
+     - rx_vclk
+     - input 6.0 ns
+     - two sample pairs, {Y1, C1} in 39:20 and {Y0, C0} in 19:0, Y above
+       C in each, pair 0 first in time
+   * - rx_valid
+     - in
+     - 1
+     - rx_vclk
+     - input 6.0 ns
+     - rx_data holds a word
+   * - rx_format
+     - in
+     - 2
+     - rx_vclk
+     - input 6.0 ns
+     - 00 no signal, 01 SMPTE 292 (HD), 10 SMPTE 424 Level A (3G),
+       11 reserved
+   * - tx_vclk
+     - out
+     - 1
+     - clock
+     - vclk at the pin
+     - vclk forwarded to the transmit PHY, as rx_vclk
+   * - tx_data
+     - out
+     - 40
+     - tx_vclk
+     - output 5.4 ns
+     - the word of rx_data 400 cycles earlier, with the HANC and CRC words
+       changed by the embedder, same packing
+   * - tx_valid
+     - out
+     - 1
+     - tx_vclk
+     - output 5.4 ns
+     - rx_valid 400 cycles earlier, held at 0 during and after vrst_n until the
+       first new word arrives
+   * - tx_format
+     - out
+     - 2
+     - tx_vclk
+     - output 5.4 ns
+     - rx_format 400 cycles earlier, 00 while tx_valid is forced low
+
+Audio (north)
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 6 6 10 22 44
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Timing
+     - Description
+   * - aclk
+     - in
+     - 1
+     - clock
+     - 24.576 MHz
+     - audio clock, asynchronous to every other clock
+   * - arst_n
+     - in
+     - 1
+     - async
+     - low for at least 4 aclk cycles (163 ns)
+     - audio reset, active low
+   * - tdm_din
+     - in
+     - 2
+     - aclk
+     - input 16 ns
+     - two TDM8 streams in, channels 0 to 7 on bit 0 and 8 to 15 on bit 1,
+       sampled at the rising edge of tdm_bclk
+   * - tdm_bclk
+     - out
+     - 1
+     - aclk
+     - output 16 ns
+     - aclk / 2, registered, low in even aclk cycles of the frame
+   * - tdm_fsync
+     - out
+     - 1
+     - aclk
+     - output 16 ns
+     - high during the first bit of slot 0
+   * - tdm_dout
+     - out
+     - 2
+     - aclk
+     - output 16 ns
+     - two TDM8 streams out, channels as tdm_din, changing at the falling
+       edge of tdm_bclk
+
+The TDM slot format is in the specification, section TDM format.
+
+Control and clocks (south)
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 6 6 10 22 44
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Timing
+     - Description
+   * - ref_clk
+     - in
+     - 1
+     - clock
+     - 74.25 MHz, 50% duty cycle
+     - reference from the genlocked VCXO, used as vclk in 3G and divided by two in HD
+   * - vrst_n
+     - in
+     - 1
+     - async
+     - low for at least 8 ref_clk cycles (108 ns)
+     - video reset, active low
+   * - hclk
+     - in
+     - 1
+     - clock
+     - 50 MHz
+     - AHB-Lite clock
+   * - hresetn
+     - in
+     - 1
+     - hclk
+     - input 11 ns, low for at least 2 hclk cycles (40 ns)
+     - AHB-Lite reset, active low, asserted and released in step with hclk
+   * - hsel
+     - in
+     - 1
+     - hclk
+     - input 11 ns
+     - slave select
+   * - hready
+     - in
+     - 1
+     - hclk
+     - input 11 ns
+     - previous transfer complete
+   * - hwrite
+     - in
+     - 1
+     - hclk
+     - input 11 ns
+     - 1 for a write
+   * - haddr
+     - in
+     - 12
+     - hclk
+     - input 11 ns
+     - byte address, bits 11:2 select the register
+   * - htrans
+     - in
+     - 2
+     - hclk
+     - input 11 ns
+     - IDLE, BUSY, NONSEQ, SEQ
+   * - hsize
+     - in
+     - 3
+     - hclk
+     - input 11 ns
+     - must be 010 (word)
+   * - hwdata
+     - in
+     - 32
+     - hclk
+     - input 11 ns
+     - write data, in the data phase
+   * - hreadyout
+     - out
+     - 1
+     - hclk
+     - output 10 ns
+     - low only in the first cycle of an ERROR response
+   * - hresp
+     - out
+     - 1
+     - hclk
+     - output 10 ns
+     - 1 for ERROR
+   * - hrdata
+     - out
+     - 32
+     - hclk
+     - output 10 ns
+     - read data
+   * - irq
+     - out
+     - 1
+     - hclk
+     - output 10 ns
+     - level, high when any bit of IRQ_STATUS and IRQ_ENABLE are both 1
+   * - scan_clk
+     - in
+     - 1
+     - clock
+     - 25 MHz
+     - scan shift clock
+   * - test_mode
+     - in
+     - 1
+     - static
+     - input 11 ns
+     - 1 switches every clock root to scan_clk and holds every reset
+       inactive
+   * - scan_en
+     - in
+     - 1
+     - scan_clk
+     - input 11 ns
+     - 1 shifts the chains
+   * - scan_in
+     - in
+     - 8
+     - scan_clk
+     - input 11 ns
+     - chain inputs
+   * - scan_out
+     - out
+     - 8
+     - scan_clk
+     - output 10 ns
+     - chain outputs
+
+Video and TDM timing applies in func_3g and func_hd, with the same absolute
+figures at both rates. In scan_shift every input is timed at 11 ns and every
+output at 10 ns against scan_clk.
+
+
+AHB-Lite transfers
+==================
+
+The slave takes a transfer in the address phase when hsel, hready and
+htrans[1] (NONSEQ or SEQ) are all 1. IDLE and BUSY transfers get a zero-wait
+OKAY and do nothing. Every access must be a word (hsize = 010). haddr[1:0]
+are not decoded, since an AHB-Lite master never issues an unaligned word.
+
+An OKAY transfer has no wait states: read data is on hrdata in the data
+phase, and write data is taken from hwdata in the data phase and holds from
+the next cycle, so a read right after a write to the same register returns
+the new value. An ERROR response takes two cycles, the first with hreadyout
+= 0 and hresp = 1 and the second with both 1. A transfer answered with ERROR
+changes nothing, and a read answered with ERROR returns 0.
+
+The response is ERROR for:
+
+* a transfer whose hsize is not 010
+* a write to COUNT_CLEAR while the vclk domain is in reset
+* a write to DROP_CLEAR while the aclk domain is in reset.
+
+Every other transfer is OKAY. A write to a read-only register or to an
+unmapped address is ignored, and a read of an unmapped address or of a
+write-only register returns 0. A domain counts as in reset for these rules
+in exactly the cycles in which its STATUS bit (2 for vclk, 3 for aclk) reads
+1, sampled in the address phase. While hresetn is asserted the slave drives
+hreadyout = 1, hresp = 0 and hrdata = 0, and it takes a transfer in the
+first cycle after the release.
+
+
+Registers
+=========
+
+Every register is 32 bits, at a word address. Bits not listed read 0 and
+ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 8 8 14 44
+
+   * - Address
+     - Name
+     - Access
+     - Domain
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - none
+     - 0x4341_4544
+     - the characters "CAED"
+   * - 0x004
+     - CONFIG
+     - RO
+     - none
+     - 0x0190_0010
+     - [7:0] INTERP_TAPS (16 in the reset value), [24:16] latency in
+       cycles (400)
+   * - 0x008
+     - CTRL
+     - RW
+     - hclk
+     - 0x0009_0005
+     - [0] RATE, [1] EMBED_EN, [2] DEEMBED_EN, [7:4] OWN, [26:16] CTL_LINE
+   * - 0x00C
+     - STATUS
+     - RO
+     - mixed
+     - see below
+     - [0] running rate, [1] locked, [2] vclk in reset, [3] aclk in reset,
+       [7:4] groups present, [11:8] resampler locked groups
+   * - 0x010
+     - IRQ_STATUS
+     - W1C
+     - hclk
+     - 0
+     - [0] drop, [1] CRC error, [2] uncorrectable, [3] checksum,
+       [4] truncated
+   * - 0x014
+     - IRQ_ENABLE
+     - RW
+     - hclk
+     - 0
+     - same bits as IRQ_STATUS
+   * - 0x018
+     - LINE
+     - RO
+     - vclk
+     - 0
+     - [12:0] words per line, [28:16] SAV word index
+   * - 0x01C
+     - RESAMPLE
+     - RO
+     - vclk
+     - 0
+     - [9:0] resample_cycles
+   * - 0x020
+     - CRC_ERR_Y
+     - RO
+     - vclk
+     - 0
+     - [15:0] lines with a Y-stream CRC error
+   * - 0x024
+     - CRC_ERR_C
+     - RO
+     - vclk
+     - 0
+     - [15:0] lines with a C-stream CRC error
+   * - 0x028
+     - ECC_CORRECTED
+     - RO
+     - vclk
+     - 0
+     - [15:0] packets with at least one corrected bit plane
+   * - 0x02C
+     - ECC_UNCORRECTABLE
+     - RO
+     - vclk
+     - 0
+     - [15:0] packets dropped as uncorrectable
+   * - 0x030
+     - CHECKSUM_ERR
+     - RO
+     - vclk
+     - 0
+     - [15:0] packets dropped for a wrong checksum
+   * - 0x034
+     - TRUNCATED
+     - RO
+     - vclk
+     - 0
+     - [15:0] packets that do not end before the SAV
+   * - 0x038
+     - PACKETS_IN
+     - RO
+     - vclk
+     - 0
+     - [15:0] audio data packets accepted by the de-embedder
+   * - 0x03C
+     - PACKETS_OUT
+     - RO
+     - vclk
+     - 0
+     - [15:0] audio data packets embedded
+   * - 0x040
+     - DROPPED
+     - RO
+     - aclk
+     - 0
+     - [15:0] TDM frames dropped at a full embed FIFO
+   * - 0x044
+     - COUNT_CLEAR
+     - WO
+     - vclk
+     - none
+     - [0] write 1 to clear the counters 0x020 to 0x03C
+   * - 0x048
+     - DROP_CLEAR
+     - WO
+     - aclk
+     - none
+     - [0] write 1 to clear DROPPED
+
+The counters are 16 bits wide and saturate at 0xFFFF, where they stay until
+they are cleared.
+
+CTRL
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 10 64
+
+   * - Bits
+     - Field
+     - Reset
+     - Meaning
+   * - 0
+     - RATE
+     - 1
+     - requested rate, 1 = 3G, 0 = HD. The running rate follows it as
+       described in section `Rate changes`_
+   * - 1
+     - EMBED_EN
+     - 0
+     - 1 lets the embedder replace, delete and append packets. With 0 the
+       HANC leaves as it arrived
+   * - 2
+     - DEEMBED_EN
+     - 1
+     - 1 lets the decoder accept audio data packets. With 0 no packet is
+       accepted, so every group goes absent and tdm_dout carries audio 0
+       with V = 1
+   * - 7:4
+     - OWN
+     - 0
+     - bit g-1 set means group g is embedded from tdm_din
+   * - 26:16
+     - CTL_LINE
+     - 9
+     - line number on which new audio control packets are sent
+
+The fields that the video path uses (EMBED_EN, DEEMBED_EN, OWN, CTL_LINE)
+are passed to vclk through synchronizers. The first line that uses a new
+value is not specified, so allow two lines after the write. Within a line,
+each packet is left alone, replaced or marked deleted as a whole.
+
+STATUS
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 64
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - running rate
+     - the rate of vclk now, 1 = 3G
+   * - 1
+     - locked
+     - the front end is locked to the incoming lines
+   * - 2
+     - vclk in reset
+     - the vclk domain is in reset
+   * - 3
+     - aclk in reset
+     - the aclk domain is in reset
+   * - 7:4
+     - groups present
+     - bit g-1: group g had an accepted packet within the last 16 lines
+   * - 11:8
+     - resampler locked
+     - bit g-1: the phase loop of group g is locked
+
+Each bit is a synchronized copy of its source, a few hclk cycles late. Bits
+1 and 4 to 11 read 0 while the vclk domain is in reset.
+
+LINE and RESAMPLE
+-----------------
+
+LINE holds the words per line of each stream, measured EAV to EAV, and the
+word index of the SAV's 3FF in the last complete line. Both read 0 until
+they are known. RESAMPLE holds the largest span, since reset, from the first
+to the last multiplier issue in one 48 kHz period, plus one.
+
+Interrupts
+----------
+
+An IRQ_STATUS bit is set by each event of its kind:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Bit
+     - Name
+     - Set by
+   * - 0
+     - drop
+     - a TDM frame dropped at a full embed FIFO (as DROPPED)
+   * - 1
+     - CRC error
+     - a line CRC error in either stream
+   * - 2
+     - uncorrectable
+     - a packet dropped as uncorrectable
+   * - 3
+     - checksum
+     - a packet dropped for a wrong checksum
+   * - 4
+     - truncated
+     - a packet that does not end before the SAV
+
+Writing 1 to a bit clears it, and writing 0 leaves it. irq is high while any
+bit is set in both IRQ_STATUS and IRQ_ENABLE, from at most one hclk cycle
+after the later of the two was set.
+
+Counter snapshots
+-----------------
+
+The vclk and aclk counters, LINE and RESAMPLE reach hclk through a snapshot
+handshake that copies all of them together and runs
+continuously. A value that you read can therefore lag its domain by one
+snapshot round trip (a few microseconds at most, the exact figure not yet
+measured), and values read from one snapshot are consistent with each other.
+Poll rather than expect a fixed delay. While a domain is in reset, and until
+its first snapshot after the reset, its registers read their reset values.
+
+
+Rate changes
+============
+
+The running rate is separate from CTRL.RATE. Every write to CTRL is a write
+event, whether or not RATE changes. While vrst_n is asserted, the running
+rate follows RATE. Otherwise it is loaded from RATE only at a write event,
+and a switch follows only if the two differ. A switch takes at most 8
+ref_clk cycles (5 with the planned structure) and gives no vclk, rx_vclk or
+tx_vclk phase under 6.7 ns. The specification, section Rate switch, gives
+its start and end points.
+
+After hresetn alone, CTRL.RATE reads 1 while the running rate is unchanged.
+Read STATUS bit 0 and write it into RATE with your first CTRL write, or that
+write switches the rate.
+
+
+When requests meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - A CTRL write while a rate switch is running
+     - The switch runs to its end unchanged. The write event is held and
+       taken at the ref_clk edge after the switch ends. The running rate
+       then loads the RATE value of that time. If it differs, a second
+       switch starts at that edge, with its own limit of 8 ref_clk cycles.
+       If not, nothing happens.
+   * - Several CTRL writes during one switch
+     - They make one held write event, which takes the last RATE written.
+   * - A CTRL write that leaves RATE unchanged
+     - No switch. The clocks are not disturbed.
+   * - A CTRL write during vrst_n
+     - The running rate already follows RATE, so the write event changes
+       nothing further. A write event that arrives just after the release
+       takes the same value.
+   * - hresetn during a rate switch
+     - The switch completes. No write event is made by the reset.
+   * - An AHB write to a register of a domain in reset
+     - ERROR, and the write has no effect (COUNT_CLEAR while STATUS bit 2
+       is 1, DROP_CLEAR while STATUS bit 3 is 1). CTRL and the other hclk
+       registers are always writable.
+   * - An AHB read of a register of a domain in reset
+     - OKAY with the register's reset value.
+   * - A transfer in the first hclk cycle after hresetn is released
+     - Taken and answered as usual.
+   * - A transfer in the first hclk cycle after STATUS bit 2 or 3 falls
+     - Taken as for a domain out of reset. Reads return reset values until
+       the first snapshot.
+   * - A W1C write to an IRQ_STATUS bit in the same cycle as an event that
+       sets it
+     - The bit is set (set wins).
+   * - An IRQ_ENABLE write in the same cycle as a status bit being set
+     - Both take effect, and irq follows from the next cycle.
+   * - Two events of one IRQ_STATUS bit before it is cleared
+     - The bit is set once. Use the counters for the number.
+   * - A counter event in the same vclk cycle as COUNT_CLEAR takes effect
+     - The counter reads 0 (the clear wins), and that event is not counted.
+   * - A counter at 0xFFFF and a new event
+     - The counter stays at 0xFFFF.
+   * - Events of two counters in one cycle
+     - Both counters count.
+   * - A snapshot and a COUNT_CLEAR or DROP_CLEAR at the same time
+     - The order is free. The snapshot may hold values from before or after
+       the clear, and the next snapshot holds the cleared values.
+   * - A TDM frame that arrives when the FIFO of an embedded group is full
+     - The whole frame is dropped, DROPPED counts one and IRQ_STATUS bit 0
+       is set. The full test is made on the aclk side, so a slot freed by
+       vclk in the same cycle, or still passing the synchronizer, does not
+       save the frame.
+   * - A full FIFO of a group that is not owned
+     - Never drops a frame. Samples of groups that are not embedded are
+       discarded as they reach the head of the FIFO.
+   * - TDM frames during vrst_n
+     - Discarded, not counted as dropped.
+   * - A packet that is both truncated and owned
+     - Left exactly as it arrived, counted in TRUNCATED, and its space is
+       not free.
+   * - An owned packet with a bad checksum
+     - Counted in CHECKSUM_ERR by the de-embedder and replaced by the
+       embedder, since replacement does not test the checksum.
+   * - A packet that starts before word 728 and ends at or after it
+     - Left as it arrived, and occupied.
+   * - More than 15 replaceable packets in one stream and line
+     - The first 15 in word order are replaceable, the rest are left as
+       they arrived.
+   * - Records of the C and Y streams in one cycle
+     - Both are taken. The two streams are accounted separately, and their
+       order is free.
+   * - Two packets of one stream that end and start in one cycle
+     - Both are found, and their records keep word order.
+   * - A packet accepted in the cycle in which its group's 16-line timer
+       runs out
+     - The order is free. The group either stays present or is lost and
+       starts a new fresh count with this packet. Either way its channels
+       are silent with V = 1 until INTERP_TAPS fresh samples exist.
+   * - De-embedded audio while a group is absent or not yet fresh
+     - Audio 0 with V = 1 on its four channels.

@@ -1,0 +1,1219 @@
+========================
+Cowrie-AED specification
+========================
+
+Cowrie-AED is the embedded-audio block of a 3G-SDI loop-through chip. It takes
+the 40-bit word of the receive deserializer, takes the SMPTE 299 audio of up to
+four groups (16 channels) out onto two TDM8 streams, puts two TDM8 streams of
+local audio into the horizontal ancillary space (HANC) of the same video, and
+hands the word to the transmit serializer exactly 400 vclk cycles after it
+arrived. The word is always 40 bits, so the word clock follows the line rate.
+In 3G (SMPTE 424 Level A) vclk is ref_clk at 74.25 MHz, and in HD (SMPTE 292)
+it is ref_clk divided by two, 37.125 MHz.
+
+The block is built flat as one level, ``cowrie_aed``, in sky130_fd_sc_hd with
+six 512x32 SRAMs (sky130_sram_2kbyte_1rw1r_32x512_8) and about 38,000
+standard cells. The chip holds one instance, with the receive deserializer to
+its west and the transmit serializer to its east. You set it up through
+32-bit AHB-Lite registers on hclk. Every port and register, and the outcome
+wherever two requests meet, is given in *Cowrie-AED interface*. How the
+chip connects the block is in the integration notes.
+
+
+Normal operation
+================
+
+Video enters on rx_data with rx_valid and rx_format and leaves on tx_data
+400 cycles later. Every vclk stage advances on every cycle and nothing
+stalls, so the latency is fixed by the number of register stages. rx_valid
+travels with the word as a flag, and a word with rx_valid low is passed on
+with tx_valid low.
+
+On the way through, the block does two things to the HANC of each line:
+
+* De-embedding. The parser finds the audio data packets of every group in the
+  C stream. Each packet is corrected by the BCH decoder, and its four samples
+  are written to the de-embed FIFOs. The resampler locks each group to the
+  local 48 kHz and sends the 16 channels out on tdm_dout. The packets
+  themselves stay in the video unless their group is owned for embedding.
+* Embedding. The 16 channels arriving on tdm_din are written to the embed
+  FIFOs. For every group that you own (CTRL.OWN), new audio data packets are
+  placed in the C stream's HANC and new audio control packets in the Y
+  stream's HANC, over the packets of that group already there, and the line
+  CRC of both streams is regenerated.
+
+The video itself is never changed outside the HANC and the CRC words, and a
+line is changed only while the front end is locked to it.
+
+
+Video formats
+=============
+
+The block carries the formats below. A stream is the Y or the C words of the
+interface (each cycle carries two words of each). Words per line and HANC
+words are per stream. HANC runs from word 8 (after the EAV, the line number
+and the CRC words) to the word before SAV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 12 12 26
+
+   * - Format
+     - Interface
+     - Words per line
+     - Cycles per line
+     - HANC words
+     - HANC covered by embedding
+   * - 1080i 50, 1080p 25
+     - HD
+     - 2640
+     - 1320
+     - 708
+     - all (8 to 715)
+   * - 1080i 59.94, 60 and 1080p 29.97, 30
+     - HD
+     - 2200
+     - 1100
+     - 268
+     - all (8 to 275)
+   * - 1080p 23.98, 24
+     - HD
+     - 2750
+     - 1375
+     - 818
+     - 8 to 727
+   * - 1080p 50
+     - 3G Level A
+     - 2640
+     - 1320
+     - 708
+     - all (8 to 715)
+   * - 1080p 59.94, 60
+     - 3G Level A
+     - 2200
+     - 1100
+     - 268
+     - all (8 to 275)
+   * - 720p 23.98, 24
+     - HD
+     - 4125
+     - 2062.5
+     - 2833
+     - 8 to 727
+   * - 720p 25
+     - HD
+     - 3960
+     - 1980
+     - 2668
+     - 8 to 727
+   * - 720p 29.97, 30
+     - HD
+     - 3300
+     - 1650
+     - 2008
+     - 8 to 727
+   * - 720p 50
+     - HD
+     - 1980
+     - 990
+     - 688
+     - all (8 to 695)
+   * - 720p 59.94, 60
+     - HD
+     - 1650
+     - 825
+     - 358
+     - all (8 to 365)
+
+HANC words are the words per line less the active picture (1920 or 1280) and
+less 12 words of timing reference (EAV 4, line number 2, CRC 2, SAV 4). The
+last column is explained in section `Look-ahead and the HANC cut-off`_.
+
+Note that 720p at 24 and 23.98 Hz has an odd number of words per line
+(4125), so a line takes 2062.5 cycles and the EAV starts in the second slot
+of the cycle on every other line. The front end finds the TRS phase on every
+line and carries it with the word, and the CRC check and regeneration work
+in both phases.
+
+
+Line structure
+==============
+
+Within a line, each stream's words are numbered from the EAV. The EAV's 3FF
+is word 0, followed by 000, 000 and XYZ, the line number words LN0 (4) and
+LN1 (5), the CRC words CR0 (6) and CR1 (7), the HANC from word 8 to the word
+before SAV, the SAV and the active picture. XYZ bit 6 (H) is 1 for EAV and 0
+for SAV. The line number is 11 bits, with L[6:0] in LN0 bits 8:2 and
+L[10:7] in LN1 bits 5:2.
+
+Each 40-bit word holds two sample pairs, slot 0 in bits 19:0 (Y in 19:10, C in
+9:0) and slot 1 in bits 39:20 (Y in 39:30, C in 29:20). Slot 0 is first in
+time. The pair index p counts cycles from the cycle that holds the EAV's 3FF
+(p = 0). The phase is 0 when that 3FF is in slot 0 and 1 when it is in
+slot 1. Slot s of cycle p then holds word w = 2p + s - phase, where w = -1 is
+the last word of the previous line.
+
+The front end is locked when the last two EAVs were found exactly one line
+apart (with the phase allowed to alternate on odd-length lines) and rx_valid
+has stayed high since. A word with rx_valid low clears the lock.
+
+Delay-line word
+---------------
+
+The front end writes a 64-bit word into the delay line on every cycle. It
+carries the video and the flags that the embedder needs on the way out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:58
+     - spare
+     - always 0
+   * - 57
+     - locked
+     - the front end was locked for this word
+   * - 56
+     - line_start
+     - pair = 0 and locked
+   * - 55:44
+     - pair
+     - cycle count from the EAV cycle of this line (EAV cycle = 0)
+   * - 43
+     - phase
+     - slot of the EAV's 3FF on this line
+   * - 42:41
+     - format
+     - rx_format of this word
+   * - 40
+     - valid
+     - rx_valid of this word
+   * - 39:0
+     - video
+     - rx_data of this word
+
+
+Latency
+=======
+
+The latency is 400 vclk cycles from port to port, in every format and at both
+rates. A word that the block samples from rx_data at rising edge n is the one
+that the transmit PHY samples from tx_data at edge n + 400. It is built from
+three fixed depths, counted in register stages on the video word:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 10 65
+
+   * - Depth
+     - Stages
+     - Path
+   * - FRONT_DEPTH (F)
+     - 6
+     - rx ports to the front end's output word (the input register is stage 1)
+   * - DELAY_DEPTH (D)
+     - 382
+     - inside the delay line, including its SRAM read and capture
+   * - EMBED_DEPTH (E)
+     - 12
+     - delay-line output to the tx ports (the output register is the last)
+   * - F + D + E
+     - 400
+     -
+
+D is derived as 400 - 6 - 12 = 382 in the design's package, so a change of
+either end moves it. Because every stage advances on every cycle, the
+latency in cycles holds through a rate switch as well.
+
+After vrst_n the delay line holds no valid words. A fill counter, cleared by
+the reset, forces valid, format, phase, locked and line_start of its output
+word to 0 until 382 words have been written, so tx_valid stays low until the
+first word that entered after the reset leaves, exactly 400 cycles after it
+entered.
+
+
+Line CRC
+========
+
+Each stream carries its own line CRC, which the front end checks and the
+embedder regenerates. The CRC is CRC-18 with the polynomial
+x^18 + x^5 + x^4 + 1. The register is cleared to 0 and every 10-bit word is
+fed in LSB first. As SMPTE 292 defines it, the CRC covers the active line,
+from the first word after the SAV of the previous line through LN1 (word 5)
+of this line's EAV. HANC words and the SAV itself are not covered, so a
+change to the embedded audio alone leaves the CRC as it was. The result
+c[17:0] is sent as CR0 = {~c[8], c[8:0]} and CR1 = {~c[17], c[17:9]}.
+
+Both the check and the regeneration take two words of each stream per cycle
+and work in both TRS phases. In phase 1, LN1 and CR0 share a cycle, so the CRC
+that includes LN1 is needed within that same cycle. A mismatch gives one
+error event per stream and line (CRC_ERR_Y, CRC_ERR_C).
+
+While the front end is locked, the embedder replaces CR0 and CR1 of both
+streams with values computed over the outgoing words. Note that this also
+corrects a line that arrived with a wrong CRC. Words with valid = 0, or of an
+unlocked line, leave unchanged.
+
+
+Audio packets
+=============
+
+An ancillary packet starts with the data flag 000 3FF 3FF, followed by DID,
+DBN, DC, DC user words and a checksum, so it is DC + 7 words long. Header and
+user words carry even parity of b7:0 in b8, and b9 = ~b8. The checksum is the
+9-bit sum of b8:0 of every word from DID to the last user word, with
+b9 = ~b8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 12 12 15 15
+
+   * - Packet
+     - Group 1
+     - Group 2
+     - Group 3
+     - Group 4
+     - DC
+     - Stream, length
+   * - Audio data
+     - 2E7h
+     - 1E6h
+     - 1E5h
+     - 2E4h
+     - 218h
+     - C, 31 words
+   * - Audio control
+     - 1E3h
+     - 2E2h
+     - 2E1h
+     - 1E0h
+     - 10Bh
+     - Y, 18 words
+   * - Deleted
+     - 180h
+     -
+     -
+     -
+     - any
+     - either
+
+The parser searches both streams, in either slot and across cycle
+boundaries. A packet is complete when its last word lies before the SAV. The
+parser takes the SAV position from the previous line, since every line of a
+format has the same HANC. A packet whose header is found but which does not
+end before the SAV is truncated. It gives a TRUNCATED event and is never
+changed.
+
+Audio data packet layout
+------------------------
+
+An audio data packet holds one sample of each of the four channels of its
+group. After the six header words (ADF 0 to 2, DID, DBN, DC) come 18 user
+words (UDW0 to UDW17), six ECC words and the checksum.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Word
+     - Contents (b7:0 unless noted)
+   * - UDW0
+     - clock phase word CLK bits 7:0
+   * - UDW1
+     - b4:0 CLK bits 12:8, b5 mpf, b7:6 = 0
+   * - UDW 2+4(n-1)
+     - channel n: b0 Z, b3:1 = 0, b7:4 aud[3:0]
+   * - UDW 3+4(n-1)
+     - channel n: aud[11:4]
+   * - UDW 4+4(n-1)
+     - channel n: aud[19:12]
+   * - UDW 5+4(n-1)
+     - channel n: b3:0 aud[23:20], b4 V, b5 U, b6 C, b7 P
+   * - ECC0 to ECC5
+     - BCH parity, one bit per bit plane (section `ECC`_)
+
+Channel n runs from 1 to 4 within the group. Channel numbers on the TDM side
+are 4(g-1) + n - 1, so group 1 is channels 0 to 3 and group 4 is channels
+12 to 15.
+
+
+ECC
+===
+
+Audio data packets are protected by the SMPTE 299 BCH(31,25) code, applied
+separately to each bit plane b0 to b7. The 24 words from ADF0 to UDW17
+(positions 0 to 23) are the data, and ECC0 to ECC5 (positions 24 to 29) the
+parity. Per plane, a 6-bit state e is cleared and each word's bit d is taken
+in order:
+
+.. code-block:: text
+
+   in = e[0] ^ d
+   e[0] = e[1] ^ in
+   e[1] = e[2]
+   e[2] = e[3] ^ in
+   e[3] = e[4] ^ in
+   e[4] = e[5] ^ in
+   e[5] = in
+
+Bit b of ECCk is e[k] of plane b after the 24 words, and ECC words carry
+the same parity bits b8 and b9 as user words. The decoder recomputes
+this over the received words and XORs it with the received ECC bits, giving
+a 6-bit syndrome per plane. A zero syndrome is clean. A syndrome that equals
+the syndrome of a single error at one of the 30 positions is corrected at
+that position. Any other syndrome makes the packet uncorrectable, and it is
+dropped (ECC_UNCORRECTABLE). After correction the checksum over positions 3
+to 29 must match, or the packet is dropped (CHECKSUM_ERR). A packet whose DC
+is not 218h is dropped as well. A packet with at least one corrected plane counts once in
+ECC_CORRECTED. Packets can follow each other every 16 cycles, so the
+decoder's packet buffer is double.
+
+
+De-embedding
+============
+
+Accepted packets are written to the de-embed FIFOs, groups 1 and 2 to DE0 and
+groups 3 and 4 to DE1, 64 samples per channel. Each entry is a sample word:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 23:0
+     - audio
+   * - 24, 25, 26, 27
+     - V, U, C, P
+   * - 28
+     - Z (block start)
+   * - 31:29
+     - 0
+
+For every group the FIFO keeps the next slot to be written, the time of the
+newest sample (the vclk count at its line's EAV plus CLK, or CLK/2 in HD) and
+a fresh count of samples written since reset or since the group was lost. A
+group is present while it has had an accepted packet within the last 16
+lines. After 16 lines without one it is lost, and its fresh count returns to
+0.
+
+The resampler runs one phase loop per group, time-shared, which compares the
+group's write slot and sample time with its own read position and steers an
+NCO through a PI filter. At each local 48 kHz frame (aclk / 512, passed to
+vclk as a toggle) the polyphase interpolator computes all 16 channels with
+one 24x18 multiplier, INTERP_TAPS taps and 32 phases. That takes
+16 x INTERP_TAPS cycles (256 at 16 taps) of the 773 cycles that HD leaves in
+each 48 kHz period. INTERP_TAPS is 16 unless trial synthesis moves it, within
+8 to 32, to bring the cell count nearest 38,000.
+
+A channel whose group has fewer than INTERP_TAPS fresh samples is sent as
+audio 0 with V = 1. This holds at start-up, for a group that is absent, and
+for INTERP_TAPS samples after a lost group comes back, so the interpolator
+never mixes old and new samples. The results go to a ping-pong buffer that
+the TDM transmitter reads in the next frame.
+
+
+Embedding
+=========
+
+TDM frames arriving on tdm_din are written to the embed FIFOs (channels 0 to
+7 in EM0, 8 to 15 in EM1), one shared write slot for all 16 channels of a
+frame. A frame is written whole or not at all. When any group that is being
+embedded has no free slot, the frame is dropped and counted in DROPPED. Each
+group has its own read pointer, and the time at which each sample became
+visible to vclk is kept with it.
+
+Packet placement
+----------------
+
+The embedder works line by line from the parser's records of that line. A
+packet is *replaceable* when all of these hold:
+
+* CTRL.EMBED_EN is 1 and the line is locked.
+* the packet is complete and wholly inside the HANC, starting at word 8 or
+  later and ending before both the SAV and word HANC_CUTOFF (728).
+* its DID has good parity and either names a group that you own, of the
+  kind that belongs in that stream (audio data in C, audio control in Y), or
+  is 180h (deleted).
+* its DC is the value for the stream (218h in C, 10Bh in Y).
+
+The checksum is not part of the test, so an owned packet that arrived
+damaged is still replaced, and deleted packets of the right length are
+reused. Up to 15 replaceable packets per stream and line are recorded, and
+any further packet is treated as occupied. Every other packet, including
+packets of groups that you don't own, truncated packets and packets beyond
+word 727, is left exactly as it arrived.
+
+On each line, every owned group sends min(waiting samples, 3) samples,
+interleaved in group order (group 1 sample 0, group 2 sample 0, and so on,
+then sample 1 of each). The new audio data packets go into the replaceable C
+slots in word order, then are appended after the last packet in the C HANC
+while at least 31 free words remain before the SAV or word 728, whichever is
+first. Samples that don't fit wait in the FIFO for the next line. A
+replaceable slot that gets no new packet is marked deleted, with its DID set
+to 180h and its checksum recomputed.
+
+Each new packet carries:
+
+* CLK, the time from the EAV of the line in which the sample became visible
+  to the moment it became visible, in 74.25 MHz clocks (twice the vclk count
+  in HD), saturating at 8191.
+* mpf = 1 when the packet goes out later than the line after that one.
+* DBN counting 1 to 255 per group and wrapping to 1.
+* ECC words from the encoder of section `ECC`_, and a checksum.
+
+Audio control packets are handled the same way in the Y stream. On the line
+whose number equals CTRL.CTL_LINE, one new control packet per owned group
+goes into the replaceable Y slots and then is appended. Its 11 user words
+are AF (the frame count), RATE (48 kHz synchronous), ACT = 0Fh and DEL0 to
+DEL7 = 0. On every other line, replaceable Y slots are marked deleted.
+
+With this policy a 2-sample line of 1080i59.94 with all four groups owned
+needs 8 packets (248 words), which take the space of the 8 packets that they
+replace within the 268-word HANC.
+
+
+Look-ahead and the HANC cut-off
+===============================
+
+The embedder must know where a line's packets are, and how much HANC is free,
+before that line reaches the merge. The delay line gives it that look-ahead.
+It holds 382 cycles, so the front end is always 2 x 382 = 764 words ahead of
+the delay-line output in each stream.
+
+The first word that the embedder may change is word 8. When the delay-line
+output holds word 8 of a line, the front end holds word 8 + 764 = 772 of the
+same line. The line's summary (append positions and free space) must be
+ready before that, and its pipeline (the parser's summary step, the
+accounting, the scheduler and the first builder word) is given 22 cycles,
+that is 44 words. The accounting therefore covers the words below
+
+    HANC_CUTOFF = 8 + 764 - 44 = 728.
+
+Every format whose SAV lies at or below word 728 is covered in full. In
+1080p at 24 and 23.98 Hz (818 HANC words) and in 720p at 30 Hz and below,
+the requirements ask for one full HANC of look-ahead and an exact latency of
+400 cycles, and both can't hold. The latency wins, because the plant
+downstream is genlocked to it. As a deviation from the requirements, the
+embedder accounts for HANC words 8 to 727 only in those formats. Packets
+that start or end at word 728 or later pass unchanged and count as
+occupied, and no new packet is placed there. 720 words still hold every new
+packet of a line (at most 3 x 4 x 31 = 372 words).
+
+
+TDM format
+==========
+
+The block is the TDM master. tdm_bclk is aclk / 2 (12.288 MHz), registered,
+and a 48 kHz frame is 512 aclk cycles, or 256 bclk periods. Each of the two
+streams in each direction carries 8 slots of 32 bits, MSB first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Slot bits
+     - Contents
+   * - 31:8
+     - audio[23:0]
+   * - 7, 6, 5, 4
+     - V, U, C, Z
+   * - 3:0
+     - 0
+
+Stream 0 (tdm_dout[0], tdm_din[0]) carries channels 0 to 7 and stream 1
+carries channels 8 to 15. tdm_fsync is high during the first bit of slot 0.
+Outputs change at the falling edge of tdm_bclk and inputs are sampled at its
+rising edge. P is not received. The packet builder computes it. While arst_n
+is asserted, tdm_bclk, tdm_fsync and tdm_dout are held at 0.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 47 12 13
+
+   * - Module
+     - Function
+     - Clock
+     - Planned cells
+   * - clock_reset
+     - divider, rate mux, three scan muxes, reset synchronizers
+     - ref_clk, all
+     - 300
+   * - video_front_end
+     - input registers, TRS, line number, CRC check of both streams
+     - vclk
+     - 2,500
+   * - anc_parser
+     - packet search in both streams, records and line summary
+     - vclk
+     - 3,000
+   * - bch_decoder
+     - syndromes of 8 bit planes, correction, checksum, packet buffer
+     - vclk
+     - 3,500
+   * - deembed_fifo
+     - DE0 and DE1 writes, per-group slots, times and fresh counts
+     - vclk
+     - 1,500
+   * - audio_resampler
+     - phase_loop and polyphase_interpolator, ping-pong buffer
+     - vclk, aclk
+     - 9,000
+   * - tdm_transmitter, tdm_receiver
+     - two TDM8 streams each way, bclk and fsync
+     - aclk
+     - 3,000
+   * - embed_fifo
+     - dual-clock FIFO over EM0 and EM1, Gray sample pointers
+     - aclk, vclk
+     - 1,000
+   * - video_delay_line
+     - DL0 and DL1, pointers, read capture, fill counter
+     - vclk
+     - 800
+   * - hanc_accounting, packet_scheduler
+     - free HANC per stream, placement, clock-phase words
+     - vclk
+     - 3,000
+   * - packet_builder, bch_encoder
+     - audio data and control packets, ECC, checksum
+     - vclk
+     - 3,000
+   * - packet_merge, crc_regenerator
+     - replacement, deletion, insertion, CRC of both streams
+     - vclk
+     - 2,700
+   * - ahb_registers
+     - AHB-Lite slave, registers, crossings
+     - hclk
+     - 4,000
+
+The planned cells add up to 37,300. SRAMs, clock gates
+(sky130_fd_sc_hd__sdlclkp, test enable on scan_en), synchronizers and the
+clock muxes are used only through the wrappers ``sram_512x32``,
+``clock_gate``, ``synchronizer`` and ``glitch_free_mux``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 20 20
+
+   * - Instance
+     - Contents
+     - Port 0 (write)
+     - Port 1 (read)
+   * - DE0, DE1
+     - de-embedded channels 0 to 7 and 8 to 15, address {channel, sample}
+     - vclk
+     - vclk
+   * - EM0, EM1
+     - channels to embed, 0 to 7 and 8 to 15, same layout
+     - aclk
+     - vclk
+   * - DL0, DL1
+     - delay line, word bits 31:0 and 63:32
+     - vclk
+     - vclk
+
+A read address presented before rising edge k is taken by the SRAM at k, its
+data appears after the following falling edge, and the capture register
+beside the dout1 pins loads it at edge k + 1. Writes take effect at the edge
+that samples them. Chip selects are held inactive while scan_en is high.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 20 38
+
+   * - Clock
+     - Source
+     - Period
+     - Clocks
+   * - ref_clk
+     - pin, 74.25 MHz genlocked VCXO
+     - 13.468 ns
+     - divider, rate-mux control, vclk in 3G
+   * - ref_div2
+     - divider output, after one clock buffer
+     - 26.936 ns
+     - rate-mux control, vclk in HD
+   * - vclk
+     - output of the vclk scan mux
+     - 13.468 ns (3G), 26.936 ns (HD)
+     - every video register and the ten SRAM clock pins on vclk
+   * - rx_vclk, tx_vclk
+     - generated on the output ports
+     - as vclk
+     - the PHYs' word interfaces
+   * - aclk
+     - pin, audio PLL
+     - 40.690 ns
+     - TDM, embed FIFO write side, ping-pong read side
+   * - hclk
+     - pin, AHB fabric
+     - 20.000 ns
+     - registers
+   * - scan_clk
+     - pin, 25 MHz
+     - 40.000 ns
+     - every scan register in scan shift
+
+The vclk path runs from the ref_clk pin through the divider (a toggle
+flip-flop on ref_clk with one small clock buffer after it, which carries
+ref_div2), the rate mux (ref_clk or ref_div2), the vclk scan mux
+(functional clock or scan_clk) and one tree. aclk and hclk each pass only a
+scan mux. rx_vclk and tx_vclk leave the tree at the depth of the I/O
+registers, through clock buffers.
+
+Every mux is built from kit cells as two NAND legs into a NAND. An edge then
+passes one rising and one falling transition in each mux, so the duty cycle
+is kept. Each leg is enabled by a flip-flop on the falling edge of that leg's
+clock. Because ref_clk and ref_div2 come from one root, the rate mux uses one
+enable flip-flop per leg and the hand-off between them is timed as ordinary
+paths. In each scan mux, test_mode clears asynchronously the enable of the
+leg that it turns off, and the leg that it turns on is enabled through a
+two-stage synchronizer in that leg's own clock. Scan entry then needs only
+scan_clk, and scan exit and power-up need only the functional clock.
+
+The remaining registers of clock_reset (divider, rate-mux enables, running
+rate) take a synchronous reset from vrst_n synchronized to ref_clk, so a reset can
+lengthen a low phase but never cut a pulse short.
+
+Duty cycle
+----------
+
+The high and low phases of vclk, rx_vclk and tx_vclk must stay at or above
+6.7 ns, which every mode's constraints hold as a minimum pulse width. A 50%
+ref_clk gives 6.734 ns, so the whole path may take only 34 ps from either
+phase. Any duty-cycle error of ref_clk at the pin comes off this margin. Two
+rules follow:
+
+* Muxes are NAND-NAND. AND and OR legs stretch the high phase by 0.3 to
+  1.2 ns at ss.
+* The tree is built from inverter pairs or clock buffers of matched rise and
+  fall delay. At ss the clkbuf_8 cell delays a falling edge about 18 ps more
+  than a rising one, so eight levels of it would take about 0.14 ns from the
+  low phase. In an inverter pair each edge passes one rise and one fall,
+  and the difference cancels.
+
+Modes
+-----
+
+Each mode has its own constraint file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clocks
+   * - func_3g
+     - 0
+     - 0
+     - vclk from ref_clk (13.468 ns)
+   * - func_hd
+     - 0
+     - 0
+     - vclk from ref_div2 (26.936 ns)
+   * - scan_shift
+     - 1
+     - 1
+     - every scan register on scan_clk (40 ns)
+
+test_mode and scan_en are held by case analysis. The rate mux select is
+never held that way, because that would remove the clock-gating checks on
+its legs. Instead the inactive leg's clock is stopped at that leg's NAND
+output (set_sense -stop_propagation), and vclk is a generated clock on the
+scan mux output with the live leg's clock as its master. The selects of both
+legs are then timed as clock-gating checks in both functional modes. In
+scan_shift, ref_clk, ref_div2, aclk and hclk stay defined, because they clock
+the muxes' own enable flip-flops, which are not on a chain. The setup
+uncertainty is 3% of each period (0.404 ns for vclk in 3G) and hold
+uncertainty is 50 ps. Clocks created on inner pins take at least 1.221 ns,
+the largest 3% of any functional clock.
+
+The ratio between vclk and the asynchronous clocks changes with the mode, so
+every crossing is built to work at both rates (aclk : vclk is 1 : 3.02 in 3G
+and 1 : 1.51 in HD).
+
+
+Rate switch
+===========
+
+The rate is chosen by CTRL.RATE (1 = 3G). The running rate is a ref_clk
+register, separate from CTRL, and STATUS bit 0 shows it. A write to CTRL
+toggles a write-event signal that crosses to ref_clk beside the RATE level.
+The level must reach ref_clk no later than the toggle, to avoid a write
+event that takes the old level. hresetn clears the toggle on both sides and
+makes no write event. While vrst_n is asserted the running rate follows the
+synchronized level. At any other time it changes only on a write event, so a
+reset of hclk alone never changes the rate of live video.
+
+A switch starts at the first ref_clk edge at which a write event has brought
+a synchronized RATE that differs from the running rate. It ends at the
+rising edge that completes the first full vclk period at the new rate, at
+the scan mux output and at rx_vclk and tx_vclk. It must take at most 8
+ref_clk cycles and give no high or low phase under 6.7 ns. With the enables
+described in `Clocks and modes`_ it takes at most 5:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Event (ref_clk cycles from the start)
+     - 3G to HD
+     - HD to 3G
+   * - Running rate changes
+     - 0
+     - 0
+   * - Old leg turned off, vclk held low
+     - 0.5 (falling edge of ref_clk)
+     - 1 or 2 (next falling edge of ref_div2)
+   * - New leg turned on
+     - 1 or 2 (next falling edge of ref_div2)
+     - 1.5 or 2.5 (next falling edge of ref_clk)
+   * - First rising edge at the new rate
+     - 2 or 3
+     - 2 or 3
+   * - First full period complete (end of the switch)
+     - 4 or 5
+     - 3 or 4
+
+During the hand-off vclk is only held low for longer, so no phase is short.
+Video in flight keeps its 400-cycle latency, and the receive PHY reports its
+own format on rx_format.
+
+
+Resets
+======
+
+Each domain has its own active-low reset. vrst_n (vclk and ref_clk) and
+arst_n (aclk) are asserted asynchronously and released through a two-stage
+synchronizer in their domain. hresetn is released in step with hclk by the
+AHB system, as AHB-Lite specifies, so the block uses it without a
+synchronizer and a transfer in the first cycle after its release is taken.
+In test_mode every reset is held inactive.
+
+A FIFO or handshake between two domains is cleared on both sides when either
+side is reset, and the other side sees it as empty or idle until both are
+out of reset. While a domain is in reset, no port accepts a transfer for the
+logic behind it.
+
+Each reset alone
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Reset
+     - What you see
+   * - vrst_n
+     - The video path and every vclk register are cleared. tx_valid and
+       tx_format are 0, and tx_valid stays low until the first word taken
+       after the release leaves 400 cycles later. In 3G vclk, rx_vclk and
+       tx_vclk keep running. In HD they stop low from the third or fourth
+       ref_clk edge after the assertion, while the divider is held, and start again after the release has
+       passed the ref_clk synchronizer, with no short phase either way. The
+       running rate follows CTRL.RATE. The embed FIFOs and the ping-pong
+       buffer are cleared on both sides, so TDM frames arriving meanwhile
+       are discarded (not counted as dropped) and tdm_dout carries words of
+       0. The TDM clocks keep running. Registers of the vclk domain read
+       their reset values, and COUNT_CLEAR answers ERROR.
+   * - arst_n
+     - tdm_bclk, tdm_fsync and tdm_dout are held at 0. The embed FIFOs and
+       the ping-pong buffer are cleared on both sides, so no new packets
+       are built and replaceable slots of owned groups are marked deleted.
+       Video passes with its 400-cycle latency, and de-embedding goes on.
+       DROPPED reads 0 and DROP_CLEAR answers ERROR.
+   * - hresetn
+     - Every hclk register returns to its reset value. CTRL reads
+       0x0009_0005, so embedding stops (EMBED_EN = 0) and the video passes
+       unchanged, and IRQ_STATUS and IRQ_ENABLE clear, so irq falls. The
+       running rate does not change, so CTRL.RATE may disagree with STATUS
+       bit 0 afterwards. Copy STATUS bit 0 into RATE at your first CTRL
+       write, or that write will switch the rate. Counters in vclk and aclk
+       keep their values.
+
+Minimum lengths
+---------------
+
+A reset must last for two cycles of the slowest clock that it clears, plus
+that clock's synchronizer, so that every clock, pipeline and handshake behind
+it is cleared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 30 30
+
+   * - Reset
+     - Slowest clock cleared
+     - Derivation
+     - Minimum
+   * - vrst_n
+     - HD vclk, 26.936 ns (ref_div2 stops while the divider is reset)
+     - 2 cycles + 2 synchronizer stages = 4 HD cycles = 8 ref_clk cycles
+     - 8 ref_clk cycles, 108 ns
+   * - arst_n
+     - aclk, 40.690 ns
+     - 2 cycles + 2 synchronizer stages
+     - 4 aclk cycles, 163 ns
+   * - hresetn
+     - hclk, 20 ns
+     - 2 cycles, no synchronizer
+     - 2 hclk cycles, 40 ns
+
+These lengths also let the far side of every crossing see the reset, since
+108 ns spans two aclk cycles and 163 ns spans six HD vclk cycles. The minimum
+hresetn of 40 ns is shorter than one aclk period, so the hclk side of each
+crossing into aclk must return that crossing to idle from its own side,
+without relying on the aclk side seeing hresetn.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is sized so that the standard cells, scan flip-flops included,
+and the six SRAMs fill 45% of the core at the first placement, in a 2.2:1
+rectangle from west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - One SRAM
+     - 683.1 x 416.54 um = 0.2845 mm2
+   * - Six SRAMs
+     - 1.707 mm2
+   * - Standard cells with scan (estimate)
+     - about 0.45 mm2
+   * - Total
+     - 2.157 mm2
+   * - Core at 45%
+     - 2.157 / 0.45 = 4.794 mm2
+   * - Core height at 2.2:1
+     - sqrt(4.794 / 2.2) = 1.476 mm
+   * - Core
+     - about 3,250 x 1,475 um (45.0%, 2.20:1)
+
+The floorplan script applies the ratio to the die, with a margin of about
+10 um round the core, which gives a core of about 3,260 x 1,470 um for the
+same area. The cell area above is an estimate. The script takes the area of
+the synthesized netlist, so the final outline is set after synthesis and
+frozen with the RTL.
+
+SRAM placement
+--------------
+
+SRAMs block met1 to met4 and have pins on all four edges, so none may sit
+against the core edge, and each keeps at least 60 um of clear channel on
+every side for pin access and routing round it. They stand in three columns
+of two, in data-flow order, with the de-embed FIFOs (DE0, DE1) west, the delay
+line (DL0, DL1) in the centre and the embed FIFOs (EM0, EM1) east. Index 0 is
+in the north row and index 1 in the south row.
+
+The read port of the macro (clk1, addr1 and dout1) is on its top edge.
+Macros in the north row are mirrored (MX) and those in the south row are
+unrotated (R0), so every read port faces the spine between the rows, and the
+read captures sit in the spine.
+
+The free width, 3,250 - 3 x 683.1 = 1,201 um, is split into six equal parts
+of about 200 um. The two outer bands take two parts each and the two
+channels between columns one each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Region
+     - Size (um)
+     - Contents
+   * - West band
+     - about 400 wide
+     - rx pins, front end, parser, BCH decoder
+   * - Column channels
+     - about 200 wide
+     - routing, with a soft blockage across the SRAM rows
+   * - East band
+     - about 400 wide
+     - CRC regeneration, output registers, tx pins
+   * - North band
+     - 100 tall
+     - TDM pins at the centre, TDM receiver, embed FIFO write side
+   * - Spine
+     - about 440 tall
+     - resampler, delay-line read capture, clock root, packet build and
+       merge
+   * - South band
+     - 100 tall
+     - registers, ref_clk, vrst_n and test pins
+
+The spine is 1,475 - 2 x 100 - 2 x 416.54 = 442 um tall, less up to 14 um
+where the script moves each row's top edge onto the 6.9 um grid that the
+router needs to reach the pins there. Every channel is then at least 100 um,
+above the 60 um minimum. Standard cells keep a 5 um halo from each SRAM.
+
+The 64-bit delay-line word crosses the die through the centre column. It is
+written from the west band, read into the spine and carried east. The clock
+root (divider and muxes) sits at the die centre in the spine. ref_clk enters
+the south edge in line with the channel west of DL1, which leads straight to
+the root.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Pins
+   * - West
+     - rx_data, rx_valid, rx_format, rx_vclk
+   * - East
+     - tx_data, tx_valid, tx_format, tx_vclk
+   * - North
+     - aclk, arst_n, tdm_din, tdm_bclk, tdm_fsync, tdm_dout (near the
+       centre)
+   * - South
+     - hclk, hresetn, the AHB-Lite pins and irq east of the centre. ref_clk
+       in line with the channel west of DL1. vrst_n, scan_clk, test_mode,
+       scan_en, scan_in and scan_out west of ref_clk.
+
+
+Power grid
+==========
+
+The grid has met1 rails along the standard-cell rows, vertical met4 straps
+and horizontal met5 straps. Signals route on met1 to met4, and met4 and met5
+carry the grid. Over the SRAMs met4 belongs to the macro, so the met4 straps
+stop at each SRAM's halo, while met5 crosses the SRAMs and drops to the
+macro's met4 supply ring where it passes the ring's west and east sides.
+
+The chip's grid joins the block on the met5 straps at the west and east
+edges, and those points are the feed points (power.sources) for the IR drop
+analysis. The drop is measured from them, never with whole straps held at
+the supply. It must stay within 3% per rail (54 mV at 1.80 V), with each
+SRAM taken at 5 mW. The chip's own drop to the feed points adds to this, so
+the integration notes give the chip's share.
+
+A met5 strap fed from both ends and loaded evenly has its worst drop at the
+middle, I x R / 8, where I is the strap's current and R its end-to-end
+resistance. met5 has 0.0285 ohm per square, so a strap of width w across the
+3,260 um core has R = 0.0285 x 3260 / w ohm. For example, 54 straps per net
+of 1.6 um give an effective 0.13 ohm for the whole net, and 54 mV would need
+about 400 mA. The six SRAMs draw 17 mA. The standard cells' current is not
+yet measured, and the sign-off IR check gives the drop of the built grid.
+
+
+Clock tree and insertion delay
+==============================
+
+The vclk tree must keep skew within 0.6 ns in each domain and mode and an
+insertion delay of at most 3.5 ns from the ref_clk pin to every vclk sink
+(registers, SRAM clock pins and the two exported ports) at every corner. ss
+is the hard case, and HD is the longer path, since the divider adds its
+clock-to-output.
+
+The wire runs from the ref_clk pin to the root, about 1.2 mm, then out to the
+farthest sinks in the outer bands, about 1.6 mm to the I/O registers and up
+to 2.4 mm to a corner, so about 3 mm in all. The budget at ss:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 13 13 14
+
+   * - Stage
+     - Cells
+     - 3G (ns)
+     - HD (ns)
+     - ss table (ns)
+   * - Pin to root
+     - input buffering, repeaters over 1.2 mm
+     - 0.80
+     - 0.80
+     -
+   * - Divider
+     - toggle flip-flop, clock to output
+     -
+     - 0.65
+     - 0.61 to 0.66
+   * - ref_div2 buffer
+     - one clock buffer
+     -
+     - 0.25
+     - 0.23 to 0.25
+   * - Rate mux
+     - two NAND2 levels
+     - 0.25
+     - 0.25
+     - 0.07 to 0.17 each
+   * - Scan mux
+     - two NAND2 levels
+     - 0.25
+     - 0.25
+     - 0.07 to 0.17 each
+   * - Tree
+     - root to sinks, 1.6 to 2.4 mm and the fan-out
+     - 1.30
+     - 1.30
+     -
+   * - Total
+     -
+     - 2.60
+     - 3.50
+     -
+
+The last column is the delay of one cell in the ss Liberty tables at light
+load and sharp input. The fixed cells take about 0.5 ns in 3G and 1.4 ns in
+HD, which leaves about 2.1 ns for the buffers and about 3 mm of wire. The
+tree is shared by both rates, so it must meet the HD budget, and 3G then has
+0.90 ns in hand. None of these stages is measured yet. The project's clock
+script measures insertion and skew over every sink per domain, mode and
+corner, and the tree is built for ss. If ss cannot be met, the figure at
+each corner is recorded and the miss stays listed.
+
+
+Timing budgets
+==============
+
+Setup is closed at ss_100C_1v60 and hold at ss and ff_n40C_1v95, in all three
+modes, with 5% OCV on cells and 10% on the SRAMs, which have only a typical
+view.
+
+Delay-line read
+---------------
+
+The SRAM gives its read data after the falling edge of clk1, and the capture
+register loads it at the next rising edge. The window is the measured low
+phase of vclk at the SRAM (not half the nominal period) plus the skew to the
+capture register. In 3G:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - ns
+   * - Low phase, 13.468 / 2
+     - 6.73
+   * - SRAM clock to dout1 at 27.6 fF (typical view, +10%)
+     - -0.58
+   * - Capture setup at ss
+     - about -0.1
+   * - Setup uncertainty
+     - -0.40
+   * - Wire under 150 um
+     - about -0.05
+   * - Slack
+     - about 5.6
+
+The wire limit comes from the dout1 pin, whose largest load is 27.6 fF. The
+capture flip-flop takes 1.6 fF, and routes on met2 to met4 take about
+0.14 to 0.21 fF per um, so the captures must sit within about 150 um of
+their pins. In HD the window is twice as long.
+
+Ports
+-----
+
+Port timing is referenced to the exported clock at its pin, with the same
+absolute figures at both rates, so the 3G figures are the binding ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Interface
+     - Budget
+     - Left for the block in 3G
+   * - rx_data, rx_valid, rx_format
+     - in 6.0 ns after rx_vclk
+     - 13.468 - 6.0 - 0.404 = 7.06 ns to the input registers, less the
+       delay from the tree leaf to the rx_vclk pin
+   * - tx_data, tx_valid, tx_format
+     - out 5.4 ns before tx_vclk
+     - 13.468 - 5.4 - 0.404 = 7.66 ns from the tree leaf through the output
+       registers to the pins
+   * - TDM (aclk)
+     - 16 ns each way
+     - 40.690 - 16 - 1.221 = 23.5 ns
+   * - AHB-Lite (hclk)
+     - in 11 ns, out 10 ns
+     - 20 - 11 - 0.6 = 8.4 ns in, 20 - 10 - 0.6 = 9.4 ns out
+
+Every port is driven by a sky130_fd_sc_hd__buf_4 and loaded with 20 fF, and
+hold is checked with 0 ns external delay.
+
+
+Test
+====
+
+Every functional register is a scan flip-flop, except the clock muxes'
+enables and the divider. There are eight chains, on scan_in[7:0] and
+scan_out[7:0]. No chain crosses a clock domain, and none ends on the first
+stage of a synchronizer. The chains are split among vclk, aclk and hclk by
+register count after synthesis (not yet measured) and stitched by location
+after the first global placement. In scan_shift every clock root takes
+scan_clk, clock gates are opened by scan_en, and the SRAMs' chip selects are
+held inactive. The project's shift simulation passes a pattern through every
+chain.
+
+
+Bench figures
+=============
+
+The top-level testbench prints figures that the sign-off goals read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Figure
+     - Bound
+     - Meaning
+   * - latency_cycles
+     - exactly 400
+     - port-to-port latency measured by every run, which fails itself on
+       any word not at 400
+   * - video_words_per_cycle
+     - at least 1.0
+     - workload run, tx_valid words over the cycles from the first to the
+       last, with rx_valid high throughout
+   * - interp_taps
+     - 8 to 32
+     - INTERP_TAPS read from CONFIG
+   * - resample_cycles
+     - at most 773, and at most 16 per tap
+     - largest span from the first to the last multiplier issue in a 48 kHz
+       period, plus one, read from RESAMPLE
+
+
+Estimates
+=========
+
+The SRAMs have only a typical Liberty view (tt, 1.80 V, 25 C), which is used
+at every corner with 10% OCV. Every figure that passes through an SRAM pin
+(the read budgets above, slack into and out of the SRAMs, SRAM power) is
+therefore an estimate, as is the 5 mW per SRAM taken for the IR drop. The
+cell area, the fixed-cell delays of the clock path and the register counts
+per domain are estimates until the first synthesis and placement, and the
+figures marked "not yet measured" are open.
