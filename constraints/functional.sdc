@@ -104,3 +104,9 @@ foreach {from to} [list $video_clocks [get_clocks aclk] [get_clocks aclk] $video
   set_max_delay 10.0 -ignore_clock_latency -from $from -to $to
   set_false_path -hold -from $from -to $to
 }
+
+# hresetn also clears the other domains' sides of the hclk handshakes
+# through their synchronizers. Its port budget already takes 11 ns, so those
+# asynchronous paths get 5 ns more than the other crossings.
+set_max_delay 16.0 -ignore_clock_latency -from [get_ports hresetn] \
+  -to [get_clocks {ref_clk ref_div2 vclk aclk}]
