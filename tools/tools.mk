@@ -1,0 +1,40 @@
+# Tools of the flow
+
+SYNTH := gatesyn
+PNR := laypnr
+EQUIV := eqcheck
+
+SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
+PNR_VERSION := $(shell $(PNR) --version 2>/dev/null)
+EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null)
+
+# Synthesis: $(SYNTH_RUN) OUT_DIR SDC RTL_FILES
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+
+# Layout step: $(PNR_RUN) SCRIPT, with the step's settings in the environment
+PNR_RUN = $(PNR) -threads 8 -exit
+
+# Equivalence of $(EQ_NETLIST) with the RTL
+# The checker refuses paths through symbolic links and inputs in its working folder,
+# so it runs in the real folder of $(EQ_DIR) with its inputs in in/.
+# The scan outputs are tied low in the RTL, so they leave both sides, and scan_en is held at 0.
+EQ_CLOCKS ?= ref_clk aclk hclk scan_clk
+EQ_HOLD ?= scan_en=0
+EQ_REMOVED ?= scan_out
+EQ_WALL ?= 1800
+
+define equivalence_check
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	$(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(EQ_LIBS)) $(addprefix --remove-port ,$(EQ_REMOVED)) \
+	  -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/findings.txt $(RTL_FILES)
+	$(PYTHON) tools/eqcheck_job.py --netlist $(EQ_NETLIST) --work $$(realpath $(EQ_DIR)) \
+	  --stages $(SYNTH_DIR)/stages --findings $(EQ_DIR)/in/findings.txt --top $(DESIGN) --wall $(EQ_WALL) \
+	  $(foreach lib,$(EQ_LIBS),--lib $$(realpath $(lib))) $(addprefix --clock ,$(EQ_CLOCKS)) \
+	  $(addprefix --hold ,$(EQ_HOLD)) $(addprefix --remove-port ,$(EQ_REMOVED))
+	cd $$(realpath $(EQ_DIR)) && $(EQUIV) --config job.yaml
+endef
+
+.PHONY: eqcheck
+eqcheck: $(EQ_STAGE)
+	$(equivalence_check)
