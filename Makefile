@@ -1,0 +1,107 @@
+# Cowrie-AED build
+
+DESIGN := cowrie_aed
+BUILD ?= build
+PYTHON ?= python3
+RTL_FILES ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SDC ?= constraints/func_3g.sdc
+CHECK_SDCS ?= constraints/func_3g.sdc constraints/func_hd.sdc constraints/scan_shift.sdc
+OPENROAD ?= openroad
+
+# Kit views
+SC_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+PLATFORM_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+
+# Stage folders
+VIEWS_DIR := $(BUILD)/views
+SYNTH_DIR := $(BUILD)/synth
+FLOORPLAN_DIR := $(BUILD)/floorplan
+PLACE_DIR := $(BUILD)/place
+EQ_DIR := $(BUILD)/equivalence
+CHECK_DIR := $(BUILD)/checks
+
+# Stage runner
+# A stage runs again only when the content of its inputs or its command changes.
+STAGE := $(PYTHON) scripts/run_stage.py
+FLOW_COMMON := --input flow/settings.tcl --input flow/common.tcl --input $(VIEWS_DIR)
+LAYOUT_ENV = env VIEWS_DIR=$(VIEWS_DIR) FLOW_OUT=$(1) FLOW_INPUT=$(2) FLOW_SDC=$(SDC)
+
+# Equivalence check
+# The last netlist of the CI flow is proved by default, the placed one with EQ_STAGE=place.
+EQ_STAGE ?= place-global
+EQ_NETLIST = $(if $(filter place,$(EQ_STAGE)),$(PLACE_DIR)/6_placed.v,$(PLACE_DIR)/5_stitched.v)
+EQ_LIBS = $(SC_LIB) $(VIEWS_DIR)/$(SRAM)_TT_1p8V_25C.lib
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := place
+.PHONY: views synth floorplan place-global place ci-flow check-floorplan layout-image
+
+# SRAM run-time views
+views:
+	$(STAGE) views $(VIEWS_DIR) --input scripts/sram_views.py \
+	  --input $(SRAM_DIR)/lef/$(SRAM).lef --input $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib \
+	  --output $(VIEWS_DIR)/$(SRAM).lef --output $(VIEWS_DIR)/$(SRAM)_TT_1p8V_25C.lib -- \
+	  $(PYTHON) scripts/sram_views.py --lef $(SRAM_DIR)/lef/$(SRAM).lef \
+	  --lib $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib --out $(VIEWS_DIR)
+
+# Synthesis
+synth: views
+	$(STAGE) synth $(SYNTH_DIR) --salt "$(SYNTH_VERSION)" --input tools/synth.tcl --input $(SDC) \
+	  --input $(VIEWS_DIR) $(addprefix --input ,$(RTL_FILES)) --output $(SYNTH_DIR)/$(DESIGN).v -- \
+	  env VIEWS_DIR=$(VIEWS_DIR) $(SYNTH_RUN) $(SYNTH_DIR) $(SDC) $(RTL_FILES)
+
+# Floorplan, scan flops and power grid
+floorplan: synth
+	$(STAGE) floorplan $(FLOORPLAN_DIR) --salt "$(PNR_VERSION)" $(FLOW_COMMON) --input flow/floorplan.tcl \
+	  --input $(SYNTH_DIR)/$(DESIGN).v --output $(FLOORPLAN_DIR)/1_floorplan.odb -- \
+	  $(call LAYOUT_ENV,$(FLOORPLAN_DIR),$(SYNTH_DIR)/$(DESIGN).v) $(PNR_RUN) flow/floorplan.tcl
+	$(STAGE) scan_swap $(FLOORPLAN_DIR) --salt "$(PNR_VERSION)" $(FLOW_COMMON) --input flow/scan_swap.tcl \
+	  --input $(FLOORPLAN_DIR)/1_floorplan.odb --output $(FLOORPLAN_DIR)/2_scan_swap.odb -- \
+	  $(call LAYOUT_ENV,$(FLOORPLAN_DIR),$(FLOORPLAN_DIR)/1_floorplan.odb) $(PNR_RUN) flow/scan_swap.tcl
+	$(STAGE) pdn $(FLOORPLAN_DIR) --salt "$(PNR_VERSION)" $(FLOW_COMMON) --input flow/pdn.tcl \
+	  --input $(FLOORPLAN_DIR)/2_scan_swap.odb --output $(FLOORPLAN_DIR)/3_pdn.odb -- \
+	  $(call LAYOUT_ENV,$(FLOORPLAN_DIR),$(FLOORPLAN_DIR)/2_scan_swap.odb) $(PNR_RUN) flow/pdn.tcl
+
+# First global placement and scan chains
+place-global: floorplan
+	$(STAGE) global_place $(PLACE_DIR) --salt "$(PNR_VERSION)" $(FLOW_COMMON) --input flow/place.tcl \
+	  --input $(SDC) --input $(FLOORPLAN_DIR)/3_pdn.odb --output $(PLACE_DIR)/4_global.odb -- \
+	  $(call LAYOUT_ENV,$(PLACE_DIR),$(FLOORPLAN_DIR)/3_pdn.odb) PLACE_STEP=global $(PNR_RUN) flow/place.tcl
+	$(STAGE) scan_stitch $(PLACE_DIR) --salt "$(PNR_VERSION)" $(FLOW_COMMON) --input flow/scan_stitch.tcl \
+	  --input $(PLACE_DIR)/4_global.odb --output $(PLACE_DIR)/5_stitched.odb -- \
+	  $(call LAYOUT_ENV,$(PLACE_DIR),$(PLACE_DIR)/4_global.odb) $(PNR_RUN) flow/scan_stitch.tcl
+
+# Placement with the chains, repair and legal placement
+place: place-global
+	$(STAGE) detail_place $(PLACE_DIR) --salt "$(PNR_VERSION)" $(FLOW_COMMON) --input flow/place.tcl \
+	  --input $(SDC) --input $(PLACE_DIR)/5_stitched.odb --output $(PLACE_DIR)/6_placed.odb -- \
+	  $(call LAYOUT_ENV,$(PLACE_DIR),$(PLACE_DIR)/5_stitched.odb) PLACE_STEP=detail $(PNR_RUN) flow/place.tcl
+
+# Flow checks of CI
+# Every mode's SDC is read on the stitched design after global placement.
+ci-flow: place-global
+	mkdir -p $(CHECK_DIR)
+	@status=0; for sdc in $(CHECK_SDCS); do \
+	  log=$(CHECK_DIR)/check_flow_$$(basename $$sdc .sdc).log; \
+	  echo "ci-flow: checking with $$sdc, log in $$log"; \
+	  $(call LAYOUT_ENV,$(CHECK_DIR),$(PLACE_DIR)/5_stitched.odb) FLOW_SDC=$$sdc \
+	    $(PNR_RUN) scripts/check_flow.tcl > $$log 2>&1 || status=1; \
+	  grep -A8 check_flow $$log | grep -v "^--"; \
+	done; exit $$status
+
+# Floorplan and scan targets
+CHECK_DEF ?= $(PLACE_DIR)/5_stitched.def
+check-floorplan: place-global
+	$(PYTHON) scripts/check_floorplan.py --def $(CHECK_DEF) --settings flow/settings.tcl \
+	  $(addprefix --lef ,$(PLATFORM_LEFS) $(VIEWS_DIR)/$(SRAM).lef)
+
+# Picture of the placed layout
+layout-image: place
+	mkdir -p doc/images
+	env QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PLACE_DIR)/6_placed.def \
+	  LAYOUT_LEFS="$(PLATFORM_LEFS) $(VIEWS_DIR)/$(SRAM).lef" LAYOUT_IMAGE=doc/images/placed.png \
+	  $(OPENROAD) -exit scripts/layout_image.tcl
