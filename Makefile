@@ -105,3 +105,19 @@ layout-image: place
 	env QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PLACE_DIR)/6_placed.def \
 	  LAYOUT_LEFS="$(PLATFORM_LEFS) $(VIEWS_DIR)/$(SRAM).lef" LAYOUT_IMAGE=doc/images/placed.png \
 	  $(OPENROAD) -exit scripts/layout_image.tcl
+
+# Continuous integration
+# Sign-off's source checks and bench, the flow through global placement with
+# its checks, equivalence of that netlist, sign-off's early run on the
+# stitched layout, and the floorplan targets.
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+CI_SIGNOFF_CHECKS ?= lock,design,bench
+.PHONY: ci ci-signoff ci-early
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci
+
+ci-early: place-global
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/5_stitched.def --out $(BUILD)/signoff/early
+
+ci: ci-signoff ci-flow eqcheck ci-early check-floorplan

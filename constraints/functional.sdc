@@ -105,6 +105,12 @@ foreach {from to} [list $video_clocks [get_clocks aclk] [get_clocks aclk] $video
   set_false_path -hold -from $from -to $to
 }
 
+# The scan ports carry nothing in functional modes, yet stitched chains run
+# from scan_in to flops of every domain and from their tails to scan_out.
+# Those crossings keep a bound that leaves 9 ns of wire past the port budgets.
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay 20.0 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+
 # hresetn also clears the other domains' sides of the hclk handshakes
 # through their synchronizers. Its port budget already takes 11 ns, so those
 # asynchronous paths get 5 ns more than the other crossings.

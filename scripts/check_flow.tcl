@@ -30,13 +30,51 @@ foreach line [split $sdc_messages "\n"] {
 puts "check_flow: $sdc_file read, $unmatched constraints that match nothing"
 
 # Find unconstrained endpoints
+# A forwarded clock's port has no data check, and an asynchronous input's
+# path is held by its set_max_delay alone; the rest must be timed.
 sta::with_output_to_variable setup_report {
   check_setup -verbose -unconstrained_endpoints
 }
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [$clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
 set unconstrained 0
-regexp {There (?:is|are) ([0-9]+) unconstrained endpoint} $setup_report -> unconstrained
-if {$unconstrained > 0} {
-  fail "$unconstrained unconstrained endpoints\n$setup_report"
+set listed 0
+foreach line [split $setup_report "\n"] {
+  if {[regexp {unconstrained endpoint} $line]} {
+    set listed 1
+    continue
+  }
+  if {!$listed || ![regexp {^\s+(\S+)\s*$} $line -> endpoint]} {
+    continue
+  }
+  if {$endpoint in $clock_sources} {
+    puts "check_flow: $endpoint carries a forwarded clock"
+    continue
+  }
+  set object [get_ports -quiet $endpoint]
+  if {$object eq ""} {
+    set object [get_pins -quiet $endpoint]
+  }
+  if {$object eq ""} {
+    fail "unconstrained endpoint $endpoint cannot be found"
+    continue
+  }
+  sta::with_output_to_variable path_report {
+    report_checks -to $object -path_delay max
+  }
+  if {[regexp {max_delay} $path_report]} {
+    puts "check_flow: $endpoint is held by a set_max_delay"
+    continue
+  }
+  fail "unconstrained endpoint $endpoint"
+  incr unconstrained
+}
+if {[regexp {There (?:is|are) [0-9]+ unconstrained endpoint} $setup_report] && !$listed} {
+  fail "unconstrained endpoints could not be read from check_setup"
 }
 puts "check_flow: $unconstrained unconstrained endpoints"
 
