@@ -10,12 +10,16 @@ create_generated_clock -name ref_div2 -source [get_ports ref_clk] -divide_by 2 \
 # Stop the idle leg of the rate mux. Case analysis on the select would also
 # remove the clock-gating checks on both legs, so the clock is stopped at the
 # leg's NAND output instead and both selects stay timed.
-set_sense -type clock -stop_propagation -clocks [get_clocks $rate_master] \
+set_sense -type clock -stop_propagation -clocks [get_clocks $rate_idle] \
   [get_pins $rate_stop_leg]
 
 # vclk at the scan mux output, from the live leg
 create_generated_clock -name vclk -source $rate_source -master_clock $rate_master \
   -divide_by 1 -combinational [get_pins u_clock_reset.u_vclk_mux.u_out/Y]
+
+# Stop the master at the root, so that the vclk registers carry vclk alone
+set_sense -type clock -stop_propagation -clocks [get_clocks $rate_master] \
+  [get_pins u_clock_reset.u_vclk_mux.u_out/Y]
 
 # forwarded clocks of the PHY word interfaces
 create_generated_clock -name rx_vclk -source [get_pins u_clock_reset.u_vclk_mux.u_out/Y] \
