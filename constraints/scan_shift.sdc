@@ -20,6 +20,12 @@ set_sense -type clock -stop_propagation -clocks [get_clocks aclk] \
 set_sense -type clock -stop_propagation -clocks [get_clocks hclk] \
   [get_pins u_clock_reset.u_hclk_mux.u_leg_a/Y]
 
+# The rate mux stays at its reset rate, 3G, while scan shifts, so the
+# ref_div2 leg is stopped as in func_3g. Both legs' selects stay timed as
+# clock-gating checks.
+set_sense -type clock -stop_propagation -clocks [get_clocks ref_div2] \
+  [get_pins u_clock_reset.u_rate_mux.u_leg_b/Y]
+
 # vclk and the forwarded clocks carry scan_clk
 create_generated_clock -name vclk -source [get_ports scan_clk] -master_clock scan_clk \
   -divide_by 1 -combinational [get_pins u_clock_reset.u_vclk_mux.u_out/Y]
