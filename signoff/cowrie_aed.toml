@@ -28,3 +28,65 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "htrans[0]", "hwdata"]
+reason = "only word transfers are accepted, SEQ and NONSEQ are alike to a slave without wait states, and no register has bits 8 to 15 or 27 to 31"
+
+[[allow]]
+what = "constant_output"
+names = ["hrdata[29]", "hrdata[31]"]
+reason = "no register has a bit 29 or 31, so they always read 0"
+
+# Crossings. Every synchronizer is a two-flop synchronizer wrapper.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_registers.a_acknowledge", "u_ahb_registers.ctrl_rate", "u_ahb_registers.ctrl_rate_toggle", "u_ahb_registers.h_audio_request", "u_ahb_registers.h_video_request", "u_ahb_registers.v_acknowledge", "u_audio_resampler.fill_bank", "u_clock_reset.running_rate", "u_clock_reset.u_aclk_mux.u_enable_a", "u_clock_reset.u_aclk_mux.u_enable_b", "u_clock_reset.u_hclk_mux.u_enable_a", "u_clock_reset.u_hclk_mux.u_enable_b", "u_clock_reset.u_vclk_mux.u_enable_a", "u_clock_reset.u_vclk_mux.u_enable_b", "u_embed_fifo.read_gray", "u_embed_fifo.write_gray", "u_tdm_transmitter.frame_toggle"]
+reason = "request and acknowledge toggles, the rate level and its write toggle, the resampler's bank-done toggle, the 48 kHz frame toggle, the embed FIFO's Gray pointers, and each scan mux's leg enable into the other leg's clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["vrst_n"]
+to = ["u_clock_reset.u_vrst_sync.stage1", "u_clock_reset.u_vrst_sync.stage2"]
+reason = "vrst_n is asserted asynchronously and released through its vclk synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["vrst_n"]
+to = ["u_clock_reset.u_vrst_ref_sync.stage1"]
+reason = "the rate path takes vrst_n as a synchronous reset through its ref_clk synchronizer, so no pulse is cut"
+
+[[crossing]]
+scheme = "reset"
+from = ["arst_n"]
+to = ["u_clock_reset.u_arst_sync.stage1", "u_clock_reset.u_arst_sync.stage2"]
+reason = "arst_n is asserted asynchronously and released through its aclk synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_ahb_registers.u_host_ready_audio.stage1", "u_ahb_registers.u_host_ready_audio.stage2", "u_ahb_registers.u_host_ready_video.stage1", "u_ahb_registers.u_host_ready_video.stage2", "u_clock_reset.u_hrst_ref_sync.stage1", "u_clock_reset.u_hrst_ref_sync.stage2"]
+reason = "hresetn clears the other domains' sides of the hclk handshakes through their own synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_reset.u_arst_sync.stage2", "u_clock_reset.u_vrst_sync.stage2"]
+reason = "a domain's synchronized reset clears the far side of each crossing it shares, through that side's synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_audio_resampler.banks[*].words[*].word"]
+to = ["u_audio_resampler.pp_rd_data"]
+reason = "aclk reads the ping-pong bank that the synchronized bank-done toggle names, while vclk writes the other bank"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_registers.h_control_hold", "u_ahb_registers.h_count_clear_hold", "u_ahb_registers.h_drop_clear_hold", "u_ahb_registers.v_status_hold", "u_ahb_registers.v_event_hold", "u_ahb_registers.a_dropped_hold", "u_ahb_registers.a_drop_hold"]
+reason = "snapshot words held still from request to acknowledge of the register handshakes, and taken only after the synchronized toggle"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ahb_registers.a_dropped[13]", "u_ahb_registers.v_count", "u_embedder.u_packet_merge.lead[2][1]", "u_embedder.u_packet_merge.sum_stage[7]", "u_video_front_end.word[41]"]
+to = ["scan_out"]
+reason = "scan chain tails reach scan_out, which carries nothing in functional modes; the chains are used in scan_shift alone"
