@@ -90,3 +90,14 @@ scheme = "other"
 from = ["u_ahb_registers.a_dropped[13]", "u_ahb_registers.v_count", "u_embedder.u_packet_merge.lead[2][1]", "u_embedder.u_packet_merge.sum_stage[7]", "u_video_front_end.word[41]"]
 to = ["scan_out"]
 reason = "scan chain tails reach scan_out, which carries nothing in functional modes; the chains are used in scan_shift alone"
+
+# The SRAMs' typical view asks a 40 ps slew on address and mask pins, which
+# no kit cell drives; these pins are held to the SDC's 1.5 ns limit instead.
+[[timing.macro_pin]]
+name = ["u_deembed_fifo.u_de0.macro/addr0", "u_deembed_fifo.u_de0.macro/addr1", "u_deembed_fifo.u_de0.macro/wmask0",
+        "u_deembed_fifo.u_de1.macro/addr0", "u_deembed_fifo.u_de1.macro/addr1", "u_deembed_fifo.u_de1.macro/wmask0",
+        "u_embed_fifo.u_em0.macro/addr0", "u_embed_fifo.u_em0.macro/addr1", "u_embed_fifo.u_em0.macro/wmask0",
+        "u_embed_fifo.u_em1.macro/addr0", "u_embed_fifo.u_em1.macro/addr1", "u_embed_fifo.u_em1.macro/wmask0",
+        "u_video_delay_line.u_dl0.macro/addr0", "u_video_delay_line.u_dl0.macro/addr1", "u_video_delay_line.u_dl0.macro/wmask0",
+        "u_video_delay_line.u_dl1.macro/addr0", "u_video_delay_line.u_dl1.macro/addr1", "u_video_delay_line.u_dl1.macro/wmask0"]
+reason = "the SRAM's typical view sets a 0.04 ns transition limit on address and mask pins that no kit cell meets"

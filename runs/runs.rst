@@ -1,0 +1,71 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off that decided something. Slack
+is at ss_100C_1v60 for setup and at ss and ff_n40C_1v95 for hold, in ns.
+Placement figures use ideal clocks and estimated wires. A dash means that the
+stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS func_3g
+     - TNS func_3g
+     - WNS func_hd
+     - WNS scan_shift
+     - Hold (ss)
+     - Overflow
+     - DRC
+     - Cells
+     - Die (um)
+   * - :doc:`r01_first_synthesis`
+     - 7a16fb6
+     - synthesis
+     - -1.78
+     - -50.4
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 26,625
+     - -
+   * - :doc:`r02_interp_taps`
+     - 36058d8
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 24,292 / 24,777 / 26,590
+     - -
+   * - :doc:`r03_first_placement`
+     - 36058d8
+     - placement
+     - -0.53
+     - -1.58
+     - -
+     - -
+     - -6.12
+     - -
+     - -
+     - 27,984
+     - 3216 x 1461
+   * - :doc:`r04_placement_constraints`
+     - see record
+     - placement
+     - +0.08
+     - 0.00
+     - +2.18
+     - +3.85
+     - +0.03
+     - -
+     - -
+     - 27,984
+     - 3216 x 1461
