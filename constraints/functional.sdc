@@ -17,10 +17,6 @@ set_sense -type clock -stop_propagation -clocks [get_clocks $rate_idle] \
 create_generated_clock -name vclk -source $rate_source -master_clock $rate_master \
   -divide_by 1 -combinational [get_pins u_clock_reset.u_vclk_mux.u_out/Y]
 
-# Stop the master at the root, so that the vclk registers carry vclk alone
-set_sense -type clock -stop_propagation -clocks [get_clocks $rate_master] \
-  [get_pins u_clock_reset.u_vclk_mux.u_out/Y]
-
 # forwarded clocks of the PHY word interfaces
 create_generated_clock -name rx_vclk -source [get_pins u_clock_reset.u_vclk_mux.u_out/Y] \
   -master_clock vclk -divide_by 1 [get_ports rx_vclk]

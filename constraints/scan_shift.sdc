@@ -29,10 +29,6 @@ set_sense -type clock -stop_propagation -clocks [get_clocks ref_div2] \
 # vclk and the forwarded clocks carry scan_clk
 create_generated_clock -name vclk -source [get_ports scan_clk] -master_clock scan_clk \
   -divide_by 1 -combinational [get_pins u_clock_reset.u_vclk_mux.u_out/Y]
-# Stop the master at the root, so that the vclk registers carry vclk alone
-set_sense -type clock -stop_propagation -clocks [get_clocks scan_clk] \
-  [get_pins u_clock_reset.u_vclk_mux.u_out/Y]
-
 create_generated_clock -name rx_vclk -source [get_pins u_clock_reset.u_vclk_mux.u_out/Y] \
   -master_clock vclk -divide_by 1 [get_ports rx_vclk]
 create_generated_clock -name tx_vclk -source [get_pins u_clock_reset.u_vclk_mux.u_out/Y] \
