@@ -20,6 +20,10 @@ VIEWS_DIR := $(BUILD)/views
 SYNTH_DIR := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR := $(BUILD)/place
+CTS_DIR := $(BUILD)/cts
+ROUTE_DIR := $(BUILD)/route
+FINAL_DIR := $(BUILD)/final
+HANDOFF_DIR := $(BUILD)/handoff
 EQ_DIR := $(BUILD)/equivalence
 CHECK_DIR := $(BUILD)/checks
 
@@ -39,6 +43,7 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := place
 .PHONY: views synth floorplan place-global place ci-flow check-floorplan layout-image
+.PHONY: cts route gds handoff routed-image
 
 # SRAM run-time views
 views:
@@ -81,6 +86,77 @@ place: place-global
 	  --input $(SDC) --input $(PLACE_DIR)/5_stitched.odb --output $(PLACE_DIR)/6_placed.odb -- \
 	  $(call LAYOUT_ENV,$(PLACE_DIR),$(PLACE_DIR)/5_stitched.odb) PLACE_STEP=detail $(PNR_RUN) flow/place.tcl
 
+# Timing of a stage in every mode: $(call stage_timing,STAGE,DIR,ODB,EXTRA_ENV,EXTRA_INPUTS)
+MODES := func_3g func_hd scan_shift
+define stage_timing
+	$(foreach mode,$(MODES),$(STAGE) $(1)_timing_$(mode) $(2) --salt "$(PNR_VERSION)" $(FLOW_COMMON) \
+	  --input flow/report_timing.tcl --input flow/report_clocks.tcl --input constraints --input $(3) $(5) -- \
+	  sh -c '$(call LAYOUT_ENV,$(2),$(3)) FLOW_SDC=constraints/$(mode).sdc $(4) $(PNR_RUN) flow/report_timing.tcl && \
+	  $(call LAYOUT_ENV,$(2),$(3)) FLOW_SDC=constraints/$(mode).sdc $(4) $(PNR_RUN) flow/report_clocks.tcl' \
+	  && grep -h "^timing\|^clocks" $(2)/$(1)_timing_$(mode).log;
+	)
+endef
+
+# Clock trees and repair
+cts: place
+	$(STAGE) cts $(CTS_DIR) --salt "$(PNR_VERSION)" $(FLOW_COMMON) --input flow/cts.tcl \
+	  --input constraints --input $(PLACE_DIR)/6_placed.odb --output $(CTS_DIR)/7_cts.odb -- \
+	  $(call LAYOUT_ENV,$(CTS_DIR),$(PLACE_DIR)/6_placed.odb) $(PNR_RUN) flow/cts.tcl
+	$(call stage_timing,cts,$(CTS_DIR),$(CTS_DIR)/7_cts.odb,FLOW_PARASITICS=estimate)
+
+# Global and detailed routing, parasitics of each corner
+route: cts
+	$(STAGE) global_route $(ROUTE_DIR) --salt "$(PNR_VERSION)" $(FLOW_COMMON) --input flow/route.tcl \
+	  --input $(SDC) --input $(CTS_DIR)/7_cts.odb --output $(ROUTE_DIR)/8_global.odb -- \
+	  $(call LAYOUT_ENV,$(ROUTE_DIR),$(CTS_DIR)/7_cts.odb) ROUTE_STEP=global $(PNR_RUN) flow/route.tcl
+	$(STAGE) detail_route $(ROUTE_DIR) --salt "$(PNR_VERSION)" $(FLOW_COMMON) --input flow/route.tcl \
+	  --input $(SDC) --input $(ROUTE_DIR)/8_global.odb --output $(ROUTE_DIR)/9_routed.odb \
+	  --output $(FINAL_DIR)/$(DESIGN).def --output $(FINAL_DIR)/$(DESIGN).v -- \
+	  $(call LAYOUT_ENV,$(ROUTE_DIR),$(ROUTE_DIR)/8_global.odb) ROUTE_STEP=detail FINAL_DIR=$(FINAL_DIR) \
+	  $(PNR_RUN) flow/route.tcl
+	$(STAGE) extract $(ROUTE_DIR) --salt "$(PNR_VERSION)" $(FLOW_COMMON) --input flow/extract.tcl \
+	  --input $(ROUTE_DIR)/9_routed.odb --output $(ROUTE_DIR)/$(DESIGN)_ss_100C_1v60.spef \
+	  --output $(ROUTE_DIR)/$(DESIGN)_ff_n40C_1v95.spef -- \
+	  $(call LAYOUT_ENV,$(ROUTE_DIR),$(ROUTE_DIR)/9_routed.odb) $(PNR_RUN) flow/extract.tcl
+	$(call stage_timing,route,$(ROUTE_DIR),$(ROUTE_DIR)/9_routed.odb,FLOW_PARASITICS=spef FLOW_SPEF_DIR=$(ROUTE_DIR),--input $(ROUTE_DIR)/$(DESIGN)_ss_100C_1v60.spef)
+
+# GDS of the routed layout
+GDS_LAYOUTS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(SRAM_DIR)/gds/$(SRAM).gds
+gds: route
+	$(STAGE) gds $(FINAL_DIR) --input scripts/def_to_gds.py --input $(FINAL_DIR)/$(DESIGN).def \
+	  --input $(VIEWS_DIR) --output $(FINAL_DIR)/$(DESIGN).gds -- \
+	  klayout -zz -r scripts/def_to_gds.py -rd def=$(FINAL_DIR)/$(DESIGN).def -rd gds=$(FINAL_DIR)/$(DESIGN).gds \
+	  -rd top=$(DESIGN) -rd lyt=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
+	  -rd lefs="$(PLATFORM_LEFS) $(VIEWS_DIR)/$(SRAM).lef" -rd layouts="$(GDS_LAYOUTS)"
+
+# Hand-off views
+# Each timing model is written in a session of one corner, so that no view mixes corners.
+HANDOFF_CORNERS := ss_100C_1v60 ff_n40C_1v95
+handoff: gds
+	mkdir -p $(HANDOFF_DIR)
+	cp $(FINAL_DIR)/$(DESIGN).gds $(FINAL_DIR)/$(DESIGN).v $(HANDOFF_DIR)/
+	cp $(ROUTE_DIR)/$(DESIGN)_*.spef $(HANDOFF_DIR)/
+	$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(MODES),$(STAGE) handoff_$(mode)_$(corner) $(HANDOFF_DIR) \
+	  --salt "$(PNR_VERSION)" $(FLOW_COMMON) --input flow/handoff.tcl --input constraints \
+	  --input $(ROUTE_DIR)/9_routed.odb --input $(ROUTE_DIR)/$(DESIGN)_$(corner).spef \
+	  --output $(HANDOFF_DIR)/$(DESIGN)_$(mode)_$(corner).lib -- \
+	  $(call LAYOUT_ENV,$(HANDOFF_DIR),$(ROUTE_DIR)/9_routed.odb) FLOW_SDC=constraints/$(mode).sdc \
+	  HANDOFF_CORNER=$(corner) FLOW_SPEF_DIR=$(ROUTE_DIR) $(PNR_RUN) flow/handoff.tcl;))
+	ls -l $(HANDOFF_DIR)
+
+# Picture of the routed layout
+routed-image: route
+	mkdir -p doc/images
+	env QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DIR)/$(DESIGN).def \
+	  LAYOUT_LEFS="$(PLATFORM_LEFS) $(VIEWS_DIR)/$(SRAM).lef" LAYOUT_IMAGE=doc/images/routed.png \
+	  $(OPENROAD) -exit scripts/layout_image.tcl
+
+# Sign-off checks of the layout
+LAYOUT_SIGNOFF_CHECKS ?= slack,electrical,clocks,routing,antenna,placement,macros,grid
+.PHONY: signoff-layout
+signoff-layout: gds
+	signoff run $(SIGNOFF_CONFIG) --only $(LAYOUT_SIGNOFF_CHECKS) --out $(BUILD)/signoff/layout -j 8
+
 # Flow checks of CI
 # Every mode's SDC is read on the stitched design after global placement.
 ci-flow: place-global
@@ -121,3 +197,6 @@ ci-early: place-global
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/5_stitched.def --out $(BUILD)/signoff/early
 
 ci: ci-signoff ci-flow eqcheck ci-early check-floorplan
+
+# Own checks beside sign-off
+include scripts/checks.mk
