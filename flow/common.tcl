@@ -6,8 +6,22 @@ source [file join [file dirname [info script]] settings.tcl]
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
-read_liberty $slow_lib
-read_liberty $sram_lib
+# A stage after placement sets multi_corner first, and then gets the fast corner
+# for hold beside the slow one, or view_corner for one corner alone. The SRAM's
+# typical view serves in every corner.
+if {[info exists multi_corner] && $multi_corner} {
+  define_corners $slow_corner $fast_corner
+  read_liberty -corner $slow_corner $slow_lib
+  read_liberty -corner $slow_corner $sram_lib
+  read_liberty -corner $fast_corner $fast_lib
+  read_liberty -corner $fast_corner $sram_lib
+} elseif {[info exists view_corner] && $view_corner eq $fast_corner} {
+  read_liberty $fast_lib
+  read_liberty $sram_lib
+} else {
+  read_liberty $slow_lib
+  read_liberty $sram_lib
+}
 
 # Scan twin of a flop master, or an empty string for other cells
 proc scan_twin {master_name} {

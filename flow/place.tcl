@@ -23,10 +23,7 @@ foreach port [list $scan_enable_port $scan_mode_port] {
 # Set wire values and layers
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use {
-  sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
-  sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*
-}
+set_dont_use $dont_use_cells
 
 # Keep tie cells apart from their neighbours
 # conb_1 next to some cells (o21ai_0, and3_1) breaks the poly rule npc.2.

@@ -6,6 +6,7 @@ set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
 set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set slow_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set sram_lef $::env(VIEWS_DIR)/$sram_master.lef
 set sram_lib $::env(VIEWS_DIR)/${sram_master}_TT_1p8V_25C.lib
@@ -32,6 +33,49 @@ set ground_net VGND
 set signal_layers met1-met4
 set clock_layers met3-met4
 set place_density 0.5
+set dont_use_cells {
+  sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*
+}
+
+# Timing corners after placement
+# Setup is repaired at the slow corner and hold at both. The SRAMs have a typical view only.
+set slow_corner ss_100C_1v60
+set fast_corner ff_n40C_1v95
+set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set slow_rc_rules $rc_rules_dir/rules.openrcx.sky130A.max.calibre
+set fast_rc_rules $rc_rules_dir/rules.openrcx.sky130A.min.calibre
+
+# Clock tree
+# Each root is the output NAND of a clock mux. The forwarded clocks' buffers hang off the vclk root.
+set clock_roots {
+  vclk u_clock_reset.u_vclk_mux.u_out
+  aclk u_clock_reset.u_aclk_mux.u_out
+  hclk u_clock_reset.u_hclk_mux.u_out
+}
+set divider u_clock_reset.u_divider
+set divider_buffer u_clock_reset.u_ref_div2_buf
+set forwarded_clocks {
+  rx_vclk u_clock_reset.u_rx_vclk_buf
+  tx_vclk u_clock_reset.u_tx_vclk_buf
+}
+set clock_buffers {
+  sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+}
+set clock_max_skew 0.40
+set hd_sdc constraints/func_hd.sdc
+set shift_sdc constraints/scan_shift.sdc
+set setup_margin 0.05
+set hold_margin 0.15
+
+# Routing
+set routing_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+set route_threads 8
+set filler_cells {
+  sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+}
 
 # Scan
 set scan_chain_count 8
