@@ -20,8 +20,11 @@ sdc = ["constraints/func_hd.sdc"]
 name = "scan_shift"
 sdc = ["constraints/scan_shift.sdc"]
 
+# The layout is made with a run-time copy of the SRAM's LEF that gives its
+# inputs an antenna gate area, so that the router protects them.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[inserted]]
 hold = { scan_en = 0 }
