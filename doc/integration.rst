@@ -1,0 +1,101 @@
+==============================
+Cowrie-AED integration notes
+==============================
+
+These notes tell you how to place Cowrie-AED in the loop-through chip and
+what the block expects of the chip around it. The block's function, ports
+and registers are in *Cowrie-AED specification* and *Cowrie-AED interface*.
+
+
+Views
+=====
+
+``make handoff`` builds every view from the routed database of the frozen
+outline into ``build/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Contents
+   * - ``cowrie_aed.gds``
+     - the layout, with the cells' and SRAMs' own GDS merged in
+   * - ``cowrie_aed.lef``
+     - abstract with pins on the four edges and the met5 supply pins
+   * - ``cowrie_aed.v``
+     - the routed netlist, without fill and tap cells
+   * - ``cowrie_aed_CORNER.spef``
+     - parasitics at ss_100C_1v60 and ff_n40C_1v95
+   * - ``cowrie_aed_MODE_CORNER.lib``
+     - a timing model for each mode (func_3g, func_hd, scan_shift) and corner
+   * - ``cowrie_aed_MODE.sdc``
+     - the constraints of each mode as the timer read them
+
+The constraints themselves are ``constraints/func_3g.sdc``,
+``constraints/func_hd.sdc`` and ``constraints/scan_shift.sdc``. Each timing
+model was written in a session with one corner loaded, because with several
+loaded the fast model takes the slow clock-to-output and hides hold misses at
+the chip level.
+
+
+Placement in the chip
+=====================
+
+Put the block between the receive deserializer (west) and the transmit
+serializer (east). The rx pins are on the west edge and the tx pins on the
+east edge, each at mid-height. The TDM pins are at the centre of the north
+edge, and ref_clk, the AHB-Lite port and the test pins are on the south edge.
+ref_clk enters in line with the channel west of DL1, so keep the chip's
+ref_clk route short and clear of the south edge's other pins.
+
+
+Power
+=====
+
+The block has one supply pair, VPWR and VGND (the SRAMs' vccd1 and vssd1 are
+joined to them). The block's pins are the ends of its met5 straps at the
+west and east edges. Join the chip's grid to every one of them. The block's
+static IR drop is measured from these points and must stay within 3% per
+rail, and the chip's own drop to these points adds to it, so budget the
+chip's share from what is left.
+
+
+Clocks
+======
+
+Drive ref_clk from the genlocked VCXO with a 50% duty cycle. The block keeps
+every high and low phase of vclk, rx_vclk and tx_vclk at 6.7 ns or more,
+which leaves 34 ps for the duty-cycle error of the whole clock path, so any
+duty-cycle error of ref_clk at the pin comes off this margin.
+
+rx_vclk and tx_vclk are the block's word clock forwarded to the PHYs. The
+video port budgets are taken at these pins: the receive PHY must present
+rx_data, rx_valid and rx_format within 6.0 ns after rx_vclk, and the transmit
+PHY samples tx_data 5.4 ns before the next tx_vclk edge. Both clocks stop low
+while vrst_n is asserted and during the first cycles after its release, and
+they change frequency in a rate switch without any phase under 6.7 ns. The
+PHYs must accept both.
+
+aclk and hclk come from the audio PLL and the AHB fabric and are unrelated to
+ref_clk. scan_clk is used in scan shift alone.
+
+
+Resets
+======
+
+vrst_n and arst_n can be asserted at any time and must be held for at least 8
+ref_clk cycles and 4 aclk cycles. hresetn must be released in step with hclk,
+as AHB-Lite specifies, and held for at least 2 hclk cycles. The reasons and
+what each reset does alone are in the specification, section Resets.
+
+
+Test
+====
+
+Hold test_mode and scan_en at 0 in operation. For scan shift, set test_mode
+to 1 first, which moves every clock root to scan_clk and holds every reset
+off, then set scan_en to 1 and clock scan_clk at 25 MHz or slower. There are
+eight chains, from scan_in[i] to scan_out[i], six on the vclk registers, one
+on aclk's and one on hclk's. The clock muxes' enable flops and the divider
+are not on a chain.
