@@ -72,10 +72,13 @@ duty-cycle error of ref_clk at the pin comes off this margin.
 rx_vclk and tx_vclk are the block's word clock forwarded to the PHYs. The
 video port budgets are taken at these pins: the receive PHY must present
 rx_data, rx_valid and rx_format within 6.0 ns after rx_vclk, and the transmit
-PHY samples tx_data 5.4 ns before the next tx_vclk edge. Both clocks stop low
-while vrst_n is asserted and during the first cycles after its release, and
-they change frequency in a rate switch without any phase under 6.7 ns. The
-PHYs must accept both.
+PHY samples tx_data 5.4 ns before the next tx_vclk edge. In HD both clocks
+stop low while vrst_n is asserted and during the first cycles after its
+release, and in either rate they change frequency in a rate switch without
+any phase under 6.7 ns. The PHYs must accept both. A change of test_mode
+may cut the one phase in progress, because the scan muxes close the leg
+they turn off at once, so change test_mode only while the PHYs are in test
+too.
 
 aclk and hclk come from the audio PLL and the AHB fabric and are unrelated to
 ref_clk. scan_clk is used in scan shift alone.

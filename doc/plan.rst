@@ -708,6 +708,12 @@ rules follow:
   low phase. In an inverter pair each edge passes one rise and one fall,
   and the difference cancels.
 
+The 6.7 ns holds in operation and through a rate switch. It does not hold
+across a change of test_mode: each scan mux closes the leg it turns off at
+once, without that leg's clock, so that scan entry needs only scan_clk and
+scan exit only the functional clock (design review R3), and the phase in
+progress at that moment can be cut. The bench exempts exactly that phase.
+
 Modes
 -----
 
@@ -825,12 +831,11 @@ Each reset alone
    * - vrst_n
      - The video path and every vclk register are cleared. tx_valid and
        tx_format are 0, and tx_valid stays low until the first word taken
-       after the release leaves 400 cycles later. In both rates vclk, rx_vclk
-       and tx_vclk stop low two to three ref_clk cycles after the assertion,
-       because both rate-mux legs close while the reset is synchronized into
-       ref_clk, and they start again after the release has passed that
-       synchronizer, with no short phase either way. The PHYs must accept a
-       stopped word clock during vrst_n. The
+       after the release leaves 400 cycles later. In 3G vclk, rx_vclk and
+       tx_vclk keep running. In HD they stop low two to three ref_clk cycles
+       after the assertion, while the divider is held, and start again after
+       the release has passed the ref_clk synchronizer, with no short phase
+       either way. The
        running rate follows CTRL.RATE. The embed FIFOs and the ping-pong
        buffer are cleared on both sides, so TDM frames arriving meanwhile
        are discarded (not counted as dropped) and tdm_dout carries words of
