@@ -111,16 +111,16 @@ foreach domain [dict keys $flops] {
     }
     set chain [concat $falling $rising]
 
-    # Keep synchronizer first stages off the chain's end
+    # Keep synchronizers and held crossing words off the chain's end
     # A first stage at the end would feed scan_out straight from an asynchronous capture.
     set last [expr {[llength $chain] - 1}]
     for {set position $last} {$position >= 0} {incr position -1} {
-      if {![regexp $scan_first_stage [[lindex $chain $position] getName]]} {
+      if {![regexp $scan_tail_avoid [[lindex $chain $position] getName]]} {
         break
       }
     }
     if {$position < 0} {
-      error "scan_stitch: a chain of $domain holds only first stages"
+      error "scan_stitch: a chain of $domain holds only synchronizers and crossing words"
     }
     if {$position != $last} {
       set tail [lindex $chain $position]

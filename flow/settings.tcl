@@ -84,5 +84,8 @@ set scan_mode_port test_mode
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_first_stage {\.stage1(_reg)?\M}
+# A chain ends on a register of its own domain's logic, never on a
+# synchronizer or on a word that is held for another clock.
+set scan_tail_avoid {\.stage[12](_reg)?\M|_hold(\[|\M)|_gray(\[|\M)|_toggle\M|_request\M|_acknowledge\M|running_rate|fill_bank|pp_rd_data|\.word(\[|\M)}
 set scan_clock_port scan_clk
 set scan_domains {vclk ref_clk aclk aclk hclk hclk}

@@ -43,6 +43,14 @@ names = ["hrdata[29]", "hrdata[31]"]
 reason = "no register has a bit 29 or 31, so they always read 0"
 
 # Crossings. Every synchronizer is a two-flop synchronizer wrapper.
+# The scan chains' tails reach scan_out, which carries nothing in functional
+# modes; this entry comes first so that it takes those crossings alone.
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+reason = "scan chain tails reach scan_out, which carries nothing in functional modes; the chains are used in scan_shift alone"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_registers.a_acknowledge", "u_ahb_registers.ctrl_rate", "u_ahb_registers.ctrl_rate_toggle", "u_ahb_registers.h_audio_request", "u_ahb_registers.h_video_request", "u_ahb_registers.v_acknowledge", "u_audio_resampler.fill_bank", "u_clock_reset.running_rate", "u_clock_reset.u_aclk_mux.u_enable_a", "u_clock_reset.u_aclk_mux.u_enable_b", "u_clock_reset.u_hclk_mux.u_enable_a", "u_clock_reset.u_hclk_mux.u_enable_b", "u_clock_reset.u_vclk_mux.u_enable_a", "u_clock_reset.u_vclk_mux.u_enable_b", "u_embed_fifo.read_gray", "u_embed_fifo.write_gray", "u_tdm_transmitter.frame_toggle"]
@@ -87,12 +95,6 @@ reason = "aclk reads the ping-pong bank that the synchronized bank-done toggle n
 scheme = "qualified"
 from = ["u_ahb_registers.h_control_hold", "u_ahb_registers.h_count_clear_hold", "u_ahb_registers.h_drop_clear_hold", "u_ahb_registers.v_status_hold", "u_ahb_registers.v_event_hold", "u_ahb_registers.a_dropped_hold", "u_ahb_registers.a_drop_hold"]
 reason = "snapshot words held still from request to acknowledge of the register handshakes, and taken only after the synchronized toggle"
-
-[[crossing]]
-scheme = "other"
-from = ["u_ahb_registers.a_dropped[13]", "u_ahb_registers.v_count", "u_embedder.u_packet_merge.lead[2][1]", "u_embedder.u_packet_merge.sum_stage[7]", "u_video_front_end.word[41]"]
-to = ["scan_out"]
-reason = "scan chain tails reach scan_out, which carries nothing in functional modes; the chains are used in scan_shift alone"
 
 # The SRAMs' typical view asks a 40 ps slew on address and mask pins, which
 # no kit cell drives; these pins are held to the SDC's 1.5 ns limit instead.
