@@ -2,14 +2,15 @@
 Cowrie-AED design review
 ========================
 
-Before design work began, the plan was reviewed against the requirements by
-readers who had no part in it. Each worked concrete cases through it to show
-a fault. Rows R1 to R15 are those findings. Rows S1 to S4 come from a second
-review of the plan's cases, made after the packet placement and
-de-embedding rules had changed. For each row the table gives the failing
-case, its severity, the fix now in *Cowrie-AED specification* (or why there
-is none) and the bench run or check that covers it. Bench runs are named by
-their plusargs.
+This table keeps the faults found in the plan before design work and in the
+project's own runs since. Rows R1 to R15 are the findings of the review of
+the plan against the requirements. Rows S1 to S4 come from a second reading
+of the plan's cases, made after the packet placement and de-embedding rules
+had changed. Rows P1 to P5 are faults that the project's own bench, checks
+and sign-off runs found. For each row the table gives the failing case, its
+severity, the fix now in *Cowrie-AED specification* (or why there is none)
+and the bench run or check that covers it. Bench runs are named by their
+plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -177,6 +178,45 @@ their plusargs.
      - The TRS phase is found on every line and carried in the delay-line
        word, and the CRC check and regeneration work in both phases.
      - bench run test=hd_720p24
+   * - P1
+     - The line CRC was first defined over the whole line from the first HANC
+       word. SMPTE 292 covers the active line through LN1, so every line
+       would have carried a CRC that other equipment rejects.
+     - high
+     - The check and the regeneration cover the words from the one after
+       SAV through LN1 (section Line CRC).
+     - bench CRC check on every output line; model/test_model.py
+   * - P2
+     - The reset synchronizers and the register block's views of the other
+       domains' resets are scan flops, so data shifting through them reset
+       whole domains in mid-shift and no chain shifted.
+     - high
+     - test_mode holds every synchronized or derived reset off where it
+       meets reset pins.
+     - make own-scan-shift (all eight chains, exact lengths)
+   * - P3
+     - Both rate-mux legs closed while vrst_n was synchronized into ref_clk,
+       so vclk and the PHYs' word clocks stopped during vrst_n in 3G too.
+     - medium
+     - Only the HD leg, whose divider is held, closes during vrst_n.
+     - bench run test=reset_min
+   * - P4
+     - A change of test_mode cuts the phase in progress (3.37 ns seen),
+       because the scan mux closes the leg it turns off at once. This is
+       what lets scan entry work with the functional clocks stopped (R3).
+     - low
+     - None in the design. The specification states that the 6.7 ns holds
+       in operation and rate switches, not across a test_mode change, and
+       the integration notes tell you to change test_mode only while the
+       PHYs are in test.
+     - bench run test=scan_power (the cut phase is exempt, all others checked)
+   * - P5
+     - The stitcher could end a chain on a reset synchronizer or a word held
+       for another clock, which then reached scan_out as an unlisted
+       crossing.
+     - low
+     - Chains end on a register of their own domain's logic.
+     - sign-off crossings check; make check-floorplan
 
 The planned cell count in the limits (76,000) was also questioned as too
 loose, since the size check allows 1.5 times it. It was kept. It is twice
