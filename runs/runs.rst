@@ -69,3 +69,15 @@ stage did not produce the figure.
      - -
      - 27,984
      - 3216 x 1461
+   * - :doc:`r05_first_signoff`
+     - 593cf6e
+     - sign-off
+     - +0.823
+     - 0.00
+     - +1.803
+     - +3.122
+     - +0.408 (ff +0.066)
+     - 0
+     - 0
+     - 30,205
+     - 3217 x 1463
