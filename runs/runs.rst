@@ -70,7 +70,7 @@ stage did not produce the figure.
      - 27,984
      - 3216 x 1461
    * - :doc:`r05_first_signoff`
-     - 593cf6e
+     - 96afe7a
      - sign-off
      - +0.823
      - 0.00
