@@ -2,9 +2,8 @@ First whole sign-off of the routed layout
 =========================================
 
 The first routed layout (commit 96afe7a, with the bench as committed in
-6011827) went
-through the whole sign-off in all three modes at ss, tt and ff, with
-parasitics extracted by sign-off. The run took 24 minutes, most of it the
+6011827) went through the whole sign-off in all three modes at ss, tt and
+ff, with parasitics extracted by sign-off. The run took 24 minutes, most of it the
 DRC deck. 22 checks passed and 8 failed:
 
 .. code-block:: text
