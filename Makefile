@@ -200,3 +200,14 @@ ci: ci-signoff ci-flow eqcheck ci-early check-floorplan
 
 # Own checks beside sign-off
 include scripts/checks.mk
+
+# Whole sign-off
+# Every stage to GDS and the hand-off views, sign-off's whole run, then the
+# project's own checks on the final netlist. Both run even if the first fails.
+SIGNOFF_CORES ?= 10
+.PHONY: signoff
+signoff: gds handoff
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
+	$(MAKE) --no-print-directory own-checks NETLIST=$(FINAL_DIR)/$(DESIGN).v || status=1; \
+	exit $$status
