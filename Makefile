@@ -8,6 +8,11 @@ SDC ?= constraints/func_3g.sdc
 CHECK_SDCS ?= constraints/func_3g.sdc constraints/func_hd.sdc constraints/scan_shift.sdc
 OPENROAD ?= openroad
 
+# Kit and flow platform, where this machine installs them
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
+
 # Kit views
 SC_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
@@ -183,15 +188,16 @@ layout-image: place
 	  $(OPENROAD) -exit scripts/layout_image.tcl
 
 # Continuous integration
-# Sign-off's source checks and bench, the flow through global placement with
+# Sign-off's source checks, bench, coverage and mutants, the flow through global placement with
 # its checks, equivalence of that netlist, sign-off's early run on the
 # stitched layout, and the floorplan targets.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-CI_SIGNOFF_CHECKS ?= lock,design,bench
+CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
+CI_CORES ?= 8
 .PHONY: ci ci-signoff ci-early
 
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci -j $(CI_CORES)
 
 ci-early: place-global
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/5_stitched.def --out $(BUILD)/signoff/early
