@@ -66,14 +66,30 @@ foreach port [list ref_clk $scan_clock_port] {
 lappend bare_nets [[[$block findInst $divider_buffer] findITerm X] getNet]
 set_cts_config -skip_nets $bare_nets
 
+# Keep the clock path's own cells
+# The divider, its buffer and the mux NANDs are sized for equal edges, which the 6.7 ns pulse
+# target needs. They are kept before the tree is built, because the steps up to the repairs
+# otherwise shrink the output NANDs to nand2_1 and build a tree between the two muxes.
+set fixed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^u_clock_reset\.u_(vclk|aclk|hclk|rate)_mux\.u_(leg_a|leg_b|out)$} $name]
+      || $name in [list $divider $divider_buffer]} {
+    lappend fixed_cells $name
+  }
+}
+set_dont_touch $fixed_cells
+puts "cts: [llength $fixed_cells] clock path cells kept as they are"
+
 # Build the trees
 # Every clock is built from its source, so each clock gate's branch is balanced with the rest.
 clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew -no_inverters -no_tree_balance
 report_cts -out_file $out_dir/cts.rpt
 
 # Hang the forwarded clock buffers at the depth of the I/O registers
-# Each buffer joins the leaf net that clocks most of its port's registers, and moves beside
-# that net's driver.
+# Each buffer joins the net ahead of the leaf buffer that clocks most of its port's registers,
+# beside that leaf buffer. The port buffer and its wire to the edge then take the place of
+# the leaf buffer. On the leaf net they put each port about 0.3 ns after the latest register.
 set io_registers [dict create \
   rx_vclk [get_fanout -from [get_ports {rx_data[*] rx_valid rx_format[*]}] -endpoints_only -only_cells] \
   tx_vclk [get_fanin -to [get_ports {tx_data[*] tx_valid tx_format[*]}] -startpoints_only -only_cells]]
@@ -95,11 +111,16 @@ foreach {port iterm} $detached {
     error "cts: no I/O register found for $port"
   }
   set net_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
-  set net [$block findNet $net_name]
+  set leaf [[net_driver [$block findNet $net_name]] getInst]
+  set leaf_input [clock_through_pin $leaf]
+  if {$leaf_input eq ""} {
+    error "cts: [$leaf getName] ahead of the $port registers passes no clock"
+  }
+  set net [[$leaf findITerm $leaf_input] getNet]
   $iterm connect $net
-  set location [[[net_driver $net] getInst] getLocation]
+  set location [$leaf getLocation]
   $inst setLocation [lindex $location 0] [lindex $location 1]
-  puts "cts: [$inst getName] on $net_name, which clocks [dict get $counts $net_name] of the $port registers"
+  puts "cts: [$inst getName] on [$net getName] beside [$leaf getName], which clocks [dict get $counts $net_name] of the $port registers"
 
   # Let the clock buffer drive its port alone
   # The port buffer from placement is a plain buf_1, whose unequal edges on the long wire
@@ -210,19 +231,8 @@ repair_clock_nets
 repair_design
 detailed_placement
 
-# Keep the clock path's own cells
-# The divider, its buffer and the mux NANDs are sized for equal edges, which the 6.7 ns pulse
-# target needs, so the repairs after the tree must not resize or buffer them.
-set fixed_cells {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[regexp {^u_clock_reset\.u_(vclk|aclk|hclk|rate)_mux\.u_(leg_a|leg_b|out)$} $name]
-      || $name in [list $divider $divider_buffer {*}[dict values $forwarded_clocks]]} {
-    lappend fixed_cells $name
-  }
-}
-set_dont_touch $fixed_cells
-puts "cts: [llength $fixed_cells] clock path cells kept as they are"
+# Keep the forwarded clock buffers where they were hung
+set_dont_touch [dict values $forwarded_clocks]
 
 # Time with the tree in the modes
 # The rates give vclk different latencies from the ref_clk pin, and in shift every tree

@@ -81,3 +81,15 @@ stage did not produce the figure.
      - 0
      - 30,205
      - 3217 x 1463
+   * - :doc:`r06_clock_insertion`
+     - see record
+     - sign-off (slack, clocks)
+     - +0.897
+     - 0.00
+     - -
+     - -
+     - +0.031 (ff)
+     - 0
+     - -
+     - -
+     - 3217 x 1463
