@@ -6,10 +6,18 @@ import sys
 import pya
 
 
+# Stop with a message
+# KLayout ends with status 0 and prints nothing when sys.exit is given a string, so the message
+# is printed here and the status given as a number.
+def fail(message):
+    print(f"def_to_gds: {message}", file=sys.stderr, flush=True)
+    sys.exit(1)
+
+
 def setting(name):
     value = globals().get(name)
     if not value:
-        sys.exit(f"def_to_gds: -rd {name}=... is missing")
+        fail(f"-rd {name}=... is missing")
     return value
 
 
@@ -20,7 +28,7 @@ lef_paths = [os.path.abspath(path) for path in setting("lefs").split()]
 layout_paths = [os.path.abspath(path) for path in setting("layouts").split()]
 for path in [def_path] + lef_paths + layout_paths:
     if not os.path.isfile(path):
-        sys.exit(f"def_to_gds: {path} is missing")
+        fail(f"{path} is missing")
 
 # Take the layer map from the platform
 # The technology file names its LEF relative to the DEF's folder, which would drop every via
@@ -32,6 +40,11 @@ config = options.lefdef_config
 config.lef_files = lef_paths
 config.read_lef_with_def = False
 config.macro_layout_files = layout_paths
+
+# Take every macro from its GDS
+# The SRAM's LEF has no FOREIGN statement, and in the default mode the reader then draws the
+# macro from its LEF pins instead of the kit's layout. Mode 2 uses the GDS cell of the same name.
+config.macro_resolution_mode = 2
 options.lefdef_config = config
 
 # Read the DEF with the cells' and SRAMs' own layouts
@@ -40,10 +53,10 @@ layout = pya.Layout()
 layout.read(def_path, options)
 top = layout.cell(top_name)
 if top is None:
-    sys.exit(f"def_to_gds: no cell {top_name} in {def_path}")
+    fail(f"no cell {top_name} in {def_path}")
 
 # Find cells without a layout
-# A macro that no GDS provides comes out of its LEF alone, as pins and obstructions.
+# A macro that no GDS provides comes out as an empty cell.
 missing = []
 for cell in layout.each_cell():
     if cell.cell_index() == top.cell_index():
@@ -51,7 +64,7 @@ for cell in layout.each_cell():
     if cell.is_ghost_cell() or cell.is_empty():
         missing.append(cell.name)
 if missing:
-    sys.exit(f"def_to_gds: no layout for {len(missing)} cells, such as {', '.join(sorted(missing)[:5])}")
+    fail(f"no layout for {len(missing)} cells, such as {', '.join(sorted(missing)[:5])}")
 
 # Copy the block's pin shapes to drawing metal
 # The ports are written on the pin purpose (datatype 16) only, and a wire of the chip that ends
