@@ -93,3 +93,15 @@ stage did not produce the figure.
      - -
      - -
      - 3217 x 1463
+   * - :doc:`r07_second_signoff`
+     - d544f43
+     - sign-off
+     - +0.897
+     - 0.00
+     - +0.897
+     - +3.261
+     - +0.308 (ff +0.031)
+     - 0
+     - 0
+     - 30,645
+     - 3216 x 1461
