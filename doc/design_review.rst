@@ -6,8 +6,8 @@ This table keeps the faults found in the plan before design work and in the
 project's own runs since. Rows R1 to R15 are the findings of the review of
 the plan against the requirements. Rows S1 to S4 come from a second reading
 of the plan's cases, made after the packet placement and de-embedding rules
-had changed. Rows P1 to P5 are faults that the project's own bench, checks
-and sign-off runs found. For each row the table gives the failing case, its
+had changed. Rows P1 to P6 are faults that the project's own bench, checks,
+sign-off runs and reading found. For each row the table gives the failing case, its
 severity, the fix now in *Cowrie-AED specification* (or why there is none)
 and the bench run or check that covers it. Bench runs are named by their
 plusargs.
@@ -217,6 +217,16 @@ plusargs.
      - low
      - Chains end on a register of their own domain's logic.
      - sign-off crossings check; make check-floorplan
+   * - P6
+     - Found by reading the embedder, not by a run: if the front end loses
+       lock inside a line's HANC before that line's summary, the accounting's
+       record count of that line is not cleared, and the next locked line
+       could be planned at stale slot positions.
+     - medium
+     - Open. No bench run loses lock inside a HANC while replaceable
+       packets are pending, so the case is untested and the RTL is
+       unchanged.
+     - none yet
 
 The planned cell count in the limits (76,000) was also questioned as too
 loose, since the size check allows 1.5 times it. It was kept. It is twice

@@ -830,17 +830,16 @@ Each reset alone
      - What you see
    * - vrst_n
      - The video path and every vclk register are cleared. tx_valid and
-       tx_format are 0, and tx_valid stays low until the first word taken
-       after the release leaves 400 cycles later. In 3G vclk, rx_vclk and
-       tx_vclk keep running. In HD they stop low two to three ref_clk cycles
-       after the assertion, while the divider is held, and start again after
-       the release has passed the ref_clk synchronizer, with no short phase
-       either way. The
-       running rate follows CTRL.RATE. The embed FIFOs and the ping-pong
-       buffer are cleared on both sides, so TDM frames arriving meanwhile
-       are discarded (not counted as dropped) and tdm_dout carries words of
-       0. The TDM clocks keep running. Registers of the vclk domain read
-       their reset values, and COUNT_CLEAR answers ERROR.
+       tx_format are 0, and tx_valid stays low until the first word taken after
+       the release leaves 400 cycles later. In 3G vclk, rx_vclk and tx_vclk
+       keep running. In HD they stop low two to three ref_clk cycles after the
+       assertion, while the divider is held, and start again after the release
+       has passed the ref_clk synchronizer, with no short phase either way. The
+       running rate follows CTRL.RATE. The embed FIFOs and the ping-pong buffer
+       are cleared on both sides, so TDM frames arriving meanwhile are
+       discarded (not counted as dropped) and tdm_dout carries silence, audio 0
+       with V = 1. The TDM clocks keep running. Registers of the vclk domain
+       read their reset values, and COUNT_CLEAR answers ERROR.
    * - arst_n
      - tdm_bclk, tdm_fsync and tdm_dout are held at 0. The embed FIFOs and
        the ping-pong buffer are cleared on both sides, so no new packets

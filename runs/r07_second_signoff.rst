@@ -39,8 +39,10 @@ Failures
   flags that feed them differ from the RTL's next-state functions. Writing
   the match logic as plain vectors did not change the result (a run on a
   separate build gave the same five registers), and the flow's equivalence
-  check proves the netlist equal to the RTL from reset, so synthesis is
-  taken to have used relations that hold from reset on. They are listed
+  check proves the netlist equal to the RTL with registers matched freely,
+  so synthesis is taken to have used relations between registers that hold
+  from reset on. With the list, the check passed all seven items on a build
+  of commit 5f76c3e. They are listed
   under [[retimed]].
 
 .. list-table::

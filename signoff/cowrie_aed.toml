@@ -110,9 +110,9 @@ reason = "the SRAM's typical view sets a 0.04 ns transition limit on address and
 # Synthesis simplifies these registers' next-state logic with relations
 # between registers that hold from reset on, so they differ from the RTL's
 # only in states that reset never reaches. The flow's equivalence check
-# proves the whole netlist equal to the RTL from reset, and the random runs
-# cover what they feed. The same five differed before and after the parser's
+# proves the whole netlist equal to the RTL with registers matched freely,
+# and the random runs cover what they feed. The same five differed before and after the parser's
 # match logic was rewritten, so the RTL's form is not the cause.
 [[retimed]]
 registers = ["u_anc_parser.head_replace", "u_anc_parser.rec_c_valid", "u_anc_parser.rec_y_valid", "u_anc_parser.records_c", "u_anc_parser.records_y"]
-reason = "synthesis uses register relations that hold from reset on; the flow's equivalence check proves the netlist equal to the RTL from reset"
+reason = "synthesis uses register relations that hold from reset on; the flow's equivalence check proves the netlist equal to the RTL with registers matched freely"
