@@ -93,6 +93,18 @@ stage did not produce the figure.
      - -
      - -
      - 3217 x 1463
+   * - :doc:`r08_mutants`
+     - a3f86f7
+     - bench, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - :doc:`r07_second_signoff`
      - d544f43
      - sign-off
