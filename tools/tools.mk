@@ -35,6 +35,6 @@ define equivalence_check
 	cd $$(realpath $(EQ_DIR)) && $(EQUIV) --config job.yaml
 endef
 
-.PHONY: eqcheck
-eqcheck: $(EQ_STAGE)
+.PHONY: equivalence
+equivalence: $(EQ_STAGE)
 	$(equivalence_check)
