@@ -202,7 +202,7 @@ ci-signoff:
 ci-early: place-global
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/5_stitched.def --out $(BUILD)/signoff/early
 
-ci: ci-signoff ci-flow eqcheck ci-early check-floorplan
+ci: ci-signoff ci-flow equivalence ci-early check-floorplan
 
 # Own checks beside sign-off
 include scripts/checks.mk
