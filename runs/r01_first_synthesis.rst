@@ -7,12 +7,7 @@ registers, and an area of 2,024,604 um2 with the six SRAMs (1,707,236 um2 of
 it). Synthesis estimated a miss of 1.30 ns at vclk, and its worst path ran
 from hresetn to the reset pin of a ref_clk synchronizer.
 
-.. code-block:: text
-
-   Note: [FLOW-040] 26625 cells, 7436 of them registers, area 2024603.9; the clock
-   of 13.47 ns is missed by 1.30 ns, at ref_clk, vclk by 1.30 ns, aclk by 1.30 ns
-   Note: [FLOW-046] the latest path runs from hresetn to
-   u_clock_reset.u_hrst_ref_sync.stage2$_DFF_PP0_/RESET_B
+The synthesis log's own lines are kept in tools/logs/first_synthesis.txt.
 
 Diagnosis
 ---------
