@@ -93,18 +93,6 @@ stage did not produce the figure.
      - -
      - -
      - 3217 x 1463
-   * - :doc:`r08_mutants`
-     - a3f86f7
-     - bench, mutants
-     - -
-     - -
-     - -
-     - -
-     - -
-     - -
-     - -
-     - -
-     - -
    * - :doc:`r07_second_signoff`
      - d544f43
      - sign-off
@@ -117,3 +105,15 @@ stage did not produce the figure.
      - 0
      - 30,645
      - 3216 x 1461
+   * - :doc:`r08_mutants`
+     - a3f86f7
+     - bench, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
