@@ -117,3 +117,15 @@ stage did not produce the figure.
      - -
      - -
      - -
+   * - :doc:`r09_third_signoff`
+     - 5f76c3e
+     - sign-off
+     - +0.578
+     - 0.00
+     - +1.149
+     - +2.873
+     - +0.390 (ff +0.055)
+     - 0
+     - 0
+     - 31,065
+     - 3216 x 1461
