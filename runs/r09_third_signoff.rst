@@ -27,8 +27,12 @@ ref_clk side of the rate crossing keeps running on ref_clk, so the shifted
 data can switch the running rate. The bench expected 3G right after scan
 exit, before the restart that any shift needs. It now accepts either rate
 there, and the run passes on the final netlist from two random starts, in a
-bench built the way sign-off builds it. A whole gatesim check on that bench
-was started after this run (see the README).
+bench built the way sign-off builds it. A gatesim check on the same layout
+with the corrected bench (commit 61d5941) then passed:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 432 s
 
 Figures
 -------

@@ -17,66 +17,71 @@ are in [doc/interface.rst](doc/interface.rst), the review table is
 
 ## Targets and results
 
-Figures come from the second whole sign-off run on commit d544f43
-(runs/r07_second_signoff.rst) and the project's own checks on that layout,
-unless a row names another run. Slack is the worst over the mode's paths at
-the named corner; SRAM timing rests on the kit's typical view only, so
-paths through the SRAMs are estimates.
+Figures come from the third whole sign-off run, at RTL freeze (commit
+5f76c3e; runs/r09_third_signoff.rst), and the project's own checks on that
+layout, unless a row names another run. Slack is the worst over the mode's
+paths at the named corner. The SRAMs have a typical timing view only, so
+paths through them are estimates.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at ss_100C_1v60, func_3g / func_hd / scan_shift | >= 0 | +0.897 / +0.897 / +3.261 ns | sign-off r07 |
-| Hold at ss, all modes | >= 0 | +0.308 ns (worst) | sign-off r07 |
-| Hold at ff_n40C_1v95, all modes | >= 0 | +0.031 ns (scan_shift) | sign-off r07 |
-| Setup uncertainty, hold uncertainty | 3% of period, 50 ps | in every SDC | sign-off sdc |
-| Minimum pulse width on vclk, rx_vclk, tx_vclk | 6.7 ns | sign-off pulse-width check passes; 6.614 ns high phase at the rx/tx ports at ss by the own script | sign-off r07; own clock figures |
-| vclk skew per domain and mode | <= 0.6 ns | 0.387 ns ss, 0.398 tt, 0.144 ff; scan_clk over three trees 1.69 ns at ss | own clock figures |
-| Insertion, ref_clk pin to vclk flops | <= 3.5 ns | 3G 3.80 / 2.28 / 1.37 ns, HD 4.75 / 2.76 / 1.67 ns (ss / tt / ff, latest register) | own clock figures, r06 |
+| Setup at ss_100C_1v60, func_3g / func_hd / scan_shift | >= 0 | +0.578 / +1.149 / +2.873 ns | sign-off r09 |
+| Hold at ss, all modes | >= 0 | +0.390 ns (worst, scan_shift) | sign-off r09 |
+| Hold at ff_n40C_1v95, all modes | >= 0 | +0.055 ns (worst, scan_shift) | sign-off r09 |
+| Setup and hold uncertainty | 3% of each period, 50 ps | in every SDC; sign-off sdc check passes | sign-off r09 |
+| Minimum pulse width, vclk, rx_vclk, tx_vclk | 6.7 ns | sign-off's pulse-width check passes; the own script reads 6.653 ns (ss), 6.597 (tt), 6.710 (ff) high phase at the rx/tx ports in 3G | sign-off r09, own clock figures |
+| vclk skew, each mode | <= 0.6 ns | 0.465 ns ss, 0.408 tt, 0.179 ff; scan_clk over all three trees in scan_shift 2.00 ns at ss | own clock figures r09 |
+| Insertion, ref_clk pin to vclk flops | <= 3.5 ns | 3G 3.98 / 2.36 / 1.43 ns, HD 4.93 / 2.84 / 1.73 ns (ss / tt / ff, latest register) | own clock figures r09 |
 | Latency port to port, every run and format | exactly 400 | 400 in all 12 runs | bench |
-| Rate switch under traffic | no pulse < 6.7 ns, settled in 8 ref_clk cycles, 400 again | pass on RTL and on both netlists | bench rate_switch, gatesim |
-| Static IR drop per rail, SRAMs at 5 mW | <= 3% | 0.39% (7.0 mV) | sign-off r07 |
+| Rate switch under traffic | no pulse < 6.7 ns, settled in 8 ref_clk cycles, latency 400 again | passes on the RTL and on both netlists | bench rate_switch, sign-off gatesim r09 |
+| Static IR drop per rail, SRAMs at 5 mW | <= 3% | 0.39% (6.9 mV) | sign-off r09 |
 | Video words per cycle (workload) | >= 1.0 | 1.0000 | bench |
 | INTERP_TAPS | 8 to 32 | 32 | bench |
 | Resample cycles per 48 kHz period | <= 773, <= 16 a tap | 512, 16 a tap | bench |
-| Cells | about 38,000 | 26,600 synthesized, 30,645 placed | sign-off r07, runs/r02 |
-| Utilization at first placement | 45% | 45.13% | own utilization check |
-| Outline | 2.2:1 | die 3216.32 x 1460.64 um (2.20:1), core 3196.08 x 1438.88 um | sign-off r07 |
-| DRC, LVS, antennas | clean | 0 violations, LVS 10 of 10, 0 antenna violations | sign-off r07 |
-| Coverage | 90% lines and branches | 99.3% lines, 97.6% branches | sign-off r07 |
-| Mutants | 85% of 30, 70% of 20 control | see Status | bench |
-| Power (workload, typical) | not a limit | 86.4 mW | sign-off r07 |
+| Cells | about 38,000 | 26,511 synthesized, 31,065 placed | sign-off r09, runs/r02 |
+| Utilization at first placement | 45% | 45.13% | own utilization check r09 |
+| Outline | 2.2:1 | die 3215.86 x 1460.64 um (2.20:1), core 3195.62 x 1438.88 um | sign-off r09 |
+| DRC, LVS, antennas | clean | 0 violations, LVS 10 of 10, 0 antenna violations | sign-off r09 |
+| Coverage | 90% of lines and branches | 99.3% lines, 97.6% branches | sign-off r09 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 83.3% (25 of 30), 80% (16 of 20) | runs/r08_mutants.rst |
+| Power (workload, typical corner) | not a limit | 87.3 mW | sign-off r09 |
 
 ## Status
 
-The design is not signed off: the last whole run ended SIGNOFF FAIL with 26
-checks passing. What is closed and what is open:
+The design is not signed off. The last whole run (r09) ended SIGNOFF FAIL
+with 27 checks passing, gatesim failing on one run (scan_power on the final
+netlist) and mutants open. The bench has since been corrected for that run,
+and a gatesim check on the same layout then passed all 24 items
+(runs/r09_third_signoff.rst).
 
 Closed
 - Full-size RTL of every unit, the Python reference model and a
   self-checking bench of twelve runs, all passing, with the FIGURE lines.
-- Constraints for func_3g, func_hd and scan_shift, with a written reason on
+- Constraints for func_3g, func_hd and scan_shift with a written reason on
   every exception; sign-off's sdc, constrained, exceptions, slack (90 of 90
   items), clocks and electrical checks pass in every mode and corner.
-- Floorplan, grid, scan (eight chains, shift simulation passes on the final
-  netlist), clock trees, routing, antenna repair, GDS, LVS and DRC.
-- Coverage, crossings, structure and equivalence.
+- Floorplan, power grid, scan (eight chains; the shift simulation passes on
+  the final netlist), clock trees, routing, antenna repair, GDS, DRC, LVS,
+  IR drop and the hand-off views.
+- Coverage, crossings, structure, equivalence and the RTL-to-netlist check.
+- Gate-level runs of the whole bench on the synthesized and the final
+  netlist, from three random starts and from all ones.
 
 Open (each stands in signoff/pending with its figure)
-- Insertion delay at ss: 3.80 ns (3G) and 4.75 ns (HD) against 3.5 ns;
+- Insertion delay at ss: 3.98 ns (3G) and 4.93 ns (HD) against 3.5 ns;
   tt and ff meet it (runs/r06_clock_insertion.rst).
-- High phase at the rx_vclk and tx_vclk ports in 3G: 6.614 ns at ss, 6.556
-  at tt, 6.695 at ff against 6.7 ns, by the project's clock script;
-  sign-off's own pulse-width check passes.
-- scan_clk skew over the three trees together in scan_shift: 1.69 ns at ss.
-- Mutants: see signoff/pending for the current figure.
-- The RTL-to-netlist check differs on five parser registers that synthesis
-  simplifies from reset on; they are listed under [[retimed]] with the
-  equivalence proof as the reason.
+- High phase at the rx_vclk and tx_vclk ports in 3G by the project's clock
+  script: 6.653 ns at ss and 6.597 ns at tt against 6.7 ns; sign-off's own
+  pulse-width check passes.
+- scan_clk skew over the three trees together in scan_shift: 2.00 ns at ss.
+- Mutants: 83.3% of the all-modules draw against 85%; the five survivors are
+  argued unreachable in runs/r08_mutants.rst.
+- An untested accounting case found by reading (doc/design_review.rst, P6).
 
-RTL freeze: declared at commit 5f76c3e. The die is 3216.32 x
-1460.64 um and the core 3196.08 x 1438.88 um, set by 45% utilization and the
-2.2:1 outline; the placed cell count is 30,645. From this commit on, an RTL
-change needs a reason from a report, a review or a failing test.
+RTL freeze: declared at commit 5f76c3e. The die is 3215.86 x 1460.64 um and
+the core 3195.62 x 1438.88 um, set by 45% utilization and the 2.2:1
+outline; the placed cell count is 31,065. From this commit on, an RTL change
+needs a reason from a report, a review or a failing test.
 
 ## Test command
 
