@@ -13,7 +13,6 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 set_max_transition 1.500 [current_design]
 
-
 # Each clock mux's output NAND joins two clock legs. Once a leg's clock is
 # stopped, its leg output looks like an enable of the other clock there, so
 # the timer would check a clock against a clock. The real gating checks are

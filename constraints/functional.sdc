@@ -93,16 +93,14 @@ set_false_path -hold -from [get_ports {vrst_n arst_n}]
 # Each crossing goes through a synchronizer, a Gray pointer or data held
 # under a synchronized select; the bound keeps the skew between bits of a
 # word under one period of the fastest clock.
-set video_clocks [get_clocks {ref_clk ref_div2 vclk rx_vclk tx_vclk}]
-set scan_clock [get_clocks scan_clk]
-foreach {from to} [list $video_clocks [get_clocks aclk] [get_clocks aclk] $video_clocks \
-                        $video_clocks [get_clocks hclk] [get_clocks hclk] $video_clocks \
-                        [get_clocks aclk] [get_clocks hclk] [get_clocks hclk] [get_clocks aclk] \
-                        $scan_clock $video_clocks $video_clocks $scan_clock \
-                        $scan_clock [get_clocks aclk] [get_clocks aclk] $scan_clock \
-                        $scan_clock [get_clocks hclk] [get_clocks hclk] $scan_clock] {
-  set_max_delay 10.0 -ignore_clock_latency -from $from -to $to
-  set_false_path -hold -from $from -to $to
+set domains [list [get_clocks {ref_clk ref_div2 vclk rx_vclk tx_vclk}] [get_clocks aclk] \
+               [get_clocks hclk] [get_clocks scan_clk]]
+foreach from $domains {
+  foreach to $domains {
+    if {$from eq $to} continue
+    set_max_delay 10.0 -ignore_clock_latency -from $from -to $to
+    set_false_path -hold -from $from -to $to
+  }
 }
 
 # The scan ports carry nothing in functional modes, yet stitched chains run
