@@ -60,7 +60,7 @@ views:
 
 # Synthesis
 synth: views
-	$(STAGE) synth $(SYNTH_DIR) --salt "$(SYNTH_VERSION)" --input tools/synth.tcl --input $(SDC) \
+	$(STAGE) synth $(SYNTH_DIR) --salt "$(SYNTH_VERSION)" --input tools/synth.tcl --input constraints \
 	  --input $(VIEWS_DIR) $(addprefix --input ,$(RTL_FILES)) --output $(SYNTH_DIR)/$(DESIGN).v -- \
 	  env VIEWS_DIR=$(VIEWS_DIR) $(SYNTH_RUN) $(SYNTH_DIR) $(SDC) $(RTL_FILES)
 
@@ -79,7 +79,7 @@ floorplan: synth
 # First global placement and scan chains
 place-global: floorplan
 	$(STAGE) global_place $(PLACE_DIR) --salt "$(PNR_VERSION)" $(FLOW_COMMON) --input flow/place.tcl \
-	  --input $(SDC) --input $(FLOORPLAN_DIR)/3_pdn.odb --output $(PLACE_DIR)/4_global.odb -- \
+	  --input constraints --input $(FLOORPLAN_DIR)/3_pdn.odb --output $(PLACE_DIR)/4_global.odb -- \
 	  $(call LAYOUT_ENV,$(PLACE_DIR),$(FLOORPLAN_DIR)/3_pdn.odb) PLACE_STEP=global $(PNR_RUN) flow/place.tcl
 	$(STAGE) scan_stitch $(PLACE_DIR) --salt "$(PNR_VERSION)" $(FLOW_COMMON) --input flow/scan_stitch.tcl \
 	  --input $(PLACE_DIR)/4_global.odb --output $(PLACE_DIR)/5_stitched.odb -- \
@@ -88,7 +88,7 @@ place-global: floorplan
 # Placement with the chains, repair and legal placement
 place: place-global
 	$(STAGE) detail_place $(PLACE_DIR) --salt "$(PNR_VERSION)" $(FLOW_COMMON) --input flow/place.tcl \
-	  --input $(SDC) --input $(PLACE_DIR)/5_stitched.odb --output $(PLACE_DIR)/6_placed.odb -- \
+	  --input constraints --input $(PLACE_DIR)/5_stitched.odb --output $(PLACE_DIR)/6_placed.odb -- \
 	  $(call LAYOUT_ENV,$(PLACE_DIR),$(PLACE_DIR)/5_stitched.odb) PLACE_STEP=detail $(PNR_RUN) flow/place.tcl
 
 # Timing of a stage in every mode: $(call stage_timing,STAGE,DIR,ODB,EXTRA_ENV,EXTRA_INPUTS)
@@ -112,10 +112,10 @@ cts: place
 # Global and detailed routing, parasitics of each corner
 route: cts
 	$(STAGE) global_route $(ROUTE_DIR) --salt "$(PNR_VERSION)" $(FLOW_COMMON) --input flow/route.tcl \
-	  --input $(SDC) --input $(CTS_DIR)/7_cts.odb --output $(ROUTE_DIR)/8_global.odb -- \
+	  --input constraints --input $(CTS_DIR)/7_cts.odb --output $(ROUTE_DIR)/8_global.odb -- \
 	  $(call LAYOUT_ENV,$(ROUTE_DIR),$(CTS_DIR)/7_cts.odb) ROUTE_STEP=global $(PNR_RUN) flow/route.tcl
 	$(STAGE) detail_route $(ROUTE_DIR) --salt "$(PNR_VERSION)" $(FLOW_COMMON) --input flow/route.tcl \
-	  --input $(SDC) --input $(ROUTE_DIR)/8_global.odb --output $(ROUTE_DIR)/9_routed.odb \
+	  --input constraints --input $(ROUTE_DIR)/8_global.odb --output $(ROUTE_DIR)/9_routed.odb \
 	  --output $(FINAL_DIR)/$(DESIGN).def --output $(FINAL_DIR)/$(DESIGN).v -- \
 	  $(call LAYOUT_ENV,$(ROUTE_DIR),$(ROUTE_DIR)/8_global.odb) ROUTE_STEP=detail FINAL_DIR=$(FINAL_DIR) \
 	  $(PNR_RUN) flow/route.tcl
@@ -188,9 +188,9 @@ layout-image: place
 	  $(OPENROAD) -exit scripts/layout_image.tcl
 
 # Continuous integration
-# Sign-off's source checks, bench, coverage and mutants, the flow through global placement with
-# its checks, equivalence of that netlist, sign-off's early run on the
-# stitched layout, and the floorplan targets.
+# Sign-off's source checks, bench, coverage and mutants, the flow through
+# global placement with its checks, equivalence of that netlist, sign-off's
+# early run on the stitched layout, and the floorplan targets.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 CI_CORES ?= 8
