@@ -229,7 +229,7 @@ plusargs.
      - none yet
 
 The planned cell count in the limits (76,000) was also questioned as too
-loose, since the size check allows 1.5 times it. It was kept. It is twice
-the 38,000 estimate on purpose, because synthesis settings alone move the
-count by half, and the design's own count is held to 38,000 through
-INTERP_TAPS.
+loose, since the size check allows 1.5 times it. It was first kept as twice
+the 38,000 estimate. After RTL freeze the limit became 62,000, twice the
+planned 31,000 placed cells at INTERP_TAPS = 32, because the function does
+not reach the 38,000 estimate at the top of the INTERP_TAPS range.

@@ -12,8 +12,8 @@ In 3G (SMPTE 424 Level A) vclk is ref_clk at 74.25 MHz, and in HD (SMPTE 292)
 it is ref_clk divided by two, 37.125 MHz.
 
 The block is built flat as one level, ``cowrie_aed``, in sky130_fd_sc_hd with
-six 512x32 SRAMs (sky130_sram_2kbyte_1rw1r_32x512_8) and about 38,000
-standard cells. The chip holds one instance, with the receive deserializer to
+six 512x32 SRAMs (sky130_sram_2kbyte_1rw1r_32x512_8) and about 31,000
+placed standard cells at INTERP_TAPS = 32. The chip holds one instance, with the receive deserializer to
 its west and the transmit serializer to its east. You set it up through
 32-bit AHB-Lite registers on hclk. Every port and register, and the outcome
 wherever two requests meet, is given in *Cowrie-AED interface*. How the
@@ -407,7 +407,10 @@ vclk as a toggle) the polyphase interpolator computes all 16 channels with
 one 24x18 multiplier, INTERP_TAPS taps and 32 phases. That takes
 16 x INTERP_TAPS cycles (256 at 16 taps) of the 773 cycles that HD leaves in
 each 48 kHz period. INTERP_TAPS is 16 unless trial synthesis moves it, within
-8 to 32, to bring the cell count nearest 38,000.
+8 to 32, to bring the cell count nearest 38,000. The requirements give
+38,000 as an estimate, and the function does not reach it: at
+INTERP_TAPS = 32, the top of the range, the block has about 31,000 placed
+cells, which is the planned size. No logic is added to reach the estimate.
 
 A channel whose group has fewer than INTERP_TAPS fresh samples is sent as
 audio 0 with V = 1. This holds at start-up, for a group that is absent, and
@@ -1215,6 +1218,12 @@ The top-level testbench prints figures that the sign-off goals read:
 
 Estimates
 =========
+
+The planned size is 31,000 placed cells at INTERP_TAPS = 32 (31,065 in the
+third sign-off run at RTL freeze). The size limit of 62,000 cells is twice
+that, because synthesis settings alone move the count by half. The outline
+was frozen at RTL freeze at a die of 3215.86 x 1460.64 um, and every later
+layout keeps it.
 
 The SRAMs have only a typical Liberty view (tt, 1.80 V, 25 C), which is used
 at every corner with 10% OCV. Every figure that passes through an SRAM pin

@@ -38,7 +38,7 @@ paths through them are estimates.
 | Video words per cycle (workload) | >= 1.0 | 1.0000 | bench |
 | INTERP_TAPS | 8 to 32 | 32 | bench |
 | Resample cycles per 48 kHz period | <= 773, <= 16 a tap | 512, 16 a tap | bench |
-| Cells | about 38,000 | 26,511 synthesized, 31,065 placed | sign-off r09, runs/r02 |
+| Cells | planned 31,000 placed at INTERP_TAPS = 32 (limit 62,000); the requirements' estimate of 38,000 is not reached by the function | 26,511 synthesized, 31,065 placed | sign-off r09, runs/r02 |
 | Utilization at first placement | 45% | 45.13% | own utilization check r09 |
 | Outline | 2.2:1 | die 3215.86 x 1460.64 um (2.20:1), core 3195.62 x 1438.88 um | sign-off r09 |
 | DRC, LVS, antennas | clean | 0 violations, LVS 10 of 10, 0 antenna violations | sign-off r09 |
