@@ -546,7 +546,7 @@ Units
      - Clock
      - Planned cells
    * - clock_reset
-     - divider, rate mux, three scan muxes, reset synchronizers
+     - divider, three-leg vclk mux, aclk and hclk scan muxes, reset synchronizers
      - ref_clk, all
      - 300
    * - video_front_end
@@ -649,11 +649,11 @@ Clocks and modes
      - 13.468 ns
      - divider, rate-mux control, vclk in 3G
    * - ref_div2
-     - divider output, after one clock buffer
+     - divider output
      - 26.936 ns
      - rate-mux control, vclk in HD
    * - vclk
-     - output of the vclk scan mux
+     - output of the vclk mux
      - 13.468 ns (3G), 26.936 ns (HD)
      - every video register and the ten SRAM clock pins on vclk
    * - rx_vclk, tx_vclk
@@ -674,25 +674,42 @@ Clocks and modes
      - every scan register in scan shift
 
 The vclk path runs from the ref_clk pin through the divider (a toggle
-flip-flop on ref_clk with one small clock buffer after it, which carries
-ref_div2), the rate mux (ref_clk or ref_div2), the vclk scan mux
-(functional clock or scan_clk) and one tree. aclk and hclk each pass only a
-scan mux. rx_vclk and tx_vclk leave the tree at the depth of the I/O
+flip-flop on ref_clk, whose output is ref_div2) and one three-leg mux into
+one tree. The mux has a leg for ref_clk (3G), one for ref_div2 (HD) and one
+for scan_clk (test_mode). No buffer stands between the divider and its leg,
+and the divider flip-flop is sized for its few loads (its leg, the HD leg's
+enable flip-flop and its own toggle gate). aclk and hclk each pass a
+two-leg scan mux. rx_vclk and tx_vclk leave the tree at the depth of the I/O
 registers, through clock buffers.
 
-Every mux is built from kit cells as two NAND legs into a NAND. An edge then
-passes one rising and one falling transition in each mux, so the duty cycle
-is kept. Each leg is enabled by a flip-flop on the falling edge of that leg's
-clock. Because ref_clk and ref_div2 come from one root, the rate mux uses one
-enable flip-flop per leg and the hand-off between them is timed as ordinary
-paths. In each scan mux, test_mode clears asynchronously the enable of the
-leg that it turns off, and the leg that it turns on is enabled through a
-two-stage synchronizer in that leg's own clock. Scan entry then needs only
-scan_clk, and scan exit and power-up need only the functional clock.
+Every mux is built from kit cells as NAND2 legs into one NAND (NAND3 for
+vclk, NAND2 for aclk and hclk). An edge then passes one rising and one
+falling transition in each mux, so the duty cycle is kept. Each leg is
+enabled by a flip-flop on the falling edge of that leg's clock, so a leg is
+opened and closed only while its clock is low. The enables reach the legs as
+clock-gating checks in every mode.
 
-The remaining registers of clock_reset (divider, rate-mux enables, running
+In the vclk mux, the ref_clk and ref_div2 legs come from one root, so their
+enables hand over to each other as ordinary timed paths, with one flip-flop
+per leg. A leg opens only once the other rate leg's enable is clear. Each of
+the two rate enables is also cleared asynchronously while test_mode is 1.
+The scan leg opens through a two-stage synchronizer in scan_clk once both
+rate enables are clear, and test_mode going to 0 clears it asynchronously.
+The rate legs open again only after a two-stage synchronizer on the falling
+edge of ref_clk has seen the scan leg's enable clear. Scan entry then needs
+only scan_clk, and scan exit and power-up need only ref_clk.
+
+Each scan mux for aclk and hclk works the same way with two legs: test_mode
+clears the enable of the leg that it turns off asynchronously, and the leg
+that it turns on is enabled through a two-stage synchronizer in that leg's
+own clock.
+
+The remaining registers of clock_reset (divider, rate enables, running
 rate) take a synchronous reset from vrst_n synchronized to ref_clk, so a reset can
-lengthen a low phase but never cut a pulse short.
+lengthen a low phase but never cut a pulse short. At power-up the rate
+enables can start in any state. If both start at 1, both clear at their next
+falling edges and the selected leg then opens. vclk may carry one short
+phase in that time, before any reset is released.
 
 Duty cycle
 ----------
@@ -712,8 +729,8 @@ rules follow:
   and the difference cancels.
 
 The 6.7 ns holds in operation and through a rate switch. It does not hold
-across a change of test_mode: each scan mux closes the leg it turns off at
-once, without that leg's clock, so that scan entry needs only scan_clk and
+across a change of test_mode: each mux closes the legs that test_mode turns
+off at once, without their clocks, so that scan entry needs only scan_clk and
 scan exit only the functional clock (design review R3), and the phase in
 progress at that moment can be cut. The bench exempts exactly that phase.
 
@@ -743,12 +760,13 @@ Each mode has its own constraint file.
      - 1
      - every scan register on scan_clk (40 ns)
 
-test_mode and scan_en are held by case analysis. The rate mux select is
+test_mode and scan_en are held by case analysis. The rate enables are
 never held that way, because that would remove the clock-gating checks on
-its legs. Instead the inactive leg's clock is stopped at that leg's NAND
-output (set_sense -stop_propagation), and vclk is a generated clock on the
-scan mux output with the live leg's clock as its master. The selects of both
-legs are then timed as clock-gating checks in both functional modes. In
+their legs. Instead the clock of each leg that the mode does not use is
+stopped at that leg's NAND output (set_sense -stop_propagation), and vclk is
+a generated clock on the vclk mux output with the live leg's clock as its
+master. The enables of all three legs are then timed as clock-gating checks
+in every mode. In
 scan_shift, ref_clk, ref_div2, aclk and hclk stay defined, because they clock
 the muxes' own enable flip-flops, which are not on a chain. The setup
 uncertainty is 3% of each period (0.404 ns for vclk in 3G) and hold
@@ -775,7 +793,7 @@ reset of hclk alone never changes the rate of live video.
 A switch starts at the first ref_clk edge at which a write event has brought
 a synchronized RATE that differs from the running rate. It ends at the
 rising edge that completes the first full vclk period at the new rate, at
-the scan mux output and at rx_vclk and tx_vclk. It must take at most 8
+the vclk mux output and at rx_vclk and tx_vclk. It must take at most 8
 ref_clk cycles and give no high or low phase under 6.7 ns. With the enables
 described in `Clocks and modes`_ it takes at most 5:
 
