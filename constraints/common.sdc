@@ -13,8 +13,8 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 set_max_transition 1.500 [current_design]
 
-# Each clock mux's output NAND joins two clock legs. Once a leg's clock is
-# stopped, its leg output looks like an enable of the other clock there, so
+# Each clock mux's output gates join clock legs. Once a leg's clock is
+# stopped, its leg output looks like an enable of another clock there, so
 # the timer would check a clock against a clock. The real gating checks are
-# at the leg NANDs, where each select meets its own clock.
-set_disable_inferred_clock_gating [get_cells {u_clock_reset.u_rate_mux.u_out u_clock_reset.u_vclk_mux.u_out u_clock_reset.u_aclk_mux.u_out u_clock_reset.u_hclk_mux.u_out}]
+# at the leg NANDs, where each enable meets its own clock.
+set_disable_inferred_clock_gating [get_cells {u_clock_reset.u_vclk_mux.u_join u_clock_reset.u_vclk_mux.u_out u_clock_reset.u_aclk_mux.u_out u_clock_reset.u_hclk_mux.u_out}]

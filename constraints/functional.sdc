@@ -5,15 +5,15 @@ source /opt/signoff/sdc.tcl
 # ref_clk pin and the divider
 create_clock -name ref_clk -period 13.468 [get_ports ref_clk]
 create_generated_clock -name ref_div2 -source [get_ports ref_clk] -divide_by 2 \
-  [get_pins u_clock_reset.u_ref_div2_buf/X]
+  [get_pins u_clock_reset.u_divider/Q]
 
-# Stop the idle leg of the rate mux. Case analysis on the select would also
-# remove the clock-gating checks on both legs, so the clock is stopped at the
-# leg's NAND output instead and both selects stay timed.
+# Stop the idle rate leg of the vclk mux. Case analysis on its enable would
+# also remove the clock-gating checks on the legs, so the clock is stopped at
+# the leg's NAND output instead and every enable stays timed.
 set_sense -type clock -stop_propagation -clocks [get_clocks $rate_idle] \
   [get_pins $rate_stop_leg]
 
-# vclk at the scan mux output, from the live leg
+# vclk at the vclk mux output, from the live leg
 create_generated_clock -name vclk -source $rate_source -master_clock $rate_master \
   -divide_by 1 -combinational [get_pins u_clock_reset.u_vclk_mux.u_out/Y]
 
@@ -33,7 +33,7 @@ create_clock -name scan_clk -period 40.000 [get_ports scan_clk]
 # Stop scan_clk at each scan leg's NAND output, since test_mode keeps those
 # legs closed in functional modes.
 set_sense -type clock -stop_propagation -clocks [get_clocks scan_clk] \
-  [get_pins {u_clock_reset.u_vclk_mux.u_leg_b/Y u_clock_reset.u_aclk_mux.u_leg_b/Y u_clock_reset.u_hclk_mux.u_leg_b/Y}]
+  [get_pins {u_clock_reset.u_vclk_mux.u_leg_c/Y u_clock_reset.u_aclk_mux.u_leg_b/Y u_clock_reset.u_hclk_mux.u_leg_b/Y}]
 
 # margins: 3% of each period for setup, 50 ps for hold
 set_clock_uncertainty -setup 0.404 [get_clocks ref_clk]

@@ -6,7 +6,7 @@ source /opt/signoff/sdc.tcl
 # not on a chain.
 create_clock -name ref_clk -period 13.468 [get_ports ref_clk]
 create_generated_clock -name ref_div2 -source [get_ports ref_clk] -divide_by 2 \
-  [get_pins u_clock_reset.u_ref_div2_buf/X]
+  [get_pins u_clock_reset.u_divider/Q]
 create_clock -name aclk -period 40.690 [get_ports aclk]
 create_clock -name hclk -period 20.000 [get_ports hclk]
 create_clock -name scan_clk -period 40.000 [get_ports scan_clk]
@@ -14,17 +14,11 @@ create_clock -name scan_clk -period 40.000 [get_ports scan_clk]
 # Every root is on scan_clk, so the functional clocks stop at the scan
 # muxes' functional legs.
 set_sense -type clock -stop_propagation -clocks [get_clocks {ref_clk ref_div2}] \
-  [get_pins u_clock_reset.u_vclk_mux.u_leg_a/Y]
+  [get_pins {u_clock_reset.u_vclk_mux.u_leg_a/Y u_clock_reset.u_vclk_mux.u_leg_b/Y}]
 set_sense -type clock -stop_propagation -clocks [get_clocks aclk] \
   [get_pins u_clock_reset.u_aclk_mux.u_leg_a/Y]
 set_sense -type clock -stop_propagation -clocks [get_clocks hclk] \
   [get_pins u_clock_reset.u_hclk_mux.u_leg_a/Y]
-
-# The rate mux stays at its reset rate, 3G, while scan shifts, so the
-# ref_div2 leg is stopped as in func_3g. Both legs' selects stay timed as
-# clock-gating checks.
-set_sense -type clock -stop_propagation -clocks [get_clocks ref_div2] \
-  [get_pins u_clock_reset.u_rate_mux.u_leg_b/Y]
 
 # vclk and the forwarded clocks carry scan_clk
 create_generated_clock -name vclk -source [get_ports scan_clk] -master_clock scan_clk \

@@ -6,7 +6,10 @@ This table keeps the faults found in the plan before design work and in the
 project's own runs since. Rows R1 to R15 are the findings of the review of
 the plan against the requirements. Rows S1 to S4 come from a second reading
 of the plan's cases, made after the packet placement and de-embedding rules
-had changed. Rows P1 to P6 are faults that the project's own bench, checks,
+had changed. Rows C1 to C11 come from a reading of the three-leg vclk mux
+(section Clocks and modes) against the requirements, made before it was
+built, which worked the rate switch, scan entry and exit, power-up and
+vrst_n through it. Rows P1 to P6 are faults that the project's own bench, checks,
 sign-off runs and reading found. For each row the table gives the failing case, its
 severity, the fix now in *Cowrie-AED specification* (or why there is none)
 and the bench run or check that covers it. Bench runs are named by their
@@ -178,6 +181,96 @@ plusargs.
      - The TRS phase is found on every line and carried in the delay-line
        word, and the CRC check and regeneration work in both phases.
      - bench run test=hd_720p24
+   * - C1
+     - A NAND3 output stage has a falling edge 40 to 80 ps slower than
+       its rising edge at ss, which takes the 3G low phase under 6.7 ns.
+     - high
+     - The ref_clk leg meets a NAND2 output alone, and the ref_div2 and
+       scan_clk legs are joined by an AND2 ahead of it.
+     - bench run test=rate_switch; own clock figures (high and low
+       phase)
+   * - C2
+     - With the divider held through vrst_n and the HD enable left at 1
+       (at power-up, or when the running rate follows RATE to 3G during
+       the reset), the HD enable gets no clock edge to clear, so vclk
+       stops in 3G.
+     - high
+     - A flag set while the divider is held low clears the HD enable
+       asynchronously, while ref_div2 is low.
+     - own four-state reset simulation (power-up with every enable
+       unknown); a rate change to 3G during vrst_n in HD is not yet run
+   * - C3
+     - The reset values of the rate enables and the divider were not
+       stated.
+     - low
+     - The rate enables take no reset from vrst_n (the HD enable is
+       cleared while the divider is held, row C2), and the divider resets
+       to 0.
+     - section Clocks and modes
+   * - C4
+     - An asynchronously asserted reset at the divider's input could
+       leave a runt ref_div2 phase.
+     - medium
+     - The ref_clk registers take vrst_n through a two-stage ref_clk
+       synchronizer with no asynchronous reset, so assertion and release
+       are both synchronous.
+     - bench run test=reset_min
+   * - C5
+     - A scan leg opened by "both rate enables clear" could open in
+       functional mode during a 3G to HD hand-off, and merged two clocks
+       ahead of its synchronizer.
+     - high
+     - The scan leg's synchronizer takes test_mode alone and is held
+       clear while test_mode is 0.
+     - bench run test=scan_power; sign-off crossings check
+   * - C6
+     - At scan exit with a scan leg that never opened, the rate enables'
+       clear could release with a 1 at their inputs at any moment
+       against ref_clk.
+     - medium
+     - The ref_clk synchronizer is held at "scan leg open" while
+       test_mode is 1, so the rate enables see a 0 when their clear
+       releases.
+     - bench run test=scan_power
+   * - C7
+     - The plan held a write event until a running switch ended, but no
+       busy condition was defined, and the running rate's edge and the
+       HD request's timing were not stated.
+     - medium
+     - A write event during a switch loads the running rate at once, and
+       the enables hand over by the same rules. The running rate is on
+       the rising edge of ref_clk, and each request reaches its enable
+       half a period ahead.
+     - bench run test=rate_switch
+   * - C8
+     - The insertion-delay budget still named the ref_div2 buffer and
+       two muxes.
+     - low
+     - The budget is derived again for the new root and tree (section
+       Clock tree and insertion delay).
+     - own clock figures
+   * - C9
+     - The constraints for the new mux were not stated: scan_clk in the
+       functional modes, the generated clock on the divider's Q pin, the
+       bounded crossings.
+     - low
+     - Stated in section Modes.
+     - sign-off sdc, constrained and exceptions checks
+   * - C10
+     - The clock control flip-flops must not be on a scan chain, and the
+       ref_clk registers have no chain domain.
+     - medium
+     - The clock control flip-flops are not on a chain, and their faults
+       are covered by the bench's rate-switch and scan runs.
+     - make own-scan-shift; bench runs test=rate_switch and
+       test=scan_power
+   * - C11
+     - At power-up both rate enables may start at 1, which gives one
+       long high phase rather than a short one, and reaches the PHYs.
+     - low
+     - vrst_n must be asserted at power-up, and the integration notes
+       say that the PHYs may see that phase.
+     - integration notes
    * - P1
      - The line CRC was first defined over the whole line from the first HANC
        word. SMPTE 292 covers the active line through LN1, so every line

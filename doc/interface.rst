@@ -596,13 +596,14 @@ When requests meet
    * - Case
      - Outcome
    * - A CTRL write while a rate switch is running
-     - The switch runs to its end unchanged. The write event is held and
-       taken at the ref_clk edge after the switch ends. The running rate
-       then loads the RATE value of that time. If it differs, a second
-       switch starts at that edge, with its own limit of 8 ref_clk cycles.
-       If not, nothing happens.
+     - The running rate loads the new RATE at once. The clock mux hands
+       over to that rate, with no vclk, rx_vclk or tx_vclk phase under
+       6.7 ns, and the switch ends within 8 ref_clk cycles of the second
+       write event. A write that restores the old rate may end the switch
+       with the old rate still running.
    * - Several CTRL writes during one switch
-     - They make one held write event, which takes the last RATE written.
+     - Each is a write event, and the last RATE written is the rate that
+       runs when the switch ends.
    * - A CTRL write that leaves RATE unchanged
      - No switch. The clocks are not disturbed.
    * - A CTRL write during vrst_n

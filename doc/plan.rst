@@ -647,11 +647,11 @@ Clocks and modes
    * - ref_clk
      - pin, 74.25 MHz genlocked VCXO
      - 13.468 ns
-     - divider, rate-mux control, vclk in 3G
+     - divider, rate enables, vclk in 3G
    * - ref_div2
-     - divider output
+     - divider output (a generated clock on its Q pin)
      - 26.936 ns
-     - rate-mux control, vclk in HD
+     - HD enable, vclk in HD
    * - vclk
      - output of the vclk mux
      - 13.468 ns (3G), 26.936 ns (HD)
@@ -677,39 +677,67 @@ The vclk path runs from the ref_clk pin through the divider (a toggle
 flip-flop on ref_clk, whose output is ref_div2) and one three-leg mux into
 one tree. The mux has a leg for ref_clk (3G), one for ref_div2 (HD) and one
 for scan_clk (test_mode). No buffer stands between the divider and its leg,
-and the divider flip-flop is sized for its few loads (its leg, the HD leg's
-enable flip-flop and its own toggle gate). aclk and hclk each pass a
-two-leg scan mux. rx_vclk and tx_vclk leave the tree at the depth of the I/O
-registers, through clock buffers.
+and the divider flip-flop (dfxtp_2) is sized for its few loads (its leg, the
+HD leg's enable flip-flop and its own toggle gate). aclk and hclk each pass
+a two-leg scan mux. rx_vclk and tx_vclk leave the tree at the depth of the
+I/O registers, through clock buffers.
 
-Every mux is built from kit cells as NAND2 legs into one NAND (NAND3 for
-vclk, NAND2 for aclk and hclk). An edge then passes one rising and one
-falling transition in each mux, so the duty cycle is kept. Each leg is
-enabled by a flip-flop on the falling edge of that leg's clock, so a leg is
-opened and closed only while its clock is low. The enables reach the legs as
-clock-gating checks in every mode.
+Every mux is built from kit cells with a NAND2 leg for each clock. An edge
+on the ref_clk leg passes the leg's NAND2 and the output NAND2, one rising
+and one falling transition, so the 3G duty cycle is kept. The ref_div2 and
+scan_clk legs are joined by an AND2 ahead of the output NAND2. That stage
+has unequal edges, but HD and scan_clk phases are twice as long or more. A
+NAND3 output was rejected, because its falling edge at ss is 40 to 80 ps
+slower than its rising edge, which is more than the 34 ps that the 3G low
+phase allows. In the aclk and hclk scan muxes both legs meet the output
+NAND2 directly. Each leg is enabled by a flip-flop on the falling edge of
+that leg's clock, so a leg is opened and closed only while its clock is low.
+The enables reach the legs as clock-gating checks in every mode.
 
 In the vclk mux, the ref_clk and ref_div2 legs come from one root, so their
 enables hand over to each other as ordinary timed paths, with one flip-flop
-per leg. A leg opens only once the other rate leg's enable is clear. Each of
-the two rate enables is also cleared asynchronously while test_mode is 1.
-The scan leg opens through a two-stage synchronizer in scan_clk once both
-rate enables are clear, and test_mode going to 0 clears it asynchronously.
-The rate legs open again only after a two-stage synchronizer on the falling
-edge of ref_clk has seen the scan leg's enable clear. Scan entry then needs
-only scan_clk, and scan exit and power-up need only ref_clk.
+per leg and no reset of their own. A leg opens only once the other rate leg's enable is
+clear. The running rate is a register on the rising edge of ref_clk. The
+3G enable samples it on the falling edge of ref_clk, and the HD request is
+launched on the falling edge of ref_clk and sampled on the falling edge of
+ref_div2, which follows a rising edge of ref_clk. Each request therefore
+reaches its enable half a ref_clk period ahead.
+
+While test_mode is 1, both rate enables are cleared asynchronously and a
+two-stage synchronizer on the falling edge of ref_clk is held at "scan leg
+open". The scan leg's enable is held clear while test_mode is 0, and opens
+through its own two-stage synchronizer two falling edges of scan_clk after
+test_mode rises. When test_mode falls, the scan enable clears at once, and
+the rate enables, which then see a 0 at their inputs, open only after the
+ref_clk synchronizer has passed "scan leg closed" through both of its
+stages. Scan entry therefore needs only scan_clk, and scan exit and power-up
+need only ref_clk.
 
 Each scan mux for aclk and hclk works the same way with two legs: test_mode
 clears the enable of the leg that it turns off asynchronously, and the leg
 that it turns on is enabled through a two-stage synchronizer in that leg's
 own clock.
 
-The remaining registers of clock_reset (divider, rate enables, running
-rate) take a synchronous reset from vrst_n synchronized to ref_clk, so a reset can
-lengthen a low phase but never cut a pulse short. At power-up the rate
-enables can start in any state. If both start at 1, both clear at their next
-falling edges and the selected leg then opens. vclk may carry one short
-phase in that time, before any reset is released.
+vrst_n reaches the ref_clk registers of clock_reset through a two-stage
+ref_clk synchronizer with no asynchronous reset, so both its assertion and
+its release are synchronous to ref_clk. The divider resets to 0. While it
+is held, the HD enable gets no clock edge, so it is cleared asynchronously
+by a flag that a falling edge of ref_clk sets once the divider is held low
+and clears at the first falling edge after the release, both while ref_div2
+is low. The ref_clk leg can then open in 3G during vrst_n, whatever state
+the HD enable had. A reset can therefore lengthen a low phase but never cut
+a pulse short.
+
+The clock_reset flip-flops that control the clocks (divider, running rate,
+the mux enables and their synchronizers) are not on a scan chain, because
+shifting them would stop or switch the clock that shifts the chain. Their
+faults are covered by the bench's rate-switch and scan runs only.
+
+At power-up the rate enables can start in any state. If both start at 1,
+both legs are open for up to half a ref_clk cycle and one long high phase
+(up to 1.5 ref_clk periods) reaches vclk, rx_vclk and tx_vclk, after which
+both clear and the selected leg opens. vrst_n must be asserted at power-up,
+so the block's registers ignore that phase. The PHYs may see it.
 
 Duty cycle
 ----------
@@ -766,7 +794,11 @@ their legs. Instead the clock of each leg that the mode does not use is
 stopped at that leg's NAND output (set_sense -stop_propagation), and vclk is
 a generated clock on the vclk mux output with the live leg's clock as its
 master. The enables of all three legs are then timed as clock-gating checks
-in every mode. In
+in every mode. In the functional modes scan_clk is defined too, and stopped
+at its leg's NAND output, so that the scan enable's gating check stays. The
+divider's feedback through its toggle gate is an ordinary timed path. The
+crossings into and out of the mux's two synchronizers are bounded like
+every other crossing (section Timing budgets). In
 scan_shift, ref_clk, ref_div2, aclk and hclk stay defined, because they clock
 the muxes' own enable flip-flops, which are not on a chain. The setup
 uncertainty is 3% of each period (0.404 ns for vclk in 3G) and hold
@@ -821,6 +853,11 @@ described in `Clocks and modes`_ it takes at most 5:
      - 3 or 4
 
 During the hand-off vclk is only held low for longer, so no phase is short.
+A write event during a switch loads the running rate at once, as at any
+other time, and the enables hand over to the newest rate by the same rules.
+vclk is then again only held low for longer, and the switch to the last rate
+written ends within 8 ref_clk cycles of that write event.
+
 Video in flight keeps its 400-cycle latency, and the receive PHY reports its
 own format on rx_format.
 

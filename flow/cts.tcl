@@ -63,18 +63,18 @@ set bare_nets {}
 foreach port [list ref_clk $scan_clock_port] {
   lappend bare_nets [[$block findBTerm $port] getNet]
 }
-lappend bare_nets [[[$block findInst $divider_buffer] findITerm X] getNet]
+lappend bare_nets [[[$block findInst $divider] findITerm Q] getNet]
 set_cts_config -skip_nets $bare_nets
 
 # Keep the clock path's own cells
-# The divider, its buffer and the mux NANDs are sized for equal edges, which the 6.7 ns pulse
+# The divider and the mux cells are sized for equal edges, which the 6.7 ns pulse
 # target needs. They are kept before the tree is built, because the steps up to the repairs
 # otherwise shrink the output NANDs to nand2_1 and build a tree between the two muxes.
 set fixed_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp {^u_clock_reset\.u_(vclk|aclk|hclk|rate)_mux\.u_(leg_a|leg_b|out)$} $name]
-      || $name in [list $divider $divider_buffer]} {
+  if {[regexp {^u_clock_reset\.u_(vclk|aclk|hclk)_mux\.u_(leg_a|leg_b|leg_c|join|out)$} $name]
+      || $name eq $divider} {
     lappend fixed_cells $name
   }
 }
@@ -149,10 +149,13 @@ foreach {port iterm} $detached {
 foreach {clock root} $clock_roots {
   set root_inst [$block findInst $root]
   set location [$root_inst getLocation]
-  foreach leg {u_leg_a u_leg_b} {
+  foreach leg {u_leg_a u_leg_b u_leg_c u_join} {
     set leg_inst [$block findInst [regsub {u_out$} $root $leg]]
     if {$leg_inst eq "NULL"} {
-      error "cts: no $leg beside $root"
+      if {$leg in {u_leg_a u_leg_b}} {
+        error "cts: no $leg beside $root"
+      }
+      continue
     }
     $leg_inst setLocation [lindex $location 0] [lindex $location 1]
   }

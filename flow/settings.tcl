@@ -48,13 +48,13 @@ set fast_rc_rules $rc_rules_dir/rules.openrcx.sky130A.min.calibre
 
 # Clock tree
 # Each root is the output NAND of a clock mux. The forwarded clocks' buffers hang off the vclk root.
+# The divider drives the vclk mux's ref_div2 leg directly.
 set clock_roots {
   vclk u_clock_reset.u_vclk_mux.u_out
   aclk u_clock_reset.u_aclk_mux.u_out
   hclk u_clock_reset.u_hclk_mux.u_out
 }
 set divider u_clock_reset.u_divider
-set divider_buffer u_clock_reset.u_ref_div2_buf
 set forwarded_clocks {
   rx_vclk u_clock_reset.u_rx_vclk_buf
   tx_vclk u_clock_reset.u_tx_vclk_buf

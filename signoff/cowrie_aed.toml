@@ -53,8 +53,8 @@ reason = "scan chain tails reach scan_out, which carries nothing in functional m
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_registers.a_acknowledge", "u_ahb_registers.ctrl_rate", "u_ahb_registers.ctrl_rate_toggle", "u_ahb_registers.h_audio_request", "u_ahb_registers.h_video_request", "u_ahb_registers.v_acknowledge", "u_audio_resampler.fill_bank", "u_clock_reset.running_rate", "u_clock_reset.u_aclk_mux.u_enable_a", "u_clock_reset.u_aclk_mux.u_enable_b", "u_clock_reset.u_hclk_mux.u_enable_a", "u_clock_reset.u_hclk_mux.u_enable_b", "u_clock_reset.u_vclk_mux.u_enable_a", "u_clock_reset.u_vclk_mux.u_enable_b", "u_embed_fifo.read_gray", "u_embed_fifo.write_gray", "u_tdm_transmitter.frame_toggle"]
-reason = "request and acknowledge toggles, the rate level and its write toggle, the resampler's bank-done toggle, the 48 kHz frame toggle, the embed FIFO's Gray pointers, and each scan mux's leg enable into the other leg's clock"
+from = ["u_ahb_registers.a_acknowledge", "u_ahb_registers.ctrl_rate", "u_ahb_registers.ctrl_rate_toggle", "u_ahb_registers.h_audio_request", "u_ahb_registers.h_video_request", "u_ahb_registers.v_acknowledge", "u_audio_resampler.fill_bank", "u_clock_reset.running_rate", "u_clock_reset.u_aclk_mux.u_enable_a", "u_clock_reset.u_aclk_mux.u_enable_b", "u_clock_reset.u_hclk_mux.u_enable_a", "u_clock_reset.u_hclk_mux.u_enable_b", "u_clock_reset.u_vclk_mux.u_enable_c", "u_embed_fifo.read_gray", "u_embed_fifo.write_gray", "u_tdm_transmitter.frame_toggle"]
+reason = "request and acknowledge toggles, the rate level and its write toggle, the resampler's bank-done toggle, the 48 kHz frame toggle, the embed FIFO's Gray pointers, each scan mux's leg enable into the other leg's clock, and the vclk mux's scan leg enable into ref_clk"
 
 [[crossing]]
 scheme = "reset"
