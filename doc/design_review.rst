@@ -186,7 +186,7 @@ plusargs.
        its rising edge at ss, which takes the 3G low phase under 6.7 ns.
      - high
      - The ref_clk leg meets a NAND2 output alone, and the ref_div2 and
-       scan_clk legs are joined by an AND2 ahead of it.
+       scan_clk legs are joined by a NAND2 and an inverter ahead of it.
      - bench run test=rate_switch; own clock figures (high and low
        phase)
    * - C2

@@ -685,11 +685,11 @@ I/O registers, through clock buffers.
 Every mux is built from kit cells with a NAND2 leg for each clock. An edge
 on the ref_clk leg passes the leg's NAND2 and the output NAND2, one rising
 and one falling transition, so the 3G duty cycle is kept. The ref_div2 and
-scan_clk legs are joined by an AND2 ahead of the output NAND2. That stage
-has unequal edges, but HD and scan_clk phases are twice as long or more. A
-NAND3 output was rejected, because its falling edge at ss is 40 to 80 ps
-slower than its rising edge, which is more than the 34 ps that the 3G low
-phase allows. In the aclk and hclk scan muxes both legs meet the output
+scan_clk legs are joined by a NAND2 and an inverter ahead of the output
+NAND2. That join has unequal edges, but HD and scan_clk phases are twice
+as long or more. A NAND3 output was rejected, because its falling edge at
+ss is 40 to 80 ps slower than its rising edge, which is more than the 34 ps
+that the 3G low phase allows. In the aclk and hclk scan muxes both legs meet the output
 NAND2 directly. Each leg is enabled by a flip-flop on the falling edge of
 that leg's clock, so a leg is opened and closed only while its clock is low.
 The enables reach the legs as clock-gating checks in every mode.

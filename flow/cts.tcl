@@ -73,7 +73,7 @@ set_cts_config -skip_nets $bare_nets
 set fixed_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp {^u_clock_reset\.u_(vclk|aclk|hclk)_mux\.u_(leg_a|leg_b|leg_c|join|out)$} $name]
+  if {[regexp {^u_clock_reset\.u_(vclk|aclk|hclk)_mux\.u_(leg_a|leg_b|leg_c|join|join_inv|out)$} $name]
       || $name eq $divider} {
     lappend fixed_cells $name
   }
@@ -149,7 +149,7 @@ foreach {port iterm} $detached {
 foreach {clock root} $clock_roots {
   set root_inst [$block findInst $root]
   set location [$root_inst getLocation]
-  foreach leg {u_leg_a u_leg_b u_leg_c u_join} {
+  foreach leg {u_leg_a u_leg_b u_leg_c u_join u_join_inv} {
     set leg_inst [$block findInst [regsub {u_out$} $root $leg]]
     if {$leg_inst eq "NULL"} {
       if {$leg in {u_leg_a u_leg_b}} {
