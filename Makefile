@@ -104,7 +104,7 @@ endef
 
 # Clock trees and repair
 cts: place
-	$(STAGE) cts $(CTS_DIR) --salt "$(PNR_VERSION)" $(FLOW_COMMON) --input flow/cts.tcl \
+	$(STAGE) cts $(CTS_DIR) --salt "$(PNR_VERSION)" $(FLOW_COMMON) --input flow/cts.tcl --input flow/clock_drivers.tcl \
 	  --input constraints --input $(PLACE_DIR)/6_placed.odb --output $(CTS_DIR)/7_cts.odb -- \
 	  $(call LAYOUT_ENV,$(CTS_DIR),$(PLACE_DIR)/6_placed.odb) $(PNR_RUN) flow/cts.tcl
 	$(call stage_timing,cts,$(CTS_DIR),$(CTS_DIR)/7_cts.odb,FLOW_PARASITICS=estimate)

@@ -143,6 +143,9 @@ foreach {port iterm} $detached {
   }
 }
 
+# Size the drivers of the ports and SRAMs for equal edges
+source [file join [file dirname [info script]] clock_drivers.tcl]
+
 # Keep each clock mux together
 # The tree builder moves a mux's output NAND towards its sinks. Its legs follow it, so the
 # leg outputs stay short, and the bare nets from the clock pins get repeaters instead.
