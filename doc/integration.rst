@@ -83,6 +83,24 @@ too.
 aclk and hclk come from the audio PLL and the AHB fabric and are unrelated to
 ref_clk. scan_clk is used in scan shift alone.
 
+Duty cycle of ref_clk
+---------------------
+
+In 3G every phase of ref_clk reaches vclk, rx_vclk and tx_vclk, less what the
+block's own clock path takes from it. On the routed layout of commit d931703,
+``make own-clock-edges`` found that path shortening the high phase by up to
+29 ps (an SRAM clock pin at ss_100C_1v60) and the low phase by up to 29 ps
+(rx_vclk and an SRAM clock pin at tt_025C_1v80 with the fast extraction).
+Only 5 ps of the 34 ps margin is then left for ref_clk, so each phase of
+ref_clk at the block's pin, after the chip's own clock path, must be between
+6.729 and 6.739 ns, which is a duty cycle of 50% within 0.04%. In HD the
+divider makes both edges of vclk from rising edges of ref_clk, and the duty
+cycle of ref_clk does not reach vclk.
+
+The block's registers are not yet inside this margin. Their clock tree
+shortens the high phase by up to 108 ps at ss, so no duty cycle of ref_clk
+keeps every register at 6.7 ns on that layout.
+
 
 Resets
 ======
