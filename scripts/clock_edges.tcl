@@ -160,16 +160,18 @@ set fall_time [expr {[lindex [[get_clocks $clock] waveform] 1] * 1e9}]
 set port_pins [lmap port $ports {sta::get_port_pin [get_ports $port]}]
 
 # Take the SRAM clock pins on vclk
-# The embedding FIFOs' write ports are on aclk and are left out.
+# The embedding FIFOs' write ports are on aclk and are left out. A pin without any clock
+# stays in, so that it fails.
+set clock_names [lmap item [all_clocks] {get_name $item}]
 set sram_pins {}
 set other_pins 0
 foreach cell [get_cells -hierarchical -filter "ref_name==$sram_master"] {
   foreach name $sram_clock_pins {
     set pin [get_pins [get_full_name $cell]/$name]
-    if {[arrival $pin rise $clock ^] ne ""} {
-      lappend sram_pins $pin
-    } else {
+    if {[arrival $pin rise $clock ^] eq "" && [arrival $pin rise $clock_names ^] ne ""} {
       incr other_pins
+    } else {
+      lappend sram_pins $pin
     }
   }
 }
