@@ -18,6 +18,7 @@ parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE held
 parser.add_argument("--remove-port", action="append", default=[], help="output taken off the netlist copy")
 parser.add_argument("--findings", required=True, help="findings of the reference")
 parser.add_argument("--wall", type=int, default=1800, help="budget in seconds")
+parser.add_argument("--threads", type=int, default=8)
 args = parser.parse_args()
 
 work = Path(args.work)
@@ -75,7 +76,7 @@ clock: [{clocks}]
 control_rule: off
 constants: {{{constants}}}
 hints: ['in/stages']
-threads: 8
+threads: {args.threads}
 budget_wall_s: {args.wall}
 report_json: 'report.json'
 log_file: 'eqcheck.log'

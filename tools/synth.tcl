@@ -4,7 +4,7 @@ lassign $argv out_dir sdc_file
 set rtl_files [lrange $argv 2 end]
 file mkdir $out_dir
 
-set_thread_count 8
+set_thread_count $::env(SYNTH_THREADS)
 
 # Read libraries
 # The SRAM views are the flow's run-time copies, without the 0.04 ns pin slew limit that no cell meets.

@@ -8,11 +8,14 @@ SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
 PNR_VERSION := $(shell $(PNR) --version 2>/dev/null)
 EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null)
 
+# Threads of every tool
+TOOL_THREADS ?= 8
+
 # Synthesis: $(SYNTH_RUN) OUT_DIR SDC RTL_FILES
-SYNTH_RUN = $(SYNTH) tools/synth.tcl
+SYNTH_RUN = env SYNTH_THREADS=$(TOOL_THREADS) $(SYNTH) tools/synth.tcl
 
 # Layout step: $(PNR_RUN) SCRIPT, with the step's settings in the environment
-PNR_RUN = $(PNR) -threads 8 -exit
+PNR_RUN = $(PNR) -threads $(TOOL_THREADS) -exit
 
 # Equivalence of $(EQ_NETLIST) with the RTL
 # The checker refuses paths through symbolic links and inputs in its working folder,
@@ -29,7 +32,7 @@ define equivalence_check
 	$(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(EQ_LIBS)) $(addprefix --remove-port ,$(EQ_REMOVED)) \
 	  -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/findings.txt $(RTL_FILES)
 	$(PYTHON) tools/eqcheck_job.py --netlist $(EQ_NETLIST) --work $$(realpath $(EQ_DIR)) \
-	  --stages $(SYNTH_DIR)/stages --findings $(EQ_DIR)/in/findings.txt --top $(DESIGN) --wall $(EQ_WALL) \
+	  --stages $(SYNTH_DIR)/stages --findings $(EQ_DIR)/in/findings.txt --top $(DESIGN) --wall $(EQ_WALL) --threads $(TOOL_THREADS) \
 	  $(foreach lib,$(EQ_LIBS),--lib $$(realpath $(lib))) $(addprefix --clock ,$(EQ_CLOCKS)) \
 	  $(addprefix --hold ,$(EQ_HOLD)) $(addprefix --remove-port ,$(EQ_REMOVED))
 	cd $$(realpath $(EQ_DIR)) && $(EQUIV) --config job.yaml
