@@ -45,15 +45,14 @@ if stages.exists():
     shutil.rmtree(stages)
 shutil.copytree(args.stages, stages)
 
-# Read the findings of the reference
-# Where the RTL leaves a value open (x, an undriven net, full_case or parallel_case),
-# the netlist may take any value there, so golden_x becomes dont_care.
+# List the open values of the reference
+# The job keeps golden_x free, so an x of the reference that reaches a register or port fails
+# the check. gatesyn ref writes an x default arm for some if/else-if chains, which the chain's
+# own conditions never select; those pass.
 open_kinds = ("x", "undriven", "full_case", "parallel_case")
-open_values = [line for line in Path(args.findings).read_text().splitlines() if line.split(" ")[0] in open_kinds]
-golden_x = "dont_care" if open_values else "free"
-for line in open_values:
-    print(f"eqcheck_job: open value in the RTL: {line}")
-print(f"eqcheck_job: golden_x {golden_x}")
+for line in Path(args.findings).read_text().splitlines():
+    if line.split(" ")[0] in open_kinds:
+        print(f"eqcheck_job: open value in the reference: {line}")
 
 # Write the job
 holds = {}
@@ -70,7 +69,7 @@ verilog_design1_top: '{args.top}'
 verilog_design2_top: '{args.top}'
 liberty_files: [{libs}]
 mode: replace
-golden_x: {golden_x}
+golden_x: free
 coarse_cells: true
 clock: [{clocks}]
 control_rule: off
