@@ -29,7 +29,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top cowrie_aed $rtl_files
+# Name array bits as sign-off reads them
+# Sign-off's RTL check reads the RTL with slang, which calls element 0 of a one-bit array
+# head_replace[1], and pairs registers by name. A register that drives a port of its module
+# then takes the port's name (u_vrst_sync.q).
+read_rtl -top cowrie_aed -arrays bits $rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Synthesize
