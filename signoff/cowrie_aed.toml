@@ -59,7 +59,7 @@ reason = "request and acknowledge toggles, the rate level and its write toggle, 
 [[crossing]]
 scheme = "reset"
 from = ["vrst_n"]
-to = ["u_clock_reset.u_vrst_sync.stage1", "u_clock_reset.u_vrst_sync.stage2"]
+to = ["u_clock_reset.u_vrst_sync.stage1", "u_clock_reset.u_vrst_sync.q"]
 reason = "vrst_n is asserted asynchronously and released through its vclk synchronizer"
 
 [[crossing]]
@@ -71,18 +71,18 @@ reason = "the rate path takes vrst_n as a synchronous reset through its ref_clk 
 [[crossing]]
 scheme = "reset"
 from = ["arst_n"]
-to = ["u_clock_reset.u_arst_sync.stage1", "u_clock_reset.u_arst_sync.stage2"]
+to = ["u_clock_reset.u_arst_sync.stage1", "u_clock_reset.u_arst_sync.q"]
 reason = "arst_n is asserted asynchronously and released through its aclk synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
-to = ["u_ahb_registers.u_host_ready_audio.stage1", "u_ahb_registers.u_host_ready_audio.stage2", "u_ahb_registers.u_host_ready_video.stage1", "u_ahb_registers.u_host_ready_video.stage2", "u_clock_reset.u_hrst_ref_sync.stage1", "u_clock_reset.u_hrst_ref_sync.stage2"]
+to = ["u_ahb_registers.u_host_ready_audio.stage1", "u_ahb_registers.u_host_ready_audio.q", "u_ahb_registers.u_host_ready_video.stage1", "u_ahb_registers.u_host_ready_video.q", "u_clock_reset.u_hrst_ref_sync.stage1", "u_clock_reset.u_hrst_ref_sync.q"]
 reason = "hresetn clears the other domains' sides of the hclk handshakes through their own synchronizers"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_clock_reset.u_arst_sync.stage2", "u_clock_reset.u_vrst_sync.stage2"]
+from = ["u_clock_reset.u_arst_sync.q", "u_clock_reset.u_vrst_sync.q"]
 reason = "a domain's synchronized reset clears the far side of each crossing it shares, through that side's synchronizer"
 
 [[crossing]]
@@ -106,13 +106,3 @@ name = ["u_deembed_fifo.u_de0.macro/addr0", "u_deembed_fifo.u_de0.macro/addr1", 
         "u_video_delay_line.u_dl0.macro/addr0", "u_video_delay_line.u_dl0.macro/addr1", "u_video_delay_line.u_dl0.macro/wmask0",
         "u_video_delay_line.u_dl1.macro/addr0", "u_video_delay_line.u_dl1.macro/addr1", "u_video_delay_line.u_dl1.macro/wmask0"]
 reason = "the SRAM's typical view sets a 0.04 ns transition limit on address and mask pins that no kit cell meets"
-
-# Synthesis simplifies these registers' next-state logic with relations
-# between registers that hold from reset on, so they differ from the RTL's
-# only in states that reset never reaches. The flow's equivalence check
-# proves the whole netlist equal to the RTL with registers matched freely,
-# and the random runs cover what they feed. The same five differed before and after the parser's
-# match logic was rewritten, so the RTL's form is not the cause.
-[[retimed]]
-registers = ["u_anc_parser.head_replace", "u_anc_parser.rec_c_valid", "u_anc_parser.rec_y_valid", "u_anc_parser.records_c", "u_anc_parser.records_y"]
-reason = "synthesis uses register relations that hold from reset on; the flow's equivalence check proves the netlist equal to the RTL with registers matched freely"
