@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Golden vectors for the testbench
 
+import math
 import os
 import random
 import sys
@@ -8,6 +9,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import anc
+import interp_coefficients
+import resampler
 import sdi
 import tdm
 
@@ -182,6 +185,62 @@ def tdm_frame(rng):
     ], rows)
 
 
+def phase_loop_steps():
+    # One group's loop fed by a source that drifts, then jumps by five samples, then stops.
+    taps = 32
+    loop = resampler.PhaseLoop(taps)
+    rows = []
+    count = 0
+    wr_time = 0
+    offset = 0.0
+    for strobe in range(260):
+        rate_3g = strobe < 200
+        period = resampler.VCLK_PER_SAMPLE_3G if rate_3g else resampler.VCLK_PER_SAMPLE_3G / 2
+        now = 3000.0 + strobe * period
+        if strobe == 170:
+            offset = 5 * period
+        present = strobe < 240
+        ratio = 1.0 + 1e-4 + 3e-6 * strobe
+        while present and (count * period / ratio + offset + 600.0) < now:
+            wr_time = math.floor(count * period / ratio + offset) & 0xFFFF
+            count += 1
+        inputs = (math.floor(now) & 0xFFFF, count % 64, wr_time, min(count, 127) if present else 0, int(present), int(rate_3g))
+        result = loop.update(0, *inputs)
+        rows.append(f"{inputs[0]:04x} {inputs[1]:02x} {inputs[2]:04x} {inputs[3]:02x} {inputs[4]} {inputs[5]} "
+                    f"{result.position:07x} {result.read_position:03x} {int(result.audible)} {int(result.locked)}")
+    write("phase_loop_steps.hex", [
+        f"one group of the phase loop at {taps} taps, from model/resampler.py: a source drifting from +100 ppm",
+        "by 3 ppm a strobe, a jump of five samples at step 170, HD from step 200, absent from step 240",
+        "columns: strobe_time, wr_index, wr_time, fresh, present, rate_3g,",
+        "then the position after the step (26 bits), read_position, audible, locked",
+    ], rows)
+
+
+def interpolator_cases(rng):
+    taps = 32
+    table = interp_coefficients.table(taps)
+    write("interp_phases.hex", [
+        f"interpolator coefficients at {taps} taps, from model/interp_coefficients.py",
+        "18-bit two's complement, one row per phase 0 to 31, taps 0 to 31 from the oldest",
+    ], [" ".join(f"{value & 0x3FFFF:05x}" for value in row) for row in table])
+
+    interpolator = resampler.Interpolator(taps)
+    rows = []
+    for read_position, audible in ((0x000, 1), (0x41F, 1), (0x7F0, 1), (0x210, 0), (0x3A7, 1), (0x10F, 1)):
+        words = [anc.sample_word(rng.getrandbits(24), v=rng.getrandbits(1), u=rng.getrandbits(1),
+                                 c=rng.getrandbits(1), z=rng.getrandbits(1)) for _ in range(taps)]
+        # full scale with the signs of the taps, so that the sum saturates
+        if read_position == 0x7F0:
+            words = [anc.sample_word(0x7FFFFF if value >= 0 else 0x800000) for value in table[read_position & 31]]
+        result = interpolator.channel(read_position, bool(audible), words)
+        rows.append(f"{read_position:03x} {audible} {result:07x} {hex_words(words, 8)}")
+    write("interp_outputs.hex", [
+        f"interpolator outputs at {taps} taps, from model/resampler.py",
+        "columns: read_position, audible, output word ([27:4] audio, [3] V, [2] U, [1] C, [0] Z),",
+        "then the sample words at the tap slots, oldest first",
+    ], rows)
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     rng = random.Random(299)
@@ -193,6 +252,8 @@ def main():
     decode_cases(packets)
     control_and_deleted(packets)
     tdm_frame(rng)
+    interpolator_cases(rng)
+    phase_loop_steps()
     if not anc.syndrome_table_sound():
         print("syndrome table is not distinct and nonzero")
         return 1
