@@ -129,3 +129,15 @@ stage did not produce the figure.
      - 0
      - 31,065
      - 3216 x 1461
+   * - :doc:`r10_mutants`
+     - 1b95ef6
+     - bench, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -43,7 +43,7 @@ paths through them are estimates.
 | Outline | 2.2:1 | die 3215.86 x 1460.64 um (2.20:1), core 3195.62 x 1438.88 um | sign-off r09 |
 | DRC, LVS, antennas | clean | 0 violations, LVS 10 of 10, 0 antenna violations | sign-off r09 |
 | Coverage | 90% of lines and branches | 99.3% lines, 97.6% branches | sign-off r09 |
-| Mutants | 85% of 30, 70% of 20 in control logic | 83.3% (25 of 30), 80% (16 of 20) | runs/r08_mutants.rst |
+| Mutants | 85% of 30, 70% of 20 in control logic | 86.7% (26 of 30), 80% (16 of 20) | runs/r10_mutants.rst |
 | Power (workload, typical corner) | not a limit | 87.3 mW | sign-off r09 |
 
 ## Status
@@ -66,6 +66,10 @@ Closed
 - Coverage, crossings, structure, equivalence and the RTL-to-netlist check.
 - Gate-level runs of the whole bench on the synthesized and the final
   netlist, from three random starts and from all ones.
+- Mutants: 26 of 30 over all modules and 16 of 20 in control logic, drawn
+  on commit 1b95ef6 after the resampler's output was compared word for word
+  with the reference model (runs/r10_mutants.rst). A change to the RTL can
+  move the draw.
 
 Open (each stands in signoff/pending with its figure)
 - Insertion delay at ss: 3.98 ns (3G) and 4.93 ns (HD) against 3.5 ns;
@@ -74,8 +78,6 @@ Open (each stands in signoff/pending with its figure)
   script: 6.653 ns at ss and 6.597 ns at tt against 6.7 ns; sign-off's own
   pulse-width check passes.
 - scan_clk skew over the three trees together in scan_shift: 2.00 ns at ss.
-- Mutants: 83.3% of the all-modules draw against 85%; the five survivors are
-  argued unreachable in runs/r08_mutants.rst.
 - An untested accounting case found by reading (doc/design_review.rst, P6).
 
 RTL freeze: declared at commit 5f76c3e. The die is 3215.86 x 1460.64 um and
