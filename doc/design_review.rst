@@ -6,7 +6,8 @@ This table keeps the faults found in the plan before design work and in the
 project's own runs since. Rows R1 to R15 are the findings of the review of
 the plan against the requirements. Rows S1 to S4 come from a second reading
 of the plan's cases, made after the packet placement and de-embedding rules
-had changed. Rows P1 to P6 are faults that the project's own bench, checks,
+had changed, and row S5 is a case reported against the rate write handshake
+after RTL freeze. Rows P1 to P6 are faults that the project's own bench, checks,
 sign-off runs and reading found. For each row the table gives the failing case, its
 severity, the fix now in *Cowrie-AED specification* (or why there is none)
 and the bench run or check that covers it. Bench runs are named by their
@@ -178,6 +179,22 @@ plusargs.
      - The TRS phase is found on every line and carried in the delay-line
        word, and the CRC check and regeneration work in both phases.
      - bench run test=hd_720p24
+   * - S5
+     - A CTRL.RATE write near the release of vrst_n was reported to be
+       answered OKAY and never take effect, and hresetn alone, clearing a
+       write toggle that stands at 1, to look like a write and switch live
+       video to the RATE reset value.
+     - high
+     - None in the RTL. Directed runs found neither fault. The written rate
+       runs after the release at every one of 47 write offsets, and hresetn
+       never makes a write event. The outcome of a write event that is still
+       crossing when hresetn comes was not stated, and *Cowrie-AED
+       interface*, section When requests meet, now gives it (the order is
+       free below 61 ns).
+     - bench run test=rate_switch (CTRL.RATE written from 57 ns before to
+       81 ns after the vrst_n release in 3 ns steps, hresetn 0 to 5 hclk
+       cycles after a RATE write with either toggle value, hresetn alone with
+       HD running), bench run test=resets
    * - P1
      - The line CRC was first defined over the whole line from the first HANC
        word. SMPTE 292 covers the active line through LN1, so every line

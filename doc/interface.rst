@@ -605,12 +605,27 @@ When requests meet
      - They make one held write event, which takes the last RATE written.
    * - A CTRL write that leaves RATE unchanged
      - No switch. The clocks are not disturbed.
-   * - A CTRL write during vrst_n
-     - The running rate already follows RATE, so the write event changes
-       nothing further. A write event that arrives just after the release
-       takes the same value.
+   * - A CTRL write during vrst_n or near its release
+     - The running rate ends at the RATE written, whether the write event
+       reaches ref_clk before, in or after the cycle in which the release
+       passes the ref_clk synchronizer. During vrst_n the running rate
+       follows RATE, and a write event that arrives after the release loads
+       the same value. vclk completes its first full period at that rate
+       within one hclk and 11 ref_clk cycles (168 ns) of the later of the
+       write's data phase and the release, with no phase under 6.7 ns.
    * - hresetn during a rate switch
      - The switch completes. No write event is made by the reset.
+   * - hresetn while the write event of a CTRL write is still crossing to
+       ref_clk
+     - The order is free. The write event is either taken, and its switch
+       completes, or lost with the reset, and the running rate stays. It has
+       always been taken when hresetn is asserted one hclk and three ref_clk
+       cycles (61 ns) or more after the write's data phase. Either way no
+       phase is short, and STATUS bit 0 shows the running rate.
+   * - hresetn alone, after any number of CTRL writes
+     - No write event, whether the count of CTRL writes since the last
+       hresetn is odd or even. The running rate stays, also where it differs
+       from the reset value of RATE.
    * - An AHB write to a register of a domain in reset
      - ERROR, and the write has no effect (COUNT_CLEAR while STATUS bit 2
        is 1, DROP_CLEAR while STATUS bit 3 is 1). CTRL and the other hclk
