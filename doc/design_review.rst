@@ -240,10 +240,14 @@ plusargs.
        record count of that line is not cleared, and the next locked line
        could be planned at stale slot positions.
      - medium
-     - Open. No bench run loses lock inside a HANC while replaceable
-       packets are pending, so the case is untested and the RTL is
-       unchanged.
-     - none yet
+     - The accounting clears its record count when the line is armed at the
+       merge as well as at its summary, so a line that lost lock before its
+       summary gets no new packets and its records never reach a later line
+       (section Packet placement). The new run failed before the change,
+       with packets written at the lost line's slot positions in the next
+       locked line, and passes after it.
+     - bench run test=replace (rx_valid low 40 words before the SAV of a
+       line whose two owned packets lie behind a 20-word packet)
 
 The planned cell count in the limits (76,000) was also questioned as too
 loose, since the size check allows 1.5 times it. It was first kept as twice

@@ -663,6 +663,11 @@ When requests meet
        discarded as they reach the head of the FIFO.
    * - TDM frames during vrst_n
      - Discarded, not counted as dropped.
+   * - rx_valid low inside a line's HANC, before or after its replaceable
+       packets
+     - The front end loses lock. That line and the next leave as they
+       arrived, the front end locks again on the second EAV after the loss,
+       and that line is planned from its own packets alone.
    * - A packet that is both truncated and owned
      - Left exactly as it arrived, counted in TRUNCATED, and its space is
        not free.

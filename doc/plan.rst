@@ -448,7 +448,9 @@ damaged is still replaced, and deleted packets of the right length are
 reused. Up to 15 replaceable packets per stream and line are recorded, and
 any further packet is treated as occupied. Every other packet, including
 packets of groups that you don't own, truncated packets and packets beyond
-word 727, is left exactly as it arrived.
+word 727, is left exactly as it arrived. A line that loses lock before its
+summary gets no new packets, and its records are dropped when its EAV reaches
+the merge, so that a later line is never planned with them.
 
 On each line, every owned group sends min(waiting samples, 3) samples,
 interleaved in group order (group 1 sample 0, group 2 sample 0, and so on,

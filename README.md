@@ -76,12 +76,14 @@ Open (each stands in signoff/pending with its figure)
 - scan_clk skew over the three trees together in scan_shift: 2.00 ns at ss.
 - Mutants: 83.3% of the all-modules draw against 85%; the five survivors are
   argued unreachable in runs/r08_mutants.rst.
-- An untested accounting case found by reading (doc/design_review.rst, P6).
 
 RTL freeze: declared at commit 5f76c3e. The die is 3215.86 x 1460.64 um and
 the core 3195.62 x 1438.88 um, set by 45% utilization and the 2.2:1
 outline; the placed cell count is 31,065. From this commit on, an RTL change
-needs a reason from a report, a review or a failing test.
+needs a reason from a report, a review or a failing test. One such change
+has followed, for design review row P6 (the HANC accounting clears its record
+count when a line is armed), so the layout figures above are of the frozen
+RTL until the next whole run.
 
 ## Test command
 
