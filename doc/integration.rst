@@ -102,3 +102,21 @@ off, then set scan_en to 1 and clock scan_clk at 25 MHz or slower. There are
 eight chains, from scan_in[i] to scan_out[i], six on the vclk registers, one
 on aclk's and one on hclk's. The clock muxes' enable flops and the divider
 are not on a chain.
+
+A shift leaves every register on the chains in an arbitrary state. CTRL.RATE
+and its write event are among them, and while ref_clk runs they can load the
+running rate, so after scan both CTRL.RATE and the running rate are
+arbitrary. Reset the block before you use it again. Set scan_en and then
+test_mode to 0, keep ref_clk, aclk and hclk running, and then:
+
+1. Assert hresetn, vrst_n and arst_n. A reset asserted while test_mode is
+   still 1 acts when test_mode falls.
+2. Release hresetn after at least 2 hclk cycles.
+3. Release vrst_n and arst_n, each after its minimum length.
+
+vrst_n must be released after hresetn was asserted. While vrst_n is asserted
+the running rate follows CTRL.RATE, and only hresetn returns RATE to 1, so a
+vrst_n released first keeps the rate that the shift left. After these resets
+CTRL reads 0x0009_0005, STATUS bit 0 reads 1, and vclk, rx_vclk and tx_vclk
+run at 74.25 MHz (3G). To start at the HD rate instead, write CTRL.RATE = 0
+between the release of hresetn and that of vrst_n.
