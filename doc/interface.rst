@@ -586,6 +586,47 @@ Read STATUS bit 0 and write it into RATE with your first CTRL write, or that
 write switches the rate.
 
 
+Embedding after a reset
+=======================
+
+Each reset discards some TDM frames from tdm_din, and none of them is counted
+in DROPPED or in any other register. A frame ends at the tdm_fsync that starts
+the next one. At power-up the rule of vrst_n applies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 46 42
+
+   * - Reset
+     - Frames discarded
+     - Frames embedded
+   * - vrst_n
+     - Every frame that ends before the EAV on which the front end locks
+       again leaves tx_data. The front end locks on the third whole EAV
+       that arrives on rx_data after the release (rx_valid high
+       throughout), and that EAV leaves 400 cycles later. With video present
+       this is two to three lines and 400 cycles after the release, so at
+       least one frame is always lost.
+     - Every frame that ends after that EAV leaves, in order. The first
+       packet of each group has DBN 1. A frame that ends within 0.5 us of
+       the EAV may be embedded or discarded.
+   * - arst_n
+     - The frame in progress at the assertion, and every frame that has
+       ended but is not yet being built into a packet, since the embed FIFOs
+       are cleared on both sides. A packet already being built still leaves.
+     - Every frame from the first one that tdm_fsync starts after the
+       release, in order. DBN counts on from the last packet before the
+       reset.
+   * - hresetn
+     - EMBED_EN and OWN read 0, and the video path takes them within two
+       lines. Every frame that ends from two lines after the reset until
+       your CTRL write that sets them again is discarded.
+     - Every frame that ends two lines or more after that write, in order.
+       DBN counts on from the last packet before the reset. A frame that
+       ends in the line before the reset, in the two lines after it or in
+       the two lines after the write may be embedded or discarded.
+
+
 When requests meet
 ==================
 
