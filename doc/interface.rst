@@ -704,8 +704,8 @@ When requests meet
        discarded as they reach the head of the FIFO.
    * - TDM frames during vrst_n
      - Discarded, not counted as dropped.
-   * - rx_valid low inside a line's HANC, before or after its replaceable
-       packets
+   * - rx_valid low inside a line's HANC, after some of its replaceable
+       packets have passed
      - The front end loses lock. That line and the next leave as they
        arrived, the front end locks again on the second EAV after the loss,
        and that line is planned from its own packets alone.
