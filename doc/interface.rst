@@ -586,6 +586,47 @@ Read STATUS bit 0 and write it into RATE with your first CTRL write, or that
 write switches the rate.
 
 
+Embedding after a reset
+=======================
+
+Each reset discards some TDM frames from tdm_din, and none of them is counted
+in DROPPED or in any other register. A frame ends at the tdm_fsync that starts
+the next one. At power-up the rule of vrst_n applies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 46 42
+
+   * - Reset
+     - Frames discarded
+     - Frames embedded
+   * - vrst_n
+     - Every frame that ends before the EAV on which the front end locks
+       again leaves tx_data. The front end locks on the third whole EAV
+       that arrives on rx_data after the release (rx_valid high
+       throughout), and that EAV leaves 400 cycles later. With video present
+       this is two to three lines and 400 cycles after the release, so at
+       least one frame is always lost.
+     - Every frame that ends after that EAV leaves, in order. The first
+       packet of each group has DBN 1. A frame that ends within 0.5 us of
+       the EAV may be embedded or discarded.
+   * - arst_n
+     - The frame in progress at the assertion, and every frame that has
+       ended but is not yet being built into a packet, since the embed FIFOs
+       are cleared on both sides. A packet already being built still leaves.
+     - Every frame from the first one that tdm_fsync starts after the
+       release, in order. DBN counts on from the last packet before the
+       reset.
+   * - hresetn
+     - EMBED_EN and OWN read 0, and the video path takes them within two
+       lines. Every frame that ends from two lines after the reset until
+       your CTRL write that sets them again is discarded.
+     - Every frame that ends two lines or more after that write, in order.
+       DBN counts on from the last packet before the reset. A frame that
+       ends in the line before the reset, in the two lines after it or in
+       the two lines after the write may be embedded or discarded.
+
+
 When requests meet
 ==================
 
@@ -606,12 +647,27 @@ When requests meet
        runs when the switch ends.
    * - A CTRL write that leaves RATE unchanged
      - No switch. The clocks are not disturbed.
-   * - A CTRL write during vrst_n
-     - The running rate already follows RATE, so the write event changes
-       nothing further. A write event that arrives just after the release
-       takes the same value.
+   * - A CTRL write during vrst_n or near its release
+     - The running rate ends at the RATE written, whether the write event
+       reaches ref_clk before, in or after the cycle in which the release
+       passes the ref_clk synchronizer. During vrst_n the running rate
+       follows RATE, and a write event that arrives after the release loads
+       the same value. vclk completes its first full period at that rate
+       within one hclk and 11 ref_clk cycles (168 ns) of the later of the
+       write's data phase and the release, with no phase under 6.7 ns.
    * - hresetn during a rate switch
      - The switch completes. No write event is made by the reset.
+   * - hresetn while the write event of a CTRL write is still crossing to
+       ref_clk
+     - The order is free. The write event is either taken, and its switch
+       completes, or lost with the reset, and the running rate stays. It has
+       always been taken when hresetn is asserted one hclk and three ref_clk
+       cycles (61 ns) or more after the write's data phase. Either way no
+       phase is short, and STATUS bit 0 shows the running rate.
+   * - hresetn alone, after any number of CTRL writes
+     - No write event, whether the count of CTRL writes since the last
+       hresetn is odd or even. The running rate stays, also where it differs
+       from the reset value of RATE.
    * - An AHB write to a register of a domain in reset
      - ERROR, and the write has no effect (COUNT_CLEAR while STATUS bit 2
        is 1, DROP_CLEAR while STATUS bit 3 is 1). CTRL and the other hclk
@@ -649,6 +705,11 @@ When requests meet
        discarded as they reach the head of the FIFO.
    * - TDM frames during vrst_n
      - Discarded, not counted as dropped.
+   * - rx_valid low inside a line's HANC, after some of its replaceable
+       packets have passed
+     - The front end loses lock. That line and the next leave as they
+       arrived, the front end locks again on the second EAV after the loss,
+       and that line is planned from its own packets alone.
    * - A packet that is both truncated and owned
      - Left exactly as it arrived, counted in TRUNCATED, and its space is
        not free.
