@@ -159,6 +159,7 @@ handoff: gds
 	$(foreach mode,$(MODES),cp $(HANDOFF_WORK)/$(DESIGN)_$(mode).sdc $(HANDOFF_DIR)/;)
 	$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(MODES),$(PYTHON) scripts/handoff_liberty.py \
 	  --lib $(HANDOFF_WORK)/$(DESIGN)_$(mode)_$(corner).lib --sdc $(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc \
+	  --forwarded $(HANDOFF_WORK)/$(DESIGN)_$(mode)_$(corner).forwarded \
 	  --out $(HANDOFF_DIR)/$(DESIGN)_$(mode)_$(corner).lib;))
 	$(PYTHON) scripts/handoff_lef.py --lef $(HANDOFF_WORK)/$(DESIGN).lef --def $(FINAL_DIR)/$(DESIGN).def \
 	  --tech $(TECH_LEF) --out $(HANDOFF_DIR)/$(DESIGN).lef

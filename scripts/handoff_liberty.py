@@ -9,10 +9,24 @@ from pathlib import Path
 from sdc_clocks import read_clocks
 
 
+def closing_brace(text, opening):
+    """Index of the line start of the brace that closes the one at opening"""
+    depth = 0
+    for index in range(opening, len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return text.rindex("\n", 0, index) + 1
+    raise ValueError("unbalanced braces")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lib", required=True, help="timing model written by the timer")
     parser.add_argument("--sdc", required=True, help="the mode's constraints as the timer wrote them")
+    parser.add_argument("--forwarded", required=True, help="the timer's delays of those clocks from their sources")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -43,6 +57,37 @@ def main():
         print(f"handoff_liberty: {clock.target} generated from {root.target}, divided by {divide}")
     if not groups:
         sys.exit(f"handoff_liberty: {args.sdc} creates no clock on an output port")
+
+    # Give a clock that passes a register an arc from its master pin
+    # Its register toggles on the master's rising edge, so the arc is rising_edge. The model's
+    # delays are nominal, and early values stand in a group with an sdf_cond, as the writer does.
+    measured = {}
+    for line in Path(args.forwarded).read_text().splitlines():
+        port, *values = line.split()
+        measured[port] = [float(value) for value in values]
+    for clock in clocks.values():
+        if not clock.generated or clock.target_kind != "port":
+            continue
+        root, _ = clock.root(clocks)
+        start = text.index(f'    pin("{clock.target}") {{')
+        end = closing_brace(text, text.index("{", start))
+        if re.search(rf'related_pin : "{re.escape(root.target)}";', text[start:end]):
+            continue
+        if clock.target not in measured:
+            sys.exit(f"handoff_liberty: no measured delay of {clock.target} in {args.forwarded}")
+        rise_early, rise_late, fall_early, fall_late, rise_slew, fall_slew = measured[clock.target]
+        arcs = ""
+        for condition, rise, fall in (('        sdf_cond : "1\'b1";\n', rise_early, fall_early), ("", rise_late, fall_late)):
+            arcs += (f"      timing() {{\n        related_pin : \"{root.target}\";\n        timing_type : rising_edge;\n"
+                     f"{condition}"
+                     f"        cell_rise(scalar) {{\n          values(\"{rise:.5f}\");\n        }}\n"
+                     f"        rise_transition(scalar) {{\n          values(\"{rise_slew:.5f}\");\n        }}\n"
+                     f"        cell_fall(scalar) {{\n          values(\"{fall:.5f}\");\n        }}\n"
+                     f"        fall_transition(scalar) {{\n          values(\"{fall_slew:.5f}\");\n        }}\n"
+                     f"      }}\n")
+        text = text[:end] + arcs + text[end:]
+        print(f"handoff_liberty: {clock.target} gets rising_edge arcs from {root.target}, "
+              f"rise {rise_early:.3f} to {rise_late:.3f} ns, fall {fall_early:.3f} to {fall_late:.3f} ns")
 
     anchor = re.search(r'^  cell \("?[^")]+"?\) \{\n', text, re.M)
     text = text[:anchor.end()] + "".join(groups) + text[anchor.end():]

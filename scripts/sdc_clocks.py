@@ -35,8 +35,9 @@ def words(command):
 def objects(word):
     """Kind and names of [get_ports {a b}], [get_pins {...}], [get_clocks {...}] and their lists"""
     found = []
-    for kind, names in re.findall(r"\[get_(ports|pins|clocks|cells|lib_cells|nets)\s+\{?([^\]}]*)\}?\]", word):
-        found.extend((kind[:-1], name) for name in names.split())
+    pattern = r"\[get_(ports|pins|clocks|cells|lib_cells|nets)\s+(?:\{([^}]*)\}|([^\]\s]+))\]"
+    for kind, braced, bare in re.findall(pattern, word):
+        found.extend((kind[:-1], name) for name in (braced or bare).split())
     return found
 
 
