@@ -38,3 +38,9 @@ endef
 .PHONY: equivalence
 equivalence: $(EQ_STAGE)
 	$(equivalence_check)
+
+# One run of the top-level bench: $(BENCH_SIM) FILES PLUSARGS
+# It builds and runs at once, from an unknown state. Netlists take the kit's functional
+# cell models without their timing.
+BENCH_SIM = poppy sim --top cowrie_aed_tb --seed 1 --threads 4 --build-threads 4 \
+  -DFUNCTIONAL -DUNIT_DELAY= -nospecify --timescale 1ns/1ps
