@@ -2,7 +2,8 @@
 
 include tools/fourstate.mk
 
-OWN_CHECKS := own-scan-shift own-reset-fourstate own-clock-figures own-utilization own-ir-drop
+OWN_CHECKS := own-scan-shift own-reset-fourstate own-clock-figures own-utilization own-ir-drop handoff-checks \
+  rate-switch-test
 OWN_DIR ?= $(CHECK_DIR)
 SRAM_LEF := $(VIEWS_DIR)/$(SRAM).lef
 CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
@@ -76,3 +77,57 @@ own-utilization:
 IR_RUN ?= $(BUILD)/signoff/$(DESIGN)
 own-ir-drop:
 	$(PYTHON) scripts/ir_drop.py --run $(IR_RUN) --limit 3.0
+
+# Hand-off views
+# Each view is checked against the final DEF or against sign-off's inputs and its own run on
+# the same layout.
+# The constraints must give sign-off's slack within 10 ps, the models each port's slack within
+# 50 ps of the flat netlist's.
+SIGNOFF_RUN ?= $(BUILD)/signoff/$(DESIGN)
+FROZEN_DIE := 3215.86 1460.64
+HANDOFF_OBSTRUCTED := met1 met2 met3 met4
+HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),\
+  --lib $(corner)=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(corner).lib \
+  --lib $(corner)=$(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib)
+HANDOFF_SETS := --design $(DESIGN) --views $(HANDOFF_DIR) $(addprefix --mode ,$(MODES)) \
+  $(addprefix --corner ,$(HANDOFF_CORNERS)) $(HANDOFF_LIBS)
+HANDOFF_CHECKS := handoff-gds handoff-lef handoff-netlist handoff-sdc handoff-liberty
+.PHONY: handoff-checks $(HANDOFF_CHECKS) rate-switch-test
+
+handoff-checks:
+	@failed=""; for check in $(HANDOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "handoff-checks: FAIL:$$failed"; exit 1; fi; \
+	echo "handoff-checks: PASS"
+
+handoff-gds:
+	klayout -zz -r scripts/check_gds.py -rd gds=$(HANDOFF_DIR)/$(DESIGN).gds -rd signed=$(FINAL_DIR)/$(DESIGN).gds \
+	  -rd def=$(FINAL_DEF) -rd top=$(DESIGN)
+
+handoff-lef:
+	$(PYTHON) scripts/check_lef.py --lef $(HANDOFF_DIR)/$(DESIGN).lef --def $(FINAL_DEF) --tech $(TECH_LEF) \
+	  --die $(FROZEN_DIE) --obstruct $(HANDOFF_OBSTRUCTED) --reader $(OPENROAD)
+
+handoff-netlist:
+	$(PYTHON) scripts/check_netlist.py --netlist $(HANDOFF_DIR)/$(DESIGN).v --proved $(SIGNOFF_RUN)/layout/final.v \
+	  --top $(DESIGN) $(foreach corner,$(HANDOFF_CORNERS),--spef $(corner)=$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef) \
+	  $(HANDOFF_LIBS) --work $(OWN_DIR)/handoff
+
+handoff-sdc:
+	$(PYTHON) scripts/check_sdc.py $(HANDOFF_SETS) --signoff $(SIGNOFF_RUN)/report.json --tolerance 0.010 \
+	  --work $(OWN_DIR)/handoff
+
+handoff-liberty:
+	$(PYTHON) scripts/check_liberty.py $(HANDOFF_SETS) --clocks ref_clk aclk hclk scan_clk \
+	  --forwarded rx_vclk tx_vclk --tolerance 0.050 --work $(OWN_DIR)/handoff
+
+# Rate switch under traffic
+# The bench's rate_switch run alone, on the RTL, or on a netlist given as NETLIST on the
+# command line, with a monitor on the ports and on every register and macro clock pin.
+RATE_SWITCH_NETLIST = $(if $(filter command line environment,$(origin NETLIST)),$(NETLIST))
+rate-switch-test:
+	$(PYTHON) scripts/rate_switch_test.py --design design.json $(addprefix --netlist ,$(RATE_SWITCH_NETLIST)) \
+	  --models $(CELL_MODELS) $(addprefix --lib ,$(SC_LIB) $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib) \
+	  --monitor tb/rate_switch_monitor.sv --simulator "$(BENCH_SIM)" \
+	  --work $(OWN_DIR)/rate_switch$(if $(RATE_SWITCH_NETLIST),_netlist)
