@@ -40,7 +40,10 @@ equivalence: $(EQ_STAGE)
 	$(equivalence_check)
 
 # One run of the top-level bench: $(BENCH_SIM) FILES PLUSARGS
-# It builds and runs at once, from an unknown state. Netlists take the kit's functional
-# cell models without their timing.
+# It builds and runs at once. The RTL starts unknown in four states. A netlist takes the
+# kit's functional cell models without their timing and starts from a random two-state
+# state, as sign-off's gate-level runs do, because the cell models carry an unknown
+# further than the RTL does and the unknown start reached tx_valid.
 BENCH_SIM = poppy sim --top cowrie_aed_tb --seed 1 --threads 4 --build-threads 4 \
   -DFUNCTIONAL -DUNIT_DELAY= -nospecify --timescale 1ns/1ps
+BENCH_SIM_NETLIST = $(BENCH_SIM) --two-state=random:1 --two-state-module $(DESIGN)
