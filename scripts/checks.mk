@@ -129,5 +129,5 @@ RATE_SWITCH_NETLIST = $(if $(filter command line environment,$(origin NETLIST)),
 rate-switch-test:
 	$(PYTHON) scripts/rate_switch_test.py --design design.json $(addprefix --netlist ,$(RATE_SWITCH_NETLIST)) \
 	  --models $(CELL_MODELS) $(addprefix --lib ,$(SC_LIB) $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib) \
-	  --monitor tb/rate_switch_monitor.sv --simulator "$(BENCH_SIM)" \
+	  --monitor tb/rate_switch_monitor.sv --simulator "$(if $(RATE_SWITCH_NETLIST),$(BENCH_SIM_NETLIST),$(BENCH_SIM))" \
 	  --work $(OWN_DIR)/rate_switch$(if $(RATE_SWITCH_NETLIST),_netlist)

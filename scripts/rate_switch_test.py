@@ -17,7 +17,7 @@ LATENCY = 400
 # loads at the edge after, so a switch starts two ref_clk cycles after the CTRL write at the
 # earliest.
 CROSSING_CYCLES = 2
-WALL = 3600
+WALL = 10800
 
 
 def clock_pins(libraries):
@@ -108,7 +108,7 @@ def main():
             failures.append(message)
 
     verdict(status == 0 and re.search(r"^BENCH PASS$", output, re.M) and not re.search(r"BENCH FAIL", output),
-            f"the bench's rate_switch run ends BENCH PASS (exit {status})")
+            f"the bench's rate_switch run ends in BENCH PASS and exit 0 (exit {status})")
     errors = [line for line in output.splitlines() if line.startswith("ERROR")]
     for line in errors[:10]:
         print(f"  {line}")
