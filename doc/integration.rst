@@ -11,7 +11,7 @@ Views
 =====
 
 ``make handoff`` builds every view from the routed database of the frozen
-outline into ``build/handoff/``.
+outline into ``build/handoff/``. None of them is kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -20,23 +20,142 @@ outline into ``build/handoff/``.
    * - View
      - Contents
    * - ``cowrie_aed.gds``
-     - the layout, with the cells' and SRAMs' own GDS merged in
+     - the signed-off layout, with the cells' and SRAMs' own GDS merged in
    * - ``cowrie_aed.lef``
-     - abstract with pins on the four edges and the met5 supply pins
+     - abstract of the 3215.86 x 1460.64 um die, with the signal pins on the
+       four edges, the met5 straps of the grid as the VPWR and VGND pins, and
+       met1 to met4 obstructed except at each signal pin
    * - ``cowrie_aed.v``
-     - the routed netlist, without fill and tap cells
+     - the netlist written from the final DEF without tap and fill cells,
+       which is the netlist that sign-off proves
    * - ``cowrie_aed_CORNER.spef``
-     - parasitics at ss_100C_1v60 and ff_n40C_1v95
+     - parasitics at ss_100C_1v60 (largest wire values) and ff_n40C_1v95
+       (least), extracted from the final DEF with the kit's rules
    * - ``cowrie_aed_MODE_CORNER.lib``
      - a timing model for each mode (func_3g, func_hd, scan_shift) and corner
    * - ``cowrie_aed_MODE.sdc``
-     - the constraints of each mode as the timer read them
+     - the constraints of each mode as the timer read them, in one file that
+       reads no other
 
 The constraints themselves are ``constraints/func_3g.sdc``,
-``constraints/func_hd.sdc`` and ``constraints/scan_shift.sdc``. Each timing
-model was written in a session with one corner loaded, because with several
-loaded the fast model takes the slow clock-to-output and hides hold misses at
-the chip level.
+``constraints/func_hd.sdc`` and ``constraints/scan_shift.sdc``, where each
+exception has its written reason. Each timing model was written in a session
+with one corner loaded, because with several loaded the fast model takes the
+slow clock-to-output and hides hold misses at the chip level. In every model
+ref_clk, aclk, hclk and scan_clk are clock pins, and rx_vclk and tx_vclk are
+clock outputs with a ``generated_clock`` group that names the master pin and
+the division of the mode (ref_clk divided by 1 in func_3g and by 2 in
+func_hd, scan_clk in scan_shift).
+
+
+Checking the views
+------------------
+
+``make handoff-checks`` checks every view and fails if any check misses.
+``make own-checks`` runs it, and so does ``make signoff`` after sign-off's own
+run. The GDS, netlist and constraints are compared with sign-off's inputs and
+its run on the same layout, which is read from ``build/signoff/cowrie_aed``
+unless ``SIGNOFF_RUN`` names another run folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 66 20
+
+   * - View
+     - Check
+     - Tolerance
+   * - GDS
+     - the same content as the GDS that sign-off's decks read, one top cell,
+       no empty cell, the die as outline, every pin of the DEF on its pin and
+       drawing layers
+     - exact
+   * - LEF
+     - read by OpenROAD without a warning, SIZE equal to the final DEF's die
+       and to the frozen outline, each signal pin's direction, layer and
+       rectangle equal to the DEF's, the supply pins equal to the met5 straps
+       of the special nets, met1 to met4 obstructed everywhere except each
+       signal pin and its spacing
+     - 1 nm
+   * - Netlist
+     - the same content (SHA-256) as the netlist that sign-off writes from
+       the final DEF
+     - exact
+   * - SPEF
+     - read onto the netlist without a warning, with parasitics on every
+       net that has a load
+     - none missing
+   * - SDC
+     - no ``source`` and no file path, read with the netlist and SPEF
+       without an unmatched object or a warning, worst setup and hold slack
+       of each mode and corner equal to sign-off's
+     - 10 ps
+   * - Liberty
+     - read by the timer without a warning, the clock pins and generated
+       clocks above, and each port's worst setup and hold slack in a wrapper
+       equal to the flat netlist's
+     - 50 ps
+
+The constraints are held to 10 ps and not to zero because sign-off extracts
+its own parasitics, with the kit's via resistances, and because the reference
+registers of the port budgets are those chosen at ss. Read with sign-off's
+own SPEF, the same files gave sign-off's slack within 2 ps.
+
+The model check times a wrapper that holds only the model, with the mode's
+clocks and port budgets moved to its pins, and compares each port's slack
+with the flat netlist's. A budget against a register's clock pin becomes a
+number (the budget plus that pin's clock arrival), and the forwarded clocks'
+master is made at the model's ref_clk or scan_clk pin. The flat slack is
+taken without clock reconvergence credit, which a model cannot carry. The
+50 ps cover the model's tables, which are read at the port's driver and load
+between seven table points, with the port's wire lumped into the pin
+capacitance. A port whose worst path is bounded by
+``set_max_delay -ignore_clock_latency`` is listed and not compared (see
+below). The run record *Hand-off views checked* gives the figures.
+
+
+What each view assumes and leaves out
+-------------------------------------
+
+* The SRAMs have a typical view only (TT, 1.8 V, 25 C). Every timing view
+  uses it at both corners with a 10% derate, so paths through the SRAMs are
+  estimates.
+* The models' delay arcs are nominal and their setup and hold arcs hold the
+  block's 5% on-chip variation already. Time a model with 5% early and late
+  cell derates, as the block's constraints set them, and no derate on its
+  checks.
+* A model gives no clock reconvergence credit between the forwarded clocks
+  and the registers behind the video ports. Through the model, the setup and
+  hold slack of rx_* and tx_* reads up to 0.35 ns lower than in flat timing
+  at ss and 0.13 ns lower at ff (0.44 and 0.16 ns in func_hd). The other
+  ports lose nothing.
+* vrst_n, arst_n and hresetn, and scan_in and scan_out in the functional
+  modes, are bounded in the block by ``set_max_delay -ignore_clock_latency``.
+  The models fold the block's clock latency into these arcs, so the bound is
+  not checked through a model (it reads optimistic on the inputs and
+  pessimistic on scan_out). Sign-off checks them in the block.
+* In func_hd the forwarded clocks leave through the divider, which the model
+  writer cannot describe. Their arcs from ref_clk are single values taken
+  with a 20 fF load, the load in the constraints, so a heavier load on
+  rx_vclk or tx_vclk is not modelled in func_hd.
+* The models' checks on the vclk registers are taken from the ref_clk pin
+  (scan_clk in scan_shift). In func_hd, time that pin as vclk, a clock
+  generated from ref_clk divided by 2 on the model's ref_clk pin, and create
+  rx_vclk and tx_vclk from it. A timer that does not read ``generated_clock``
+  groups (OpenSTA reads and skips them) needs these clocks in the chip's
+  constraints. The context constraints that the check writes
+  (``build/checks/handoff/context_MODE_CORNER.sdc``) show this for each mode.
+* The hand-off constraints name the block's own pins for the clocks made
+  inside and for the reference registers of the port budgets. They were
+  written at ss, so at ff a budget counts from the register chosen at ss.
+  They keep no comments: the reasons stand in the source constraints.
+* The parasitics are at the largest (ss) and least (ff) wire values only,
+  with coupling under 0.1 fF grounded.
+* The abstract's supply pins cover all 53 met5 straps of each net, across
+  the whole die. met5 is free between the straps. Only the signal pins carry
+  antenna figures.
+* The GDS has no metal fill. The block's pin shapes are on the pin datatype
+  and copied to drawing metal.
+* The netlist has no tap or fill cells and no supply pins.
 
 
 Placement in the chip
@@ -82,6 +201,58 @@ too.
 
 aclk and hclk come from the audio PLL and the AHB fabric and are unrelated to
 ref_clk. scan_clk is used in scan shift alone.
+
+
+Rate switch test
+================
+
+``make rate-switch-test`` runs the bench's rate_switch run alone: 3G video
+with embedding and de-embedding, a switch to HD, a gap in rx_valid, and a
+switch back to 3G. It runs on the RTL from an unknown start, or on a netlist
+that you name with ``NETLIST=path``, which runs with the kit's functional
+cell models and no cell timing from a random start, as sign-off's gate-level
+runs do. A monitor bound into the bench times every high and low phase of
+vclk at rx_vclk and tx_vclk, and at the clock pin of every cell and macro
+that the Liberty marks as sequential: every register of a netlist, and in
+the RTL the SRAMs, clock gates and clock-mux cells. It also records the first
+active word after each switch. The test prints each criterion and figure and
+fails if any is missed. On the final netlist it takes about 70 minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Criterion
+     - Figure printed
+   * - Every phase of vclk at least 6.7 ns at the ports
+     - shortest phase at rx_vclk and tx_vclk
+   * - The same at every register and macro clock pin
+     - shortest phase, the pin and the time
+   * - Each switch settled within 8 ref_clk cycles of its start
+     - cycles from the CTRL write to the end of the first full period at the
+       new rate, less the 2 cycles that the write event needs at least to
+       reach ref_clk, and the break at the ports
+   * - Latency of 400 cycles again within one line of each switch's end
+     - time to the first active word, one line, and any word with another
+       latency
+   * - The bench's own checks
+     - BENCH PASS
+
+To run the test in the chip's own environment, give your simulator command
+in ``BENCH_SIM_NETLIST`` (``BENCH_SIM`` for the RTL), for example
+``make rate-switch-test NETLIST=cowrie_aed.v BENCH_SIM_NETLIST="..."``. The command
+must build and run the bench's top, ``cowrie_aed_tb``, from the files and
+plusargs that follow it, in one call, with ``+incdir+`` include folders. The
+files are the kit's cell and SRAM models, the netlist, ``tb/cowrie_aed_tb.sv``,
+``tb/rate_switch_monitor.sv`` and the probe file that the test writes into
+its work folder (``probes.sv``, one ``bind`` for each clock pin of a
+register or macro type that the netlist instantiates). The plusargs are
+``+test=rate_switch +seed=1``. The netlist must be simulated without cell
+delays, with ``FUNCTIONAL`` and an empty ``UNIT_DELAY`` defined for the kit's
+models, so that a shortened phase shows as it is made and not after a
+delay, and from a random start, because the cell models carry an unknown
+start further than the RTL does. The run record *Hand-off views checked*
+gives the figures on the RTL and on the final netlist.
 
 
 Resets

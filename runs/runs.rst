@@ -129,3 +129,15 @@ stage did not produce the figure.
      - 0
      - 31,065
      - 3216 x 1461
+   * - :doc:`r10_handoff_views`
+     - a66a878
+     - hand-off views
+     - +0.578
+     - 0.00
+     - +1.149
+     - +2.873
+     - +0.390 (ff +0.055)
+     - -
+     - -
+     - -
+     - 3216 x 1461

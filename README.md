@@ -33,7 +33,8 @@ paths through them are estimates.
 | vclk skew, each mode | <= 0.6 ns | 0.465 ns ss, 0.408 tt, 0.179 ff; scan_clk over all three trees in scan_shift 2.00 ns at ss | own clock figures r09 |
 | Insertion, ref_clk pin to vclk flops | <= 3.5 ns | 3G 3.98 / 2.36 / 1.43 ns, HD 4.93 / 2.84 / 1.73 ns (ss / tt / ff, latest register) | own clock figures r09 |
 | Latency port to port, every run and format | exactly 400 | 400 in all 12 runs | bench |
-| Rate switch under traffic | no pulse < 6.7 ns, settled in 8 ref_clk cycles, latency 400 again | passes on the RTL and on both netlists | bench rate_switch, sign-off gatesim r09 |
+| Rate switch under traffic | no pulse < 6.7 ns, settled in 8 ref_clk cycles, latency 400 again | passes on the RTL and on both netlists; shortest phase 6.734 ns at the ports and at every register and macro clock pin | bench rate_switch, sign-off gatesim r09, rate-switch test r10 |
+| Hand-off views | GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC per mode | each checked; constraints within 6.6 ps of sign-off's slack, models within 40 ps of the flat port slacks | own hand-off checks r10 |
 | Static IR drop per rail, SRAMs at 5 mW | <= 3% | 0.39% (6.9 mV) | sign-off r09 |
 | Video words per cycle (workload) | >= 1.0 | 1.0000 | bench |
 | INTERP_TAPS | 8 to 32 | 32 | bench |
@@ -95,7 +96,10 @@ constraint that matches nothing, legal macros, every supply pin connected),
 the equivalence check of that netlist against the RTL, sign-off's early run
 on the stitched layout, and the floorplan and scan targets. `make signoff`
 builds everything to GDS and runs the whole sign-off and the project's own
-checks (`make own-checks`).
+checks (`make own-checks`), which include the hand-off views' checks
+(`make handoff-checks`) and the rate switch test (`make rate-switch-test`,
+on the RTL or on `NETLIST=path`). The views and their checks are described in
+[doc/integration.rst](doc/integration.rst).
 
 ## Tools
 
