@@ -141,3 +141,15 @@ stage did not produce the figure.
      - -
      - -
      - -
+   * - :doc:`r11_handoff_views`
+     - a66a878
+     - hand-off views
+     - +0.578
+     - 0.00
+     - +1.149
+     - +2.873
+     - +0.390 (ff +0.055)
+     - -
+     - -
+     - -
+     - 3216 x 1461

@@ -1,0 +1,99 @@
+#!/usr/bin/env python3
+"""Generated clock outputs of a hand-off timing model"""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+from sdc_clocks import read_clocks
+
+
+def closing_brace(text, opening):
+    """Index of the line start of the brace that closes the one at opening"""
+    depth = 0
+    for index in range(opening, len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return text.rindex("\n", 0, index) + 1
+    raise ValueError("unbalanced braces")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--lib", required=True, help="timing model written by the timer")
+    parser.add_argument("--sdc", required=True, help="the mode's constraints as the timer wrote them")
+    parser.add_argument("--forwarded", required=True, help="the timer's delays of those clocks from their sources")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    text = Path(args.lib).read_text()
+    clocks = read_clocks(Path(args.sdc).read_text())
+    cells = re.findall(r'^  cell \("?([^")]+)"?\) \{\n', text, re.M)
+    if len(cells) != 1:
+        sys.exit(f"handoff_liberty: {args.lib} holds {len(cells)} cells, expected one")
+
+    # Describe each clock that leaves on an output port
+    # The model writer marks such a pin as a clock but gives no source, so a generated_clock
+    # group names the input pin of its master and the division.
+    groups = []
+    for clock in clocks.values():
+        if not clock.generated or clock.target_kind != "port":
+            continue
+        root, divide = clock.root(clocks)
+        if root is None:
+            sys.exit(f"handoff_liberty: {clock.name} does not lead back to a clock port")
+        pin = re.search(rf'^    pin\("{re.escape(clock.target)}"\) \{{\n((?:      \w+ : [^\n]*\n)*)', text, re.M)
+        if not pin or "direction : output;" not in pin.group(1) or "clock : true;" not in pin.group(1):
+            sys.exit(f"handoff_liberty: {clock.target} is not an output clock pin of the model")
+        groups.append(f"    generated_clock ({clock.name}) {{\n"
+                      f"      clock_pin : \"{clock.target}\";\n"
+                      f"      master_pin : {root.target};\n"
+                      f"      divided_by : {divide};\n"
+                      f"    }}\n")
+        print(f"handoff_liberty: {clock.target} generated from {root.target}, divided by {divide}")
+    if not groups:
+        sys.exit(f"handoff_liberty: {args.sdc} creates no clock on an output port")
+
+    # Give a clock that passes a register an arc from its master pin
+    # Its register toggles on the master's rising edge, so the arc is rising_edge. The model's
+    # delays are nominal, and early values stand in a group with an sdf_cond, as the writer does.
+    measured = {}
+    for line in Path(args.forwarded).read_text().splitlines():
+        port, *values = line.split()
+        measured[port] = [float(value) for value in values]
+    for clock in clocks.values():
+        if not clock.generated or clock.target_kind != "port":
+            continue
+        root, _ = clock.root(clocks)
+        start = text.index(f'    pin("{clock.target}") {{')
+        end = closing_brace(text, text.index("{", start))
+        if re.search(rf'related_pin : "{re.escape(root.target)}";', text[start:end]):
+            continue
+        if clock.target not in measured:
+            sys.exit(f"handoff_liberty: no measured delay of {clock.target} in {args.forwarded}")
+        rise_early, rise_late, fall_early, fall_late, rise_slew, fall_slew = measured[clock.target]
+        arcs = ""
+        for condition, rise, fall in (('        sdf_cond : "1\'b1";\n', rise_early, fall_early), ("", rise_late, fall_late)):
+            arcs += (f"      timing() {{\n        related_pin : \"{root.target}\";\n        timing_type : rising_edge;\n"
+                     f"{condition}"
+                     f"        cell_rise(scalar) {{\n          values(\"{rise:.5f}\");\n        }}\n"
+                     f"        rise_transition(scalar) {{\n          values(\"{rise_slew:.5f}\");\n        }}\n"
+                     f"        cell_fall(scalar) {{\n          values(\"{fall:.5f}\");\n        }}\n"
+                     f"        fall_transition(scalar) {{\n          values(\"{fall_slew:.5f}\");\n        }}\n"
+                     f"      }}\n")
+        text = text[:end] + arcs + text[end:]
+        print(f"handoff_liberty: {clock.target} gets rising_edge arcs from {root.target}, "
+              f"rise {rise_early:.3f} to {rise_late:.3f} ns, fall {fall_early:.3f} to {fall_late:.3f} ns")
+
+    anchor = re.search(r'^  cell \("?[^")]+"?\) \{\n', text, re.M)
+    text = text[:anchor.end()] + "".join(groups) + text[anchor.end():]
+    Path(args.out).write_text(text)
+    print(f"handoff_liberty: wrote {args.out}")
+
+
+if __name__ == "__main__":
+    main()
