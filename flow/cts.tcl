@@ -56,34 +56,355 @@ foreach {port buffer} $forwarded_clocks {
   lappend detached $port $iterm
 }
 
-# Keep the muxes' legs at the head of their clocks
-# A tree on the ref_clk, ref_div2 or scan_clk net would balance the mux legs with the few
-# registers there and delay every vclk register by as much. Those nets stay short and bare.
-set bare_nets {}
-foreach port [list ref_clk $scan_clock_port] {
-  lappend bare_nets [[$block findBTerm $port] getNet]
-}
-lappend bare_nets [[[$block findInst $divider_buffer] findITerm X] getNet]
-set_cts_config -skip_nets $bare_nets
-
-# Keep the clock path's own cells
-# The divider, its buffer and the mux NANDs are sized for equal edges, which the 6.7 ns pulse
-# target needs. They are kept before the tree is built, because the steps up to the repairs
-# otherwise shrink the output NANDs to nand2_1 and build a tree between the two muxes.
+# Find the clock muxes' cells and the nets ahead of them
+# Each walk starts at a root and goes back towards the clock pins. A mux's output NAND is
+# followed through every input and a leg NAND or a buffer through its A input, which carries
+# the clock in the mux cells. A port or a flip-flop (the divider) ends the walk. The nets on
+# the way to each root stay bare.
 set fixed_cells {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[regexp {^u_clock_reset\.u_(vclk|aclk|hclk|rate)_mux\.u_(leg_a|leg_b|out)$} $name]
-      || $name in [list $divider $divider_buffer]} {
-    lappend fixed_cells $name
+set bare_nets {}
+foreach {clock root} $clock_roots {
+  set queue [list [$block findInst $root]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue inst]
+    lappend fixed_cells [$inst getName]
+    set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}}]
+    set mux_output 1
+    foreach iterm $inputs {
+      set driver [net_driver [$iterm getNet]]
+      if {$driver eq "" || [$driver getTypeName] eq "dbBTerm"
+          || ![regexp {__nand[0-9]_[0-9]+$} [[[$driver getInst] getMaster] getName]]} {
+        set mux_output 0
+      }
+    }
+    if {!$mux_output} {
+      set inputs [list [$inst findITerm A]]
+    }
+    foreach iterm $inputs {
+      set net [$iterm getNet]
+      if {$net ni $bare_nets} {
+        lappend bare_nets $net
+      }
+      set driver [net_driver $net]
+      if {$driver eq "" || [$driver getTypeName] eq "dbBTerm"} {
+        continue
+      }
+      set driver_inst [$driver getInst]
+      if {[regexp {__(nand[0-9]|(clk)?buf)_[0-9]+$} [[$driver_inst getMaster] getName]]} {
+        lappend queue $driver_inst
+      } elseif {[$driver_inst getName] ni $fixed_cells} {
+        lappend fixed_cells [$driver_inst getName]
+        set divider [$driver_inst getName]
+      }
+    }
   }
 }
-set_dont_touch $fixed_cells
-puts "cts: [llength $fixed_cells] clock path cells kept as they are"
+if {![info exists divider]} {
+  error "cts: no divider found behind the vclk root"
+}
 
-# Build the trees
-# Every clock is built from its source, so each clock gate's branch is balanced with the rest.
-clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew -no_inverters -no_tree_balance
+# Keep the clock path's own cells
+# The divider and the mux NANDs are sized for equal edges, which the 6.7 ns pulse target needs.
+# They are kept before the trees are built, because the steps up to the repairs otherwise shrink
+# the output NANDs to nand2_1 and build a tree between the muxes.
+set_dont_touch $fixed_cells
+puts "cts: [llength $fixed_cells] clock path cells kept as they are, divider $divider"
+
+# Estimated load of a group on a driver at its centre, in fF
+# A load is {x y capacitance pin}. The wire is taken as clock_wire_share of the loads' summed
+# distances from the centre, which matched the placement estimates of the first trees, and
+# never less than the half perimeter of the group, which few loads far apart reach.
+proc group_load {loads} {
+  global clock_wire_cap clock_wire_share
+  lassign [group_centre $loads] x y
+  set load 0.0
+  set distance 0.0
+  foreach item $loads {
+    set load [expr {$load + [lindex $item 2]}]
+    set distance [expr {$distance + abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y)}]
+  }
+  set xs [lmap item $loads {lindex $item 0}]
+  set ys [lmap item $loads {lindex $item 1}]
+  set perimeter [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [expr {$load + $clock_wire_cap * max($clock_wire_share * $distance, $perimeter)}]
+}
+
+# Split loads into groups by location
+# The set is cut across its longer side, in the ratio of the groups on either side, until no
+# group loads a driver at its centre with more than limit fF.
+proc split_by_location {loads limit} {
+  set count [expr {int(ceil([group_load $loads] / $limit))}]
+  if {$count <= 1 || [llength $loads] == 1} {
+    return [list $loads]
+  }
+  set xs [lmap item $loads {lindex $item 0}]
+  set ys [lmap item $loads {lindex $item 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $loads]
+  set cut [expr {max(1, min([llength $loads] - 1, round([llength $loads] * double($count / 2) / $count)))}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
+    [split_by_location [lrange $sorted $cut end] $limit]]
+}
+
+# Centre of a group of loads
+proc group_centre {loads} {
+  set x 0.0
+  set y 0.0
+  foreach load $loads {
+    set x [expr {$x + [lindex $load 0]}]
+    set y [expr {$y + [lindex $load 1]}]
+  }
+  return [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
+}
+
+# Place a cell with its centre at a point, in microns
+proc place_at {inst point} {
+  global dbu
+  set master [$inst getMaster]
+  $inst setLocation [expr {round([lindex $point 0] * $dbu - [$master getWidth] / 2.0)}] \
+    [expr {round([lindex $point 1] * $dbu - [$master getHeight] / 2.0)}]
+  $inst setPlacementStatus PLACED
+}
+
+# Move loads onto a net
+proc connect_loads {loads net} {
+  foreach load $loads {
+    set iterm [lindex $load 3]
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# Drive each group of loads from a new clock buffer at its centre
+# The buffers' inputs are returned as the loads of the level above.
+proc drive_groups {groups master prefix} {
+  global block tree_cells
+  set inputs {}
+  set index 0
+  foreach group $groups {
+    set name ${prefix}_$index
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
+    [output_pin $inst] connect $net
+    connect_loads $group $net
+    set centre [group_centre $group]
+    place_at $inst $centre
+    lappend inputs [list {*}$centre [pin_capacitance [$inst findITerm A]] [$inst findITerm A]]
+    lappend tree_cells $name
+    incr index
+  }
+  return $inputs
+}
+
+# Output pin of a cell
+proc output_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "cts: [$inst getName] has no output"
+}
+
+# Location of a pin, in microns
+# An SRAM's clock pins lie on opposite edges, so the pin's own shape is taken.
+proc pin_location {iterm} {
+  global dbu
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Input capacitance of a pin, in fF
+proc pin_capacitance {iterm} {
+  set lib_pin [lindex [get_lib_pins */[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]] 0]
+  return [expr {[get_property $lib_pin capacitance] * 1000.0}]
+}
+
+# Collect the vclk sinks
+# Registers and SRAM clock pins hang on the root. Each clock gate brings the registers behind it.
+set vclk_root [dict get $root_nets vclk]
+set free_loads {}
+set gates {}
+foreach iterm [$vclk_root getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  set pin [[$iterm getMTerm] getName]
+  if {[regexp {dlclkp} [[$inst getMaster] getName]] && $pin eq "CLK"} {
+    lappend gates $inst
+  } elseif {$pin in {CLK CLK_N clk0 clk1}} {
+    lappend free_loads [list {*}[pin_location $iterm] [pin_capacitance $iterm] $iterm]
+  } else {
+    error "cts: [$inst getName]/$pin on the vclk root is no clock sink"
+  }
+}
+puts "cts: vclk root drives [llength $free_loads] sinks and [llength $gates] clock gates"
+
+# Copy each clock gate for every group of its registers
+# Each copy takes the enable and scan enable of its gate and sits among its registers, at the
+# depth of a leaf buffer, so that no gated register lies deeper than a free one.
+set tree_cells {}
+set leaf_loads {}
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+foreach gate $gates {
+  set gate_name [$gate getName]
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gated_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] ni {CLK CLK_N clk0 clk1}} {
+      error "cts: [[$iterm getInst] getName] behind $gate_name is no register"
+    }
+    lappend loads [list {*}[pin_location $iterm] [pin_capacitance $iterm] $iterm]
+  }
+  set groups [split_by_location $loads $gate_load]
+  $gate swapMaster $gate_master
+  place_at $gate [group_centre [lindex $groups 0]]
+  lappend leaf_loads [list {*}[group_centre [lindex $groups 0]] [pin_capacitance [$gate findITerm CLK]] [$gate findITerm CLK]]
+  lappend tree_cells $gate_name
+  set index 1
+  foreach group [lrange $groups 1 end] {
+    set copy [odb::dbInst_create $block $gate_master ${gate_name}_copy$index]
+    foreach pin {GATE SCE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block [$gated_net getName]_copy$index]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    connect_loads $group $net
+    place_at $copy [group_centre $group]
+    lappend leaf_loads [list {*}[group_centre $group] [pin_capacitance [$copy findITerm CLK]] [$copy findITerm CLK]]
+    lappend tree_cells [$copy getName]
+    incr index
+  }
+  puts "cts: $gate_name drives [llength $loads] registers as [llength $groups] copies"
+}
+
+# Build the vclk tree from the leaves up
+# Leaf buffers and gate copies form the lowest level. Each level above is grouped by location,
+# so every sink passes the same number of cells.
+set leaf_groups [split_by_location $free_loads $leaf_load]
+set loads [concat $leaf_loads [drive_groups $leaf_groups $vclk_leaf_cell vclk_leaf]]
+set loads_at_leaves $loads
+puts "cts: [llength $leaf_groups] leaf buffers and [llength $leaf_loads] clock gates at the lowest level"
+set level_cells {}
+set levels_down {}
+foreach {level cell limit pull} $vclk_tree_levels {
+  set groups [split_by_location $loads $limit]
+  set loads [drive_groups $groups $cell vclk_$level]
+  dict set level_cells $level [lmap load $loads {[lindex $load 3] getInst}]
+  set levels_down [linsert $levels_down 0 $level $cell $pull]
+  puts "cts: [llength $groups] $level buffers"
+}
+
+# Drive the tree from one buffer beside the root
+# The root NAND then sees one short load, which keeps its edges sharp.
+set trunk [odb::dbInst_create $block [[ord::get_db] findMaster $vclk_trunk_cell] vclk_trunk]
+set trunk_net [odb::dbNet_create $block vclk_trunk_out]
+$trunk_net setSigType CLOCK
+[$trunk findITerm X] connect $trunk_net
+connect_loads $loads $trunk_net
+[$trunk findITerm A] connect $vclk_root
+set root_box [[$block findInst [dict get $clock_roots vclk]] getBBox]
+place_at $trunk [list [expr {[$root_box xMax] / double($dbu) + 5}] [expr {[$root_box yMin] / double($dbu) + 2}]]
+lappend tree_cells vclk_trunk
+
+# Pull the upper buffers towards their drivers
+# A buffer stands pull of the way from its driver to the centre of its loads. Near the driver
+# it leaves the driver a short net and takes the long wire to its loads itself, so that
+# the wire of one level is shared among the buffers of the next.
+foreach {level cell pull} $levels_down {
+  foreach inst [dict get $level_cells $level] {
+    set driver [[net_driver [[$inst findITerm A] getNet]] getInst]
+    set from [pin_location [output_pin $driver]]
+    set to [pin_location [$inst findITerm A]]
+    place_at $inst [list [expr {[lindex $from 0] + $pull * ([lindex $to 0] - [lindex $from 0])}] \
+      [expr {[lindex $from 1] + $pull * ([lindex $to 1] - [lindex $from 1])}]]
+  }
+}
+
+# Latest arrival of a rising clock edge at a pin, in ns
+proc latest_arrival {pin} {
+  set latest -1e9
+  foreach vertex [$pin vertices] {
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set latest [expr {max($latest, [[$paths next] arrival] * 1e9)}]
+    }
+    $paths finish
+  }
+  return $latest
+}
+
+# Outputs of the leaf buffers and gate copies below a tree cell
+proc leaf_outputs {inst} {
+  global leaf_cells
+  set output [output_pin $inst]
+  if {[$inst getName] in $leaf_cells} {
+    return [list [get_pins [$inst getName]/[[$output getMTerm] getName]]]
+  }
+  set outputs {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend outputs {*}[leaf_outputs [$iterm getInst]]
+    }
+  }
+  return $outputs
+}
+
+# Even out the vclk tree
+# The tree is timed on estimated wires. Each region buffer, and then each tap buffer, is given
+# the weakest cell of vclk_trim_cells that keeps its leaves no later than the latest leaf of
+# the whole tree, so that early branches wait for it.
+detailed_placement
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+set leaf_cells [lmap load $loads_at_leaves {[[lindex $load 3] getInst] getName}]
+set target -1e9
+foreach name $leaf_cells {
+  set output [output_pin [$block findInst $name]]
+  set target [expr {max($target, [latest_arrival [get_pins $name/[[$output getMTerm] getName]]])}]
+}
+puts [format "cts: latest vclk leaf output at %.3f ns before trimming" $target]
+foreach {level cell pull} $levels_down {
+  set trimmed 0
+  foreach inst [dict get $level_cells $level] {
+    set outputs [leaf_outputs $inst]
+    set kept [$inst getMaster]
+    foreach weaker $vclk_trim_cells {
+      $inst swapMaster [[ord::get_db] findMaster $weaker]
+      set latest [tcl::mathfunc::max {*}[lmap pin $outputs {latest_arrival $pin}]]
+      if {$latest > $target - $vclk_trim_guard} {
+        $inst swapMaster $kept
+        break
+      }
+      set kept [$inst getMaster]
+    }
+    if {[[$inst getMaster] getName] ne $cell} {
+      incr trimmed
+    }
+  }
+  puts "cts: $trimmed of [llength [dict get $level_cells $level]] $level buffers made weaker"
+}
+
+set_dont_touch $tree_cells
+puts "cts: vclk tree of [llength $tree_cells] cells under vclk_trunk"
+
+# Build the aclk and hclk trees
+# Naming their root nets keeps the builder off the vclk tree and the bare nets ahead of
+# the roots, which it would otherwise buffer again from each clock pin.
+set clock_nets {}
+foreach {clock root} $clock_roots {
+  if {$clock ne "vclk"} {
+    lappend clock_nets [dict get $root_nets $clock]
+  }
+}
+clock_tree_synthesis -clk_nets $clock_nets -buf_list $clock_buffers -max_skew $clock_max_skew -no_inverters -no_tree_balance
 report_cts -out_file $out_dir/cts.rpt
 
 # Hang the forwarded clock buffers at the depth of the I/O registers
@@ -122,6 +443,11 @@ foreach {port iterm} $detached {
   $inst setLocation [lindex $location 0] [lindex $location 1]
   puts "cts: [$inst getName] on [$net getName] beside [$leaf getName], which clocks [dict get $counts $net_name] of the $port registers"
 
+  # Give the clock buffer a leaf buffer's strength
+  # The RTL's clkbuf_4 on the wire to the port edge arrives about 0.3 ns after the leaf
+  # buffers and takes its slow edges out of the high phase.
+  $inst swapMaster [[ord::get_db] findMaster $vclk_leaf_cell]
+
   # Let the clock buffer drive its port alone
   # The port buffer from placement is a plain buf_1, whose unequal edges on the long wire
   # to the port cost more of the high phase than the 6.7 ns pulse target leaves.
@@ -149,46 +475,54 @@ foreach {port iterm} $detached {
 foreach {clock root} $clock_roots {
   set root_inst [$block findInst $root]
   set location [$root_inst getLocation]
-  foreach leg {u_leg_a u_leg_b} {
-    set leg_inst [$block findInst [regsub {u_out$} $root $leg]]
-    if {$leg_inst eq "NULL"} {
-      error "cts: no $leg beside $root"
+  foreach iterm [$root_inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
     }
-    $leg_inst setLocation [lindex $location 0] [lindex $location 1]
+    set leg [net_driver [$iterm getNet]]
+    if {$leg ne "" && [$leg getTypeName] ne "dbBTerm" && [[$leg getInst] getName] in $fixed_cells} {
+      [$leg getInst] setLocation [lindex $location 0] [lindex $location 1]
+    }
   }
 }
 
 # Drive the bare clock nets from a strong buffer at their pins
 # The chip's own driver reaches the divider and the mux legs over the whole net, which
 # leaves too slow an edge there. The registers on these nets then share the same buffer.
-foreach port [list ref_clk $scan_clock_port] {
-  set port_net [[$block findBTerm $port] getNet]
-  set port_box [[$block findBTerm $port] getBBox]
-  insert_buffer -net [$port_net getName] -buffer_cell sky130_fd_sc_hd__clkbuf_8 -buffer_name input_$port \
-    -net_name ${port}_buffered \
+foreach net $bare_nets {
+  set port [net_driver $net]
+  if {$port eq "" || [$port getTypeName] ne "dbBTerm"} {
+    continue
+  }
+  set name [$port getName]
+  set port_box [$port getBBox]
+  insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
+    -buffer_name input_$name -net_name ${name}_buffered \
     -location [list [expr {double([$port_box xMin]) / $dbu}] [expr {double([$port_box yMin]) / $dbu}]]
-  set input_buffer [[lindex [$port_net getITerms] 0] getInst]
-  set index [lsearch -exact $bare_nets $port_net]
+  set input_buffer [[lindex [$net getITerms] 0] getInst]
+  set index [lsearch -exact $bare_nets $net]
   set bare_nets [lreplace $bare_nets $index $index [[$input_buffer findITerm X] getNet]]
-  puts "cts: [[$input_buffer getMaster] getName] behind input $port"
+  puts "cts: [[$input_buffer getMaster] getName] behind input $name"
 }
 
 # Put the registers of the bare clock nets behind a buffer
 # The divider and the mux legs stay at the head of each net, and the few registers
-# there get a tree of one buffer, as every register must.
+# there get a tree of one buffer among them, as every register must.
 foreach net $bare_nets {
   set pins {}
+  set loads {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set pin [[$iterm getMTerm] getName]
     if {$pin in {CLK CLK_N} && ![string match *dlclkp* [[$inst getMaster] getName]] && [$inst getName] ne $divider} {
       lappend pins [$inst getName]/$pin
+      lappend loads [list {*}[pin_location $iterm] 0 $iterm]
     }
   }
   if {[llength $pins] > 0} {
     set name [regsub -all {\W} [$net getName] _]
     insert_buffer -load_pins $pins -buffer_cell sky130_fd_sc_hd__clkbuf_4 -buffer_name ${name}_registers \
-      -net_name ${name}_registers
+      -net_name ${name}_registers -location [group_centre $loads]
     puts "cts: [llength $pins] registers on [$net getName] put behind a clock buffer"
   }
 }
@@ -251,6 +585,142 @@ foreach mode {func func_hd shift} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -scenes func_$slow_corner
+
+# Balance the trees from the scan_clk pin
+# In shift every tree carries scan_clk. The scan leg of each tree whose sinks come early gets
+# delay cells at its clock input, until the centres of the trees' windows meet at the slow
+# corner. The cells stand ahead of the mux, so the functional latencies stay as they are.
+proc shift_arrivals {pin transition} {
+  global slow_corner
+  set found {}
+  foreach vertex [$pin vertices] {
+    set paths [$vertex path_iterator $transition max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp "shift_$slow_corner \\S+ (\\S+) \\^" [$path tag] -> clock]} {
+        set arrival [expr {[$path arrival] * 1e9}]
+        if {![dict exists $found $clock] || $arrival > [dict get $found $clock]} {
+          dict set found $clock $arrival
+        }
+      }
+    }
+    $paths finish
+  }
+  return $found
+}
+
+# Clock pins of the registers and SRAMs behind a root
+proc tree_sinks {root_inst} {
+  set sinks {}
+  set queue [list [output_pin $root_inst]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue output]
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set through [clock_through_pin $inst]
+      if {$through ne "" && [[$iterm getMTerm] getName] eq $through} {
+        lappend queue [output_pin $inst]
+      } elseif {[[$iterm getMTerm] getName] in {CLK clk0 clk1}} {
+        lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $sinks
+}
+
+# Arrival of scan_clk at the output of a tree's scan leg, where it enters the root
+proc scan_entry {leg} {
+  global scan_pins
+  return [dict get [shift_arrivals [dict get $scan_pins $leg] fall] scan_clk]
+}
+
+# Measure each tree against its scan leg
+# A tree's window is taken from the scan leg's output through the root to every sink. vclk
+# is a clock generated at its root, so its sinks are timed from the root alone.
+set scan_net [[output_pin [[lindex [[[$block findBTerm $scan_clock_port] getNet] getITerms] 0] getInst]] getNet]
+set scan_pins {}
+set windows {}
+foreach {clock root} $clock_roots {
+  set root_inst [$block findInst $root]
+  set root_output [get_pins $root/[[[output_pin $root_inst] getMTerm] getName]]
+  foreach iterm [$root_inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set leg [[net_driver [$iterm getNet]] getInst]
+      if {[[$leg findITerm A] getNet] eq $scan_net} {
+        set scan_leg $leg
+        set root_input [get_pins $root/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  dict set scan_pins $scan_leg [get_pins [$scan_leg getName]/[[[output_pin $scan_leg] getMTerm] getName]]
+  set through [get_property [get_timing_edges -from $root_input -to $root_output] delay_max_rise]
+  set at_root [shift_arrivals $root_output rise]
+  set offsets {}
+  foreach pin [tree_sinks $root_inst] {
+    dict for {sink_clock arrival} [shift_arrivals $pin rise] {
+      if {[dict exists $at_root $sink_clock]} {
+        lappend offsets [expr {$through + $arrival - [dict get $at_root $sink_clock]}]
+      }
+    }
+  }
+  set centre [expr {([tcl::mathfunc::min {*}$offsets] + [tcl::mathfunc::max {*}$offsets]) / 2.0}]
+  dict set windows $clock [list $scan_leg $centre]
+  set entry [scan_entry $scan_leg]
+  puts [format "cts: %s in shift from %.3f to %.3f ns at %s" $clock [expr {$entry + [tcl::mathfunc::min {*}$offsets]}] \
+    [expr {$entry + [tcl::mathfunc::max {*}$offsets]}] $slow_corner]
+}
+
+# Delay the early trees' scan legs
+set latest_centre [tcl::mathfunc::max {*}[lmap {clock window} $windows {
+  expr {[scan_entry [lindex $window 0]] + [lindex $window 1]}
+}]]
+foreach {clock window} $windows {
+  lassign $window scan_leg centre
+  set leg_input [$scan_leg findITerm A]
+  set delays 0
+  unset_dont_touch [$scan_leg getName]
+  while {$latest_centre - [scan_entry $scan_leg] - $centre > $scan_balance_tolerance} {
+    set placed 0
+    foreach cell $scan_delay_cells {
+      set before [$leg_input getNet]
+      set name ${clock}_scan_delay_$delays
+      set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+      set net [odb::dbNet_create $block ${name}_out]
+      $net setSigType CLOCK
+      [$delay findITerm A] connect $before
+      [output_pin $delay] connect $net
+      $leg_input disconnect
+      $leg_input connect $net
+      place_at $delay [pin_location $leg_input]
+      estimate_parasitics -placement
+      if {[scan_entry $scan_leg] + $centre - $latest_centre <= $scan_balance_tolerance} {
+        set_dont_touch $name
+        incr delays
+        set placed 1
+        break
+      }
+      $leg_input disconnect
+      $leg_input connect $before
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $net
+    }
+    if {!$placed} {
+      break
+    }
+  }
+  set_dont_touch [$scan_leg getName]
+  estimate_parasitics -placement
+  puts [format "cts: %d delay cells ahead of %s, %s centred at %.3f ns in shift" $delays [$scan_leg getName] \
+    $clock [expr {[scan_entry $scan_leg] + $centre}]]
+}
+
+# Take the port budgets of shift from the balanced trees
+# The constraints set them at the mean scan_clk arrival, which the delay cells have moved.
+read_sdc -mode shift $shift_sdc
+estimate_parasitics -placement
 
 # Repair setup and hold
 repair_timing -setup -setup_margin $setup_margin

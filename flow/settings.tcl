@@ -53,8 +53,6 @@ set clock_roots {
   aclk u_clock_reset.u_aclk_mux.u_out
   hclk u_clock_reset.u_hclk_mux.u_out
 }
-set divider u_clock_reset.u_divider
-set divider_buffer u_clock_reset.u_ref_div2_buf
 set forwarded_clocks {
   rx_vclk u_clock_reset.u_rx_vclk_buf
   tx_vclk u_clock_reset.u_tx_vclk_buf
@@ -63,6 +61,32 @@ set clock_buffers {
   sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 }
 set clock_max_skew 0.40
+
+# vclk tree, built by the clock tree script
+# Each leaf buffer, clock gate copy and buffer of a level above is given loads of at most
+# its limit in fF, pins and estimated wire together. A level's buffers stand the pull share
+# of the way from their driver to the centre of their loads. Region and tap buffers whose
+# leaves come early are then made weaker, down to the last cell of vclk_trim_cells.
+set vclk_trunk_cell sky130_fd_sc_hd__clkbuf_16
+set vclk_leaf_cell sky130_fd_sc_hd__clkbuf_16
+set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
+set clock_wire_cap 0.215
+set clock_wire_share 0.45
+set leaf_load 90
+set gate_load 40
+set vclk_tree_levels {
+  tap sky130_fd_sc_hd__clkbuf_16 250 0.3
+  region sky130_fd_sc_hd__clkbuf_16 300 0.0
+}
+set vclk_trim_cells {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
+set vclk_trim_guard 0.05
+
+# Scan legs of the trees that come early in shift, longest delay cell first
+set scan_delay_cells {
+  sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s18_1
+  sky130_fd_sc_hd__clkbuf_2
+}
+set scan_balance_tolerance 0.05
 set hd_sdc constraints/func_hd.sdc
 set shift_sdc constraints/scan_shift.sdc
 set setup_margin 0.05
