@@ -728,6 +728,38 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 
+# Check the depth of the vclk tree
+# Every sink, gated or free, and both forwarded clock ports must lie the same number of cells
+# below the root, also once the repairs have run.
+set depths {}
+set queue [list [list [output_pin [$block findInst [dict get $clock_roots vclk]]] 0]]
+while {[llength $queue] > 0} {
+  set queue [lassign $queue entry]
+  lassign $entry output depth
+  set net [$output getNet]
+  foreach bterm [$net getBTerms] {
+    dict lappend depths $depth [$bterm getName]
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[clock_through_pin $inst] eq [[$iterm getMTerm] getName]} {
+      lappend queue [list [output_pin $inst] [expr {$depth + 1}]]
+    } else {
+      dict lappend depths $depth [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+if {[dict size $depths] != 1} {
+  dict for {depth sinks} $depths {
+    puts "cts: [llength $sinks] vclk sinks $depth cells below the root, such as [lindex $sinks 0]"
+  }
+  error "cts: the vclk sinks lie at [dict size $depths] depths"
+}
+puts "cts: all [llength [lindex [dict values $depths] 0]] vclk sinks lie [dict keys $depths] cells below the root"
+
 # Report the repaired tree and timing
 set_case_analysis 0 [get_ports $scan_enable_port]
 estimate_parasitics -placement
