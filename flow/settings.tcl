@@ -79,7 +79,7 @@ set vclk_tree_levels {
   region sky130_fd_sc_hd__clkbuf_16 300 0.0
 }
 set vclk_trim_cells {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
-set vclk_trim_guard 0.05
+set vclk_trim_guard 0.15
 
 # Scan legs of the trees that come early in shift, longest delay cell first
 set scan_delay_cells {
