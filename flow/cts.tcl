@@ -410,7 +410,7 @@ report_cts -out_file $out_dir/cts.rpt
 # Hang the forwarded clock buffers at the depth of the I/O registers
 # Each buffer joins the net ahead of the leaf buffer that clocks most of its port's registers,
 # beside that leaf buffer. The port buffer and its wire to the edge then take the place of
-# the leaf buffer. On the leaf net they put each port about 0.3 ns after the latest register.
+# the leaf buffer, and each port arrives among the registers.
 set io_registers [dict create \
   rx_vclk [get_fanout -from [get_ports {rx_data[*] rx_valid rx_format[*]}] -endpoints_only -only_cells] \
   tx_vclk [get_fanin -to [get_ports {tx_data[*] tx_valid tx_format[*]}] -startpoints_only -only_cells]]
