@@ -57,27 +57,32 @@ foreach {port buffer} $forwarded_clocks {
 }
 
 # Find the clock muxes' cells and the nets ahead of them
-# Each walk starts at a root and goes back towards the clock pins. A mux's output NAND is
-# followed through every input and a leg NAND or a buffer through its A input, which carries
-# the clock in the mux cells. A port or a flip-flop (the divider) ends the walk. The nets on
-# the way to each root stay bare.
+# Each walk starts at a root and goes back towards the clock pins. A NAND whose inputs all
+# come from clock cells joins legs and is followed through every input, and a leg NAND, an
+# inverter or a buffer through its A input, which carries the clock in the mux cells. A port
+# or a flip-flop (the divider) ends the walk. The nets on the way to each root stay bare.
 set fixed_cells {}
+set mux_cells {}
 set bare_nets {}
 foreach {clock root} $clock_roots {
-  set queue [list [$block findInst $root]]
+  set queue [list [list [$block findInst $root] 1]]
   while {[llength $queue] > 0} {
-    set queue [lassign $queue inst]
+    set queue [lassign $queue entry]
+    lassign $entry inst in_mux
     lappend fixed_cells [$inst getName]
+    if {$in_mux} {
+      dict lappend mux_cells $clock $inst
+    }
     set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}}]
-    set mux_output 1
+    set joins_legs [regexp {__nand[0-9]_[0-9]+$} [[$inst getMaster] getName]]
     foreach iterm $inputs {
       set driver [net_driver [$iterm getNet]]
       if {$driver eq "" || [$driver getTypeName] eq "dbBTerm"
-          || ![regexp {__nand[0-9]_[0-9]+$} [[[$driver getInst] getMaster] getName]]} {
-        set mux_output 0
+          || ![regexp {__(nand[0-9]|(clk)?inv|(clk)?buf)_[0-9]+$} [[[$driver getInst] getMaster] getName]]} {
+        set joins_legs 0
       }
     }
-    if {!$mux_output} {
+    if {!$joins_legs} {
       set inputs [list [$inst findITerm A]]
     }
     foreach iterm $inputs {
@@ -90,8 +95,9 @@ foreach {clock root} $clock_roots {
         continue
       }
       set driver_inst [$driver getInst]
-      if {[regexp {__(nand[0-9]|(clk)?buf)_[0-9]+$} [[$driver_inst getMaster] getName]]} {
-        lappend queue $driver_inst
+      set leg [regexp {__nand[0-9]_[0-9]+$} [[$inst getMaster] getName]]
+      if {[regexp {__(nand[0-9]|(clk)?inv|(clk)?buf)_[0-9]+$} [[$driver_inst getMaster] getName]]} {
+        lappend queue [list $driver_inst [expr {$in_mux && !($leg && !$joins_legs)}]]
       } elseif {[$driver_inst getName] ni $fixed_cells} {
         lappend fixed_cells [$driver_inst getName]
         set divider [$driver_inst getName]
@@ -104,7 +110,7 @@ if {![info exists divider]} {
 }
 
 # Keep the clock path's own cells
-# The divider and the mux NANDs are sized for equal edges, which the 6.7 ns pulse target needs.
+# The divider and the mux cells are sized for equal edges, which the 6.7 ns pulse target needs.
 # They are kept before the trees are built, because the steps up to the repairs otherwise shrink
 # the output NANDs to nand2_1 and build a tree between the muxes.
 set_dont_touch $fixed_cells
@@ -443,11 +449,6 @@ foreach {port iterm} $detached {
   $inst setLocation [lindex $location 0] [lindex $location 1]
   puts "cts: [$inst getName] on [$net getName] beside [$leaf getName], which clocks [dict get $counts $net_name] of the $port registers"
 
-  # Give the clock buffer a leaf buffer's strength
-  # The RTL's clkbuf_4 on the wire to the port edge arrives about 0.3 ns after the leaf
-  # buffers and takes its slow edges out of the high phase.
-  $inst swapMaster [[ord::get_db] findMaster $vclk_leaf_cell]
-
   # Let the clock buffer drive its port alone
   # The port buffer from placement is a plain buf_1, whose unequal edges on the long wire
   # to the port cost more of the high phase than the 6.7 ns pulse target leaves.
@@ -469,20 +470,17 @@ foreach {port iterm} $detached {
   }
 }
 
+# Size the drivers of the ports and SRAMs for equal edges
+source [file join [file dirname [info script]] clock_drivers.tcl]
+
 # Keep each clock mux together
 # The tree builder moves a mux's output NAND towards its sinks. Its legs follow it, so the
 # leg outputs stay short, and the bare nets from the clock pins get repeaters instead.
 foreach {clock root} $clock_roots {
   set root_inst [$block findInst $root]
   set location [$root_inst getLocation]
-  foreach iterm [$root_inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set leg [net_driver [$iterm getNet]]
-    if {$leg ne "" && [$leg getTypeName] ne "dbBTerm" && [[$leg getInst] getName] in $fixed_cells} {
-      [$leg getInst] setLocation [lindex $location 0] [lindex $location 1]
-    }
+  foreach inst [dict get $mux_cells $clock] {
+    $inst setLocation [lindex $location 0] [lindex $location 1]
   }
 }
 
@@ -631,58 +629,71 @@ proc tree_sinks {root_inst} {
   return $sinks
 }
 
-# Arrival of scan_clk at the output of a tree's scan leg, where it enters the root
-proc scan_entry {leg} {
-  global scan_pins
-  return [dict get [shift_arrivals [dict get $scan_pins $leg] fall] scan_clk]
-}
-
-# Measure each tree against its scan leg
-# A tree's window is taken from the scan leg's output through the root to every sink. vclk
-# is a clock generated at its root, so its sinks are timed from the root alone.
-set scan_net [[output_pin [[lindex [[[$block findBTerm $scan_clock_port] getNet] getITerms] 0] getInst]] getNet]
-set scan_pins {}
-set windows {}
-foreach {clock root} $clock_roots {
-  set root_inst [$block findInst $root]
-  set root_output [get_pins $root/[[[output_pin $root_inst] getMTerm] getName]]
+# Arrival of scan_clk at a root's output, through its inputs
+# vclk is a clock generated at its root, which starts there afresh, so scan_clk is taken at
+# the root's inputs and carried over the root's own arcs.
+proc scan_entry {root_inst} {
+  set output [get_pins [$root_inst getName]/[[[output_pin $root_inst] getMTerm] getName]]
+  set entry -1e9
   foreach iterm [$root_inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      set leg [[net_driver [$iterm getNet]] getInst]
-      if {[[$leg findITerm A] getNet] eq $scan_net} {
-        set scan_leg $leg
-        set root_input [get_pins $root/[[$iterm getMTerm] getName]]
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set input [get_pins [$root_inst getName]/[[$iterm getMTerm] getName]]
+    set through [get_property [get_timing_edges -from $input -to $output] delay_max_rise]
+    foreach transition {rise fall} {
+      set arrivals [shift_arrivals $input $transition]
+      if {[dict exists $arrivals scan_clk]} {
+        set entry [expr {max($entry, [dict get $arrivals scan_clk] + $through)}]
       }
     }
   }
-  dict set scan_pins $scan_leg [get_pins [$scan_leg getName]/[[[output_pin $scan_leg] getMTerm] getName]]
-  set through [get_property [get_timing_edges -from $root_input -to $root_output] delay_max_rise]
-  set at_root [shift_arrivals $root_output rise]
+  return $entry
+}
+
+# Measure each tree from its root
+# A tree's window is the spread of its sinks' arrivals after the root's output, in the clock
+# that the root drives in shift.
+set scan_net [[output_pin [[lindex [[[$block findBTerm $scan_clock_port] getNet] getITerms] 0] getInst]] getNet]
+set windows {}
+foreach {clock root} $clock_roots {
+  set root_inst [$block findInst $root]
+  set scan_leg ""
+  foreach inst [dict get $mux_cells $clock] {
+    set input [$inst findITerm A]
+    if {$input ne "NULL" && [$input getNet] eq $scan_net} {
+      set scan_leg $inst
+    }
+  }
+  if {$scan_leg eq ""} {
+    error "cts: no scan leg in the $clock mux"
+  }
+  set at_root [shift_arrivals [get_pins $root/[[[output_pin $root_inst] getMTerm] getName]] rise]
   set offsets {}
   foreach pin [tree_sinks $root_inst] {
     dict for {sink_clock arrival} [shift_arrivals $pin rise] {
       if {[dict exists $at_root $sink_clock]} {
-        lappend offsets [expr {$through + $arrival - [dict get $at_root $sink_clock]}]
+        lappend offsets [expr {$arrival - [dict get $at_root $sink_clock]}]
       }
     }
   }
   set centre [expr {([tcl::mathfunc::min {*}$offsets] + [tcl::mathfunc::max {*}$offsets]) / 2.0}]
-  dict set windows $clock [list $scan_leg $centre]
-  set entry [scan_entry $scan_leg]
+  dict set windows $clock [list $root_inst $scan_leg $centre]
+  set entry [scan_entry $root_inst]
   puts [format "cts: %s in shift from %.3f to %.3f ns at %s" $clock [expr {$entry + [tcl::mathfunc::min {*}$offsets]}] \
     [expr {$entry + [tcl::mathfunc::max {*}$offsets]}] $slow_corner]
 }
 
 # Delay the early trees' scan legs
 set latest_centre [tcl::mathfunc::max {*}[lmap {clock window} $windows {
-  expr {[scan_entry [lindex $window 0]] + [lindex $window 1]}
+  expr {[scan_entry [lindex $window 0]] + [lindex $window 2]}
 }]]
 foreach {clock window} $windows {
-  lassign $window scan_leg centre
+  lassign $window root_inst scan_leg centre
   set leg_input [$scan_leg findITerm A]
   set delays 0
   unset_dont_touch [$scan_leg getName]
-  while {$latest_centre - [scan_entry $scan_leg] - $centre > $scan_balance_tolerance} {
+  while {$latest_centre - [scan_entry $root_inst] - $centre > $scan_balance_tolerance} {
     set placed 0
     foreach cell $scan_delay_cells {
       set before [$leg_input getNet]
@@ -696,7 +707,7 @@ foreach {clock window} $windows {
       $leg_input connect $net
       place_at $delay [pin_location $leg_input]
       estimate_parasitics -placement
-      if {[scan_entry $scan_leg] + $centre - $latest_centre <= $scan_balance_tolerance} {
+      if {[scan_entry $root_inst] + $centre - $latest_centre <= $scan_balance_tolerance} {
         set_dont_touch $name
         incr delays
         set placed 1
@@ -714,7 +725,7 @@ foreach {clock window} $windows {
   set_dont_touch [$scan_leg getName]
   estimate_parasitics -placement
   puts [format "cts: %d delay cells ahead of %s, %s centred at %.3f ns in shift" $delays [$scan_leg getName] \
-    $clock [expr {[scan_entry $scan_leg] + $centre}]]
+    $clock [expr {[scan_entry $root_inst] + $centre}]]
 }
 
 # Take the port budgets of shift from the balanced trees
