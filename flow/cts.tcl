@@ -494,7 +494,7 @@ foreach net $bare_nets {
   }
   set name [$port getName]
   set port_box [$port getBBox]
-  insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
+  insert_buffer -net [$net getName] -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
     -buffer_name input_$name -net_name ${name}_buffered \
     -location [list [expr {double([$port_box xMin]) / $dbu}] [expr {double([$port_box yMin]) / $dbu}]]
   set input_buffer [[lindex [$net getITerms] 0] getInst]
