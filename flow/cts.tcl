@@ -505,24 +505,27 @@ foreach net $bare_nets {
 
 # Put the registers of the bare clock nets behind a buffer
 # The divider and the mux legs stay at the head of each net, and the few registers
-# there get a tree of one buffer among them, as every register must.
+# there get a tree of one buffer among each group of them, as every register must.
 foreach net $bare_nets {
-  set pins {}
   set loads {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set pin [[$iterm getMTerm] getName]
     if {$pin in {CLK CLK_N} && ![string match *dlclkp* [[$inst getMaster] getName]] && [$inst getName] ne $divider} {
-      lappend pins [$inst getName]/$pin
-      lappend loads [list {*}[pin_location $iterm] 0 $iterm]
+      lappend loads [list {*}[pin_location $iterm] [pin_capacitance $iterm] $iterm]
     }
   }
-  if {[llength $pins] > 0} {
-    set name [regsub -all {\W} [$net getName] _]
-    insert_buffer -load_pins $pins -buffer_cell sky130_fd_sc_hd__clkbuf_4 -buffer_name ${name}_registers \
-      -net_name ${name}_registers -location [group_centre $loads]
-    puts "cts: [llength $pins] registers on [$net getName] put behind a clock buffer"
+  if {[llength $loads] == 0} {
+    continue
   }
+  set name [regsub -all {\W} [$net getName] _]
+  set groups [split_by_location $loads $register_group_load]
+  foreach group $groups {
+    set pins [lmap load $group {expr {"[[[lindex $load 3] getInst] getName]/[[[lindex $load 3] getMTerm] getName]"}}]
+    insert_buffer -load_pins $pins -buffer_cell sky130_fd_sc_hd__clkbuf_4 -buffer_name ${name}_registers \
+      -net_name ${name}_registers -location [group_centre $group]
+  }
+  puts "cts: [llength $loads] registers on [$net getName] put behind [llength $groups] clock buffers"
 }
 
 # Buffer the inputs that reach logic bare

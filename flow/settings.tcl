@@ -82,6 +82,9 @@ set vclk_tree_levels {
 set vclk_trim_cells {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
 set vclk_trim_guard 0.15
 
+# Registers on the bare nets ahead of the roots, behind one clkbuf_4 for each group of this load in fF
+set register_group_load 40
+
 # Scan legs of the trees that come early in shift, longest delay cell first
 set scan_delay_cells {
   sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s18_1
