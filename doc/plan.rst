@@ -1096,65 +1096,106 @@ The vclk tree must keep skew within 0.6 ns in each domain and mode and an
 insertion delay of at most 3.5 ns from the ref_clk pin to every vclk sink
 (registers, SRAM clock pins and the two exported ports) at every corner. ss
 is the hard case, and HD is the longer path, since the divider adds its
-clock-to-output.
+clock-to-output and the join of the ref_div2 and scan_clk legs adds two
+cells.
 
-The wire runs from the ref_clk pin to the root, about 1.2 mm, then out to the
-farthest sinks in the outer bands, about 1.6 mm to the I/O registers and up
-to 2.4 mm to a corner, so about 3 mm in all. The budget at ss:
+In the layout the root sits beside the ref_clk pin on the south edge, and the sinks fill
+the spine and the south band, so the farthest sinks in the east band lie
+about 2.4 mm from the root. The clock tree script builds the tree in four
+cell stages below the root, the same for every sink:
+
+* one clkbuf_16 trunk buffer beside the root, which is the root's only load;
+* about 12 region buffers beside the trunk, each carrying the long wire
+  towards its part of the die;
+* about 66 tap buffers, each 30% of the way from its region buffer to its
+  loads;
+* about 460 clkbuf_16 leaf buffers among their registers, and beside them
+  about 290 copies of the clock gates (sdlclkp_4), one for every group of a
+  gate's registers, so that no gated register lies deeper than a free one.
+
+A leaf buffer drives at most 90 fF and a gate copy 40 fF, pins and
+estimated wire together, which keeps the edge at the registers within
+150 ps at tt. Region and tap buffers whose leaves come early are made
+weaker, down to clkbuf_2, to bring them within 0.15 ns of the latest leaf.
+A forwarded clock leaves from the tap net ahead of its I/O registers' leaf
+buffer. The script stops when any vclk sink lies at another depth.
+
+The budget at ss:
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 34 13 13 14
+   :widths: 18 40 10 10 22
 
    * - Stage
      - Cells
      - 3G (ns)
      - HD (ns)
-     - ss table (ns)
-   * - Pin to root
-     - input buffering, repeaters over 1.2 mm
-     - 0.80
-     - 0.80
-     -
+     - Measured (ns)
+   * - Pin
+     - clkbuf_16 at the ref_clk pin
+     - 0.33
+     - 0.33
+     - 0.329
    * - Divider
-     - toggle flip-flop, clock to output
+     - dfxtp_2, clock to output
      -
-     - 0.65
-     - 0.61 to 0.66
-   * - ref_div2 buffer
-     - one clock buffer
+     - 0.78
+     - 0.784
+   * - Mux leg
+     - NAND2
+     - 0.15
+     - 0.14
+     - 0.152 / 0.135
+   * - Join
+     - NAND2 and clkinv_2
      -
-     - 0.25
-     - 0.23 to 0.25
-   * - Rate mux
-     - two NAND2 levels
-     - 0.25
-     - 0.25
-     - 0.07 to 0.17 each
-   * - Scan mux
-     - two NAND2 levels
-     - 0.25
-     - 0.25
-     - 0.07 to 0.17 each
-   * - Tree
-     - root to sinks, 1.6 to 2.4 mm and the fan-out
-     - 1.30
-     - 1.30
-     -
+     - 0.26
+     - 0.254
+   * - Root
+     - output NAND2 of the vclk mux
+     - 0.12
+     - 0.12
+     - 0.114 / 0.122
+   * - Trunk
+     - clkbuf_16
+     - 0.31
+     - 0.31
+     - 0.310
+   * - Region
+     - clkbuf_16 to clkbuf_2
+     - 0.37
+     - 0.37
+     - 0.428
+   * - Tap
+     - clkbuf_16 to clkbuf_2
+     - 0.62
+     - 0.62
+     - 0.707
+   * - Leaf
+     - clkbuf_16 leaf buffer or sdlclkp_4 gate copy, with its wire
+     - 0.57
+     - 0.57
+     - 0.655
    * - Total
      -
-     - 2.60
+     - 2.47
      - 3.50
-     -
+     - 2.695 / 3.724
 
-The last column is the delay of one cell in the ss Liberty tables at light
-load and sharp input. The fixed cells take about 0.5 ns in 3G and 1.4 ns in
-HD, which leaves about 2.1 ns for the buffers and about 3 mm of wire. The
-tree is shared by both rates, so it must meet the HD budget, and 3G then has
-0.90 ns in hand. None of these stages is measured yet. The project's clock
-script measures insertion and skew over every sink per domain, mode and
-corner, and the tree is built for ss. If ss cannot be met, the figure at
-each corner is recorded and the miss stays listed.
+The cells up to the root are fixed by the RTL and take 1.63 ns in HD, which
+leaves 1.87 ns for the four stages of the tree. The tree is shared by both
+rates, so it must meet the HD budget, and 3G then has about 1 ns in hand.
+The trunk keeps its measured figure, and the rest is split in proportion to
+the measured stages. Measured figures are the latest sink of the routed
+layout with extracted parasitics, in the run record vclk tree built by
+script (3G / HD where they differ). There the tree takes 2.10 ns, 0.23 ns
+over its budget at the region, tap and leaf stages, so HD misses 3.5 ns at
+ss by 0.22 ns and the miss stays listed. tt and ff meet it in both rates.
+
+In scan_shift every tree carries scan_clk. Delay cells on the scan_clk input
+of each early tree's scan leg, ahead of its mux, centre the vclk, aclk and
+hclk trees from the scan_clk pin at ss, so the skew over all three stays
+within 0.6 ns and the functional latencies stay as they are.
 
 
 Timing budgets
