@@ -6,8 +6,9 @@ This table keeps the faults found in the plan before design work and in the
 project's own runs since. Rows R1 to R15 are the findings of the review of
 the plan against the requirements. Rows S1 to S4 come from a second reading
 of the plan's cases, made after the packet placement and de-embedding rules
-had changed. Rows C1 to C11 come from a reading of the three-leg vclk mux
-(section Clocks and modes) against the requirements, made before it was
+had changed, and row S5 is a case reported against the rate write handshake
+after RTL freeze. Rows C1 to C11 come from a reading of the three-leg vclk
+mux (section Clocks and modes) against the requirements, made before it was
 built, which worked the rate switch, scan entry and exit, power-up and
 vrst_n through it. Rows P1 to P6 are faults that the project's own bench, checks,
 sign-off runs and reading found. For each row the table gives the failing case, its
@@ -181,6 +182,22 @@ plusargs.
      - The TRS phase is found on every line and carried in the delay-line
        word, and the CRC check and regeneration work in both phases.
      - bench run test=hd_720p24
+   * - S5
+     - A CTRL.RATE write near the release of vrst_n was reported to be
+       answered OKAY and never take effect, and hresetn alone, clearing a
+       write toggle that stands at 1, to look like a write and switch live
+       video to the RATE reset value.
+     - high
+     - None in the RTL. Directed runs found neither fault. The written rate
+       runs after the release at every one of 47 write offsets, and hresetn
+       never makes a write event. The outcome of a write event that is still
+       crossing when hresetn comes was not stated, and *Cowrie-AED
+       interface*, section When requests meet, now gives it (the order is
+       free below 61 ns).
+     - bench run test=rate_switch (CTRL.RATE written from 57 ns before to
+       81 ns after the vrst_n release in 3 ns steps, hresetn 0 to 5 hclk
+       cycles after a RATE write with either toggle value, hresetn alone with
+       HD running), bench run test=resets
    * - C1
      - A NAND3 output stage has a falling edge 40 to 80 ps slower than
        its rising edge at ss, which takes the 3G low phase under 6.7 ns.
@@ -198,7 +215,8 @@ plusargs.
      - A flag set while the divider is held low clears the HD enable
        asynchronously, while ref_div2 is low.
      - own four-state reset simulation (power-up with every enable
-       unknown); a rate change to 3G during vrst_n in HD is not yet run
+       unknown); bench run test=rate_switch (CTRL.RATE written during
+       vrst_n, alternating 3G and HD)
    * - C3
      - The reset values of the rate enables and the divider were not
        stated.
@@ -316,10 +334,14 @@ plusargs.
        record count of that line is not cleared, and the next locked line
        could be planned at stale slot positions.
      - medium
-     - Open. No bench run loses lock inside a HANC while replaceable
-       packets are pending, so the case is untested and the RTL is
-       unchanged.
-     - none yet
+     - The accounting clears its record count when the line is armed at the
+       merge as well as at its summary, so a line that lost lock before its
+       summary gets no new packets and its records never reach a later line
+       (section Packet placement). The new run failed before the change,
+       with packets written at the lost line's slot positions in the next
+       locked line, and passes after it.
+     - bench run test=replace (rx_valid low 40 words before the SAV of a
+       line whose two owned packets lie behind a 20-word packet)
 
 The planned cell count in the limits (76,000) was also questioned as too
 loose, since the size check allows 1.5 times it. It was first kept as twice
