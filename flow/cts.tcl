@@ -366,7 +366,8 @@ proc leaf_outputs {inst} {
 # Even out the vclk tree
 # The tree is timed on estimated wires. Each region buffer, and then each tap buffer, is given
 # the weakest cell of vclk_trim_cells that keeps its leaves no later than the latest leaf of
-# the whole tree, so that early branches wait for it.
+# the whole tree, so that early branches wait for it. A weak cell on a long net is timed less
+# surely than a strong one, so its edge is held within vclk_trim_slew.
 detailed_placement
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
@@ -382,10 +383,11 @@ foreach {level cell pull} $levels_down {
   foreach inst [dict get $level_cells $level] {
     set outputs [leaf_outputs $inst]
     set kept [$inst getMaster]
+    set output [get_pins [$inst getName]/[[[output_pin $inst] getMTerm] getName]]
     foreach weaker $vclk_trim_cells {
       $inst swapMaster [[ord::get_db] findMaster $weaker]
       set latest [tcl::mathfunc::max {*}[lmap pin $outputs {latest_arrival $pin}]]
-      if {$latest > $target - $vclk_trim_guard} {
+      if {$latest > $target - $vclk_trim_guard || [get_property $output slew_max] > $vclk_trim_slew} {
         $inst swapMaster $kept
         break
       }
@@ -397,6 +399,33 @@ foreach {level cell pull} $levels_down {
   }
   puts "cts: $trimmed of [llength [dict get $level_cells $level]] $level buffers made weaker"
 }
+
+# Weaken the leaf buffers that still come far ahead
+# Only a leaf buffer more than vclk_leaf_window ahead of the latest leaf is taken, and only down
+# the cells of vclk_leaf_trim_cells with its edge within vclk_leaf_slew.
+set early {}
+foreach name $leaf_cells {
+  if {[string match vclk_leaf_* $name] && [latest_arrival [get_pins $name/X]] < $target - $vclk_leaf_window} {
+    lappend early [$block findInst $name]
+  }
+}
+set trimmed 0
+foreach inst $early {
+  set output [get_pins [$inst getName]/X]
+  set kept [$inst getMaster]
+  foreach weaker $vclk_leaf_trim_cells {
+    $inst swapMaster [[ord::get_db] findMaster $weaker]
+    if {[latest_arrival $output] > $target - $vclk_trim_guard || [get_property $output slew_max] > $vclk_leaf_slew} {
+      $inst swapMaster $kept
+      break
+    }
+    set kept [$inst getMaster]
+  }
+  if {[[$inst getMaster] getName] ne $vclk_leaf_cell} {
+    incr trimmed
+  }
+}
+puts "cts: $trimmed of [llength $early] early leaf buffers made weaker"
 
 set_dont_touch $tree_cells
 puts "cts: vclk tree of [llength $tree_cells] cells under vclk_trunk"

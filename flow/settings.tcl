@@ -67,7 +67,9 @@ set clock_max_skew 0.40
 # Each leaf buffer, clock gate copy and buffer of a level above is given loads of at most
 # its limit in fF, pins and estimated wire together. A level's buffers stand the pull share
 # of the way from their driver to the centre of their loads. Region and tap buffers whose
-# leaves come early are then made weaker, down to the last cell of vclk_trim_cells.
+# leaves come early are then made weaker, down to the last cell of vclk_trim_cells with their
+# edge within vclk_trim_slew at ss, and so are leaf buffers more than vclk_leaf_window early,
+# with their edge within vclk_leaf_slew.
 set vclk_trunk_cell sky130_fd_sc_hd__clkbuf_16
 set vclk_leaf_cell sky130_fd_sc_hd__clkbuf_16
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
@@ -80,7 +82,13 @@ set vclk_tree_levels {
   region sky130_fd_sc_hd__clkbuf_16 300 0.0
 }
 set vclk_trim_cells {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
-set vclk_trim_guard 0.15
+set vclk_trim_guard 0.10
+set vclk_trim_slew 0.45
+set vclk_leaf_window 0.30
+set vclk_leaf_trim_cells {
+  sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s25_1
+}
+set vclk_leaf_slew 0.17
 
 # Registers on the bare nets ahead of the roots, behind one clkbuf_4 for each group of this load in fF
 set register_group_load 40
