@@ -1101,26 +1101,29 @@ is the hard case, and HD is the longer path, since the divider adds its
 clock-to-output and the join of the ref_div2 and scan_clk legs adds two
 cells.
 
-In the layout the root sits beside the ref_clk pin on the south edge, and the sinks fill
-the spine and the south band, so the farthest sinks in the east band lie
-about 2.4 mm from the root. The clock tree script builds the tree in four
-cell stages below the root, the same for every sink:
+In the layout the root sits beside the ref_clk pin on the south edge, and
+the sinks fill the spine and the south band, so the farthest sinks in the
+east band lie about 2.4 mm from the root. The clock tree script builds the
+tree in four cell stages below the root, the same for every sink:
 
 * one clkbuf_16 trunk buffer beside the root, which is the root's only load;
-* about 12 region buffers beside the trunk, each carrying the long wire
+* about 10 region buffers beside the trunk, each carrying the long wire
   towards its part of the die;
 * about 66 tap buffers, each 30% of the way from its region buffer to its
   loads;
-* about 460 clkbuf_16 leaf buffers among their registers, and beside them
-  about 290 copies of the clock gates (sdlclkp_4), one for every group of a
+* about 440 clkbuf_16 leaf buffers among their registers, and beside them
+  about 320 copies of the clock gates (sdlclkp_4), one for every group of a
   gate's registers, so that no gated register lies deeper than a free one.
 
 A leaf buffer drives at most 90 fF and a gate copy 40 fF, pins and
 estimated wire together, which keeps the edge at the registers within
 150 ps at tt. Region and tap buffers whose leaves come early are made
-weaker, down to clkbuf_2, to bring them within 0.15 ns of the latest leaf.
-A forwarded clock leaves from the tap net ahead of its I/O registers' leaf
-buffer. The script stops when any vclk sink lies at another depth.
+weaker, down to clkbuf_2, as long as their leaves stay 0.10 ns short of the
+latest leaf and their own edge within 0.45 ns at ss. A leaf buffer more
+than 0.30 ns ahead of the latest leaf is slowed in the same way, down to a
+clock delay buffer, with its edge within 0.17 ns at ss. A forwarded clock
+leaves from the tap net ahead of its I/O registers' leaf buffer. The script
+stops when any vclk sink lies at another depth.
 
 The budget at ss:
 
@@ -1135,64 +1138,64 @@ The budget at ss:
      - Measured (ns)
    * - Pin
      - clkbuf_16 at the ref_clk pin
-     - 0.33
-     - 0.33
-     - 0.329
+     - 0.31
+     - 0.31
+     - 0.306
    * - Divider
      - dfxtp_2, clock to output
      -
      - 0.78
-     - 0.784
+     - 0.776
    * - Mux leg
      - NAND2
-     - 0.15
      - 0.14
-     - 0.152 / 0.135
+     - 0.13
+     - 0.142 / 0.130
    * - Join
      - NAND2 and clkinv_2
      -
-     - 0.26
-     - 0.254
+     - 0.23
+     - 0.226
    * - Root
      - output NAND2 of the vclk mux
      - 0.12
      - 0.12
-     - 0.114 / 0.122
+     - 0.114 / 0.121
    * - Trunk
      - clkbuf_16
      - 0.31
      - 0.31
-     - 0.310
+     - 0.309
    * - Region
      - clkbuf_16 to clkbuf_2
-     - 0.37
-     - 0.37
-     - 0.428
+     - 0.38
+     - 0.38
+     - 0.420
    * - Tap
      - clkbuf_16 to clkbuf_2
-     - 0.62
-     - 0.62
-     - 0.707
+     - 0.63
+     - 0.63
+     - 0.693
    * - Leaf
-     - clkbuf_16 leaf buffer or sdlclkp_4 gate copy, with its wire
-     - 0.57
-     - 0.57
-     - 0.655
+     - leaf buffer or sdlclkp_4 gate copy, with its wire
+     - 0.61
+     - 0.61
+     - 0.657
    * - Total
      -
-     - 2.47
+     - 2.50
      - 3.50
-     - 2.695 / 3.724
+     - 2.641 / 3.637
 
-The cells up to the root are fixed by the RTL and take 1.63 ns in HD, which
-leaves 1.87 ns for the four stages of the tree. The tree is shared by both
+The cells up to the root are fixed by the RTL and take 1.57 ns in HD, which
+leaves 1.93 ns for the four stages of the tree. The tree is shared by both
 rates, so it must meet the HD budget, and 3G then has about 1 ns in hand.
 The trunk keeps its measured figure, and the rest is split in proportion to
 the measured stages. Measured figures are the latest sink of the routed
 layout with extracted parasitics, in the run record vclk tree built by
-script (3G / HD where they differ). There the tree takes 2.10 ns, 0.23 ns
+script (3G / HD where they differ). There the tree takes 2.08 ns, 0.15 ns
 over its budget at the region, tap and leaf stages, so HD misses 3.5 ns at
-ss by 0.22 ns and the miss stays listed. tt and ff meet it in both rates.
+ss by 0.14 ns and the miss stays listed. tt and ff meet it in both rates.
 
 In scan_shift every tree carries scan_clk. Delay cells on the scan_clk input
 of each early tree's scan leg, ahead of its mux, centre the vclk, aclk and
