@@ -141,3 +141,15 @@ stage did not produce the figure.
      - -
      - -
      - -
+   * - :doc:`r10_clock_tree`
+     - c9fdb0f
+     - extraction
+     - +0.69
+     - 0.00
+     - +0.89
+     - +4.05
+     - +0.45 (ff +0.12)
+     - 22 tracks, none short
+     - 0 (router)
+     - 30,295
+     - 3217 x 1463
