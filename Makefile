@@ -227,9 +227,10 @@ include scripts/checks.mk
 # Every stage to GDS and the hand-off views, sign-off's whole run, then the
 # project's own checks on the final netlist. Both run even if the first fails.
 SIGNOFF_CORES ?= 10
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: gds handoff
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory own-checks NETLIST=$(FINAL_DIR)/$(DESIGN).v || status=1; \
 	exit $$status
