@@ -173,31 +173,54 @@ Power
 =====
 
 The block has one supply pair, VPWR and VGND (the SRAMs' vccd1 and vssd1 are
-joined to them). The block's pins are the ends of its met5 straps at the
-west and east edges. Join the chip's grid to every one of them. The block's
-static IR drop is measured from these points and must stay within 3% per
-rail, and the chip's own drop to these points adds to it, so budget the
-chip's share from what is left.
+joined to them). Its supply pins are its met5 straps, 53 for each net, as the
+LEF gives them. Join the chip's grid to every strap along its length.
+
+The specification allows 3% of static IR drop per rail, from the chip's
+supply to the farthest cell. The block's own share is measured by sign-off
+with the straps as the sources and each SRAM at 5 mW: IRFIG of the 1.8 V
+supply in the release run. The chip's drop up to the straps adds to it, so
+the chip's grid may drop at most the rest of the 3% at the straps, under the
+block's current.
 
 
 Clocks
 ======
 
-Drive ref_clk from the genlocked VCXO with a 50% duty cycle. The block keeps
-every high and low phase of vclk, rx_vclk and tx_vclk at 6.7 ns or more,
-which leaves 34 ps for the duty-cycle error of the whole clock path, so any
-duty-cycle error of ref_clk at the pin comes off this margin.
+Drive ref_clk from the genlocked VCXO at 74.25 MHz with a 50% duty cycle.
+The specification asks for every high and low phase of vclk, rx_vclk and
+tx_vclk to stay at 6.7 ns or more. A 50% ref_clk gives 6.734 ns, so the
+block's clock path and ref_clk together may take only 34 ps from either
+phase. The duty-cycle error of ref_clk at the pin and its half-period jitter
+both come off this margin. In HD both edges of vclk come from rising edges of
+ref_clk, so only the period jitter of ref_clk matters there.
 
 rx_vclk and tx_vclk are the block's word clock forwarded to the PHYs. The
-video port budgets are taken at these pins: the receive PHY must present
-rx_data, rx_valid and rx_format within 6.0 ns after rx_vclk, and the transmit
-PHY samples tx_data 5.4 ns before the next tx_vclk edge. In HD both clocks
-stop low while vrst_n is asserted and during the first cycles after its
-release, and in either rate they change frequency in a rate switch without
-any phase under 6.7 ns. The PHYs must accept both. A change of test_mode
-may cut the one phase in progress, because the scan muxes close the leg
-they turn off at once, so change test_mode only while the PHYs are in test
-too.
+video port budgets are taken at these pins and are the same in nanoseconds
+at both rates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Port
+     - 3G (13.468 ns)
+     - HD (26.936 ns)
+   * - rx_data, rx_valid, rx_format
+     - valid within 6.0 ns after rx_vclk rises
+     - valid within 6.0 ns after rx_vclk rises
+   * - tx_data, tx_valid, tx_format
+     - sampled 5.4 ns before the next tx_vclk rise
+     - sampled 5.4 ns before the next tx_vclk rise
+
+In HD both clocks stop low while vrst_n is asserted and during the first
+cycles after its release, and in either rate they change frequency in a rate
+switch without any phase under 6.7 ns. The PHYs must accept both. A change of
+test_mode may cut the one phase in progress, because the clock muxes close
+the legs that test_mode turns off at once, so change test_mode only while the
+PHYs are in test too. At power-up, before vrst_n is released, the PHYs may
+see one high phase of up to 1.5 ref_clk periods while the vclk mux's rate
+enables settle. Hold vrst_n asserted at power-up.
 
 aclk and hclk come from the audio PLL and the AHB fabric and are unrelated to
 ref_clk. scan_clk is used in scan shift alone.
@@ -206,19 +229,69 @@ Duty cycle of ref_clk
 ---------------------
 
 In 3G every phase of ref_clk reaches vclk, rx_vclk and tx_vclk, less what the
-block's own clock path takes from it. On the routed layout of commit d931703,
-``make own-clock-edges`` found that path shortening the high phase by up to
-29 ps (an SRAM clock pin at ss_100C_1v60) and the low phase by up to 29 ps
-(rx_vclk and an SRAM clock pin at tt_025C_1v80 with the fast extraction).
-Only 5 ps of the 34 ps margin is then left for ref_clk, so each phase of
-ref_clk at the block's pin, after the chip's own clock path, must be between
-6.729 and 6.739 ns, which is a duty cycle of 50% within 0.04%. In HD the
-divider makes both edges of vclk from rising edges of ref_clk, and the duty
-cycle of ref_clk does not reach vclk.
+block's own clock path takes from it. On the routed layout of the release
+(run record *Release sign-off*), ``make own-clock-edges`` finds that path
+shortening the high phase by up to 195 ps at ss_100C_1v60 (6.539 ns at a
+register and 6.550 ns at tx_vclk), 121 ps at tt_025C_1v80 and 59 ps at
+ff_n40C_1v95. The clock buffers of the tree delay their rising and
+falling edges differently, by an amount that depends on each buffer's load,
+and the differences add up over the four levels of the tree and the port
+buffer. So on this layout no duty cycle of ref_clk keeps every phase at
+6.7 ns in 3G, and the miss stays listed in signoff/pending. The low phase
+keeps 6.7 ns at every corner. Sign-off's own pulse-width check, which takes
+the same 6.7 ns from the constraints, passes on this layout. A PHY that
+needs 6.7 ns on each phase of rx_vclk or tx_vclk must be checked against the
+figures above.
 
-The block's registers are not yet inside this margin. Their clock tree
-shortens the high phase by up to 108 ps at ss, so no duty cycle of ref_clk
-keeps every register at 6.7 ns on that layout.
+In HD the shortest phase is 13.132 ns at ss, and the duty cycle of ref_clk
+does not reach vclk.
+
+
+Rate switch
+===========
+
+CTRL.RATE selects the rate (1 = 3G, 0 = HD), and STATUS bit 0 shows the
+running rate. To switch:
+
+1. Write CTRL with the new RATE and the other fields unchanged. The write
+   event crosses to ref_clk in two to three ref_clk cycles.
+2. The vclk mux closes the old leg on its clock's falling edge and opens the
+   new one, and the switch ends within 8 ref_clk cycles of the write event,
+   with vclk, rx_vclk and tx_vclk only held low for longer.
+3. Poll STATUS bit 0 until it shows the new rate. Video in flight keeps its
+   400-cycle latency, and audio is embedded again within one line.
+
+A write that leaves RATE unchanged does not disturb the clocks. A second
+write during a switch takes effect at once, and the switch ends within 8
+ref_clk cycles of that write. After hresetn alone CTRL.RATE reads 1 while the
+running rate is unchanged, so copy STATUS bit 0 into RATE at your first CTRL
+write.
+
+
+Models and constraints by chip mode
+===================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Chip mode
+     - Timing model
+     - Constraints
+   * - 3G operation (test_mode = 0, CTRL.RATE = 1)
+     - ``cowrie_aed_func_3g_CORNER.lib``
+     - ``cowrie_aed_func_3g.sdc``
+   * - HD operation (test_mode = 0, CTRL.RATE = 0)
+     - ``cowrie_aed_func_hd_CORNER.lib``
+     - ``cowrie_aed_func_hd.sdc``
+   * - Scan shift (test_mode = 1, scan_en = 1)
+     - ``cowrie_aed_scan_shift_CORNER.lib``
+     - ``cowrie_aed_scan_shift.sdc``
+
+Use the ss_100C_1v60 model for setup and both models for hold. In HD, time
+the model's ref_clk pin with ref_clk and create rx_vclk and tx_vclk at the
+block's ports as ref_clk divided by 2, because the timer reads the models'
+``generated_clock`` groups but does not create those clocks.
 
 
 Rate switch test
@@ -286,8 +359,13 @@ Test
 ====
 
 Hold test_mode and scan_en at 0 in operation. For scan shift, set test_mode
-to 1 first, which moves every clock root to scan_clk and holds every reset
-off, then set scan_en to 1 and clock scan_clk at 25 MHz or slower. There are
+to 1 first, with scan_en at 0. This closes the functional legs of every
+clock mux at once and holds every reset off, and each mux opens its scan_clk
+leg two falling edges of scan_clk later, so clock scan_clk at 25 MHz or
+slower for at least three cycles before you set scan_en to 1. To leave test,
+set scan_en to 0 and then test_mode to 0. The scan legs close at once, and
+the functional legs open after two falling edges of their own clocks
+(ref_clk, aclk, hclk), which must be running. There are
 eight chains, from scan_in[i] to scan_out[i], six on the vclk registers, one
 on aclk's and one on hclk's. The clock muxes' enable flops and the divider
 are not on a chain.
@@ -309,3 +387,27 @@ vrst_n released first keeps the rate that the shift left. After these resets
 CTRL reads 0x0009_0005, STATUS bit 0 reads 1, and vclk, rx_vclk and tx_vclk
 run at 74.25 MHz (3G). To start at the HD rate instead, write CTRL.RATE = 0
 between the release of hresetn and that of vrst_n.
+
+
+Open items
+==========
+
+The block is not signed off. These items stand in ``signoff/pending`` with
+the figures of the release run's layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Item
+     - Target
+     - Figure
+   * - vclk insertion delay from the ref_clk pin, func_hd
+     - 3.5 ns at every corner
+     - 3.64 ns at ss_100C_1v60 (2.17 ns at tt, 1.31 ns at ff); func_3g
+       meets it with 2.65 ns at ss
+   * - High phase of vclk in 3G
+     - 6.7 ns at the ports, SRAMs and registers
+     - 6.539 ns at a register, 6.550 ns at tx_vclk, 6.655 ns at rx_vclk
+       and 6.555 ns at an SRAM clock pin at ss; 6.613 ns at tt and
+       6.675 ns at ff at the registers

@@ -39,7 +39,7 @@ if {[llength $srams] != 6} {
 puts [format "floorplan: cells %.0f um2, scan twins add %.0f um2, SRAMs %.0f um2" $cell_area $scan_area $sram_area]
 
 # Size the outline
-# The die is aspect_ratio:1 wide, and the core inside the margins holds everything at core_utilization.
+# The outline is frozen: the core is frozen_core_sites by frozen_core_rows inside the margins.
 foreach lib [$db getLibs] {
   set site_obj [$lib findSite $site]
   if {$site_obj ne "NULL"} {
@@ -50,13 +50,8 @@ set site_width [expr {double([$site_obj getWidth]) / $dbu}]
 set row_height [expr {double([$site_obj getHeight]) / $dbu}]
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
-set core_target [expr {($cell_area + $scan_area + $sram_area) / $core_utilization}]
-set qa [expr {1.0 / $aspect_ratio}]
-set qb [expr {-(2.0 * $margin_x / $aspect_ratio + 2.0 * $margin_y)}]
-set qc [expr {4.0 * $margin_x * $margin_y - $core_target}]
-set die_width [expr {(-$qb + sqrt($qb * $qb - 4.0 * $qa * $qc)) / (2.0 * $qa)}]
-set core_sites [expr {round(($die_width - 2.0 * $margin_x) / $site_width)}]
-set core_rows [expr {round(($die_width / $aspect_ratio - 2.0 * $margin_y) / $row_height)}]
+set core_sites $frozen_core_sites
+set core_rows $frozen_core_rows
 set core_x0 $margin_x
 set core_y0 $margin_y
 set core_x1 [expr {$core_x0 + $core_sites * $site_width}]

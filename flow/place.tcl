@@ -27,7 +27,7 @@ set_dont_use $dont_use_cells
 
 # Keep tie cells apart from their neighbours
 # conb_1 next to some cells (o21ai_0, and3_1) breaks the poly rule npc.2.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 
 # The global step runs before the scan chains are stitched, the detail step after.
 if {$step eq "global"} {

@@ -17,7 +17,7 @@ set block [ord::get_db_block]
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 
 # Connect supply pins
 add_global_connection -net $power_net -pin_pattern {^VPWR$} -power

@@ -17,6 +17,12 @@ set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set core_utilization 0.45
 set aspect_ratio 2.2
 set core_margin 10.0
+
+# Outline frozen at RTL freeze
+# The die of 3215.86 x 1460.64 um was sized for core_utilization at the first placement of the
+# frozen RTL. Later netlists keep it, so the core is given in sites and rows.
+set frozen_core_sites 6947
+set frozen_core_rows 529
 set sram_channel_min 60.0
 set sram_halo 5.0
 set sram_band_north 100.0
@@ -32,6 +38,9 @@ set ground_net VGND
 # Placement and routing
 set signal_layers met1-met4
 set clock_layers met3-met4
+# Cells kept one site from their neighbours
+# conb_1 and and2_0 beside some cells (o21ai_0, a311oi_1 and others) break the kit's npc.2 spacing.
+set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 set place_density 0.5
 set dont_use_cells {
   sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
