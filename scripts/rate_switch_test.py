@@ -123,9 +123,14 @@ def main():
     from_write = re.findall(r"rate switch to (\w+): first full period ends (\S+) ns \((\S+) ref_clk cycles\) after the CTRL write",
                             output)
     period = re.search(r"ref_clk period (\S+) ns", output)
-    if not (port and register and latency and period and switches) or len(switches) != len(from_write):
+    # The bench's directed rate-write phases switch without video in flight before the switches
+    # under traffic, which it reports one by one; the earlier ones are judged by the phase figures.
+    if not (port and register and latency and period and from_write) or len(switches) < len(from_write):
         verdict(False, "the monitor's and the bench's figures were not all found in the log")
     else:
+        directed = len(switches) - len(from_write)
+        switches = switches[directed:]
+        print(f"rate_switch: {directed} earlier switches without video in flight, judged by the phase figures only")
         ref_period = float(period.group(1))
         print(f"rate_switch: criterion every high and low phase of vclk at least {MIN_PHASE_NS} ns, at the ports and "
               f"at every register and macro clock pin")
