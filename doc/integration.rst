@@ -178,9 +178,9 @@ LEF gives them. Join the chip's grid to every strap along its length.
 
 The specification allows 3% of static IR drop per rail, from the chip's
 supply to the farthest cell. The block's own share is measured by sign-off
-with the straps as the sources and each SRAM at 5 mW: IRFIG of the 1.8 V
-supply in the release run. The chip's drop up to the straps adds to it, so
-the chip's grid may drop at most the rest of the 3% at the straps, under the
+with the straps as the sources and each SRAM at 5 mW: 0.43% of the 1.8 V
+supply (7.73 mV on VPWR, 7.64 mV on VGND) in the release run. The chip's
+drop up to the straps adds to it, so the chip's grid may drop at most the rest of the 3% at the straps, under the
 block's current.
 
 
@@ -231,10 +231,10 @@ Duty cycle of ref_clk
 In 3G every phase of ref_clk reaches vclk, rx_vclk and tx_vclk, less what the
 block's own clock path takes from it. On the routed layout of the release
 (run record *Release sign-off*), ``make own-clock-edges`` finds that path
-shortening the high phase by up to 195 ps at ss_100C_1v60 (6.539 ns at a
-register and 6.550 ns at tx_vclk), 121 ps at tt_025C_1v80 and 59 ps at
-ff_n40C_1v95. The clock buffers of the tree delay their rising and
-falling edges differently, by an amount that depends on each buffer's load,
+shortening the high phase by up to 207 ps at ss_100C_1v60 (6.527 ns at a
+register, 6.554 ns at tx_vclk and 6.622 ns at rx_vclk), 104 ps at
+tt_025C_1v80 and 47 ps at ff_n40C_1v95. The clock buffers of the tree
+delay their rising and falling edges differently, by an amount that depends on each buffer's load,
 and the differences add up over the four levels of the tree and the port
 buffer. So on this layout no duty cycle of ref_clk keeps every phase at
 6.7 ns in 3G, and the miss stays listed in signoff/pending. The low phase
@@ -243,7 +243,7 @@ the same 6.7 ns from the constraints, passes on this layout. A PHY that
 needs 6.7 ns on each phase of rx_vclk or tx_vclk must be checked against the
 figures above.
 
-In HD the shortest phase is 13.132 ns at ss, and the duty cycle of ref_clk
+In HD every phase stays above 13 ns at ss, and the duty cycle of ref_clk
 does not reach vclk.
 
 
@@ -404,10 +404,10 @@ the figures of the release run's layout:
      - Figure
    * - vclk insertion delay from the ref_clk pin, func_hd
      - 3.5 ns at every corner
-     - 3.64 ns at ss_100C_1v60 (2.17 ns at tt, 1.31 ns at ff); func_3g
-       meets it with 2.65 ns at ss
+     - 3.630 ns at ss_100C_1v60 (2.143 ns at tt, 1.293 ns at ff); func_3g
+       meets it with 2.632 ns at ss
    * - High phase of vclk in 3G
      - 6.7 ns at the ports, SRAMs and registers
-     - 6.539 ns at a register, 6.550 ns at tx_vclk, 6.655 ns at rx_vclk
-       and 6.555 ns at an SRAM clock pin at ss; 6.613 ns at tt and
-       6.675 ns at ff at the registers
+     - 6.527 ns at a register, 6.554 ns at tx_vclk, 6.622 ns at rx_vclk
+       and 6.572 ns at an SRAM clock pin at ss; 6.630 ns at tt and
+       6.687 ns at ff at the registers

@@ -165,3 +165,15 @@ stage did not produce the figure.
      - 0 (router)
      - 30,295
      - 3217 x 1463
+   * - :doc:`r13_release_signoff`
+     - b86e936
+     - sign-off, release
+     - +1.231
+     - 0.00
+     - +1.367
+     - +3.828
+     - +0.331 (ff +0.056)
+     - -
+     - 0
+     - 30,571
+     - 3216 x 1461
