@@ -378,21 +378,28 @@ foreach name $leaf_cells {
   set target [expr {max($target, [latest_arrival [get_pins $name/[[$output getMTerm] getName]]])}]
 }
 puts [format "cts: latest vclk leaf output at %.3f ns before trimming" $target]
+
+# Swap a tree cell down a list of weaker cells
+# Each step is kept only while the watched pins stay no later than the limit and the cell's own
+# edge within the slew limit; the first step that breaks either is undone and ends the trial.
+proc weaken {inst cells watched latest_limit slew_limit} {
+  set output [get_pins [$inst getName]/[[[output_pin $inst] getMTerm] getName]]
+  set kept [$inst getMaster]
+  foreach weaker $cells {
+    $inst swapMaster [[ord::get_db] findMaster $weaker]
+    set latest [tcl::mathfunc::max {*}[lmap pin $watched {latest_arrival $pin}]]
+    if {$latest > $latest_limit || [get_property $output slew_max] > $slew_limit} {
+      $inst swapMaster $kept
+      break
+    }
+    set kept [$inst getMaster]
+  }
+}
+
 foreach {level cell pull} $levels_down {
   set trimmed 0
   foreach inst [dict get $level_cells $level] {
-    set outputs [leaf_outputs $inst]
-    set kept [$inst getMaster]
-    set output [get_pins [$inst getName]/[[[output_pin $inst] getMTerm] getName]]
-    foreach weaker $vclk_trim_cells {
-      $inst swapMaster [[ord::get_db] findMaster $weaker]
-      set latest [tcl::mathfunc::max {*}[lmap pin $outputs {latest_arrival $pin}]]
-      if {$latest > $target - $vclk_trim_guard || [get_property $output slew_max] > $vclk_trim_slew} {
-        $inst swapMaster $kept
-        break
-      }
-      set kept [$inst getMaster]
-    }
+    weaken $inst $vclk_trim_cells [leaf_outputs $inst] [expr {$target - $vclk_trim_guard}] $vclk_trim_slew
     if {[[$inst getMaster] getName] ne $cell} {
       incr trimmed
     }
@@ -411,16 +418,8 @@ foreach name $leaf_cells {
 }
 set trimmed 0
 foreach inst $early {
-  set output [get_pins [$inst getName]/X]
-  set kept [$inst getMaster]
-  foreach weaker $vclk_leaf_trim_cells {
-    $inst swapMaster [[ord::get_db] findMaster $weaker]
-    if {[latest_arrival $output] > $target - $vclk_trim_guard || [get_property $output slew_max] > $vclk_leaf_slew} {
-      $inst swapMaster $kept
-      break
-    }
-    set kept [$inst getMaster]
-  }
+  weaken $inst $vclk_leaf_trim_cells [list [get_pins [$inst getName]/X]] [expr {$target - $vclk_trim_guard}] \
+    $vclk_leaf_slew
   if {[[$inst getMaster] getName] ne $vclk_leaf_cell} {
     incr trimmed
   }
