@@ -23,7 +23,9 @@ proc fail {message} {
 }
 
 # Read the layout, this corner's views and its extracted wires
-foreach file [list $layout $spef constraints/$mode.sdc] {
+# A layout before routing is read with estimated wires, given as CLOCK_SPEF=estimate.
+set estimate [expr {$spef eq "estimate"}]
+foreach file [list $layout {*}[expr {$estimate ? {} : [list $spef]}] constraints/$mode.sdc] {
   if {$file eq "" || ![file exists $file]} {
     fail "missing input '$file'"
   }
@@ -36,7 +38,12 @@ read_liberty $::env(VIEWS_DIR)/${sram_master}_TT_1p8V_25C.lib
 read_def $layout
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
-read_spef $spef
+if {$estimate} {
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+} else {
+  read_spef $spef
+}
 report_worst_slack -max
 puts "clock_edges: $mode at $corner on $layout with [file tail $spef]"
 
@@ -189,7 +196,9 @@ if {[llength $sram_pins] == 0 || [llength $register_pins] == 0} {
 puts "clock_edges: [llength $sram_pins] SRAM clock pins on $clock and $other_pins on other clocks, [llength $register_pins] register clock pins"
 
 # Name the wires by the corner of their SPEF
-if {![regexp {([a-z]+_n?[0-9]+C_[0-9]v[0-9]+)\.spef$} $spef -> wires]} {
+if {$estimate} {
+  set wires estimated
+} elseif {![regexp {([a-z]+_n?[0-9]+C_[0-9]v[0-9]+)\.spef$} $spef -> wires]} {
   set wires [file tail $spef]
 }
 
