@@ -27,9 +27,15 @@ foreach master [lsort -unique [lmap inst [$block getInsts] {$inst getMaster}]] {
 puts "handoff_netlist: left out [join $physical {, }]"
 write_verilog -remove_cells $physical $out_dir/$design.v
 
+# Give the vias the resistance of the kit's technology LEF
+# The platform's technology LEF gives the cuts none, and extraction then takes every via as ideal.
+foreach {layer ohms} {mcon 9.30 via 4.50 via2 3.41 via3 3.41 via4 0.38} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+
 # Extract each corner
-# The rules are those of the flow's own extraction. This extraction reproduces sign-off's slack
-# within a few picoseconds, where the layout tool's own differs by up to 60 ps.
+# The rules are those of the flow's own extraction. With the vias' resistance the parasitics equal
+# sign-off's own extraction of the same DEF.
 foreach {corner rules} [list $slow_corner $slow_rc_rules $fast_corner $fast_rc_rules] {
   extract_parasitics -ext_model_file $rules
   write_spef $out_dir/${design}_$corner.spef
