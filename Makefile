@@ -135,9 +135,9 @@ gds: route
 	  -rd lefs="$(PLATFORM_LEFS) $(VIEWS_DIR)/$(SRAM).lef" -rd layouts="$(GDS_LAYOUTS)"
 
 # Hand-off views
-# The netlist and parasitics are written from the final DEF, as sign-off reads the layout.
+# The netlist, parasitics and constraints are written from the final DEF, as sign-off reads the layout.
 # Each timing model is written in a session of one corner, so that no view mixes corners.
-# The timer's models, constraints and abstract go to a work folder, and scripts complete them
+# The timer's models and abstract go to a work folder, and scripts complete them
 # into the hand-off folder.
 HANDOFF_CORNERS := ss_100C_1v60 ff_n40C_1v95
 HANDOFF_WORK := $(BUILD)/handoff_work
@@ -150,13 +150,19 @@ handoff: gds
 	  $(foreach corner,$(HANDOFF_CORNERS),--output $(HANDOFF_DIR)/$(DESIGN)_$(corner).spef) -- \
 	  env VIEWS_DIR=$(VIEWS_DIR) FLOW_OUT=$(HANDOFF_DIR) FLOW_INPUT=$(FINAL_DIR)/$(DESIGN).def \
 	  $(OPENROAD) -no_init -threads 4 -exit flow/handoff_netlist.tcl
+	$(foreach mode,$(MODES),$(STAGE) handoff_sdc_$(mode) $(HANDOFF_WORK) --input flow/settings.tcl \
+	  --input flow/handoff_sdc.tcl --input constraints --input $(VIEWS_DIR) --input $(FINAL_DIR)/$(DESIGN).def \
+	  $(foreach corner,$(HANDOFF_CORNERS),--input $(HANDOFF_DIR)/$(DESIGN)_$(corner).spef) \
+	  --output $(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc -- \
+	  env VIEWS_DIR=$(VIEWS_DIR) FLOW_OUT=$(HANDOFF_DIR) FLOW_INPUT=$(FINAL_DIR)/$(DESIGN).def FLOW_SDC=constraints/$(mode).sdc \
+	  FLOW_SPEF_DIR=$(HANDOFF_DIR) \
+	  $(OPENROAD) -no_init -threads 4 -exit flow/handoff_sdc.tcl;)
 	$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(MODES),$(STAGE) handoff_$(mode)_$(corner) $(HANDOFF_WORK) \
 	  --salt "$(PNR_VERSION)" $(FLOW_COMMON) --input flow/handoff.tcl --input constraints \
 	  --input $(ROUTE_DIR)/9_routed.odb --input $(HANDOFF_DIR)/$(DESIGN)_$(corner).spef \
 	  --output $(HANDOFF_WORK)/$(DESIGN)_$(mode)_$(corner).lib -- \
 	  $(call LAYOUT_ENV,$(HANDOFF_WORK),$(ROUTE_DIR)/9_routed.odb) FLOW_SDC=constraints/$(mode).sdc \
 	  HANDOFF_CORNER=$(corner) FLOW_SPEF_DIR=$(HANDOFF_DIR) $(PNR_RUN) flow/handoff.tcl;))
-	$(foreach mode,$(MODES),cp $(HANDOFF_WORK)/$(DESIGN)_$(mode).sdc $(HANDOFF_DIR)/;)
 	$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(MODES),$(PYTHON) scripts/handoff_liberty.py \
 	  --lib $(HANDOFF_WORK)/$(DESIGN)_$(mode)_$(corner).lib --sdc $(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc \
 	  --forwarded $(HANDOFF_WORK)/$(DESIGN)_$(mode)_$(corner).forwarded \

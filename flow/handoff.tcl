@@ -69,13 +69,7 @@ foreach clock [all_clocks] {
 }
 close $forwarded
 
-# Write the constraints as read and the abstract once, at the slow corner
-# The constraints are read again in full for this, driving cells included.
-if {$view_corner eq $slow_corner} {
-  read_sdc $::env(FLOW_SDC)
-  set_propagated_clock [all_clocks]
-  write_sdc $out_dir/${design}_$mode.sdc
-  if {$mode eq "func_3g"} {
-    write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
-  }
+# Write the abstract once
+if {$view_corner eq $slow_corner && $mode eq "func_3g"} {
+  write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
 }
