@@ -46,8 +46,10 @@ plusargs.
        minimum pulse width of 6.7 ns on vclk, rx_vclk and tx_vclk in every
        mode, and a delay-line read budget on the measured low phase
        (sections Duty cycle, Delay-line read).
-     - signoff timing slack, pulse width, the project clock script (high and
-       low phase at both exported ports per corner), bench run
+     - signoff timing slack, the project clock edge script (high and low
+       phase against 6.7 ns at the registers, SRAMs and both exported ports
+       per corner, which sign-off's pulse-width check does not measure
+       because it takes each cell's Liberty minimum), bench run
        test=rate_switch (pulse monitor) on RTL and the final netlist
    * - R3
      - Scan exit with scan_clk stopped leaves the scan leg enabled, since its

@@ -238,10 +238,20 @@ delay their rising and falling edges differently, by an amount that depends on e
 and the differences add up over the four levels of the tree and the port
 buffer. So on this layout no duty cycle of ref_clk keeps every phase at
 6.7 ns in 3G, and the miss stays listed in signoff/pending. The low phase
-keeps 6.7 ns at every corner. Sign-off's own pulse-width check, which takes
-the same 6.7 ns from the constraints, passes on this layout. A PHY that
-needs 6.7 ns on each phase of rx_vclk or tx_vclk must be checked against the
-figures above.
+keeps 6.7 ns at every corner. A PHY that needs 6.7 ns on each phase of
+rx_vclk or tx_vclk must be checked against the figures above.
+
+The 6.7 ns is measured only by the clock edge script (``make
+own-clock-edges``). Sign-off's pulse-width check passes on this layout, but it
+does not use the constraints' ``set_min_pulse_width`` of 6.7 ns. It holds
+each clock pin to the minimum pulse width of its own cell in the Liberty
+view, which for the sedfxtp_1 flops is 0.86 ns for a high phase at a sharp
+edge and grows with the clock slew. Its smallest width slack is 5.506 ns, in
+func_3g at ss_100C_1v60 at the clock pin of
+``u_embedder.u_hanc_accounting.records[0][45]`` (``signoff run
+signoff/cowrie_aed.toml --only slack`` on the layout of commit ca1ec20, which
+gives the release's slack figures), so a high phase under 6.7 ns does not
+show there.
 
 In HD every phase stays above 13 ns at ss, and the duty cycle of ref_clk
 does not reach vclk.

@@ -745,10 +745,12 @@ Duty cycle
 ----------
 
 The high and low phases of vclk, rx_vclk and tx_vclk must stay at or above
-6.7 ns, which every mode's constraints hold as a minimum pulse width. A 50%
-ref_clk gives 6.734 ns, so the whole path may take only 34 ps from either
-phase. Any duty-cycle error of ref_clk at the pin comes off this margin. Two
-rules follow:
+6.7 ns, which every mode's constraints state as a minimum pulse width.
+Sign-off's pulse-width check takes each cell's Liberty minimum instead, so the
+project's clock edge script measures the 6.7 ns. A 50% ref_clk gives
+6.734 ns, so the whole path may take only 34 ps from either phase. Any
+duty-cycle error of ref_clk at the pin comes off this margin. Two rules
+follow:
 
 * Muxes are NAND-NAND. AND and OR legs stretch the high phase by 0.3 to
   1.2 ns at ss.
