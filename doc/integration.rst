@@ -30,7 +30,8 @@ outline into ``build/handoff/``. None of them is kept in the repository.
        which is the netlist that sign-off proves
    * - ``cowrie_aed_CORNER.spef``
      - parasitics at ss_100C_1v60 (largest wire values) and ff_n40C_1v95
-       (least), extracted from the final DEF with the kit's rules
+       (least), extracted from the final DEF with the kit's rules and via
+       resistances
    * - ``cowrie_aed_MODE_CORNER.lib``
      - a timing model for each mode (func_3g, func_hd, scan_shift) and corner
    * - ``cowrie_aed_MODE.sdc``
@@ -95,10 +96,13 @@ unless ``SIGNOFF_RUN`` names another run folder.
        equal to the flat netlist's
      - 50 ps
 
-The constraints are held to 10 ps and not to zero because sign-off extracts
-its own parasitics, with the kit's via resistances, and because the reference
-registers of the port budgets are those chosen at ss. Read with sign-off's
-own SPEF, the same files gave sign-off's slack within 2 ps.
+The SPEF equals sign-off's own extraction of the same layout, apart from its
+date. The constraints are held to 10 ps and not to zero because one file
+serves both corners. Sign-off times each corner alone and counts each port
+budget from the register nearest that corner's mean clock arrival, whereas
+the hand-off constraints count it from the register nearest the mean at both
+corners together. The run record *Hand-off constraints against sign-off's
+slack* gives the figures.
 
 The model check times a wrapper that holds only the model, with the mode's
 clocks and port budgets moved to its pins, and compares each port's slack
@@ -145,9 +149,12 @@ What each view assumes and leaves out
   constraints. The context constraints that the check writes
   (``build/checks/handoff/context_MODE_CORNER.sdc``) show this for each mode.
 * The hand-off constraints name the block's own pins for the clocks made
-  inside and for the reference registers of the port budgets. They were
-  written at ss, so at ff a budget counts from the register chosen at ss.
-  They keep no comments: the reasons stand in the source constraints.
+  inside and for the reference registers of the port budgets. Each reference
+  register is the one nearest the mean clock arrival at ss and ff together,
+  where sign-off takes the nearest at each corner alone. On the release
+  layout this puts scan_shift hold at ss 7.9 ps below sign-off's. The
+  constraints keep no comments, because the reasons stand in the source
+  constraints.
 * The parasitics are at the largest (ss) and least (ff) wire values only,
   with coupling under 0.1 fF grounded.
 * The abstract's supply pins cover all 53 met5 straps of each net, across

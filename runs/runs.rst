@@ -177,3 +177,15 @@ stage did not produce the figure.
      - 0
      - 30,571
      - 3216 x 1461
+   * - :doc:`r15_handoff_sdc`
+     - 2140721
+     - hand-off views, sign-off slack
+     - +1.231
+     - 0.00
+     - +1.367
+     - +3.828
+     - +0.331 (ff +0.056)
+     - -
+     - -
+     - -
+     - 3216 x 1461
