@@ -137,10 +137,11 @@ proc group_load {loads} {
 
 # Split loads into groups by location
 # The set is cut across its longer side, in the ratio of the groups on either side, until no
-# group loads a driver at its centre with more than limit fF.
-proc split_by_location {loads limit} {
+# group loads a driver at its centre with more than limit fF, or a cut would leave fewer than
+# minimum loads in a group.
+proc split_by_location {loads limit {minimum 1}} {
   set count [expr {int(ceil([group_load $loads] / $limit))}]
-  if {$count <= 1 || [llength $loads] == 1} {
+  if {$count <= 1 || [llength $loads] < 2 * $minimum} {
     return [list $loads]
   }
   set xs [lmap item $loads {lindex $item 0}]
@@ -148,9 +149,9 @@ proc split_by_location {loads limit} {
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $loads]
-  set cut [expr {max(1, min([llength $loads] - 1, round([llength $loads] * double($count / 2) / $count)))}]
-  return [concat [split_by_location [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
-    [split_by_location [lrange $sorted $cut end] $limit]]
+  set cut [expr {max($minimum, min([llength $loads] - $minimum, round([llength $loads] * double($count / 2) / $count)))}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$cut - 1}]] $limit $minimum] \
+    [split_by_location [lrange $sorted $cut end] $limit $minimum]]
 }
 
 # Centre of a group of loads
@@ -292,47 +293,107 @@ foreach gate $gates {
 }
 
 # Build the vclk tree from the leaves up
-# Leaf buffers and gate copies form the lowest level. Each level above is grouped by location,
-# so every sink passes the same number of cells.
+# Leaf buffers and gate copies form the lowest level. Every level above is made of clock
+# inverters, each at the centre of a group of loads, and takes all the loads of the level
+# below, so every sink passes the same cells. Two inverters of about equal load and input
+# slew delay each clock edge by one rise and one fall, so their unequal edges cancel, where
+# every clock buffer would shorten the high phase by its own share.
 set leaf_groups [split_by_location $free_loads $leaf_load]
 set loads [concat $leaf_loads [drive_groups $leaf_groups $vclk_leaf_cell vclk_leaf]]
 set loads_at_leaves $loads
 puts "cts: [llength $leaf_groups] leaf buffers and [llength $leaf_loads] clock gates at the lowest level"
+
+# Size the leaf buffers by their load
+# A clock buffer delays both edges alike only near one load, which is lower for the smaller
+# cells, so a lightly loaded leaf takes a smaller cell. Its delay stays about the same.
+set resized 0
+set index 0
+foreach group $leaf_groups {
+  set inst [$block findInst vclk_leaf_$index]
+  set load [group_load $group]
+  foreach {cell limit} $vclk_leaf_sizes {
+    if {$load < $limit} {
+      $inst swapMaster [[ord::get_db] findMaster $cell]
+    }
+  }
+  if {[[$inst getMaster] getName] ne $vclk_leaf_cell} {
+    incr resized
+  }
+  incr index
+}
+puts "cts: $resized leaf buffers given a smaller cell for their load"
+
+# Add inverter levels until one cell drives the tree
+# The lowest level takes lighter groups, which keeps the slew at the leaves and clock gates
+# short. Where the top stands at the root and an odd number of inverters lies below it, the
+# top is a clock buffer, so that the leaves see the clock's own polarity.
 set level_cells {}
-set levels_down {}
-foreach {level cell limit pull} $vclk_tree_levels {
-  set groups [split_by_location $loads $limit]
-  set loads [drive_groups $groups $cell vclk_$level]
+set level 0
+set inversions 0
+while {[llength $loads] > 1} {
+  set limit [expr {$level == 0 ? $vclk_level0_load : $vclk_inverter_load}]
+  set groups [split_by_location $loads $limit 2]
+  set cell $vclk_inverter_cell
+  if {[llength $groups] == 1 && $inversions % 2 == 0 && [lindex $vclk_level_pull 0] == 0} {
+    set cell $vclk_top_cell
+  }
+  set loads [drive_groups $groups $cell vclk_level$level]
   dict set level_cells $level [lmap load $loads {[lindex $load 3] getInst}]
-  set levels_down [linsert $levels_down 0 $level $cell $pull]
-  puts "cts: [llength $groups] $level buffers"
+  puts "cts: [llength $groups] [regsub {^sky130_fd_sc_hd__} $cell {}] at level $level"
+  if {$cell eq $vclk_inverter_cell} {
+    incr inversions
+  }
+  incr level
 }
 
-# Drive the tree from one buffer beside the root
-# The root NAND then sees one short load, which keeps its edges sharp.
-set trunk [odb::dbInst_create $block [[ord::get_db] findMaster $vclk_trunk_cell] vclk_trunk]
-set trunk_net [odb::dbNet_create $block vclk_trunk_out]
-$trunk_net setSigType CLOCK
-[$trunk findITerm X] connect $trunk_net
-connect_loads $loads $trunk_net
-[$trunk findITerm A] connect $vclk_root
+# Pull the upper levels towards the root
+# The top level's cell stands the first share of vclk_level_pull of the way from the root to the
+# centre of its loads, the next level's cells the next share of the way from their drivers.
 set root_box [[$block findInst [dict get $clock_roots vclk]] getBBox]
-place_at $trunk [list [expr {[$root_box xMax] / double($dbu) + 5}] [expr {[$root_box yMin] / double($dbu) + 2}]]
-lappend tree_cells vclk_trunk
-
-# Pull the upper buffers towards their drivers
-# A buffer stands pull of the way from its driver to the centre of its loads. Near the driver
-# it leaves the driver a short net and takes the long wire to its loads itself, so that
-# the wire of one level is shared among the buffers of the next.
-foreach {level cell pull} $levels_down {
-  foreach inst [dict get $level_cells $level] {
-    set driver [[net_driver [[$inst findITerm A] getNet]] getInst]
-    set from [pin_location [output_pin $driver]]
-    set to [pin_location [$inst findITerm A]]
-    place_at $inst [list [expr {[lindex $from 0] + $pull * ([lindex $to 0] - [lindex $from 0])}] \
-      [expr {[lindex $from 1] + $pull * ([lindex $to 1] - [lindex $from 1])}]]
+set from [list [expr {[$root_box xMax] / double($dbu) + 5}] [expr {[$root_box yMin] / double($dbu) + 2}]]
+for {set index 0} {$index < [llength $vclk_level_pull]} {incr index} {
+  set pull [lindex $vclk_level_pull $index]
+  set pulled [expr {$level - 1 - $index}]
+  if {$pulled < 0} {
+    break
+  }
+  foreach inst [dict get $level_cells $pulled] {
+    if {$index == 0} {
+      set start $from
+    } else {
+      set start [pin_location [output_pin [[net_driver [[$inst findITerm A] getNet]] getInst]]]
+    }
+    set box [$inst getBBox]
+    set centre [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    place_at $inst [list [expr {[lindex $start 0] + $pull * ([lindex $centre 0] - [lindex $start 0])}] \
+      [expr {[lindex $start 1] + $pull * ([lindex $centre 1] - [lindex $start 1])}]]
   }
 }
+
+# Carry the clock from the root to the top of the tree
+# Inverters stand at most vclk_repeater_distance apart along the way, in an even number with the
+# tree's levels, so that the leaves see the clock's own polarity.
+set to [pin_location [lindex [lindex $loads 0] 3]]
+set distance [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+set repeaters [expr {max(0, int(ceil($distance / $vclk_repeater_distance)) - 1)}]
+if {($repeaters + $inversions) % 2} {
+  incr repeaters
+}
+for {set index $repeaters} {$index > 0} {incr index -1} {
+  set share [expr {($index - 1) / double($repeaters)}]
+  set name vclk_trunk_$index
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $vclk_inverter_cell] $name]
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  connect_loads $loads $net
+  place_at $inst [list [expr {[lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0])}] \
+    [expr {[lindex $from 1] + $share * ([lindex $to 1] - [lindex $from 1])}]]
+  set loads [list [list {*}[pin_location [$inst findITerm A]] [pin_capacitance [$inst findITerm A]] [$inst findITerm A]]]
+  lappend tree_cells $name
+}
+connect_loads $loads $vclk_root
+puts [format "cts: %d inverters over %.0f um from the root to the top of %d levels" $repeaters $distance $level]
 
 # Latest arrival of a rising clock edge at a pin, in ns
 proc latest_arrival {pin} {
@@ -364,10 +425,10 @@ proc leaf_outputs {inst} {
 }
 
 # Even out the vclk tree
-# The tree is timed on estimated wires. Each region buffer, and then each tap buffer, is given
-# the weakest cell of vclk_trim_cells that keeps its leaves no later than the latest leaf of
-# the whole tree, so that early branches wait for it. A weak cell on a long net is timed less
-# surely than a strong one, so its edge is held within vclk_trim_slew.
+# The tree is timed on estimated wires. Each inverter of the lowest level is given the weakest
+# cell of vclk_trim_cells that keeps its leaves no later than the latest leaf of the whole tree,
+# so that early branches wait for it. A slow edge there would lengthen the high phase at its
+# leaves, so the inverter's edge is held within vclk_trim_slew.
 detailed_placement
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
@@ -396,38 +457,17 @@ proc weaken {inst cells watched latest_limit slew_limit} {
   }
 }
 
-foreach {level cell pull} $levels_down {
-  set trimmed 0
-  foreach inst [dict get $level_cells $level] {
-    weaken $inst $vclk_trim_cells [leaf_outputs $inst] [expr {$target - $vclk_trim_guard}] $vclk_trim_slew
-    if {[[$inst getMaster] getName] ne $cell} {
-      incr trimmed
-    }
-  }
-  puts "cts: $trimmed of [llength [dict get $level_cells $level]] $level buffers made weaker"
-}
-
-# Weaken the leaf buffers that still come far ahead
-# Only a leaf buffer more than vclk_leaf_window ahead of the latest leaf is taken, and only down
-# the cells of vclk_leaf_trim_cells with its edge within vclk_leaf_slew.
-set early {}
-foreach name $leaf_cells {
-  if {[string match vclk_leaf_* $name] && [latest_arrival [get_pins $name/X]] < $target - $vclk_leaf_window} {
-    lappend early [$block findInst $name]
-  }
-}
 set trimmed 0
-foreach inst $early {
-  weaken $inst $vclk_leaf_trim_cells [list [get_pins [$inst getName]/X]] [expr {$target - $vclk_trim_guard}] \
-    $vclk_leaf_slew
-  if {[[$inst getMaster] getName] ne $vclk_leaf_cell} {
+foreach inst [dict get $level_cells 0] {
+  weaken $inst $vclk_trim_cells [leaf_outputs $inst] [expr {$target - $vclk_trim_guard}] $vclk_trim_slew
+  if {[[$inst getMaster] getName] ne $vclk_inverter_cell} {
     incr trimmed
   }
 }
-puts "cts: $trimmed of [llength $early] early leaf buffers made weaker"
+puts "cts: $trimmed of [llength [dict get $level_cells 0]] inverters at level 0 made weaker"
 
 set_dont_touch $tree_cells
-puts "cts: vclk tree of [llength $tree_cells] cells under vclk_trunk"
+puts "cts: vclk tree of [llength $tree_cells] cells"
 
 # Build the aclk and hclk trees
 # Naming their root nets keeps the builder off the vclk tree and the bare nets ahead of
@@ -529,6 +569,19 @@ foreach net $bare_nets {
   set index [lsearch -exact $bare_nets $net]
   set bare_nets [lreplace $bare_nets $index $index [[$input_buffer findITerm X] getNet]]
   puts "cts: [[$input_buffer getMaster] getName] behind input $name"
+
+  # Clock the divider from the pin
+  # The HD leg then starts without the pin buffer, whose delay the func_hd insertion budget lacks.
+  set divider_clock [[$block findInst $divider] findITerm CLK]
+  if {[$divider_clock getNet] eq [[$input_buffer findITerm X] getNet]} {
+    unset_dont_touch $divider
+    $divider_clock disconnect
+    $divider_clock connect $net
+    set location [$input_buffer getLocation]
+    [$block findInst $divider] setLocation [lindex $location 0] [lindex $location 1]
+    set_dont_touch $divider
+    puts "cts: $divider clocked from input $name ahead of [$input_buffer getName]"
+  }
 }
 
 # Put the registers of the bare clock nets behind a buffer

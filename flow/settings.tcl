@@ -73,31 +73,29 @@ set clock_buffers {
 set clock_max_skew 0.40
 
 # vclk tree, built by the clock tree script
-# Each leaf buffer, clock gate copy and buffer of a level above is given loads of at most
-# its limit in fF, pins and estimated wire together. A level's buffers stand the pull share
-# of the way from their driver to the centre of their loads. Region and tap buffers whose
-# leaves come early are then made weaker, down to the last cell of vclk_trim_cells with their
-# edge within vclk_trim_slew at ss, and so are leaf buffers more than vclk_leaf_window early,
-# with their edge within vclk_leaf_slew.
-set vclk_trunk_cell sky130_fd_sc_hd__clkbuf_16
+# Each leaf buffer and clock gate copy is given loads of at most leaf_load or gate_load fF,
+# pins and estimated wire together, and each inverter above them at most vclk_level0_load fF
+# at level 0 and vclk_inverter_load fF higher up. A leaf buffer under the load of an entry of
+# vclk_leaf_sizes takes that smaller cell. The top levels stand the shares of vclk_level_pull
+# of the way from their driver to the centre of their loads, the top one from the root.
+# Inverters at level 0 whose leaves come early are made weaker, down to the last cell of
+# vclk_trim_cells, with their edge within vclk_trim_slew at ss.
 set vclk_leaf_cell sky130_fd_sc_hd__clkbuf_16
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set clock_wire_cap 0.215
 set clock_wire_share 0.45
-set leaf_load 90
-set gate_load 40
-set vclk_tree_levels {
-  tap sky130_fd_sc_hd__clkbuf_16 250 0.3
-  region sky130_fd_sc_hd__clkbuf_16 300 0.0
-}
-set vclk_trim_cells {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
+set leaf_load 130
+set gate_load 25
+set vclk_leaf_sizes {sky130_fd_sc_hd__clkbuf_8 50 sky130_fd_sc_hd__clkbuf_4 25}
+set vclk_inverter_cell sky130_fd_sc_hd__clkinv_16
+set vclk_level0_load 340
+set vclk_inverter_load 420
+set vclk_top_cell sky130_fd_sc_hd__clkbuf_16
+set vclk_level_pull {0.0 0.0 0.3 0.5}
+set vclk_repeater_distance 900
+set vclk_trim_cells {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4}
 set vclk_trim_guard 0.10
-set vclk_trim_slew 0.45
-set vclk_leaf_window 0.30
-set vclk_leaf_trim_cells {
-  sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s25_1
-}
-set vclk_leaf_slew 0.17
+set vclk_trim_slew 0.26
 
 # Registers on the bare nets ahead of the roots, behind one clkbuf_4 for each group of this load in fF
 set register_group_load 40
