@@ -224,13 +224,23 @@ ci: ci-signoff ci-flow equivalence ci-early check-floorplan
 include scripts/checks.mk
 
 # Whole sign-off
-# Every stage to GDS and the hand-off views, sign-off's whole run, then the
-# project's own checks on the final netlist. Both run even if the first fails.
+# Every stage to GDS and the hand-off views, sign-off's whole run, the project's
+# own checks, and the rate switch test on the final netlist. All run even if one fails.
+# The recipe calls make, so make -n runs it too, sign-off included.
 SIGNOFF_CORES ?= 10
 SIGNOFF_FLAGS ?=
+SWITCH_LOG := $(OWN_DIR)/rate_switch_netlist.log
 .PHONY: signoff
 signoff: gds handoff
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
 	$(MAKE) --no-print-directory own-checks NETLIST=$(FINAL_DIR)/$(DESIGN).v || status=1; \
+	mkdir -p $(OWN_DIR); \
+	echo "rate_switch: testing $(FINAL_DIR)/$(DESIGN).v, output in $(SWITCH_LOG)"; \
+	$(MAKE) --no-print-directory rate-switch-test SWITCH_NETLIST=$(FINAL_DIR)/$(DESIGN).v > $(SWITCH_LOG) 2>&1; \
+	switch_status=$$?; \
+	grep '^rate_switch: ' $(SWITCH_LOG); \
+	if [ $$switch_status -ne 0 ] || ! grep -q '^rate_switch: PASS$$' $(SWITCH_LOG); then \
+	  echo "rate-switch-test on $(FINAL_DIR)/$(DESIGN).v: FAIL"; status=1; \
+	else echo "rate-switch-test on $(FINAL_DIR)/$(DESIGN).v: PASS"; fi; \
 	exit $$status

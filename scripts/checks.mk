@@ -160,7 +160,7 @@ handoff-liberty:
 # Rate switch under traffic
 # The bench's rate_switch run alone, on the RTL, or on a netlist given as SWITCH_NETLIST on
 # the command line, with a monitor on the ports and on every register and macro clock pin.
-# The own checks run it on the RTL, because a netlist run takes over an hour.
+# The own checks run it on the RTL, and make signoff runs it on the final netlist as well.
 RATE_SWITCH_NETLIST = $(SWITCH_NETLIST)
 rate-switch-test:
 	$(PYTHON) scripts/rate_switch_test.py --design design.json $(addprefix --netlist ,$(RATE_SWITCH_NETLIST)) \
