@@ -46,9 +46,10 @@ plusargs.
        minimum pulse width of 6.7 ns on vclk, rx_vclk and tx_vclk in every
        mode, and a delay-line read budget on the measured low phase
        (sections Duty cycle, Delay-line read).
-     - signoff timing slack, pulse width, the project clock script (high and
-       low phase at both exported ports per corner), bench run
-       test=rate_switch (pulse monitor) on RTL and the final netlist
+     - signoff timing slack, pulse width, the project clock edge script
+       (high and low phase at the ports, SRAM clock pins and registers at
+       each corner), bench run test=rate_switch (pulse monitor) on RTL and
+       the final netlist
    * - R3
      - Scan exit with scan_clk stopped leaves the scan leg enabled, since its
        enable could only clear on a scan_clk edge, so every clock root stays
@@ -204,7 +205,7 @@ plusargs.
      - high
      - The ref_clk leg meets a NAND2 output alone, and the ref_div2 and
        scan_clk legs are joined by a NAND2 and an inverter ahead of it.
-     - bench run test=rate_switch; own clock figures (high and low
+     - bench run test=rate_switch; own clock edges (high and low
        phase)
    * - C2
      - With the divider held through vrst_n and the HD enable left at 1

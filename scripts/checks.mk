@@ -38,7 +38,8 @@ own-reset-fourstate:
 	if [ $$status -ne 0 ] || ! grep -q '^reset_fourstate: PASS' $(FOURSTATE_LOG); then \
 	  echo "reset_fourstate: FAIL (exit $$status)"; exit 1; fi
 
-# Clock skew, insertion and phases, one session for each mode and corner
+# Clock skew and insertion, one session for each mode and corner
+# The high and low phases are judged by own-clock-edges alone.
 # The layout defaults to the final DEF, else the clock tree's, else the placed one. The final DEF
 # takes each corner's extracted SPEF where there is one, and other layouts estimate their wires.
 FINAL_DEF := $(BUILD)/final/$(DESIGN).def
@@ -61,7 +62,7 @@ own-clock-figures:
 	    { echo "clock_figures: $$mode $$corner did not finish, see its log"; status=1; }; \
 	done; done; \
 	{ echo "# $(CLOCK_LAYOUT)"; \
-	  printf '%-10s %-13s %-8s %6s %8s %8s %8s %7s %7s  %s\n' mode corner domain sinks first_ns skew_ns insert_ns high_ns low_ns verdict; \
+	  printf '%-10s %-13s %-8s %6s %8s %8s %8s  %s\n' mode corner domain sinks first_ns skew_ns insert_ns verdict; \
 	  for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
 	    cat $(OWN_DIR)/clock_figures/$${mode}_$$corner.txt 2>/dev/null || echo "$$mode $$corner missing FAIL"; \
 	  done; done; } > $(CLOCK_TABLE); \

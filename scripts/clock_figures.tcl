@@ -6,7 +6,6 @@ set layout $::env(CLOCK_LAYOUT)
 set out_file $::env(CLOCK_OUT)
 set skew_limit 0.6
 set insertion_limit 3.5
-set phase_limit 6.7
 set trees {vclk u_clock_reset.u_vclk_mux.u_out aclk u_clock_reset.u_aclk_mux.u_out hclk u_clock_reset.u_hclk_mux.u_out}
 set sink_pins {CLK CLK_N clk0 clk1}
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
@@ -134,9 +133,7 @@ foreach {tree root_cell} $trees {
   set latest -1e9
   set earliest 1e9
   set insertion -1e9
-  set clocks {}
   set missing 0
-  set phases {}
   foreach sink $sinks {
     set transition [expr {[string match "*CLK_N" [get_full_name $sink]] ? "fall" : "rise"}]
     set arrivals [clock_arrivals $sink $transition]
@@ -150,18 +147,12 @@ foreach {tree root_cell} $trees {
     }
     set latest [expr {max($latest, $arrival)}]
     set earliest [expr {min($earliest, $arrival)}]
-    if {[$sink is_top_level_port]} {
-      set falls [clock_arrivals $sink fall]
-      if {[dict exists $arrivals ^] && [dict exists $falls v]} {
-        set high [expr {[dict get $falls v] + [dict get $correction v] - [dict get $arrivals ^] - [dict get $correction ^]}]
-        lappend phases [get_full_name $sink] $high
-      }
-    } else {
+    if {![$sink is_top_level_port]} {
       set insertion [expr {max($insertion, $arrival)}]
     }
   }
 
-  # Judge skew everywhere, insertion and phases of vclk in the functional modes
+  # Judge skew everywhere and insertion of vclk in the functional modes
   set verdict PASS
   set notes {}
   if {[llength $sinks] == 0 || $missing > 0} {
@@ -174,8 +165,6 @@ foreach {tree root_cell} $trees {
     lappend notes "skew over $skew_limit"
   }
   set insertion_text -
-  set high_text -
-  set low_text -
   if {$tree eq "vclk" && $mode ne "scan_shift"} {
     set insertion_text [format %.3f $insertion]
     if {$insertion > $insertion_limit} {
@@ -183,31 +172,11 @@ foreach {tree root_cell} $trees {
       lappend notes "insertion over $insertion_limit"
     }
   }
-  if {$tree eq "vclk" && $mode eq "func_3g"} {
-    set period [get_property [get_clocks vclk] period]
-    if {[llength $phases] != 4} {
-      set verdict FAIL
-      lappend notes "no phases at rx_vclk and tx_vclk"
-    } else {
-      set high 1e9
-      set low 1e9
-      foreach {port value} $phases {
-        set high [expr {min($high, $value)}]
-        set low [expr {min($low, $period - $value)}]
-      }
-      set high_text [format %.3f $high]
-      set low_text [format %.3f $low]
-      if {$high < $phase_limit || $low < $phase_limit} {
-        set verdict FAIL
-        lappend notes "phase under $phase_limit"
-      }
-    }
-  }
   if {$verdict eq "FAIL"} {
     incr failed
   }
-  set row [format "%-10s %-13s %-8s %6d %8.3f %8.3f %8s %7s %7s  %s %s" $mode $corner $tree [llength $sinks] \
-    $earliest $skew $insertion_text $high_text $low_text $verdict [join $notes ", "]]
+  set row [format "%-10s %-13s %-8s %6d %8.3f %8.3f %8s  %s %s" $mode $corner $tree [llength $sinks] \
+    $earliest $skew $insertion_text $verdict [join $notes ", "]]
   puts "clock_figures: $row"
   lappend rows $row
 }
@@ -234,7 +203,7 @@ if {$mode eq "scan_shift"} {
   if {$verdict eq "FAIL"} {
     incr failed
   }
-  set row [format "%-10s %-13s %-8s %6d %8.3f %8.3f %8s %7s %7s  %s" $mode $corner scan_clk $count $earliest $skew - - - $verdict]
+  set row [format "%-10s %-13s %-8s %6d %8.3f %8.3f %8s  %s" $mode $corner scan_clk $count $earliest $skew - $verdict]
   puts "clock_figures: $row"
   lappend rows $row
 }
