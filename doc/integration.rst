@@ -307,7 +307,11 @@ vclk at rx_vclk and tx_vclk, and at the clock pin of every cell and macro
 that the Liberty marks as sequential: every register of a netlist, and in
 the RTL the SRAMs, clock gates and clock-mux cells. It also records the first
 active word after each switch. The test prints each criterion and figure and
-fails if any is missed. On the final netlist it takes about 70 minutes.
+fails if any is missed. ``make own-checks`` runs it on the RTL, and ``make
+signoff`` runs it on the final netlist as well, with its output kept in
+``build/checks/rate_switch_netlist.log``. On the release netlist it took
+146 s (commit 1232754, ``make rate-switch-test
+SWITCH_NETLIST=build/final/cowrie_aed.v`` with 3 simulator threads).
 
 .. list-table::
    :header-rows: 1
