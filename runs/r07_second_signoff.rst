@@ -45,6 +45,11 @@ Failures
   of commit 5f76c3e. They are listed
   under [[retimed]].
 
+  Correction: the cause was not register relations but the names that
+  synthesis gave the bits of one-bit unpacked arrays such as head_replace,
+  and the entry was dropped once synthesis named them as sign-off's RTL
+  reader does (run record *Release sign-off*, section A run before it).
+
 .. list-table::
    :header-rows: 1
 
