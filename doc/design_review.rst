@@ -206,7 +206,7 @@ plusargs.
      - high
      - The ref_clk leg meets a NAND2 output alone, and the ref_div2 and
        scan_clk legs are joined by a NAND2 and an inverter ahead of it.
-     - bench run test=rate_switch; own clock figures (high and low
+     - bench run test=rate_switch; own clock edges (high and low
        phase)
    * - C2
      - With the divider held through vrst_n and the HD enable left at 1
