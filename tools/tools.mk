@@ -49,4 +49,7 @@ equivalence: $(EQ_STAGE)
 # further than the RTL does and the unknown start reached tx_valid.
 BENCH_SIM = poppy sim --top cowrie_aed_tb --seed 1 --threads 4 --build-threads 4 \
   -DFUNCTIONAL -DUNIT_DELAY= -nospecify --timescale 1ns/1ps
-BENCH_SIM_NETLIST = $(BENCH_SIM) --two-state=random:1 --two-state-module $(DESIGN)
+BENCH_SIM_NETLIST = $(call bench_sim_random,1)
+
+# The bench on the design from random two-state values: $(call bench_sim_random,SEED)
+bench_sim_random = $(BENCH_SIM) --two-state=random:$(1) --two-state-module $(DESIGN)
