@@ -2,8 +2,8 @@
 
 include tools/fourstate.mk
 
-OWN_CHECKS := own-scan-shift own-reset-fourstate own-clock-figures own-clock-edges own-utilization own-ir-drop \
-  handoff-checks rate-switch-test
+OWN_CHECKS := own-scan-shift own-reset-fourstate own-random-start own-arst-in-frame own-clock-figures own-clock-edges \
+  own-utilization own-ir-drop handoff-checks rate-switch-test
 OWN_DIR ?= $(CHECK_DIR)
 SRAM_LEF := $(VIEWS_DIR)/$(SRAM).lef
 CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
@@ -37,6 +37,36 @@ own-reset-fourstate:
 	grep '^reset_fourstate' $(FOURSTATE_LOG); \
 	if [ $$status -ne 0 ] || ! grep -q '^reset_fourstate: PASS' $(FOURSTATE_LOG); then \
 	  echo "reset_fourstate: FAIL (exit $$status)"; exit 1; fi
+
+# One bench run on the RTL: $(call bench_run,COMMAND,RUN,SEED,LOG,NAME)
+# A run passes when it prints BENCH PASS and no BENCH FAIL and the simulator exits 0.
+define bench_run
+	log=$(4); echo "$(5): run $(2), seed $(3), log in $$log"; \
+	$(1) +incdir+tb $(CELL_MODELS) $(RTL_FILES) tb/cowrie_aed_tb.sv +test=$(2) +seed=$(3) > $$log 2>&1; \
+	exit_status=$$?; grep '^ERROR' $$log | head -5; \
+	if [ $$exit_status -eq 0 ] && grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	  echo "$(5): $(2) seed $(3) PASS"; else echo "$(5): $(2) seed $(3) FAIL (exit $$exit_status)"; status=1; fi
+endef
+
+# Bench runs that reset the design, each from random two-state start values
+RANDOM_START_RUNS := resets reset_min rate_switch scan_power workload
+RANDOM_START_SEEDS := 1 2
+RANDOM_START_DIR := $(OWN_DIR)/random_start
+own-random-start:
+	@mkdir -p $(RANDOM_START_DIR)
+	@status=0; for run in $(RANDOM_START_RUNS); do for seed in $(RANDOM_START_SEEDS); do \
+	  $(call bench_run,$(call bench_sim_random,$$seed),$$run,$$seed,$(RANDOM_START_DIR)/$${run}_$$seed.log,random_start); \
+	done; done; \
+	if [ $$status -ne 0 ]; then echo "random_start: FAIL"; exit 1; fi; echo "random_start: PASS"
+
+# arst_n in each aclk cycle of a TDM frame
+# Sign-off's bench takes twelve runs and 40 s in all, and this run simulates 27 ms, so it runs here.
+ARST_IN_FRAME_LOG := $(OWN_DIR)/arst_in_frame.log
+own-arst-in-frame:
+	@mkdir -p $(OWN_DIR)
+	@status=0; $(call bench_run,$(BENCH_SIM),arst_in_frame,1,$(ARST_IN_FRAME_LOG),arst_in_frame); \
+	grep '\] arst_n in 512' $(ARST_IN_FRAME_LOG); \
+	if [ $$status -ne 0 ]; then echo "arst_in_frame: FAIL"; exit 1; fi; echo "arst_in_frame: PASS"
 
 # Clock skew, insertion and phases, one session for each mode and corner
 # The layout defaults to the final DEF, else the clock tree's, else the placed one. The final DEF
