@@ -354,6 +354,20 @@ ref_clk cycles and 4 aclk cycles. hresetn must be released in step with hclk,
 as AHB-Lite specifies, and held for at least 2 hclk cycles. The reasons and
 what each reset does alone are in the specification, section Resets.
 
+If you simulate the block from a random start state with a reset held low
+from time zero, drive that reset high at time zero and low in the same time
+step, after every always block has started (a nonblocking assignment in an
+initial block does this). A flop's asynchronous reset acts on its level, but
+an RTL simulator wakes ``always_ff @(posedge clk or negedge rst_n)`` only on
+the edge, so a reset that is low from the start leaves the random state in
+place until the first clock edge. In the block this shows at the TDM
+outputs, because aclk reaches the aclk reset synchronizer only after the
+aclk clock mux has opened on the second falling aclk edge. Real flops, held
+by the level of their reset pins, do not show it. The block's testbench
+drives its resets this way since commit 94f88e4. All twelve runs of
+sign-off's bench then passed from a random start (seed 1), and ``make
+own-random-start`` runs five of them from two random starts each.
+
 
 Test
 ====

@@ -626,6 +626,17 @@ the next one. At power-up the rule of vrst_n applies.
        ends in the line before the reset, in the two lines after it or in
        the two lines after the write may be embedded or discarded.
 
+The embed FIFO takes in the TDM frame that is in progress when vrst_n is
+released. Its slots that arrived before the release reached the aclk side are
+not written again, so for them the FIFO holds samples from before the reset.
+You never see that frame at tx_data. It ends at most one frame period
+(20.8 us) after the release, the front end locks again two lines or more
+after it, and the embedder discards every frame that ends before that. The
+bench's resets run checks this after vrst_n alone. The frame in progress at
+the release (frame 20) ended 64.79 us before the relocked EAV left tx_data
+and was not embedded (commit ddcfe67, the run from an unknown start and both
+runs of ``make own-random-start``).
+
 
 When requests meet
 ==================
