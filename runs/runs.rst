@@ -177,3 +177,15 @@ stage did not produce the figure.
      - 0
      - 30,571
      - 3216 x 1461
+   * - :doc:`r14_reset_cases`
+     - ddcfe67
+     - bench, own reset runs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
