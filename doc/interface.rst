@@ -613,7 +613,9 @@ the next one. At power-up the rule of vrst_n applies.
    * - arst_n
      - The frame in progress at the assertion, and every frame that has
        ended but is not yet being built into a packet, since the embed FIFOs
-       are cleared on both sides. A packet already being built still leaves.
+       are cleared on both sides. A packet already being built still leaves,
+       and the line in which the reset clears the FIFOs may carry fewer
+       packets than were planned for it (see below).
      - Every frame from the first one that tdm_fsync starts after the
        release, in order. DBN counts on from the last packet before the
        reset.
@@ -625,6 +627,19 @@ the next one. At power-up the rule of vrst_n applies.
        DBN counts on from the last packet before the reset. A frame that
        ends in the line before the reset, in the two lines after it or in
        the two lines after the write may be embedded or discarded.
+
+The embedder plans the audio data packets of a line at its EAV, from the
+frames that the embed FIFO holds at that time, and then reads their samples
+from the FIFO one packet after another, in the order in which the packets
+leave. When arst_n clears the FIFO before every sample of the line has been
+read, the packets whose samples were read still leave and the other packets
+of that line are withdrawn. A withdrawn packet that was to replace an owned
+packet from rx_data leaves that packet marked deleted, as happens to every
+owned packet that no new packet replaces. One that was to go into free space
+leaves that space as it arrived. DBN has no gap, PACKETS_OUT counts only the
+packets that leave, and no frame leaves twice. The bench's arst_in_frame run
+asserts arst_n in each of the 512 aclk cycles of a TDM frame and found no
+packet repeated or out of order (commit a96f713, ``make own-arst-in-frame``).
 
 The embed FIFO takes in the TDM frame that is in progress when vrst_n is
 released. Its slots that arrived before the release reached the aclk side are
@@ -716,6 +731,10 @@ When requests meet
        discarded as they reach the head of the FIFO.
    * - TDM frames during vrst_n
      - Discarded, not counted as dropped.
+   * - arst_n while the embedder reads the samples of a line's packets
+       from the embed FIFO
+     - The packets already read leave, and the line's other planned packets
+       are withdrawn, as section `Embedding after a reset`_ describes.
    * - rx_valid low inside a line's HANC, after some of its replaceable
        packets have passed
      - The front end loses lock. That line and the next leave as they
