@@ -177,6 +177,18 @@ stage did not produce the figure.
      - 0
      - 30,571
      - 3216 x 1461
+   * - :doc:`r14_reset_cases`
+     - ddcfe67
+     - bench, own reset runs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - :doc:`r15_handoff_sdc`
      - 2140721
      - hand-off views, sign-off slack
