@@ -678,9 +678,10 @@ Clocks and modes
 The vclk path runs from the ref_clk pin through the divider (a toggle
 flip-flop on ref_clk, whose output is ref_div2) and one three-leg mux into
 one tree. The mux has a leg for ref_clk (3G), one for ref_div2 (HD) and one
-for scan_clk (test_mode). No buffer stands between the divider and its leg,
-and the divider flip-flop (dfxtp_2) is sized for its few loads (its leg, the
-HD leg's enable flip-flop and its own toggle gate). aclk and hclk each pass
+for scan_clk (test_mode). The divider takes its clock from the ref_clk pin
+net, ahead of the pin's clock buffer, and no buffer stands between the
+divider and its leg. The divider flip-flop (dfxtp_2) is sized for its few
+loads (its leg, the HD leg's enable flip-flop and its own toggle gate). aclk and hclk each pass
 a two-leg scan mux. rx_vclk and tx_vclk leave the tree at the depth of the
 I/O registers, through clock buffers.
 
@@ -754,11 +755,71 @@ follow:
 
 * Muxes are NAND-NAND. AND and OR legs stretch the high phase by 0.3 to
   1.2 ns at ss.
-* The tree is built from inverter pairs or clock buffers of matched rise and
-  fall delay. At ss the clkbuf_8 cell delays a falling edge about 18 ps more
-  than a rising one, so eight levels of it would take about 0.14 ns from the
-  low phase. In an inverter pair each edge passes one rise and one fall,
-  and the difference cancels.
+* The tree is built from inverter pairs, and every clock buffer on the way
+  works near the load at which its rise and fall delays match. A clock
+  buffer on a long, heavily loaded net delays the rising edge more than the
+  falling one (80 to 170 ps for a clkbuf_16 tap at ss in the first tree), and
+  every such level takes its share from the high phase. In an inverter pair
+  each edge passes one rise and one fall, so the difference cancels when
+  both inverters see about the same load and input slew.
+
+The whole path from the ref_clk pin to each sink has 34 ps of distortion to
+share at every corner, in either direction. The mux takes from the high
+phase, and the leaf buffers and port buffers give some of it back, so the
+budget is kept as a sum along each path. The figures are the largest and
+smallest of the traced sinks of the routed layout, in ps of high phase
+(positive lengthens it), from the clock edge script's stage tables (run
+record vclk tree of clock inverters):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 14 12 12 12
+
+   * - Stage
+     - Cells
+     - Budget
+     - ss
+     - tt
+     - ff
+   * - Pin
+     - board driver, clkbuf_16 at the pin
+     - 0 to +10
+     - +5
+     - +2 to +4
+     - +3
+   * - Mux
+     - leg NAND2, output NAND2
+     - -35 to -15
+     - -29
+     - -21
+     - -16
+   * - Inverter levels 3 to 0
+     - clkinv_16, a few clkinv_8, two pairs
+     - -25 to +10
+     - -22 to +1
+     - -21 to -4
+     - -24 to -7
+   * - Leaf
+     - clkbuf_16, clkbuf_8 or clkbuf_4, or sdlclkp_4 gate copy
+     - -10 to +45
+     - -7 to +43
+     - +11 to +53
+     - +11 to +40
+   * - Port
+     - clkbuf_16 port buffer and its wire
+     - +15 to +45
+     - +28 to +40
+     - +24 to +32
+     - +20 to +26
+   * - Sum at each sink
+     -
+     - -34 to +34
+     - -42 to +21
+     - -32 to +23
+     - -25 to +16
+
+At ss the registers' high phase reaches 6.692 ns, 8 ps short, on sinks whose
+gate copy takes nothing back from the mux's loss. That miss stays listed.
 
 The 6.7 ns holds in operation and through a rate switch. It does not hold
 across a change of test_mode: each mux closes the legs that test_mode turns
@@ -1041,10 +1102,14 @@ router needs to reach the pins there. Every channel is then at least 100 um,
 above the 60 um minimum. Standard cells keep a 5 um halo from each SRAM.
 
 The 64-bit delay-line word crosses the die through the centre column. It is
-written from the west band, read into the spine and carried east. The clock
-root (divider and muxes) sits at the die centre in the spine. ref_clk enters
-the south edge in line with the channel west of DL1, which leads straight to
-the root.
+written from the west band, read into the spine and carried east. ref_clk
+enters the south edge in line with the channel west of DL1. The clock root
+(divider and muxes) stays beside the pin, and the top two inverter levels of
+the vclk tree stand at the root. Moving the root into the spine would make
+the long wire from the pin part of every path, and in a trial the cells left
+behind at the pin loaded the moved nets, so the way to the root took 0.76 ns
+more. The tree carries the clock into the spine from the root instead
+(section Clock tree and insertion delay).
 
 Pins
 ----
@@ -1101,33 +1166,36 @@ insertion delay of at most 3.5 ns from the ref_clk pin to every vclk sink
 (registers, SRAM clock pins and the two exported ports) at every corner. ss
 is the hard case, and HD is the longer path, since the divider adds its
 clock-to-output and the join of the ref_div2 and scan_clk legs adds two
-cells.
+cells. The same tree must also keep the 3G duty cycle (section Duty cycle).
 
 In the layout the root sits beside the ref_clk pin on the south edge, and
 the sinks fill the spine and the south band, so the farthest sinks in the
-east band lie about 2.4 mm from the root. The clock tree script builds the
-tree in four cell stages below the root, the same for every sink:
+east band lie about 3.4 mm from the root along the wires. The clock tree
+script builds the tree from the sinks up, in five cell stages below the
+root for every sink:
 
-* one clkbuf_16 trunk buffer beside the root, which is the root's only load;
-* about 10 region buffers beside the trunk, each carrying the long wire
-  towards its part of the die;
-* about 66 tap buffers, each 30% of the way from its region buffer to its
-  loads;
-* about 440 clkbuf_16 leaf buffers among their registers, and beside them
-  about 320 copies of the clock gates (sdlclkp_4), one for every group of a
-  gate's registers, so that no gated register lies deeper than a free one.
+* about 340 clkbuf_16 leaf buffers among their registers, each with at most
+  130 fF of pins and estimated wire, and beside them about 450 copies of the
+  clock gates (sdlclkp_4), one for every group of a gate's registers of at
+  most 25 fF, so that no gated register lies deeper than a free one. A leaf
+  under 50 fF takes a clkbuf_8, and one under 25 fF a clkbuf_4, whose rise
+  and fall delays match at that load;
+* about 53 clkinv_16 inverters at level 0, each at the centre of at most
+  340 fF of leaves and gate copies;
+* about 11, 3 and 1 clkinv_16 inverters at levels 1 to 3, each with at most
+  420 fF. Levels 3 and 2 stand at the root, so the root NAND drives one
+  short net, and levels 1 and 0 stand 30% and 50% of the way from their
+  driver to the centre of their loads, so that the long wires lie on the
+  upper levels and the leaves get sharp edges.
 
-A leaf buffer drives at most 90 fF and a gate copy 40 fF, pins and
-estimated wire together, which keeps the edge at the registers within
-150 ps at tt. Region and tap buffers whose leaves come early are made
-weaker, down to clkbuf_2, as long as their leaves stay 0.10 ns short of the
-latest leaf and their own edge within 0.45 ns at ss. A leaf buffer more
-than 0.30 ns ahead of the latest leaf is slowed in the same way, down to a
-clock delay buffer, with its edge within 0.17 ns at ss. A forwarded clock
-leaves from the tap net ahead of its I/O registers' leaf buffer. The script
-stops when any vclk sink lies at another depth.
+Four inverter levels give the leaves the clock's own polarity. Inverters at
+level 0 whose leaves come early are made weaker, down to clkinv_4, as long as
+their leaves stay 0.10 ns short of the latest leaf and their own edge within
+0.26 ns at ss. A forwarded clock leaves from the level-0 net ahead of its
+I/O registers' leaf buffer, through a clkbuf_16. The script stops when any
+vclk sink lies at another depth.
 
-The budget at ss:
+The budget at ss for the latest register:
 
 .. list-table::
    :header-rows: 1
@@ -1139,65 +1207,57 @@ The budget at ss:
      - HD (ns)
      - Measured (ns)
    * - Pin
-     - clkbuf_16 at the ref_clk pin
-     - 0.31
-     - 0.31
-     - 0.306
+     - board driver and clkbuf_16 at the ref_clk pin (3G), the pin net
+       alone (HD)
+     - 0.32
+     - 0.06
+     - 0.31 / 0.06
    * - Divider
      - dfxtp_2, clock to output
      -
-     - 0.78
-     - 0.776
+     - 0.75
+     - 0.73
    * - Mux leg
      - NAND2
-     - 0.14
      - 0.13
-     - 0.142 / 0.130
+     - 0.13
+     - 0.13 / 0.12
    * - Join
      - NAND2 and clkinv_2
      -
      - 0.23
-     - 0.226
+     - 0.22
    * - Root
      - output NAND2 of the vclk mux
-     - 0.12
-     - 0.12
-     - 0.114 / 0.121
-   * - Trunk
-     - clkbuf_16
-     - 0.31
-     - 0.31
-     - 0.309
-   * - Region
-     - clkbuf_16 to clkbuf_2
-     - 0.38
-     - 0.38
-     - 0.420
-   * - Tap
-     - clkbuf_16 to clkbuf_2
-     - 0.63
-     - 0.63
-     - 0.693
+     - 0.23
+     - 0.23
+     - 0.22
+   * - Levels 3 and 2
+     - clkinv_16 at the root
+     - 0.45
+     - 0.45
+     - 0.44
+   * - Levels 1 and 0
+     - clkinv_16, 30% and 50% of the way to their loads
+     - 0.80
+     - 0.80
+     - 0.80
    * - Leaf
-     - leaf buffer or sdlclkp_4 gate copy, with its wire
-     - 0.61
-     - 0.61
-     - 0.657
-   * - Total
+     - leaf buffer or sdlclkp_4 gate copy, with their wires
+     - 0.50
+     - 0.50
+     - 0.46
+   * - Total, derated by 1.05
      -
-     - 2.50
-     - 3.50
-     - 2.641 / 3.637
+     - 2.55
+     - 3.32
+     - 2.48 / 3.21
 
-The cells up to the root are fixed by the RTL and take 1.57 ns in HD, which
-leaves 1.93 ns for the four stages of the tree. The tree is shared by both
-rates, so it must meet the HD budget, and 3G then has about 1 ns in hand.
-The trunk keeps its measured figure, and the rest is split in proportion to
-the measured stages. Measured figures are the latest sink of the routed
-layout with extracted parasitics, in the run record vclk tree built by
-script (3G / HD where they differ). There the tree takes 2.08 ns, 0.15 ns
-over its budget at the region, tap and leaf stages, so HD misses 3.5 ns at
-ss by 0.14 ns and the miss stays listed. tt and ff meet it in both rates.
+The cells up to the root take 1.34 ns in HD, which leaves 2.16 ns for the
+tree. Measured figures are the latest register of the routed layout with
+extracted parasitics, in the run record vclk tree of clock inverters (3G /
+HD where they differ). HD meets 3.5 ns at ss with 0.29 ns in hand, and the
+vclk skew is 0.38 ns.
 
 In scan_shift every tree carries scan_clk. Delay cells on the scan_clk input
 of each early tree's scan leg, ahead of its mux, centre the vclk, aclk and

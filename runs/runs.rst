@@ -201,3 +201,15 @@ stage did not produce the figure.
      - -
      - -
      - 3216 x 1461
+   * - :doc:`r16_inverter_tree`
+     - c1030c3
+     - routing, clock edge script
+     - +0.33
+     - 0.00
+     - +1.54
+     - +3.93
+     - +0.34 (ff +0.05)
+     - -
+     - -
+     - -
+     - 3216 x 1461
