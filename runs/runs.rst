@@ -178,8 +178,8 @@ stage did not produce the figure.
      - 30,571
      - 3216 x 1461
    * - :doc:`r14_reset_cases`
-     - ddcfe67
-     - bench, own reset runs
+     - 6359f91
+     - bench, coverage, mutants, own reset runs
      - -
      - -
      - -
