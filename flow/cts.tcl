@@ -137,21 +137,24 @@ proc group_load {loads} {
 
 # Split loads into groups by location
 # The set is cut across its longer side, in the ratio of the groups on either side, until no
-# group loads a driver at its centre with more than limit fF, or a cut would leave fewer than
-# minimum loads in a group.
-proc split_by_location {loads limit {minimum 1}} {
-  set count [expr {int(ceil([group_load $loads] / $limit))}]
-  if {$count <= 1 || [llength $loads] < 2 * $minimum} {
-    return [list $loads]
-  }
+# group loads a driver at its centre with more than limit fF or spans more than span um
+# (width plus height), or a cut would leave fewer than minimum loads in a group.
+proc split_by_location {loads limit {minimum 1} {span 1e9}} {
   set xs [lmap item $loads {lindex $item 0}]
   set ys [lmap item $loads {lindex $item 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [expr {int(ceil([group_load $loads] / $limit))}]
+  if {$width + $height > $span} {
+    set count [expr {max($count, 2)}]
+  }
+  if {$count <= 1 || [llength $loads] < 2 * $minimum} {
+    return [list $loads]
+  }
   set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $loads]
   set cut [expr {max($minimum, min([llength $loads] - $minimum, round([llength $loads] * double($count / 2) / $count)))}]
-  return [concat [split_by_location [lrange $sorted 0 [expr {$cut - 1}]] $limit $minimum] \
-    [split_by_location [lrange $sorted $cut end] $limit $minimum]]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$cut - 1}]] $limit $minimum $span] \
+    [split_by_location [lrange $sorted $cut end] $limit $minimum $span]]
 }
 
 # Centre of a group of loads
@@ -269,7 +272,7 @@ foreach gate $gates {
     }
     lappend loads [list {*}[pin_location $iterm] [pin_capacitance $iterm] $iterm]
   }
-  set groups [split_by_location $loads $gate_load]
+  set groups [split_by_location $loads $gate_load 1 $leaf_span]
   $gate swapMaster $gate_master
   place_at $gate [group_centre [lindex $groups 0]]
   lappend leaf_loads [list {*}[group_centre [lindex $groups 0]] [pin_capacitance [$gate findITerm CLK]] [$gate findITerm CLK]]
@@ -298,7 +301,7 @@ foreach gate $gates {
 # below, so every sink passes the same cells. Two inverters of about equal load and input
 # slew delay each clock edge by one rise and one fall, so their unequal edges cancel, where
 # every clock buffer would shorten the high phase by its own share.
-set leaf_groups [split_by_location $free_loads $leaf_load]
+set leaf_groups [split_by_location $free_loads $leaf_load 1 $leaf_span]
 set loads [concat $leaf_loads [drive_groups $leaf_groups $vclk_leaf_cell vclk_leaf]]
 set loads_at_leaves $loads
 puts "cts: [llength $leaf_groups] leaf buffers and [llength $leaf_loads] clock gates at the lowest level"

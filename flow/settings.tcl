@@ -74,7 +74,8 @@ set clock_max_skew 0.40
 
 # vclk tree, built by the clock tree script
 # Each leaf buffer and clock gate copy is given loads of at most leaf_load or gate_load fF,
-# pins and estimated wire together, and each inverter above them at most vclk_level0_load fF
+# pins and estimated wire together, within leaf_span um of width and height, which keeps the
+# edge at a register within 150 ps at tt. Each inverter above them takes at most vclk_level0_load fF
 # at level 0 and vclk_inverter_load fF higher up. A leaf buffer under the load of an entry of
 # vclk_leaf_sizes takes that smaller cell. The top levels stand the shares of vclk_level_pull
 # of the way from their driver to the centre of their loads, the top one from the root.
@@ -85,6 +86,7 @@ set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set clock_wire_cap 0.215
 set clock_wire_share 0.45
 set leaf_load 130
+set leaf_span 200
 set gate_load 25
 set vclk_leaf_sizes {sky130_fd_sc_hd__clkbuf_8 50 sky130_fd_sc_hd__clkbuf_4 25}
 set vclk_inverter_cell sky130_fd_sc_hd__clkinv_16
