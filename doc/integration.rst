@@ -236,17 +236,43 @@ Duty cycle of ref_clk
 ---------------------
 
 In 3G every phase of ref_clk reaches vclk, rx_vclk and tx_vclk, less what the
-block's own clock path takes from it. On the routed layout of the release
-(run record *Release sign-off*), ``make own-clock-edges`` finds that path
-shortening the high phase by up to 207 ps at ss_100C_1v60 (6.527 ns at a
-register, 6.554 ns at tx_vclk and 6.622 ns at rx_vclk), 104 ps at
-tt_025C_1v80 and 47 ps at ff_n40C_1v95. The clock buffers of the tree
-delay their rising and falling edges differently, by an amount that depends on each buffer's load,
-and the differences add up over the four levels of the tree and the port
-buffer. So on this layout no duty cycle of ref_clk keeps every phase at
-6.7 ns in 3G, and the miss stays listed in signoff/pending. The low phase
-keeps 6.7 ns at every corner. A PHY that needs 6.7 ns on each phase of
-rx_vclk or tx_vclk must be checked against the figures above.
+block's own clock path takes from it. The vclk tree is built from pairs of
+clock inverters, so that the path stays close to ref_clk's own duty cycle
+(section Duty cycle of the plan). On the routed layout of release 1.1 (run
+record *Release 1.1 sign-off*), ``make own-clock-edges`` reads these
+shortest phases with a 50% ref_clk, in ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Sinks
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - rx_vclk, high / low
+     - 6.743 / 6.725
+     - 6.727 / 6.740
+     - 6.728 / 6.740
+   * - tx_vclk, high / low
+     - 6.736 / 6.732
+     - 6.720 / 6.745
+     - 6.724 / 6.744
+   * - SRAM clock pins, high / low
+     - 6.712 / 6.714
+     - 6.713 / 6.734
+     - 6.719 / 6.734
+   * - Registers, high / low
+     - 6.692 / 6.714
+     - 6.700 / 6.714
+     - 6.707 / 6.717
+
+tt is read with the ss and the ff extraction, and the lower figure is
+given. At both ports every phase keeps 6.7 ns at every corner, with at least
+20 ps to spare, so a duty-cycle error of ref_clk up to that much still keeps
+rx_vclk and tx_vclk at 6.7 ns. Inside the block the registers behind some
+clock gate copies see a high phase of 6.692 ns at ss, 8 ps short of the
+6.7 ns, and this miss stays listed in signoff/pending.
 
 The 6.7 ns is measured only by the clock edge script (``make
 own-clock-edges``). Sign-off's pulse-width check passes on this layout, but it
@@ -437,12 +463,7 @@ the figures of the release run's layout:
    * - Item
      - Target
      - Figure
-   * - vclk insertion delay from the ref_clk pin, func_hd
-     - 3.5 ns at every corner
-     - 3.630 ns at ss_100C_1v60 (2.143 ns at tt, 1.293 ns at ff); func_3g
-       meets it with 2.632 ns at ss
    * - High phase of vclk in 3G
      - 6.7 ns at the ports, SRAMs and registers
-     - 6.527 ns at a register, 6.554 ns at tx_vclk, 6.622 ns at rx_vclk
-       and 6.572 ns at an SRAM clock pin at ss; 6.630 ns at tt and
-       6.687 ns at ff at the registers
+     - 6.692 ns at the registers at ss_100C_1v60; 6.700 ns at tt and
+       6.707 ns at ff, and every port, SRAM and low phase, meet it
