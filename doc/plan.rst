@@ -768,8 +768,9 @@ share at every corner, in either direction. The mux takes from the high
 phase, and the leaf buffers and port buffers give some of it back, so the
 budget is kept as a sum along each path. The figures are the largest and
 smallest of the traced sinks of the routed layout, in ps of high phase
-(positive lengthens it), from the clock edge script's stage tables (run
-record vclk tree of clock inverters):
+(positive lengthens it), from the clock edge script's stage tables on the
+layout of release 1.1 (run record Release 1.1 sign-off), tt with the ss
+extraction:
 
 .. list-table::
    :header-rows: 1
@@ -785,8 +786,8 @@ record vclk tree of clock inverters):
      - board driver, clkbuf_16 at the pin
      - 0 to +10
      - +5
-     - +2 to +4
-     - +3
+     - +5
+     - +4
    * - Mux
      - leg NAND2, output NAND2
      - -35 to -15
@@ -795,28 +796,28 @@ record vclk tree of clock inverters):
      - -16
    * - Inverter levels 3 to 0
      - clkinv_16, a few clkinv_8, two pairs
-     - -25 to +10
-     - -22 to +1
-     - -21 to -4
-     - -24 to -7
+     - -30 to +10
+     - -21 to +6
+     - -28 to -4
+     - -26 to -2
    * - Leaf
      - clkbuf_16, clkbuf_8 or clkbuf_4, or sdlclkp_4 gate copy
-     - -10 to +45
-     - -7 to +43
-     - +11 to +53
-     - +11 to +40
+     - -10 to +50
+     - -7 to +44
+     - +9 to +49
+     - +8 to +43
    * - Port
      - clkbuf_16 port buffer and its wire
      - +15 to +45
-     - +28 to +40
-     - +24 to +32
-     - +20 to +26
+     - +27 to +44
+     - +20 to +29
+     - +18 to +23
    * - Sum at each sink
      -
      - -34 to +34
-     - -42 to +21
-     - -32 to +23
-     - -25 to +16
+     - -42 to +20
+     - -34 to +20
+     - -27 to +17
 
 At ss the registers' high phase reaches 6.692 ns, 8 ps short, on sinks whose
 gate copy takes nothing back from the mux's loss. That miss stays listed.
@@ -1174,15 +1175,18 @@ east band lie about 3.4 mm from the root along the wires. The clock tree
 script builds the tree from the sinks up, in five cell stages below the
 root for every sink:
 
-* about 340 clkbuf_16 leaf buffers among their registers, each with at most
-  130 fF of pins and estimated wire, and beside them about 450 copies of the
-  clock gates (sdlclkp_4), one for every group of a gate's registers of at
-  most 25 fF, so that no gated register lies deeper than a free one. A leaf
+* about 360 clkbuf_16 leaf buffers among their registers, each with at most
+  130 fF of pins and estimated wire within 200 um of width and height, and
+  beside them about 450 copies of the clock gates (sdlclkp_4), one for every
+  group of a gate's registers of at most 25 fF, so that no gated register
+  lies deeper than a free one. The span keeps every register's clock edge
+  within 150 ps at tt, which a group of three registers 430 um apart
+  broke. A leaf
   under 50 fF takes a clkbuf_8, and one under 25 fF a clkbuf_4, whose rise
   and fall delays match at that load;
-* about 53 clkinv_16 inverters at level 0, each at the centre of at most
+* about 55 clkinv_16 inverters at level 0, each at the centre of at most
   340 fF of leaves and gate copies;
-* about 11, 3 and 1 clkinv_16 inverters at levels 1 to 3, each with at most
+* about 12, 3 and 1 clkinv_16 inverters at levels 1 to 3, each with at most
   420 fF. Levels 3 and 2 stand at the root, so the root NAND drives one
   short net, and levels 1 and 0 stand 30% and 50% of the way from their
   driver to the centre of their loads, so that the long wires lie on the
@@ -1211,7 +1215,7 @@ The budget at ss for the latest register:
        alone (HD)
      - 0.32
      - 0.06
-     - 0.31 / 0.06
+     - 0.32 / 0.06
    * - Divider
      - dfxtp_2, clock to output
      -
@@ -1236,28 +1240,28 @@ The budget at ss for the latest register:
      - clkinv_16 at the root
      - 0.45
      - 0.45
-     - 0.44
+     - 0.48
    * - Levels 1 and 0
      - clkinv_16, 30% and 50% of the way to their loads
      - 0.80
      - 0.80
-     - 0.80
+     - 0.78
    * - Leaf
      - leaf buffer or sdlclkp_4 gate copy, with their wires
      - 0.50
      - 0.50
-     - 0.46
-   * - Total, derated by 1.05
+     - 0.41
+   * - Total with wires, derated by 1.05
      -
      - 2.55
      - 3.32
-     - 2.48 / 3.21
+     - 2.51 / 3.24
 
 The cells up to the root take 1.34 ns in HD, which leaves 2.16 ns for the
-tree. Measured figures are the latest register of the routed layout with
-extracted parasitics, in the run record vclk tree of clock inverters (3G /
-HD where they differ). HD meets 3.5 ns at ss with 0.29 ns in hand, and the
-vclk skew is 0.38 ns.
+tree. Measured figures are the latest register of the routed layout of
+release 1.1 with extracted parasitics, from the clock edge script's stage
+table in the run record Release 1.1 sign-off (3G / HD where they differ).
+HD meets 3.5 ns at ss with 0.26 ns in hand, and the vclk skew is 0.47 ns.
 
 In scan_shift every tree carries scan_clk. Delay cells on the scan_clk input
 of each early tree's scan leg, ahead of its mux, centre the vclk, aclk and

@@ -213,3 +213,15 @@ stage did not produce the figure.
      - -
      - -
      - 3216 x 1461
+   * - :doc:`r17_release_1_1_signoff`
+     - e802395
+     - sign-off, SIGNOFF PASS
+     - +0.569
+     - 0.00
+     - +1.575
+     - +3.982
+     - +0.302 (ff +0.082)
+     - -
+     - 0
+     - 30,279
+     - 3216 x 1461

@@ -3,17 +3,17 @@ cowrie_aed,bench_interp_taps,32
 cowrie_aed,bench_latency_cycles,400
 cowrie_aed,bench_resample_cycles,512
 cowrie_aed,bench_video_words_per_cycle,1
-cowrie_aed,cell_area_um2,406627
+cowrie_aed,cell_area_um2,406008
 cowrie_aed,core_area_um2,4.59811e+06
 cowrie_aed,die_area_um2,4.69721e+06
 cowrie_aed,excepted_endpoints,2502
 cowrie_aed,exceptions,21
-cowrie_aed,hold_slack_ns,0.056402
+cowrie_aed,hold_slack_ns,0.08226
 cowrie_aed,max_delays_ns,46
 cowrie_aed,period_ns,13.468
-cowrie_aed,power_mw,91.086
+cowrie_aed,power_mw,90.1052
 cowrie_aed,resample_cycles_per_tap,16
-cowrie_aed,setup_slack_ns,1.23083
-cowrie_aed,synth_cells,26707
-cowrie_aed,timed_endpoints,61380
-cowrie_aed,wire_length_um,1.84532e+06
+cowrie_aed,setup_slack_ns,0.56919
+cowrie_aed,synth_cells,26700
+cowrie_aed,timed_endpoints,61952
+cowrie_aed,wire_length_um,1.81182e+06

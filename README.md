@@ -17,87 +17,86 @@ are in [doc/interface.rst](doc/interface.rst), the review table is
 
 ## Targets and results
 
-Release 1.0. Figures come from the release run (runs/r13_release_signoff.rst):
-one `make signoff` from a clean checkout of commit b86e936, which ran the
-whole sign-off and then the project's own checks on the final layout. Later
-commits change only documents, the run records, signoff/pending and the rate
-switch test's monitor and script (commit 5a13fd3), whose runs are named in
-the table. Slack is the worst over the mode's paths at the named corner. The
-SRAMs have a typical timing view only, so paths through them are estimates.
+Release 1.1. Figures come from the release run (runs/r17_release_1_1_signoff.rst):
+one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
+e802395, which ran the whole sign-off, the project's own checks on the final
+layout and the rate switch test on the final netlist. Later commits change
+only documents, the run records, runs/signoff.csv, signoff/pending and the
+layout picture. Slack is the worst over the mode's paths at the named corner.
+The SRAMs have a typical timing view only, so paths through them are
+estimates.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at ss_100C_1v60, func_3g / func_hd / scan_shift | >= 0 | +1.231 / +1.367 / +3.828 ns | sign-off r13 |
-| Hold at ss, all modes | >= 0 | +0.331 ns (worst, scan_shift) | sign-off r13 |
-| Hold at ff_n40C_1v95, all modes | >= 0 | +0.056 ns (worst, scan_shift) | sign-off r13 |
-| Setup and hold uncertainty | 3% of each period, 50 ps | in every SDC; sign-off's sdc check passes | sign-off r13 |
-| Insertion, ref_clk pin to every vclk sink | <= 3.5 ns | func_3g 2.632 / 1.646 / 0.973 ns; **func_hd 3.630** / 2.143 / 1.293 ns (ss / tt / ff) | own clock figures r13 |
-| vclk skew, each mode | <= 0.6 ns | 0.553 ns ss, 0.459 tt, 0.204 ff; scan_clk over the three trees in scan_shift 0.553 ns ss, 0.459 tt, 0.204 ff | own clock figures r13 |
-| High and low phase of vclk, rx_vclk, tx_vclk | >= 6.7 ns | sign-off's pulse-width check passes; the own clock edge script reads a 3G high phase of **6.527 ns** at ss, 6.630 at tt and 6.687 at ff at the registers, and 6.554 ns at tx_vclk, 6.622 at rx_vclk and 6.572 at the SRAM clock pins at ss; every low phase and every HD phase meets it | sign-off r13, own clock figures and clock edges r13 |
-| Rate switch under traffic | no pulse < 6.7 ns, settled in 8 ref_clk cycles, latency 400 again | on the RTL: shortest phase 6.734 ns at the ports and at every probed clock pin, the two switches under traffic settled 2.3 and 4.9 ref_clk cycles after their start, latency 400 again 13.5 and 6.7 ns after their end; gate-level runs of the whole bench pass on both netlists; the run on the final netlist, which takes over an hour, is reported in runs/r13_release_signoff.rst | bench rate_switch, sign-off gatesim r13, rate switch test r13 |
-| Latency port to port, every run and format | exactly 400 | 400 in all 12 runs | sign-off bench r13 |
-| Static IR drop per rail, SRAMs at 5 mW | <= 3% | 0.43% (7.73 mV, VPWR) | sign-off r13 |
-| Video words per cycle (workload) | >= 1.0 | 1.0000 | sign-off bench r13 |
-| INTERP_TAPS | 8 to 32 | 32 | sign-off bench r13 |
-| Resample cycles per 48 kHz period | <= 773, <= 16 a tap | 512, 16 a tap | sign-off bench r13 |
-| Cells | planned 31,000 placed at INTERP_TAPS = 32 (limit 62,000); the requirements' estimate of 38,000 is not reached by the function | 26,707 synthesized, 30,571 placed | sign-off r13 |
-| Outline | 2.2:1, frozen at RTL freeze | die 3215.86 x 1460.64 um (4,697,214 um2), core 3195.62 x 1438.88 um; 45.1% planned at the first placement, 47.0% placed at the end | sign-off r13 |
-| DRC, LVS, antennas | clean | 0 violations (236 rules), LVS 10 of 10, antenna check passes | sign-off r13 |
-| Coverage | 90% of lines and branches | 99.4% lines, 97.9% branches | sign-off r13 |
-| Mutants | 85% of 30, 70% of 20 in control logic | 86.7% (26 of 30), 80% (16 of 20) | sign-off r13 |
-| Hand-off views | GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC per mode | GDS, LEF, netlist and SPEF, and the 12 timing models pass their checks (models within 34 ps of the flat port slacks); the constraints give sign-off's slack within 8.3 ps in 11 of 12 mode, corner and check pairs, and miss by 37.6 ps on scan_shift hold at ss against a 10 ps tolerance | own hand-off checks r13 |
-| Power (workload, typical corner) | not a limit | 91.1 mW, 52.0 of it in the SRAMs | sign-off r13 |
+| Setup at ss_100C_1v60, func_3g / func_hd / scan_shift | >= 0 | +0.569 / +1.575 / +3.982 ns | sign-off r17 |
+| Hold at ss, all modes | >= 0 | +0.302 ns (worst, func_3g and func_hd) | sign-off r17 |
+| Hold at ff_n40C_1v95, all modes | >= 0 | +0.082 ns (worst, scan_shift) | sign-off r17 |
+| Setup and hold uncertainty | 3% of each period, 50 ps | in every SDC; sign-off's sdc check passes | sign-off r17 |
+| Insertion, ref_clk pin to every vclk sink | <= 3.5 ns | func_3g 2.503 / 1.553 / 0.985 ns; func_hd 3.233 / 1.906 / 1.204 ns (ss / tt / ff) | own clock figures r17 |
+| vclk skew, each mode | <= 0.6 ns | 0.472 ns ss, 0.373 tt, 0.198 ff; scan_clk over the three trees in scan_shift the same | own clock figures r17 |
+| High and low phase of vclk, rx_vclk, tx_vclk | >= 6.7 ns | the clock edge script alone measures it (sign-off's pulse-width check takes each cell's Liberty minimum). 3G high phase at the registers **6.692 ns** at ss, 6.700 at tt, 6.707 at ff; rx_vclk and tx_vclk 6.720 ns and more, SRAM clock pins 6.712 ns and more, every low phase 6.714 ns and more, every HD phase over 13 ns | own clock edges r17 |
+| Rate switch under traffic | no pulse < 6.7 ns, settled in 8 ref_clk cycles, latency 400 again | on the RTL and on the final netlist: shortest phase 6.734 ns at the ports and at every probed clock pin (7,919 on the netlist), the two switches under traffic settled 2.3 and 4.9 ref_clk cycles after their start, latency 400 again 13.5 and 6.7 ns after their end; gate-level runs of the whole bench pass on both netlists | rate switch test r17, sign-off gatesim r17 |
+| Latency port to port, every run and format | exactly 400 | 400 in all 12 runs | sign-off bench r17 |
+| Each reset from a random start and in each cycle of a transfer | tested | the bench runs resets, reset_min, rate_switch, scan_power and workload from 2 random starts each, arst_n in each aclk cycle of a TDM frame (arst_in_frame) and through a line's packet issue (reset_min), all passing | own checks r17, sign-off bench r17 |
+| Static IR drop per rail, SRAMs at 5 mW | <= 3% | 0.40% (7.28 mV) | sign-off r17 |
+| Video words per cycle (workload) | >= 1.0 | 1.0000 | sign-off bench r17 |
+| INTERP_TAPS | 8 to 32 | 32 | sign-off bench r17 |
+| Resample cycles per 48 kHz period | <= 773, <= 16 a tap | 512, 16 a tap | sign-off bench r17 |
+| Cells | planned 31,000 placed at INTERP_TAPS = 32 (limit 62,000); the requirements' estimate of 38,000 is not reached by the function | 26,700 synthesized, 30,279 placed | sign-off r17 |
+| Outline | 2.2:1, frozen at RTL freeze | die 3215.86 x 1460.64 um (4,697,214 um2); 45.17% at the first placement, 47.0% placed at the end | sign-off r17, own utilization r17 |
+| DRC, LVS, antennas | clean | DRC passes (3 of 3 items), LVS 10 of 10, antenna check passes | sign-off r17 |
+| Coverage | 90% of lines and branches | 99.5% lines, 98.1% branches | sign-off r17 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 86.7% (26 of 30), 80% (16 of 20) | sign-off r17 |
+| Hand-off views | GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC per mode | every view passes its check; the constraints give sign-off's slack within 0.5 ps in all 12 mode, corner and check pairs, and the models are within 50 ps of the flat port slacks | own hand-off checks r17 |
+| Power (workload, typical corner) | not a limit | 90.1 mW, 52.0 of it in the SRAMs | sign-off r17 |
 
 ## Status
 
 Sign-off's verdict on the release run is SIGNOFF PASS, with 29 checks
 passing. The design is still not signed off at the specification's targets,
-because two targets that sign-off does not measure are missed and stand in
-signoff/pending, and the project's own clock checks fail on them. `make
-signoff` therefore ends in a failure of the own checks:
+because one target that sign-off does not measure is missed by 8 ps and
+stands in signoff/pending, and the project's clock edge check fails on it.
+`make signoff` therefore ends in a failure of the own checks:
 
-- vclk insertion delay in func_hd at ss_100C_1v60: 3.630 ns against 3.5 ns.
-  The divider and the mux take about 1.56 ns up to the root, and the
-  four-level tree about 2.08 ns (runs/r12_clock_tree.rst). func_3g meets
-  it with 2.632 ns, and func_hd meets it at tt and ff.
-- High phase of vclk in 3G: 6.527 ns at ss at the registers, and 6.554 ns
-  at tx_vclk, against 6.7 ns. The clock buffers' rising and falling delays
-  differ with their load, and the difference adds up over the tree.
+- 3G high phase of vclk at the registers at ss_100C_1v60: 6.692 ns against
+  6.7 ns, on registers behind clock gate copies. The vclk mux takes 29 ps
+  of high phase from every sink at ss, the leaf buffers and port buffers
+  give some of it back and the gate copies do not, and the sinks span 62 ps
+  of the 68 ps that a 50% ref_clk leaves (doc/plan.rst, section Duty
+  cycle; runs/r16_inverter_tree.rst). tt and ff meet it, and so do both
+  ports, every SRAM clock pin and every low phase at every corner.
 
-The own checks also missed on two items of their own, which are not
-specification targets:
+Closed in release 1.1
+- vclk insertion in func_hd: 3.233 ns at ss. The divider takes its clock
+  from the pin net, and the vclk tree above the leaves is built from four
+  levels of clock inverters (runs/r16_inverter_tree.rst).
+- 3G high phase from 6.527 to 6.692 ns at ss at the registers, and from
+  6.554 to 6.720 ns at the ports, by the same inverter tree and leaf buffers
+  sized for their load. A duty-cycle budget by stage is in the plan.
+- Hand-off SDC: the hand-off SPEF now takes the kit's via resistances, and
+  the constraints are written with both corners loaded
+  (runs/r15_handoff_sdc.rst).
+- The rate switch test runs on the final netlist in `make signoff` and
+  passes; its clock pin monitor was made fast enough for that (146 s).
+- Resets: random starts on the RTL (a time-zero reset edge in the bench),
+  arst_n within a TDM frame, and arst_n through a line's packet issue. The
+  last failed first and was fixed in the RTL: a line's unissued packets are
+  withdrawn when arst_n clears the embed FIFO (runs/r14_reset_cases.rst).
 
-- The hand-off SDC check: scan_shift hold at ss reads 0.3686 ns through the
-  hand-off SDC and SPEF against sign-off's 0.3310 ns, 37.6 ps apart against
-  a 10 ps tolerance. The worst path is an input port timed against the mean
-  scan_clk arrival, and the hand-off SPEF is not sign-off's own extraction;
-  that this difference is the whole cause was not confirmed.
-- The rate switch test on the RTL failed to read the figures of the switches
-  under traffic, because the bench's new directed rate-write phases filled
-  the monitor's eight switch windows. Commit 5a13fd3 fixes the monitor and
-  the script, and the test then passed on the RTL of the release.
-
-Closed
+Closed earlier
 - Full-size RTL of every unit, the Python reference model and a
-  self-checking bench of twelve runs, all passing, with the FIGURE lines,
-  directed runs for every review case, and a word-for-word check of the
-  resampler against the model.
-- The three-leg vclk mux (design review rows C1 to C11) and a scripted vclk
-  tree with clock gate copies at the leaf level, which brought func_3g
-  insertion within 3.5 ns and the scan_clk skew over the three trees within
-  0.6 ns.
-- Constraints for func_3g, func_hd and scan_shift with a written reason on
-  every exception. Every sign-off check passes, among them slack (90 of 90
-  items), clocks, electrical, DRC, LVS, IR drop, coverage, mutants,
-  crossings, equivalence, the RTL-to-netlist check and gate-level runs of
-  the whole bench on both netlists.
-- Hand-off views, each checked by the project's own scripts (one SDC
-  comparison open, above), the integration notes and the rate switch test.
+  self-checking bench of twelve runs with the FIGURE lines, directed runs for
+  every review case, and a word-for-word check of the resampler against the
+  model.
+- The three-leg vclk mux (design review rows C1 to C11), constraints for
+  func_3g, func_hd and scan_shift with a written reason on every exception,
+  and the hand-off views with their checks.
 
 RTL freeze was declared at commit 5f76c3e, with the outline that every later
-layout keeps. Two RTL changes followed, each for a reported reason: the
-three-leg vclk mux (the insertion delay in the clock figures) and the HANC
-accounting's record count (review row P6, a failing bench run).
+layout keeps. Three RTL changes followed, each for a reported reason: the
+three-leg vclk mux (the insertion delay in the clock figures), the HANC
+accounting's record count (review row P6, a failing bench run), and the
+withdrawal of a line's packets at arst_n (the failing run arst_in_frame).
 
 ## Hand-off views
 
@@ -127,16 +126,18 @@ builds everything to GDS and runs the whole sign-off and the project's own
 checks (`make own-checks`), which include the hand-off views' checks
 (`make handoff-checks`) and the rate switch test (`make rate-switch-test`,
 on the RTL or on `SWITCH_NETLIST=path`). The views and their checks are
-described in [doc/integration.rst](doc/integration.rst). CI passed on a
-clean clone of commit b86e936 with an empty HOME.
+described in [doc/integration.rst](doc/integration.rst). `make signoff` then
+runs the rate switch test on the final netlist. CI passed on a clean clone
+of commit e802395 with an empty HOME (43 minutes with 4 cores, beside the
+release run).
 
 ## Tools
 
 - `signoff` is the project's sign-off; only SIGNOFF PASS is signed off.
 - Synthesis, layout, simulation and equivalence tools are named only in
   [tools/](tools/README.rst), with their versions and the step each runs.
-- OpenROAD (pictures, the hand-off netlist and SPEF, and the timing of the
-  hand-off checks), KLayout (GDS merge and the GDS check), Verilator (scan
+- OpenROAD (pictures, the hand-off netlist, SPEF and SDC, and the timing of
+  the hand-off checks), KLayout (GDS merge and the GDS check), Verilator (scan
   shift simulation), GNU make and Python 3 with NumPy. The process kit is sky130A
   from `$PDK_ROOT` and the flow platform from `$FLOW_HOME`.
 
