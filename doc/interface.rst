@@ -640,6 +640,10 @@ leaves that space as it arrived. DBN has no gap, PACKETS_OUT counts only the
 packets that leave, and no frame leaves twice. The bench's arst_in_frame run
 asserts arst_n in each of the 512 aclk cycles of a TDM frame and found no
 packet repeated or out of order (commit a96f713, ``make own-arst-in-frame``).
+The reset_min run asserts arst_n in each vclk cycle from 20 to 45 after a
+line start reaches the embedder, which withdraws packets after the merge has
+taken their places, and checks that no frame leaves twice or out of order
+and that DBN counts on (commit 6359f91, sign-off's bench).
 
 The embed FIFO takes in the TDM frame that is in progress when vrst_n is
 released. Its slots that arrived before the release reached the aclk side are
