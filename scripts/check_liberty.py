@@ -7,6 +7,7 @@ import sys
 from pathlib import Path
 
 import timing_session
+from liberty import read_liberty
 from sdc_clocks import commands, objects, read_clocks, words
 
 INSTANCE = "u_block"
@@ -20,51 +21,6 @@ CLOCK_SETTINGS = ("set_clock_uncertainty", "set_propagated_clock", "set_min_puls
 
 class ModelError(Exception):
     pass
-
-
-class Group:
-    def __init__(self, kind, name):
-        self.kind = kind
-        self.name = name
-        self.attributes = {}
-        self.groups = []
-
-    def find(self, kind):
-        return [group for group in self.groups if group.kind == kind]
-
-
-def read_liberty(text):
-    """The library as nested groups with their simple attributes"""
-    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
-    text = re.sub(r"\\\n", " ", text)
-    tokens = re.findall(r'"[^"]*"|[A-Za-z_][\w.\[\]]*|-?[\d.eE+-]+|[{}();:,]|\S', text)
-    root = Group("root", "")
-    stack = [root]
-    index = 0
-    while index < len(tokens):
-        token = tokens[index]
-        if token == "}":
-            stack.pop()
-            index += 1
-        elif tokens[index + 1:index + 2] == [":"]:
-            end = tokens.index(";", index)
-            stack[-1].attributes[token] = " ".join(tokens[index + 2:end]).strip('"')
-            index = end + 1
-        elif tokens[index + 1:index + 2] == ["("]:
-            close = tokens.index(")", index)
-            argument = " ".join(tokens[index + 2:close]).strip('"')
-            if tokens[close + 1:close + 2] == ["{"]:
-                group = Group(token, argument)
-                stack[-1].groups.append(group)
-                stack.append(group)
-                index = close + 2
-            else:
-                index = close + 2 if tokens[close + 1:close + 2] == [";"] else close + 1
-        else:
-            raise ModelError(f"unread Liberty text at '{' '.join(tokens[index:index + 6])}'")
-    if len(stack) != 1:
-        raise ModelError("unbalanced braces")
-    return root
 
 
 def model_cell(text):

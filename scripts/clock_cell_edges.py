@@ -7,6 +7,8 @@ import re
 import sys
 from pathlib import Path
 
+from liberty import LibertyError, read_liberty
+
 CORNERS = {"ss": "ss_100C_1v60", "tt": "tt_025C_1v80", "ff": "ff_n40C_1v95"}
 PREFIX = "sky130_fd_sc_hd__"
 CELLS = ("clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16 clkinv_1 clkinv_2 clkinv_4 clkinv_8 clkinv_16 "
@@ -18,22 +20,6 @@ LOADS = (5, 10, 20, 40, 80, 150)
 PAIR_LOADS = (20, 40, 80, 150, 250, 400)
 PAIR_WIRE = 5.0
 TABLES = ("cell_rise", "cell_fall", "rise_transition", "fall_transition")
-
-
-class LibertyError(Exception):
-    pass
-
-
-class Group:
-    def __init__(self, kind, name):
-        self.kind = kind
-        self.name = name
-        self.attributes = {}
-        self.lists = {}
-        self.groups = []
-
-    def find(self, kind):
-        return [group for group in self.groups if group.kind == kind]
 
 
 def library_path(directory, corner):
@@ -56,40 +42,10 @@ def cell_text(text, name, path):
     raise LibertyError(f"{path.name}: cell {name} is not closed")
 
 
-def parse_groups(text, where):
-    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
-    text = re.sub(r"\\\n", " ", text)
-    tokens = re.findall(r'"[^"]*"|[A-Za-z_][\w.\[\]]*|-?[\d.eE+-]+|[{}();:,]|\S', text)
-    root = Group("root", "")
-    stack = [root]
-    index = 0
-    try:
-        while index < len(tokens):
-            token = tokens[index]
-            if token == "}":
-                stack.pop()
-                index += 1
-            elif tokens[index + 1] == ":":
-                end = tokens.index(";", index)
-                stack[-1].attributes[token] = " ".join(tokens[index + 2:end]).strip('"')
-                index = end + 1
-            elif tokens[index + 1] == "(":
-                close = tokens.index(")", index)
-                arguments = [item.strip('"') for item in tokens[index + 2:close] if item != ","]
-                if tokens[close + 1] == "{":
-                    group = Group(token, arguments[0] if arguments else "")
-                    stack[-1].groups.append(group)
-                    stack.append(group)
-                    index = close + 2
-                else:
-                    stack[-1].lists[token] = arguments
-                    index = close + 2 if tokens[close + 1] == ";" else close + 1
-            else:
-                raise LibertyError(f"{where}: unread text at '{' '.join(tokens[index:index + 6])}'")
-    except (IndexError, ValueError):
-        raise LibertyError(f"{where}: text ends inside a statement")
-    if len(stack) != 1 or len(root.groups) != 1:
-        raise LibertyError(f"{where}: unbalanced braces")
+def parse_cell(text, where):
+    root = read_liberty(text, where)
+    if len(root.groups) != 1:
+        raise LibertyError(f"{where}: {len(root.groups)} groups where one cell was expected")
     return root.groups[0]
 
 
@@ -178,7 +134,7 @@ class Arc:
 
 
 def read_arc(text, name, path, pin_name=None):
-    cell = parse_groups(cell_text(text, name, path), f"{path.name} {name}")
+    cell = parse_cell(cell_text(text, name, path), f"{path.name} {name}")
     pins = {pin.name: pin for pin in cell.find("pin")}
     if pin_name is None:
         pin_name = "CLK" if "CLK" in pins else "A"
