@@ -328,8 +328,8 @@ puts "cts: $resized leaf buffers given a smaller cell for their load"
 
 # Add inverter levels until one cell drives the tree
 # The lowest level takes lighter groups, which keeps the slew at the leaves and clock gates
-# short. Where the top stands at the root and an odd number of inverters lies below it, the
-# top is a clock buffer, so that the leaves see the clock's own polarity.
+# short. Where an odd number of inverters lies below the top, the top is a clock buffer, so
+# that the leaves see the clock's own polarity.
 set level_cells {}
 set level 0
 set inversions 0
@@ -337,7 +337,7 @@ while {[llength $loads] > 1} {
   set limit [expr {$level == 0 ? $vclk_level0_load : $vclk_inverter_load}]
   set groups [split_by_location $loads $limit 2]
   set cell $vclk_inverter_cell
-  if {[llength $groups] == 1 && $inversions % 2 == 0 && [lindex $vclk_level_pull 0] == 0} {
+  if {[llength $groups] == 1 && $inversions % 2 == 0} {
     set cell $vclk_top_cell
   }
   set loads [drive_groups $groups $cell vclk_level$level]
@@ -349,54 +349,26 @@ while {[llength $loads] > 1} {
   incr level
 }
 
-# Pull the upper levels towards the root
-# The top level's cell stands the first share of vclk_level_pull of the way from the root to the
-# centre of its loads, the next level's cells the next share of the way from their drivers.
+# Stand the top beside the root and pull the levels below it towards their drivers
+# The root NAND then drives one short net. Each level below the top stands its share of
+# vclk_level_pull of the way from its driver to the centre of its loads.
 set root_box [[$block findInst [dict get $clock_roots vclk]] getBBox]
-set from [list [expr {[$root_box xMax] / double($dbu) + 5}] [expr {[$root_box yMin] / double($dbu) + 2}]]
-for {set index 0} {$index < [llength $vclk_level_pull]} {incr index} {
-  set pull [lindex $vclk_level_pull $index]
-  set pulled [expr {$level - 1 - $index}]
-  if {$pulled < 0} {
+place_at [lindex [dict get $level_cells [expr {$level - 1}]] 0] \
+  [list [expr {[$root_box xMax] / double($dbu) + 5}] [expr {[$root_box yMin] / double($dbu) + 2}]]
+foreach pull $vclk_level_pull pulled [lreverse [lrange [dict keys $level_cells] 0 end-1]] {
+  if {$pull eq "" || $pulled eq ""} {
     break
   }
   foreach inst [dict get $level_cells $pulled] {
-    if {$index == 0} {
-      set start $from
-    } else {
-      set start [pin_location [output_pin [[net_driver [[$inst findITerm A] getNet]] getInst]]]
-    }
+    set start [pin_location [output_pin [[net_driver [[$inst findITerm A] getNet]] getInst]]]
     set box [$inst getBBox]
     set centre [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
     place_at $inst [list [expr {[lindex $start 0] + $pull * ([lindex $centre 0] - [lindex $start 0])}] \
       [expr {[lindex $start 1] + $pull * ([lindex $centre 1] - [lindex $start 1])}]]
   }
 }
-
-# Carry the clock from the root to the top of the tree
-# Inverters stand at most vclk_repeater_distance apart along the way, in an even number with the
-# tree's levels, so that the leaves see the clock's own polarity.
-set to [pin_location [lindex [lindex $loads 0] 3]]
-set distance [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
-set repeaters [expr {max(0, int(ceil($distance / $vclk_repeater_distance)) - 1)}]
-if {($repeaters + $inversions) % 2} {
-  incr repeaters
-}
-for {set index $repeaters} {$index > 0} {incr index -1} {
-  set share [expr {($index - 1) / double($repeaters)}]
-  set name vclk_trunk_$index
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $vclk_inverter_cell] $name]
-  set net [odb::dbNet_create $block ${name}_out]
-  $net setSigType CLOCK
-  [$inst findITerm Y] connect $net
-  connect_loads $loads $net
-  place_at $inst [list [expr {[lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0])}] \
-    [expr {[lindex $from 1] + $share * ([lindex $to 1] - [lindex $from 1])}]]
-  set loads [list [list {*}[pin_location [$inst findITerm A]] [pin_capacitance [$inst findITerm A]] [$inst findITerm A]]]
-  lappend tree_cells $name
-}
 connect_loads $loads $vclk_root
-puts [format "cts: %d inverters over %.0f um from the root to the top of %d levels" $repeaters $distance $level]
+puts "cts: top of $level levels beside the root"
 
 # Latest arrival of a rising clock edge at a pin, in ns
 proc latest_arrival {pin} {

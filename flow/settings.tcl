@@ -77,8 +77,8 @@ set clock_max_skew 0.40
 # pins and estimated wire together, within leaf_span um of width and height, which keeps the
 # edge at a register within 150 ps at tt. Each inverter above them takes at most vclk_level0_load fF
 # at level 0 and vclk_inverter_load fF higher up. A leaf buffer under the load of an entry of
-# vclk_leaf_sizes takes that smaller cell. The top levels stand the shares of vclk_level_pull
-# of the way from their driver to the centre of their loads, the top one from the root.
+# vclk_leaf_sizes takes that smaller cell. The top stands beside the root, and the levels
+# below it the shares of vclk_level_pull of the way from their driver to the centre of their loads.
 # Inverters at level 0 whose leaves come early are made weaker, down to the last cell of
 # vclk_trim_cells, with their edge within vclk_trim_slew at ss.
 set vclk_leaf_cell sky130_fd_sc_hd__clkbuf_16
@@ -93,8 +93,7 @@ set vclk_inverter_cell sky130_fd_sc_hd__clkinv_16
 set vclk_level0_load 340
 set vclk_inverter_load 420
 set vclk_top_cell sky130_fd_sc_hd__clkbuf_16
-set vclk_level_pull {0.0 0.0 0.3 0.5}
-set vclk_repeater_distance 900
+set vclk_level_pull {0.0 0.3 0.5}
 set vclk_trim_cells {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4}
 set vclk_trim_guard 0.10
 set vclk_trim_slew 0.26
