@@ -21,8 +21,13 @@ Release 1.1. Figures come from the release run (runs/r17_release_1_1_signoff.rst
 one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
 e802395, which ran the whole sign-off, the project's own checks on the final
 layout and the rate switch test on the final netlist. Later commits change
-only documents, the run records, runs/signoff.csv, signoff/pending and the
-layout picture. Slack is the worst over the mode's paths at the named corner.
+documents, the run records, runs/signoff.csv, signoff/pending and the layout
+picture, and make two changes shown to give the same results: the clock tree
+script without its unused repeater chain (commit 99bba2a; the tree stage's and
+the final DEF are identical to the release's) and one Liberty reader for the
+model check and the clock cell table (commit 362ea93; the model check gives
+the same lines on the release layout and doc/clock_cells.txt regenerates
+unchanged). Slack is the worst over the mode's paths at the named corner.
 The SRAMs have a typical timing view only, so paths through them are
 estimates.
 
@@ -129,7 +134,8 @@ on the RTL or on `SWITCH_NETLIST=path`). The views and their checks are
 described in [doc/integration.rst](doc/integration.rst). `make signoff` then
 runs the rate switch test on the final netlist. CI passed on a clean clone
 of commit e802395 with an empty HOME (43 minutes with 4 cores, beside the
-release run).
+release run), and again on commit 99bba2a (32 minutes with the default
+cores).
 
 ## Tools
 
