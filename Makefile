@@ -28,6 +28,8 @@ PLACE_DIR := $(BUILD)/place
 CTS_DIR := $(BUILD)/cts
 ROUTE_DIR := $(BUILD)/route
 FINAL_DIR := $(BUILD)/final
+ECO_DIR := $(BUILD)/eco1
+ECO_FINAL_DIR := $(ECO_DIR)/final
 HANDOFF_DIR := $(BUILD)/handoff
 EQ_DIR := $(BUILD)/equivalence
 CHECK_DIR := $(BUILD)/checks
@@ -110,6 +112,7 @@ cts: place
 	$(call stage_timing,cts,$(CTS_DIR),$(CTS_DIR)/7_cts.odb,FLOW_PARASITICS=estimate)
 
 # Global and detailed routing, parasitics of each corner
+EXTRACT_CORNERS := ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
 route: cts
 	$(STAGE) global_route $(ROUTE_DIR) --salt "$(PNR_VERSION)" $(FLOW_COMMON) --input flow/route.tcl \
 	  --input constraints --input $(CTS_DIR)/7_cts.odb --output $(ROUTE_DIR)/8_global.odb -- \
@@ -120,19 +123,45 @@ route: cts
 	  $(call LAYOUT_ENV,$(ROUTE_DIR),$(ROUTE_DIR)/8_global.odb) ROUTE_STEP=detail FINAL_DIR=$(FINAL_DIR) \
 	  $(PNR_RUN) flow/route.tcl
 	$(STAGE) extract $(ROUTE_DIR) --salt "$(PNR_VERSION)" $(FLOW_COMMON) --input flow/extract.tcl \
-	  --input $(ROUTE_DIR)/9_routed.odb --output $(ROUTE_DIR)/$(DESIGN)_ss_100C_1v60.spef \
-	  --output $(ROUTE_DIR)/$(DESIGN)_ff_n40C_1v95.spef -- \
+	  --input $(ROUTE_DIR)/9_routed.odb $(foreach corner,$(EXTRACT_CORNERS),--output $(ROUTE_DIR)/$(DESIGN)_$(corner).spef) -- \
 	  $(call LAYOUT_ENV,$(ROUTE_DIR),$(ROUTE_DIR)/9_routed.odb) $(PNR_RUN) flow/extract.tcl
 	$(call stage_timing,route,$(ROUTE_DIR),$(ROUTE_DIR)/9_routed.odb,FLOW_PARASITICS=spef FLOW_SPEF_DIR=$(ROUTE_DIR),--input $(ROUTE_DIR)/$(DESIGN)_ss_100C_1v60.spef)
 
-# GDS of the routed layout
+# Engineering change 1: the vclk duty cycle
+# The change list resizes cells of the routed base layout. Only the resized cells may move,
+# and only their nets are routed again.
+ECO_CHANGES := eco/eco1_vclk_duty/changes.txt
+.PHONY: eco base-gds
+eco: route
+	$(STAGE) eco $(ECO_DIR) --salt "$(PNR_VERSION)" $(FLOW_COMMON) --input flow/eco.tcl --input constraints \
+	  --input $(ECO_CHANGES) --input $(ROUTE_DIR)/9_routed.odb --input $(ROUTE_DIR)/$(DESIGN)_ss_100C_1v60.spef \
+	  --input $(ROUTE_DIR)/$(DESIGN)_ff_n40C_1v95.spef --output $(ECO_DIR)/10_eco.odb \
+	  --output $(ECO_FINAL_DIR)/$(DESIGN).def --output $(ECO_FINAL_DIR)/$(DESIGN).v -- \
+	  $(call LAYOUT_ENV,$(ECO_DIR),$(ROUTE_DIR)/9_routed.odb) ECO_CHANGES=$(ECO_CHANGES) FLOW_SPEF_DIR=$(ROUTE_DIR) \
+	  FINAL_DIR=$(ECO_FINAL_DIR) $(PNR_RUN) flow/eco.tcl
+	$(STAGE) eco_extract $(ECO_DIR) --salt "$(PNR_VERSION)" $(FLOW_COMMON) --input flow/extract.tcl \
+	  --input $(ECO_DIR)/10_eco.odb $(foreach corner,$(EXTRACT_CORNERS),--output $(ECO_DIR)/$(DESIGN)_$(corner).spef) -- \
+	  $(call LAYOUT_ENV,$(ECO_DIR),$(ECO_DIR)/10_eco.odb) $(PNR_RUN) flow/extract.tcl
+	$(call stage_timing,eco,$(ECO_DIR),$(ECO_DIR)/10_eco.odb,FLOW_PARASITICS=spef FLOW_SPEF_DIR=$(ECO_DIR),--input $(ECO_DIR)/$(DESIGN)_ss_100C_1v60.spef)
+
+# The shipped layout is the ECO's
+SHIP_DIR := $(ECO_DIR)
+SHIP_FINAL_DIR := $(ECO_FINAL_DIR)
+SHIP_ODB := $(ECO_DIR)/10_eco.odb
+
+# GDS of a routed layout: $(call gds_stage,NAME,FOLDER)
 GDS_LAYOUTS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(SRAM_DIR)/gds/$(SRAM).gds
-gds: route
-	$(STAGE) gds $(FINAL_DIR) --input scripts/def_to_gds.py --input $(FINAL_DIR)/$(DESIGN).def \
-	  --input $(VIEWS_DIR) --output $(FINAL_DIR)/$(DESIGN).gds -- \
-	  klayout -zz -r scripts/def_to_gds.py -rd def=$(FINAL_DIR)/$(DESIGN).def -rd gds=$(FINAL_DIR)/$(DESIGN).gds \
+define gds_stage
+	$(STAGE) $(1) $(2) --input scripts/def_to_gds.py --input $(2)/$(DESIGN).def \
+	  --input $(VIEWS_DIR) --output $(2)/$(DESIGN).gds -- \
+	  klayout -zz -r scripts/def_to_gds.py -rd def=$(2)/$(DESIGN).def -rd gds=$(2)/$(DESIGN).gds \
 	  -rd top=$(DESIGN) -rd lyt=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
 	  -rd lefs="$(PLATFORM_LEFS) $(VIEWS_DIR)/$(SRAM).lef" -rd layouts="$(GDS_LAYOUTS)"
+endef
+gds: eco
+	$(call gds_stage,gds,$(SHIP_FINAL_DIR))
+base-gds: route
+	$(call gds_stage,gds,$(FINAL_DIR))
 
 # Hand-off views
 # The netlist, parasitics and constraints are written from the final DEF, as sign-off reads the layout.
@@ -144,37 +173,37 @@ HANDOFF_WORK := $(BUILD)/handoff_work
 TECH_LEF := $(firstword $(PLATFORM_LEFS))
 handoff: gds
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
-	cp $(FINAL_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/
+	cp $(SHIP_FINAL_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/
 	$(STAGE) handoff_netlist $(HANDOFF_WORK) --input flow/settings.tcl --input flow/handoff_netlist.tcl \
-	  --input $(VIEWS_DIR) --input $(FINAL_DIR)/$(DESIGN).def --output $(HANDOFF_DIR)/$(DESIGN).v \
+	  --input $(VIEWS_DIR) --input $(SHIP_FINAL_DIR)/$(DESIGN).def --output $(HANDOFF_DIR)/$(DESIGN).v \
 	  $(foreach corner,$(HANDOFF_CORNERS),--output $(HANDOFF_DIR)/$(DESIGN)_$(corner).spef) -- \
-	  env VIEWS_DIR=$(VIEWS_DIR) FLOW_OUT=$(HANDOFF_DIR) FLOW_INPUT=$(FINAL_DIR)/$(DESIGN).def \
+	  env VIEWS_DIR=$(VIEWS_DIR) FLOW_OUT=$(HANDOFF_DIR) FLOW_INPUT=$(SHIP_FINAL_DIR)/$(DESIGN).def \
 	  $(OPENROAD) -no_init -threads 4 -exit flow/handoff_netlist.tcl
 	$(foreach mode,$(MODES),$(STAGE) handoff_sdc_$(mode) $(HANDOFF_WORK) --input flow/settings.tcl \
-	  --input flow/handoff_sdc.tcl --input constraints --input $(VIEWS_DIR) --input $(FINAL_DIR)/$(DESIGN).def \
+	  --input flow/handoff_sdc.tcl --input constraints --input $(VIEWS_DIR) --input $(SHIP_FINAL_DIR)/$(DESIGN).def \
 	  $(foreach corner,$(HANDOFF_CORNERS),--input $(HANDOFF_DIR)/$(DESIGN)_$(corner).spef) \
 	  --output $(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc -- \
-	  env VIEWS_DIR=$(VIEWS_DIR) FLOW_OUT=$(HANDOFF_DIR) FLOW_INPUT=$(FINAL_DIR)/$(DESIGN).def FLOW_SDC=constraints/$(mode).sdc \
+	  env VIEWS_DIR=$(VIEWS_DIR) FLOW_OUT=$(HANDOFF_DIR) FLOW_INPUT=$(SHIP_FINAL_DIR)/$(DESIGN).def FLOW_SDC=constraints/$(mode).sdc \
 	  FLOW_SPEF_DIR=$(HANDOFF_DIR) \
 	  $(OPENROAD) -no_init -threads 4 -exit flow/handoff_sdc.tcl;)
 	$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(MODES),$(STAGE) handoff_$(mode)_$(corner) $(HANDOFF_WORK) \
 	  --salt "$(PNR_VERSION)" $(FLOW_COMMON) --input flow/handoff.tcl --input constraints \
-	  --input $(ROUTE_DIR)/9_routed.odb --input $(HANDOFF_DIR)/$(DESIGN)_$(corner).spef \
+	  --input $(SHIP_ODB) --input $(HANDOFF_DIR)/$(DESIGN)_$(corner).spef \
 	  --output $(HANDOFF_WORK)/$(DESIGN)_$(mode)_$(corner).lib -- \
-	  $(call LAYOUT_ENV,$(HANDOFF_WORK),$(ROUTE_DIR)/9_routed.odb) FLOW_SDC=constraints/$(mode).sdc \
+	  $(call LAYOUT_ENV,$(HANDOFF_WORK),$(SHIP_ODB)) FLOW_SDC=constraints/$(mode).sdc \
 	  HANDOFF_CORNER=$(corner) FLOW_SPEF_DIR=$(HANDOFF_DIR) $(PNR_RUN) flow/handoff.tcl;))
 	$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(MODES),$(PYTHON) scripts/handoff_liberty.py \
 	  --lib $(HANDOFF_WORK)/$(DESIGN)_$(mode)_$(corner).lib --sdc $(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc \
 	  --forwarded $(HANDOFF_WORK)/$(DESIGN)_$(mode)_$(corner).forwarded \
 	  --out $(HANDOFF_DIR)/$(DESIGN)_$(mode)_$(corner).lib;))
-	$(PYTHON) scripts/handoff_lef.py --lef $(HANDOFF_WORK)/$(DESIGN).lef --def $(FINAL_DIR)/$(DESIGN).def \
+	$(PYTHON) scripts/handoff_lef.py --lef $(HANDOFF_WORK)/$(DESIGN).lef --def $(SHIP_FINAL_DIR)/$(DESIGN).def \
 	  --tech $(TECH_LEF) --out $(HANDOFF_DIR)/$(DESIGN).lef
 	ls -l $(HANDOFF_DIR)
 
 # Picture of the routed layout
-routed-image: route
+routed-image: eco
 	mkdir -p doc/images
-	env QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FINAL_DIR)/$(DESIGN).def \
+	env QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(SHIP_FINAL_DIR)/$(DESIGN).def \
 	  LAYOUT_LEFS="$(PLATFORM_LEFS) $(VIEWS_DIR)/$(SRAM).lef" LAYOUT_IMAGE=doc/images/routed.png \
 	  $(OPENROAD) -exit scripts/layout_image.tcl
 
@@ -182,7 +211,7 @@ routed-image: route
 LAYOUT_SIGNOFF_CHECKS ?= slack,electrical,clocks,routing,antenna,placement,macros,grid
 .PHONY: signoff-layout
 signoff-layout: gds
-	signoff run $(SIGNOFF_CONFIG) --only $(LAYOUT_SIGNOFF_CHECKS) --out $(BUILD)/signoff/layout -j 8
+	signoff run $(SHIP_CONFIG) --only $(LAYOUT_SIGNOFF_CHECKS) --out $(BUILD)/signoff/layout -j 8
 
 # Flow checks of CI
 # Every mode's SDC is read on the stitched design after global placement.
@@ -214,11 +243,14 @@ layout-image: place
 # global placement with its checks, equivalence of that netlist, sign-off's
 # early run on the stitched layout, and the floorplan targets.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SHIP_NAME := $(DESIGN)_eco1
+SHIP_CONFIG := signoff/$(SHIP_NAME).toml
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 CI_CORES ?= 8
 .PHONY: ci ci-signoff ci-early
 
 ci-signoff:
+	signoff validate $(SHIP_CONFIG)
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci -j $(CI_CORES)
 
 ci-early: place-global
@@ -229,24 +261,43 @@ ci: ci-signoff ci-flow equivalence ci-early check-floorplan
 # Own checks beside sign-off
 include scripts/checks.mk
 
+# Clock figures of the base layout, recorded as the ECO's start
+# The base misses the 3G phase, so the verdicts are kept without failing the target, but
+# every session must finish and write its rows.
+ECO_START_DIR := $(CHECK_DIR)/eco1_start
+.PHONY: eco-start-figures
+eco-start-figures: route
+	@mkdir -p $(ECO_START_DIR)
+	@echo "eco_start: clock figures of $(FINAL_DIR)/$(DESIGN).def in $(ECO_START_DIR)"
+	@-$(MAKE) --no-print-directory own-clock-edges own-clock-figures OWN_DIR=$(ECO_START_DIR) \
+	  FINAL_DEF=$(FINAL_DIR)/$(DESIGN).def EDGE_SPEF_DIR=$(ROUTE_DIR) CLOCK_LAYOUT=$(FINAL_DIR)/$(DESIGN).def \
+	  CLOCK_SPEF=$(ROUTE_DIR)/$(DESIGN)_CORNER.spef > $(ECO_START_DIR)/figures.log 2>&1
+	@grep -h '^clock_edges: \(PASS\|FAIL\)$$\|^clock_figures: \(PASS\|FAIL\)$$' $(ECO_START_DIR)/figures.log
+	@if grep -q 'did not finish\|lacks a section\|missing' $(ECO_START_DIR)/figures.log $(ECO_START_DIR)/clock_edges.txt \
+	    $(ECO_START_DIR)/clock_figures.txt || [ "$$(grep -c ' \(PASS\|FAIL\)' $(ECO_START_DIR)/clock_edges.txt)" != 24 ]; then \
+	  echo "eco_start: FAIL, the base's clock figures are incomplete, see $(ECO_START_DIR)/figures.log"; exit 1; fi; \
+	echo "eco_start: recorded"
+
 # Whole sign-off
-# Every stage to GDS and the hand-off views, sign-off's whole run, the project's
-# own checks, and the rate switch test on the final netlist. All run even if one fails.
-# The recipe calls make, so make -n runs it too, sign-off included.
+# Every stage to GDS and the hand-off views, the ECO's sign-off run, the base's clock figures,
+# the project's own checks and the rate switch test on the shipped netlist. All run even if
+# one fails. The recipe calls make, so make -n runs it too, sign-off included.
 SIGNOFF_CORES ?= 10
 SIGNOFF_FLAGS ?=
 SWITCH_LOG := $(OWN_DIR)/rate_switch_netlist.log
+SHIP_NETLIST := $(SHIP_FINAL_DIR)/$(DESIGN).v
 .PHONY: signoff
 signoff: gds handoff
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
-	$(MAKE) --no-print-directory own-checks NETLIST=$(FINAL_DIR)/$(DESIGN).v || status=1; \
+	signoff run $(SHIP_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(SHIP_NAME) || status=1; \
+	$(MAKE) --no-print-directory eco-start-figures || status=1; \
+	$(MAKE) --no-print-directory own-checks NETLIST=$(SHIP_NETLIST) || status=1; \
 	mkdir -p $(OWN_DIR); \
-	echo "rate_switch: testing $(FINAL_DIR)/$(DESIGN).v, output in $(SWITCH_LOG)"; \
-	$(MAKE) --no-print-directory rate-switch-test SWITCH_NETLIST=$(FINAL_DIR)/$(DESIGN).v > $(SWITCH_LOG) 2>&1; \
+	echo "rate_switch: testing $(SHIP_NETLIST), output in $(SWITCH_LOG)"; \
+	$(MAKE) --no-print-directory rate-switch-test SWITCH_NETLIST=$(SHIP_NETLIST) > $(SWITCH_LOG) 2>&1; \
 	switch_status=$$?; \
 	grep '^rate_switch: ' $(SWITCH_LOG); \
 	if [ $$switch_status -ne 0 ] || ! grep -q '^rate_switch: PASS$$' $(SWITCH_LOG); then \
-	  echo "rate-switch-test on $(FINAL_DIR)/$(DESIGN).v: FAIL"; status=1; \
-	else echo "rate-switch-test on $(FINAL_DIR)/$(DESIGN).v: PASS"; fi; \
+	  echo "rate-switch-test on $(SHIP_NETLIST): FAIL"; status=1; \
+	else echo "rate-switch-test on $(SHIP_NETLIST): PASS"; fi; \
 	exit $$status

@@ -55,6 +55,11 @@ set rc_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set slow_rc_rules $rc_rules_dir/rules.openrcx.sky130A.max.calibre
 set fast_rc_rules $rc_rules_dir/rules.openrcx.sky130A.min.calibre
 
+# Typical corner of the clock figures
+# It is extracted on the kit's nominal rules and is not repaired.
+set typical_corner tt_025C_1v80
+set typical_rc_rules $rc_rules_dir/rules.openrcx.sky130A.nom.calibre
+
 # Clock tree
 # Each root is the output NAND of a clock mux. The forwarded clocks' buffers hang off the vclk root.
 # The divider drives the vclk mux's ref_div2 leg directly.

@@ -72,9 +72,9 @@ own-arst-in-frame:
 # The high and low phases are judged by own-clock-edges alone.
 # The layout defaults to the final DEF, else the clock tree's, else the placed one. The final DEF
 # takes each corner's extracted SPEF where there is one, and other layouts estimate their wires.
-FINAL_DEF := $(BUILD)/final/$(DESIGN).def
+FINAL_DEF := $(SHIP_FINAL_DIR)/$(DESIGN).def
 CLOCK_LAYOUT ?= $(firstword $(wildcard $(FINAL_DEF) $(BUILD)/cts/*.def) $(PLACE_DIR)/6_placed.def)
-CLOCK_SPEF ?= $(if $(filter $(FINAL_DEF),$(CLOCK_LAYOUT)),$(BUILD)/route/$(DESIGN)_CORNER.spef)
+CLOCK_SPEF ?= $(if $(filter $(FINAL_DEF),$(CLOCK_LAYOUT)),$(SHIP_DIR)/$(DESIGN)_CORNER.spef)
 CLOCK_MODES := func_3g func_hd scan_shift
 CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 CLOCK_TABLE := $(OWN_DIR)/clock_figures.txt
@@ -105,16 +105,16 @@ own-utilization:
 	  $(addprefix --lef ,$(PLATFORM_LEFS) $(SRAM_LEF))
 
 # Static IR drop per rail from the last sign-off run
-IR_RUN ?= $(BUILD)/signoff/$(DESIGN)
+IR_RUN ?= $(BUILD)/signoff/$(SHIP_NAME)
 own-ir-drop:
 	$(PYTHON) scripts/ir_drop.py --run $(IR_RUN) --limit 3.0
 
 # Clock edges from the ref_clk pin to the ports, SRAMs and registers, both rates at each corner
-# The kit has no typical wire rules, so tt is read with both extracted SPEFs, ss's and ff's.
+# Each corner is read with its own extracted SPEF, tt with the kit's nominal wire rules.
 CLOCK_EDGE_MODES := func_3g func_hd
-CLOCK_EDGE_RUNS := ss_100C_1v60:ss_100C_1v60 tt_025C_1v80:ss_100C_1v60 tt_025C_1v80:ff_n40C_1v95 \
-  ff_n40C_1v95:ff_n40C_1v95
+CLOCK_EDGE_RUNS := ss_100C_1v60:ss_100C_1v60 tt_025C_1v80:tt_025C_1v80 ff_n40C_1v95:ff_n40C_1v95
 CLOCK_EDGE_THREADS ?= 4
+EDGE_SPEF_DIR ?= $(SHIP_DIR)
 CLOCK_EDGE_DIR := $(OWN_DIR)/clock_edges
 CLOCK_EDGE_TABLE := $(OWN_DIR)/clock_edges.txt
 own-clock-edges:
@@ -125,7 +125,7 @@ own-clock-edges:
 	  rm -f $(CLOCK_EDGE_DIR)/$$name.txt $(CLOCK_EDGE_DIR)/$$name.stages; \
 	  echo "clock_edges: $$mode at $$corner, $$wires wires"; \
 	  env VIEWS_DIR=$(VIEWS_DIR) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_LAYOUT=$(FINAL_DEF) \
-	    CLOCK_SPEF=$(ROUTE_DIR)/$(DESIGN)_$$wires.spef CLOCK_OUT=$(CLOCK_EDGE_DIR)/$$name.txt \
+	    CLOCK_SPEF=$(EDGE_SPEF_DIR)/$(DESIGN)_$$wires.spef CLOCK_OUT=$(CLOCK_EDGE_DIR)/$$name.txt \
 	    CLOCK_STAGES=$(CLOCK_EDGE_DIR)/$$name.stages \
 	    $(OPENROAD) -no_init -threads $(CLOCK_EDGE_THREADS) -exit scripts/clock_edges.tcl \
 	    > $(CLOCK_EDGE_DIR)/$$name.log 2>&1 || status=1; \
@@ -149,7 +149,7 @@ own-clock-edges:
 # the same layout.
 # The constraints must give sign-off's slack within 10 ps, the models each port's slack within
 # 50 ps of the flat netlist's.
-SIGNOFF_RUN ?= $(BUILD)/signoff/$(DESIGN)
+SIGNOFF_RUN ?= $(BUILD)/signoff/$(SHIP_NAME)
 FROZEN_DIE := 3215.86 1460.64
 HANDOFF_OBSTRUCTED := met1 met2 met3 met4
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),\
@@ -168,7 +168,7 @@ handoff-checks:
 	echo "handoff-checks: PASS"
 
 handoff-gds:
-	klayout -zz -r scripts/check_gds.py -rd gds=$(HANDOFF_DIR)/$(DESIGN).gds -rd signed=$(FINAL_DIR)/$(DESIGN).gds \
+	klayout -zz -r scripts/check_gds.py -rd gds=$(HANDOFF_DIR)/$(DESIGN).gds -rd signed=$(SHIP_FINAL_DIR)/$(DESIGN).gds \
 	  -rd def=$(FINAL_DEF) -rd top=$(DESIGN)
 
 handoff-lef:

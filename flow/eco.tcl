@@ -1,0 +1,193 @@
+# Engineering change on the routed layout
+
+set multi_corner 1
+source [file join [file dirname [info script]] common.tcl]
+set out_dir $::env(FLOW_OUT)
+set change_file $::env(ECO_CHANGES)
+set report_file $out_dir/eco_changes.rpt
+
+read_db $::env(FLOW_INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Set wire values and layers as the base's routing did
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters $padded_cells -left 1 -right 1
+
+# Connect supply pins
+add_global_connection -net $power_net -pin_pattern {^VPWR$} -power
+add_global_connection -net $power_net -pin_pattern {^VPB$}
+add_global_connection -net $power_net -pin_pattern {^vccd1$}
+add_global_connection -net $ground_net -pin_pattern {^VGND$} -ground
+add_global_connection -net $ground_net -pin_pattern {^VNB$}
+add_global_connection -net $ground_net -pin_pattern {^vssd1$}
+
+# Time the base with its extracted wires
+foreach corner [list $slow_corner $fast_corner] {
+  read_spef -corner $corner $::env(FLOW_SPEF_DIR)/${design}_$corner.spef
+}
+puts "eco: base timing"
+report_worst_slack -max
+report_worst_slack -min
+
+# Read the change list
+# A line is "resize INSTANCE OLD_MASTER NEW_MASTER", masters without the library prefix.
+set changes {}
+set stream [open $change_file]
+set line_number 0
+while {[gets $stream line] >= 0} {
+  incr line_number
+  set line [string trim [regsub {#.*$} $line ""]]
+  if {$line eq ""} {
+    continue
+  }
+  set words [regexp -all -inline {\S+} $line]
+  if {[lindex $words 0] ne "resize" || [llength $words] != 4} {
+    close $stream
+    error "eco: $change_file:$line_number: cannot read '$line'"
+  }
+  lappend changes [lrange $words 1 end]
+}
+close $stream
+if {[llength $changes] == 0} {
+  error "eco: $change_file holds no change"
+}
+
+# Remove fill and note where every cell stands
+remove_fillers
+set start [dict create]
+foreach inst [$block getInsts] {
+  set location [$inst getLocation]
+  dict set start [$inst getName] [list [[$inst getMaster] getName] {*}$location [$inst getOrient]]
+}
+
+# Resize the listed cells
+global_route -start_incremental
+set changed [dict create]
+foreach change $changes {
+  lassign $change name old_master new_master
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name"
+  }
+  set master [[$inst getMaster] getName]
+  if {$master ne "sky130_fd_sc_hd__$old_master"} {
+    error "eco: $name is $master, not $old_master"
+  }
+  if {[dict exists $changed $name]} {
+    error "eco: $name is listed twice"
+  }
+  # The tree's cells are dont_touch, so the mark is lifted for the swap and set again.
+  set dont_touch [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  if {![replace_cell $name sky130_fd_sc_hd__$new_master]} {
+    error "eco: $name could not become $new_master"
+  }
+  $inst setDoNotTouch $dont_touch
+  dict set changed $name 1
+}
+
+# Legalize the resized cells alone
+# Every other placed cell is locked, so that only a resized cell can move.
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Find the cells that moved and the nets to route again
+set moved {}
+set nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list {*}[$inst getLocation] [$inst getOrient]]
+  if {$now ne [lrange [dict get $start $name] 1 end]} {
+    lappend moved $name
+  }
+  if {[dict exists $changed $name] || $now ne [lrange [dict get $start $name] 1 end]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+}
+
+# Take the wires off those nets and route them again
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $out_dir/eco_route_drc.rpt -verbose 1
+
+# Count the cells that routing added or that went missing
+# Antenna repair may add diodes.
+set added {}
+set present [dict create]
+foreach inst [$block getInsts] {
+  dict set present [$inst getName] 1
+  if {![dict exists $start [$inst getName]]} {
+    lappend added "[$inst getName] [[$inst getMaster] getName]"
+  }
+}
+dict for {name where} $start {
+  if {![dict exists $present $name]} {
+    error "eco: $name was removed"
+  }
+}
+
+# Fill the rows and reconnect the supplies
+filler_placement $filler_cells
+global_connect
+
+# Check the wiring
+set antenna_count [check_antennas -report_file $out_dir/eco_antenna.rpt]
+puts "eco: $antenna_count antenna violations"
+check_placement
+
+# Report the change
+set stream [open $report_file w]
+puts $stream "# generated by flow/eco.tcl from $change_file"
+puts $stream "cells_resized [dict size $changed]"
+puts $stream "cells_moved [llength $moved]"
+puts $stream "cells_added [llength $added]"
+puts $stream "nets_rerouted [dict size $nets]"
+foreach cell $added {
+  puts $stream "added $cell"
+}
+foreach name [lsort $moved] {
+  puts $stream "moved $name"
+}
+dict for {name net} $nets {
+  puts $stream "rerouted $name"
+}
+close $stream
+puts "eco: [dict size $changed] cells resized, [llength $moved] moved, [llength $added] added, [dict size $nets] nets routed again"
+
+# Save the changed layout
+# The netlist leaves out taps and fill, which have no logic.
+set final_dir $::env(FINAL_DIR)
+file mkdir $final_dir
+write_db $out_dir/10_eco.odb
+write_def $final_dir/$design.def
+set physical_cells [list $tap_master]
+foreach filler $filler_cells {
+  lappend physical_cells $filler
+}
+write_verilog -remove_cells $physical_cells $final_dir/$design.v
