@@ -366,6 +366,8 @@ SWITCH_NETLIST=build/final/cowrie_aed.v`` with 3 simulator threads).
      - shortest phase at rx_vclk and tx_vclk
    * - The same at every register and macro clock pin
      - shortest phase, the pin and the time
+   * - On a netlist, a probe on every clock pin of its instances
+     - clock pins in the netlist and clock pins probed
    * - Each switch settled within 8 ref_clk cycles of its start
      - cycles from the CTRL write to the end of the first full period at the
        new rate, less the 2 cycles that the write event needs at least to

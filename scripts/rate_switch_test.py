@@ -7,6 +7,7 @@ import re
 import shlex
 import subprocess
 import sys
+from collections import Counter
 from pathlib import Path
 
 # Limits of the specification
@@ -38,11 +39,11 @@ def clock_pins(libraries):
 
 
 def instantiated(files):
-    """Module names that the files instantiate"""
-    names = set()
+    """Instance count of each module name that the files instantiate"""
+    counts = Counter()
     for path in files:
-        names.update(re.findall(r"^\s*(\w+)\s+(?:#\s*\(.*?\)\s*)?\\?[\w.$\[\]]+\s*\(", Path(path).read_text(), re.M))
-    return names
+        counts.update(re.findall(r"^\s*(\w+)\s+(?:#\s*\(.*?\)\s*)?\\?[\w.$\[\]]+\s*\(", Path(path).read_text(), re.M))
+    return counts
 
 
 def main():
@@ -72,8 +73,13 @@ def main():
     print(f"rate_switch: {'netlist ' + args.netlist if args.netlist else 'RTL of design.json'}, seed {args.seed}")
 
     # Probe the clock pin of every register and macro that the design instantiates
+    # One bind line for each cell type and clock pin name puts a probe on that pin of every
+    # instance. A flat netlist names each instance once, so its pins are counted here and must
+    # match the probes that the monitor finds. The RTL repeats modules, so there the monitor's
+    # count alone is the figure.
     pins = clock_pins(args.lib)
-    used = sorted(instantiated(sources) & set(pins))
+    instances = instantiated(sources)
+    used = sorted(set(instances) & set(pins))
     binds = [f"bind {cell} rate_switch_pulse_probe probe_{pin} (.clock({pin}));" for cell in used for pin in pins[cell]]
     if not binds:
         print("rate_switch: no register or macro clock pin found to probe")
@@ -81,7 +87,12 @@ def main():
         sys.exit(1)
     bind_file = work / "probes.sv"
     bind_file.write_text("\n".join(binds) + "\n")
-    print(f"rate_switch: probing {len(binds)} clock pins of {len(used)} cell and macro types")
+    netlist_pins = sum(instances[cell] * len(pins[cell]) for cell in used) if args.netlist else None
+    print(f"rate_switch: {len(binds)} probe binds on {len(used)} cell and macro types", end="")
+    if args.netlist:
+        print(f", {netlist_pins} clock pins on {sum(instances[cell] for cell in used)} instances in the netlist")
+    else:
+        print(", clock pins counted by the monitor")
 
     # Build and run the bench's rate_switch run
     command = shlex.split(args.simulator) + [f"+incdir+{folder}" for folder in bench["inc"]]
@@ -136,6 +147,10 @@ def main():
               f"at every register and macro clock pin")
         verdict(float(port.group(1)) >= MIN_PHASE_NS,
                 f"shortest phase at the ports {port.group(1)} ns (rx_vclk {port.group(2)}, tx_vclk {port.group(3)})")
+        print(f"rate_switch: probed {register.group(2)} clock pins")
+        if args.netlist:
+            verdict(int(register.group(2)) == netlist_pins,
+                    f"the monitor probed {register.group(2)} clock pins, the netlist has {netlist_pins}")
         verdict(float(register.group(1)) >= MIN_PHASE_NS and int(register.group(2)) > 0,
                 f"shortest phase at {register.group(2)} register and macro clock pins {register.group(1)} ns, "
                 f"over {register.group(3)} edges ({register.group(4)})")
