@@ -334,9 +334,8 @@ ignore writes.
      - CONFIG
      - RO
      - none
-     - 0x0190_0010
-     - [7:0] INTERP_TAPS (16 in the reset value), [24:16] latency in
-       cycles (400)
+     - 0x0190_0020
+     - [7:0] INTERP_TAPS (32), [24:16] latency in cycles (400)
    * - 0x008
      - CTRL
      - RW

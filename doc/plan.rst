@@ -405,12 +405,13 @@ group's write slot and sample time with its own read position and steers an
 NCO through a PI filter. At each local 48 kHz frame (aclk / 512, passed to
 vclk as a toggle) the polyphase interpolator computes all 16 channels with
 one 24x18 multiplier, INTERP_TAPS taps and 32 phases. That takes
-16 x INTERP_TAPS cycles (256 at 16 taps) of the 773 cycles that HD leaves in
-each 48 kHz period. INTERP_TAPS is 16 unless trial synthesis moves it, within
-8 to 32, to bring the cell count nearest 38,000. The requirements give
-38,000 as an estimate, and the function does not reach it: at
-INTERP_TAPS = 32, the top of the range, the block has about 31,000 placed
-cells, which is the planned size. No logic is added to reach the estimate.
+16 x INTERP_TAPS cycles (512 at 32 taps) of the 773 cycles that HD leaves in
+each 48 kHz period. INTERP_TAPS can be 8 to 32, and trial synthesis (run
+record Choice of INTERP_TAPS) set it to 32, the value that brings the cell
+count nearest 38,000. The requirements give 38,000 as an estimate, and the
+function does not reach it: at INTERP_TAPS = 32, the top of the range, the
+block has about 31,000 placed cells, which is the planned size. No logic is
+added to reach the estimate.
 
 A channel whose group has fewer than INTERP_TAPS fresh samples is sent as
 audio 0 with V = 1. This holds at start-up, for a group that is absent, and
