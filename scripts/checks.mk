@@ -59,13 +59,15 @@ own-random-start:
 	done; done; \
 	if [ $$status -ne 0 ]; then echo "random_start: FAIL"; exit 1; fi; echo "random_start: PASS"
 
-# arst_n in each aclk cycle of a TDM frame
-# Sign-off's bench takes twelve runs and 40 s in all, and this run simulates 27 ms, so it runs here.
-ARST_IN_FRAME_LOG := $(OWN_DIR)/arst_in_frame.log
+# arst_n in each aclk cycle of a TDM frame, in 3G and in HD
+# Sign-off's bench takes twelve runs and 40 s in all, and each of these simulates 27 ms, so they run here.
+ARST_IN_FRAME_RUNS := arst_in_frame arst_in_frame_hd
 own-arst-in-frame:
 	@mkdir -p $(OWN_DIR)
-	@status=0; $(call bench_run,$(BENCH_SIM),arst_in_frame,1,$(ARST_IN_FRAME_LOG),arst_in_frame); \
-	grep '\] arst_n in 512' $(ARST_IN_FRAME_LOG); \
+	@status=0; for run in $(ARST_IN_FRAME_RUNS); do \
+	  $(call bench_run,$(BENCH_SIM),$$run,1,$(OWN_DIR)/$$run.log,arst_in_frame); \
+	  grep '\] arst_n in 512' $(OWN_DIR)/$$run.log; \
+	done; \
 	if [ $$status -ne 0 ]; then echo "arst_in_frame: FAIL"; exit 1; fi; echo "arst_in_frame: PASS"
 
 # Clock skew and insertion, one session for each mode and corner
