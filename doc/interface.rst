@@ -639,6 +639,8 @@ leaves that space as it arrived. DBN has no gap, PACKETS_OUT counts only the
 packets that leave, and no frame leaves twice. The bench's arst_in_frame run
 asserts arst_n in each of the 512 aclk cycles of a TDM frame and found no
 packet repeated or out of order (commit a96f713, ``make own-arst-in-frame``).
+Its HD form, arst_in_frame_hd, found the same (commit 39b0f83, run record
+Bench checks seen to fail).
 The reset_min run asserts arst_n in each vclk cycle from 20 to 45 after a
 line start reaches the embedder, which withdraws packets after the merge has
 taken their places, and checks that no frame leaves twice or out of order

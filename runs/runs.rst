@@ -225,3 +225,15 @@ stage did not produce the figure.
      - 0
      - 30,279
      - 3216 x 1461
+   * - :doc:`r18_bench_checks`
+     - 39b0f83
+     - bench, own reset runs, rate switch test
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -27,7 +27,12 @@ script without its unused repeater chain (commit 99bba2a; the tree stage's and
 the final DEF are identical to the release's) and one Liberty reader for the
 model check and the clock cell table (commit 362ea93; the model check gives
 the same lines on the release layout and doc/clock_cells.txt regenerates
-unchanged). Slack is the worst over the mode's paths at the named corner.
+unchanged). Later bench and test changes add checks and leave every release
+figure as it was: the bench reads CONFIG as exactly 0x0190_0020, runs
+arst_in_frame in HD as well, and the rate switch test counts the clock pins
+it probes and on a netlist fails unless it probes each of them
+(runs/r18_bench_checks.rst). Slack is the worst over the mode's paths at the
+named corner.
 The SRAMs have a typical timing view only, so paths through them are
 estimates.
 
@@ -42,7 +47,7 @@ estimates.
 | High and low phase of vclk, rx_vclk, tx_vclk | >= 6.7 ns | the clock edge script alone measures it (sign-off's pulse-width check takes each cell's Liberty minimum). 3G high phase at the registers **6.692 ns** at ss, 6.700 at tt, 6.707 at ff; rx_vclk and tx_vclk 6.720 ns and more, SRAM clock pins 6.712 ns and more, every low phase 6.714 ns and more, every HD phase over 13 ns | own clock edges r17 |
 | Rate switch under traffic | no pulse < 6.7 ns, settled in 8 ref_clk cycles, latency 400 again | on the RTL and on the final netlist: shortest phase 6.734 ns at the ports and at every probed clock pin (7,919 on the netlist), the two switches under traffic settled 2.3 and 4.9 ref_clk cycles after their start, latency 400 again 13.5 and 6.7 ns after their end; gate-level runs of the whole bench pass on both netlists | rate switch test r17, sign-off gatesim r17 |
 | Latency port to port, every run and format | exactly 400 | 400 in all 12 runs | sign-off bench r17 |
-| Each reset from a random start and in each cycle of a transfer | tested | the bench runs resets, reset_min, rate_switch, scan_power and workload from 2 random starts each, arst_n in each aclk cycle of a TDM frame (arst_in_frame) and through a line's packet issue (reset_min), all passing | own checks r17, sign-off bench r17 |
+| Each reset from a random start and in each cycle of a transfer | tested | the bench runs resets, reset_min, rate_switch, scan_power and workload from 2 random starts each, arst_n in each aclk cycle of a TDM frame (arst_in_frame; in HD too, arst_in_frame_hd, since r18) and through a line's packet issue (reset_min), all passing | own checks r17 and r18, sign-off bench r17 |
 | Static IR drop per rail, SRAMs at 5 mW | <= 3% | 0.40% (7.28 mV) | sign-off r17 |
 | Video words per cycle (workload) | >= 1.0 | 1.0000 | sign-off bench r17 |
 | INTERP_TAPS | 8 to 32 | 32 | sign-off bench r17 |
