@@ -13,7 +13,8 @@ start = "build/final/cowrie_aed.def"
 keep = ["ports", "pins", "pin_order", "outline", "logic"]
 reason = "ECO 1 resizes vclk tree cells of the routed base layout and reroutes their nets"
 
-# Bounds from the change list (eco/eco1_vclk_duty/changes.txt)
+# Bounds from the change list (eco/eco1_vclk_duty/changes.txt): 31 resizes, only those
+# cells may move, and each has one clock net in and one out.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -24,12 +25,13 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 40
+min = 31
+max = 31
 
 [[goal]]
 figure = "cells_moved"
-max = 40
+max = 31
 
 [[goal]]
 figure = "nets_rerouted"
-max = 80
+max = 62
