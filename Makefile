@@ -280,7 +280,8 @@ eco-start-figures: route
 
 # Whole sign-off
 # Every stage to GDS and the hand-off views, the ECO's sign-off run, the base's clock figures,
-# the project's own checks and the rate switch test on the shipped netlist. All run even if
+# the high phase by stage, the project's own checks and the rate switch test on the shipped
+# netlist. All run even if
 # one fails. The recipe calls make, so make -n runs it too, sign-off included.
 SIGNOFF_CORES ?= 10
 SIGNOFF_FLAGS ?=
@@ -291,6 +292,7 @@ signoff: gds handoff
 	@status=0; \
 	signoff run $(SHIP_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(SHIP_NAME) || status=1; \
 	$(MAKE) --no-print-directory eco-start-figures || status=1; \
+	$(MAKE) --no-print-directory clock-stages || status=1; \
 	$(MAKE) --no-print-directory own-checks NETLIST=$(SHIP_NETLIST) || status=1; \
 	mkdir -p $(OWN_DIR); \
 	echo "rate_switch: testing $(SHIP_NETLIST), output in $(SWITCH_LOG)"; \

@@ -146,6 +146,28 @@ own-clock-edges:
 	cat $(CLOCK_EDGE_TABLE); \
 	if [ $$status -ne 0 ]; then echo "clock_edges: FAIL"; exit 1; fi; echo "clock_edges: PASS"
 
+# High phase of vclk by stage at each corner
+# Three layouts: the base, the base with the ECO's resizes on its own wires (the ECO's expected
+# figures), and the ECO's routed and extracted layout.
+CLOCK_STAGE_DIR := $(OWN_DIR)/clock_stages
+CLOCK_STAGE_RUNS := base:$(FINAL_DIR):$(ROUTE_DIR): expected:$(FINAL_DIR):$(ROUTE_DIR):$(ECO_CHANGES) \
+  eco:$(SHIP_FINAL_DIR):$(SHIP_DIR):
+.PHONY: clock-stages
+clock-stages: eco
+	@mkdir -p $(CLOCK_STAGE_DIR)
+	@status=0; rows=""; for corner in $(CLOCK_CORNERS); do for run in $(CLOCK_STAGE_RUNS); do \
+	  set -- $$(echo "$$run" | tr ':' ' '); label=$$1; layout_dir=$$2; spef_dir=$$3; changes=$$4; \
+	  out=$(CLOCK_STAGE_DIR)/$${label}_$$corner.txt; rm -f $$out; \
+	  env VIEWS_DIR=$(VIEWS_DIR) CLOCK_CORNER=$$corner CLOCK_LAYOUT=$$layout_dir/$(DESIGN).def \
+	    CLOCK_SPEF=$$spef_dir/$(DESIGN)_$$corner.spef CLOCK_CHANGES=$$changes CLOCK_OUT=$$out \
+	    $(OPENROAD) -no_init -threads 4 -exit scripts/clock_stages.tcl > $(CLOCK_STAGE_DIR)/$${label}_$$corner.log 2>&1 \
+	    || status=1; \
+	  grep '^clock_stages: ' $(CLOCK_STAGE_DIR)/$${label}_$$corner.log | tail -1; \
+	  rows="$$rows $$label:$$corner:$$out"; \
+	done; done; \
+	$(PYTHON) scripts/clock_stage_table.py $$rows --out $(OWN_DIR)/clock_stages.txt || status=1; \
+	exit $$status
+
 # Hand-off views
 # Each view is checked against the final DEF or against sign-off's inputs and its own run on
 # the same layout.
