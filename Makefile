@@ -269,14 +269,22 @@ ECO_START_DIR := $(CHECK_DIR)/eco1_start
 eco-start-figures: route
 	@mkdir -p $(ECO_START_DIR)
 	@echo "eco_start: clock figures of $(FINAL_DIR)/$(DESIGN).def in $(ECO_START_DIR)"
-	@-$(MAKE) --no-print-directory own-clock-edges own-clock-figures OWN_DIR=$(ECO_START_DIR) \
-	  FINAL_DEF=$(FINAL_DIR)/$(DESIGN).def EDGE_SPEF_DIR=$(ROUTE_DIR) CLOCK_LAYOUT=$(FINAL_DIR)/$(DESIGN).def \
-	  CLOCK_SPEF=$(ROUTE_DIR)/$(DESIGN)_CORNER.spef > $(ECO_START_DIR)/figures.log 2>&1
-	@grep -h '^clock_edges: \(PASS\|FAIL\)$$\|^clock_figures: \(PASS\|FAIL\)$$' $(ECO_START_DIR)/figures.log
-	@if grep -q 'did not finish\|lacks a section\|missing' $(ECO_START_DIR)/figures.log $(ECO_START_DIR)/clock_edges.txt \
-	    $(ECO_START_DIR)/clock_figures.txt || [ "$$(grep -c ' \(PASS\|FAIL\)' $(ECO_START_DIR)/clock_edges.txt)" != 24 ]; then \
-	  echo "eco_start: FAIL, the base's clock figures are incomplete, see $(ECO_START_DIR)/figures.log"; exit 1; fi; \
-	echo "eco_start: recorded"
+	@for target in own-clock-edges own-clock-figures; do \
+	  $(MAKE) --no-print-directory $$target OWN_DIR=$(ECO_START_DIR) \
+	    FINAL_DEF=$(FINAL_DIR)/$(DESIGN).def EDGE_SPEF_DIR=$(ROUTE_DIR) CLOCK_LAYOUT=$(FINAL_DIR)/$(DESIGN).def \
+	    CLOCK_SPEF=$(ROUTE_DIR)/$(DESIGN)_CORNER.spef > $(ECO_START_DIR)/$$target.log 2>&1; \
+	  grep -h '^clock_edges: \(PASS\|FAIL\)$$\|^clock_figures: \(PASS\|FAIL\)$$' $(ECO_START_DIR)/$$target.log; \
+	done; \
+	status=0; for table in clock_edges.txt clock_figures.txt; do \
+	  [ -s $(ECO_START_DIR)/$$table ] || { echo "eco_start: FAIL, $(ECO_START_DIR)/$$table is missing"; status=1; }; \
+	done; \
+	if [ $$status -eq 0 ]; then \
+	  if grep -q 'did not finish\|lacks a section' $(ECO_START_DIR)/own-clock-*.log || \
+	     grep -q 'missing' $(ECO_START_DIR)/clock_edges.txt $(ECO_START_DIR)/clock_figures.txt || \
+	     [ "$$(grep -c ' \(PASS\|FAIL\)' $(ECO_START_DIR)/clock_edges.txt)" != 24 ]; then \
+	    echo "eco_start: FAIL, the base's clock figures are incomplete, see $(ECO_START_DIR)"; status=1; fi; \
+	fi; \
+	if [ $$status -eq 0 ]; then echo "eco_start: recorded"; fi; exit $$status
 
 # Whole sign-off
 # Every stage to GDS and the hand-off views, the ECO's sign-off run, the base's clock figures,
