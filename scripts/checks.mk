@@ -168,6 +168,19 @@ clock-stages: eco
 	$(PYTHON) scripts/clock_stage_table.py $$rows --out $(OWN_DIR)/clock_stages.txt || status=1; \
 	exit $$status
 
+# Each resize's share of the ECO's high-phase change, on the base's wires at each corner
+.PHONY: clock-trials
+clock-trials: route
+	@mkdir -p $(CLOCK_STAGE_DIR)
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+	  env VIEWS_DIR=$(VIEWS_DIR) CLOCK_CORNER=$$corner CLOCK_LAYOUT=$(FINAL_DIR)/$(DESIGN).def \
+	    CLOCK_SPEF=$(ROUTE_DIR)/$(DESIGN)_$$corner.spef CLOCK_CHANGES=$(ECO_CHANGES) \
+	    CLOCK_OUT=$(CLOCK_STAGE_DIR)/trials_$$corner.txt \
+	    $(OPENROAD) -no_init -threads 4 -exit scripts/clock_trials.tcl > $(CLOCK_STAGE_DIR)/trials_$$corner.log 2>&1 \
+	    || status=1; \
+	  grep '^clock_trials: ' $(CLOCK_STAGE_DIR)/trials_$$corner.log | tail -1; \
+	done; exit $$status
+
 # Hand-off views
 # Each view is checked against the final DEF or against sign-off's inputs and its own run on
 # the same layout.
