@@ -53,3 +53,6 @@ BENCH_SIM_NETLIST = $(call bench_sim_random,1)
 
 # The bench on the design from random two-state values: $(call bench_sim_random,SEED)
 bench_sim_random = $(BENCH_SIM) --two-state=random:$(1) --two-state-module $(DESIGN)
+
+# One run of a unit bench, built and run at once: $(call unit_sim,TOP) FILES
+unit_sim = poppy sim --top $(1) --seed 1 --threads 4 --build-threads 4 --timescale 1ns/1ps
