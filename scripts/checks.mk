@@ -3,14 +3,14 @@
 include tools/fourstate.mk
 
 OWN_CHECKS := own-scan-shift own-reset-fourstate own-random-start own-arst-in-frame own-clock-figures own-clock-edges \
-  own-utilization own-ir-drop handoff-checks rate-switch-test
+  own-utilization own-ir-drop handoff-checks rate-switch-test own-counter-saturation
 OWN_DIR ?= $(CHECK_DIR)
 SRAM_LEF := $(VIEWS_DIR)/$(SRAM).lef
 CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
   $(SRAM_DIR)/verilog/$(SRAM).v
 
-.PHONY: own-checks $(OWN_CHECKS)
+.PHONY: own-checks $(OWN_CHECKS) own-mutant-proofs
 
 # Every check runs, and the target fails if any of them failed
 own-checks:
@@ -67,6 +67,30 @@ own-arst-in-frame:
 	@status=0; $(call bench_run,$(BENCH_SIM),arst_in_frame,1,$(ARST_IN_FRAME_LOG),arst_in_frame); \
 	grep '\] arst_n in 512' $(ARST_IN_FRAME_LOG); \
 	if [ $$status -ne 0 ]; then echo "arst_in_frame: FAIL"; exit 1; fi; echo "arst_in_frame: PASS"
+
+# Event counters past 65,535 events, in a unit bench of the register block
+# The top-level bench would need a second of video for that many packets, so this runs
+# in the simulator and in Verilator, as sign-off's bench does.
+SATURATION_DIR := $(OWN_DIR)/counter_saturation
+SATURATION_FILES := rtl/cowrie_pkg.sv rtl/synchronizer.sv rtl/ahb_registers.sv tb/counter_saturation_tb.sv
+own-counter-saturation:
+	@mkdir -p $(SATURATION_DIR)
+	@echo "counter_saturation: simulator and Verilator, logs in $(SATURATION_DIR)"
+	@status=0; \
+	$(call unit_sim,counter_saturation_tb) $(SATURATION_FILES) > $(SATURATION_DIR)/simulator.log 2>&1 || status=1; \
+	grep -q '^counter_saturation: PASS' $(SATURATION_DIR)/simulator.log || status=1; \
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module counter_saturation_tb \
+	  --Mdir $(SATURATION_DIR)/verilator $(SATURATION_FILES) > $(SATURATION_DIR)/verilator_build.log 2>&1 || status=1; \
+	$(SATURATION_DIR)/verilator/Vcounter_saturation_tb > $(SATURATION_DIR)/verilator.log 2>&1 || status=1; \
+	grep -q '^counter_saturation: PASS' $(SATURATION_DIR)/verilator.log || status=1; \
+	grep -h '^ERROR' $(SATURATION_DIR)/simulator.log $(SATURATION_DIR)/verilator.log | head -5; \
+	if [ $$status -ne 0 ]; then echo "counter_saturation: FAIL"; exit 1; fi; echo "counter_saturation: PASS"
+
+# Proofs that the mutants no bench run can tell from the design change no output
+MUTANT_PROOF_DIR := $(OWN_DIR)/mutant_proofs
+own-mutant-proofs:
+	@mkdir -p $(MUTANT_PROOF_DIR)
+	@$(PYTHON) tests/formal/run_proofs.py --work $(MUTANT_PROOF_DIR)
 
 # Clock skew and insertion, one session for each mode and corner
 # The high and low phases are judged by own-clock-edges alone.
