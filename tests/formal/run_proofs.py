@@ -37,6 +37,19 @@ PROOFS = {
         "engine": "abc pdr",
         "seconds": 1200,
     },
+    "crc_start_continuous": {
+        "harness": "crc_start",
+        "defines": ["CONTINUOUS"],
+        "files": ["rtl/cowrie_pkg.sv"],
+        "mutate": ("rtl/video_front_end.sv", "video_front_end", [
+            ("crc_shadow[s]       <= crc_word(18'd0, stream_word(stage4.video, s, 1));",
+             "crc_shadow[s]       <= crc_word(18'd0, stream_word(stage4.video, s, 1) | ((s == 0) ? 10'h020 : 10'h000));"),
+        ]),
+        "shadow": ("  // line CRC check of both streams", "  assign crc_error_y = crc_error[0];",
+                   ["crc", "crc_final", "crc_word0", "crc_word1", "crc_error", "armed", "check_armed"]),
+        "engine": "abc pdr",
+        "seconds": 2400,
+    },
     "record_limit": {
         "files": ["rtl/cowrie_pkg.sv", "rtl/anc_parser.sv", "rtl/hanc_accounting.sv"],
         "mutate": ("rtl/anc_parser.sv", "anc_parser", [
@@ -126,7 +139,7 @@ def run_proof(name, work_root, unconstrained):
     sources.append(f"{harness}.sv")
 
     # Write the job
-    define = " -D UNCONSTRAINED" if unconstrained else ""
+    define = "".join(f" -D {name}" for name in proof.get("defines", []) + (["UNCONSTRAINED"] if unconstrained else []))
     job = work / f"{label}.sby"
     job.write_text(
         "[options]\nmode prove\n\n"
