@@ -118,6 +118,24 @@ def mutant_copy(source, module, changes, target, shadow=None):
     target.write_text(text)
 
 
+def descendants(root):
+    # The job starts its solvers in sessions of their own, so they are found by parent
+    children = {}
+    for stat in pathlib.Path("/proc").glob("[0-9]*/stat"):
+        try:
+            fields = stat.read_text().rsplit(")", 1)[1].split()
+        except OSError:
+            continue
+        children.setdefault(int(fields[1]), []).append(int(stat.parent.name))
+    found = []
+    pending = [root]
+    while pending:
+        for child in children.get(pending.pop(), []):
+            found.append(child)
+            pending.append(child)
+    return found
+
+
 def run_proof(name, work_root, unconstrained):
     proof = PROOFS[name]
     label = name + ("_unconstrained" if unconstrained else "")
@@ -152,13 +170,17 @@ def run_proof(name, work_root, unconstrained):
     # Run it
     print(f"{label}: proving, log in {work}/{label}/logfile.txt", flush=True)
     begin = time.time()
-    # Stop the solver with the job on a time-out, since it runs in its own process
+    # Stop the job and its solvers on a time-out
     job_process = subprocess.Popen(["sby", "-f", job.name], cwd=work, stdout=subprocess.DEVNULL,
-                                   stderr=subprocess.DEVNULL, start_new_session=True)
+                                   stderr=subprocess.DEVNULL)
     try:
         job_process.wait(timeout=proof["seconds"])
     except subprocess.TimeoutExpired:
-        os.killpg(job_process.pid, signal.SIGTERM)
+        for pid in descendants(job_process.pid) + [job_process.pid]:
+            try:
+                os.kill(pid, signal.SIGTERM)
+            except ProcessLookupError:
+                pass
         job_process.wait()
         print(f"{label}: TIMEOUT after {proof['seconds']} s", flush=True)
         return "TIMEOUT"
