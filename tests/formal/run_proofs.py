@@ -21,7 +21,7 @@ PROOFS = {
         "mutate": ("rtl/packet_merge.sv", "packet_merge", [
             ("take[x]  = eval_in.active && !line_arm", "take[x]  = 1'b1 && !line_arm"),
         ]),
-        "engine": "abc pdr",
+        "engine": "abc &get; &scorr; &put; pdr",
         "seconds": 1200,
     },
     # The CRC check reads the rest of the front end and feeds nothing back, so the
@@ -34,7 +34,7 @@ PROOFS = {
         ]),
         "shadow": ("  // line CRC check of both streams", "  assign crc_error_y = crc_error[0];",
                    ["crc", "crc_final", "crc_word0", "crc_word1", "crc_error", "armed", "check_armed"]),
-        "engine": "abc pdr",
+        "engine": "abc &get; &scorr; &put; pdr",
         "seconds": 1200,
     },
     "crc_start_continuous": {
@@ -47,6 +47,23 @@ PROOFS = {
         ]),
         "shadow": ("  // line CRC check of both streams", "  assign crc_error_y = crc_error[0];",
                    ["crc", "crc_final", "crc_word0", "crc_word1", "crc_error", "armed", "check_armed"]),
+        "engine": "abc &get; &scorr; &put; pdr",
+        "seconds": 2400,
+    },
+    # The mutant changes the group of a slot that the next operation covers alone.
+    # Where that happens, and the control word at the slot's position, hold for
+    # the unit as written.
+    "slot_position": {
+        "files": ["rtl/cowrie_pkg.sv", "rtl/packet_merge.sv", "rtl/packet_builder.sv"],
+        "engine": "smtbmc yices",
+        "depth": 8,
+        "seconds": 2400,
+    },
+    # The mutant changes only the CRC that the phase-1 branch starts at pair 4, until
+    # the register is loaded from zero again. That CRC reaching no armed check, in
+    # the unit as written, stands beside the miter, which takes longer.
+    "crc_taint": {
+        "files": ["rtl/cowrie_pkg.sv", "rtl/video_front_end.sv"],
         "engine": "abc pdr",
         "seconds": 2400,
     },
@@ -56,7 +73,7 @@ PROOFS = {
             ("(s == C ? records_c : records_y)", "(s == C ? {1'b0, records_c[2:0]} : records_y)"),
             ("records_c <= records_c + 4'd1;", "records_c <= {1'b0, records_c[2:0]} + 4'd1;"),
         ]),
-        "engine": "abc pdr",
+        "engine": "abc &get; &scorr; &put; pdr",
         "seconds": 1800,
     },
     "plan_end": {
@@ -67,7 +84,7 @@ PROOFS = {
              "      if (!sum_valid) begin\n        plan_end     <= clip_index(sum_hanc_end);\n      end\n"
              "      if (sum_valid) begin\n        plan_pending <= 1'b1;\n        plan_line    <= sum_line;\n"),
         ]),
-        "engine": "abc pdr",
+        "engine": "abc &get; &scorr; &put; pdr",
         "seconds": 1200,
     },
     "slot_tag_0": {
@@ -77,7 +94,7 @@ PROOFS = {
             ("          slot_tag[x][s]      = op_tag[x][1];\n",
              "          slot_tag[x][s]      = (x == 1 && s == 0) ? {op_tag[x][1][1], ~op_tag[x][1][0]} : op_tag[x][1];\n"),
         ]),
-        "engine": "abc pdr",
+        "engine": "abc &get; &scorr; &put; pdr",
         "seconds": 1800,
     },
     "slot_tag_1": {
@@ -87,7 +104,7 @@ PROOFS = {
             ("          slot_tag[x][s]      = op_tag[x][1];\n",
              "          slot_tag[x][s]      = (x == 1 && s == 1) ? {op_tag[x][1][1], ~op_tag[x][1][0]} : op_tag[x][1];\n"),
         ]),
-        "engine": "abc pdr",
+        "engine": "abc &get; &scorr; &put; pdr",
         "seconds": 1800,
     },
 }
@@ -148,20 +165,24 @@ def run_proof(name, work_root, unconstrained):
     for path in proof["files"]:
         shutil.copy(ROOT / path, work / "src")
         sources.append(pathlib.Path(path).name)
-    mutated, module, changes = proof["mutate"]
-    mutant_name = pathlib.Path(mutated).stem + "_mutant.sv"
-    mutant_copy(ROOT / mutated, module, changes, work / "src" / mutant_name, proof.get("shadow"))
-    sources.append(mutant_name)
+    if "mutate" in proof:
+        mutated, module, changes = proof["mutate"]
+        mutant_name = pathlib.Path(mutated).stem + "_mutant.sv"
+        mutant_copy(ROOT / mutated, module, changes, work / "src" / mutant_name, proof.get("shadow"))
+        sources.append(mutant_name)
     harness = proof.get("harness", name)
     shutil.copy(HERE / f"{harness}.sv", work / "src")
     sources.append(f"{harness}.sv")
 
     # Write the job
+    # Merge the registers that both copies hold alike before the search, except in the
+    # run that must fail, whose trace needs every register
+    engine = "abc pdr" if unconstrained else proof["engine"]
     define = "".join(f" -D {name}" for name in proof.get("defines", []) + (["UNCONSTRAINED"] if unconstrained else []))
     job = work / f"{label}.sby"
     job.write_text(
-        "[options]\nmode prove\n\n"
-        f"[engines]\n{proof['engine']}\n\n"
+        "[options]\nmode prove\n" + (f"depth {proof['depth']}\n" if "depth" in proof else "") + "\n"
+        f"[engines]\n{engine}\n\n"
         "[script]\nplugin -i slang\n"
         f"read_slang{define} --top {harness} " + " ".join(sources) + "\n"
         f"prep -top {harness}\nflatten\nmemory_map\nsetundef -zero -init\n\n"
