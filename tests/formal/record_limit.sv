@@ -101,40 +101,55 @@ module record_limit import cowrie_pkg::*; (
 
   // Assume the front end's word timing
   // The pair count steps by one each cycle from 0 at the EAV and stops at FFFh,
-  // it restarts only on the valid word of an EAV, and the phase and the SAV
-  // position change only with pair 0.
+  // and it restarts only on the valid word of an EAV, where alone lock can
+  // start. A line is at least 825
+  // cycles long (1650 words, the shortest format), but for the one that reset
+  // cuts short. The phase changes only at a restart, and the SAV position only
+  // at the end of a whole line, where the front end measures it.
   logic [11:0] pair_was;
   logic        phase_was;
   logic [12:0] sav_index_was;
+  logic        restart;
+  logic        restarted;
+  logic        locked_was;
+  assign restart = word.pair == 12'd0 && pair_was != 12'd0;
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_was      <= '0;
       phase_was     <= 1'b0;
       sav_index_was <= '0;
+      restarted     <= 1'b0;
+      locked_was    <= 1'b0;
     end else begin
+      locked_was    <= word.locked;
       pair_was      <= word.pair;
       phase_was     <= word.phase;
       sav_index_was <= sav_index;
+      if (restart) restarted <= 1'b1;
     end
   end
   always_comb begin
     if (rst_n) begin
       assume (word.pair == 12'd0 || word.pair == pair_was + 12'd1 || (pair_was == 12'hFFF && word.pair == 12'hFFF));
-      assume (word.pair == 12'd0 || (word.phase == phase_was && sav_index == sav_index_was));
-      assume (!(word.pair == 12'd0 && pair_was != 12'd0) || word.valid);
+      assume (word.pair == 12'd0 || word.phase == phase_was);
+      assume (!restart || word.valid);
+      assume (!(word.locked && !locked_was) || word.pair == 12'd0);
+      assume (!restart || !restarted || pair_was >= 12'd824);
+      assume (sav_index == sav_index_was || (restart && restarted && pair_was >= 12'd824));
     end else begin
       assume (word == '0 && sav_index == '0);
     end
   end
 
-  // Assume the merge arms no line between a record and the end of its line at the parser
-  // A line ends at its summary, or at the next line start when it loses lock
-  // before the summary. Its summary reaches the accounting before its words
-  // reach the merge, and the line before it has left the merge's HANC by then.
+  // Assume the merge arms no line between a record and the end of its line's records
+  // They end at the summary, at a loss of lock, which lasts until a line start,
+  // or at the next line start. A line's summary reaches the accounting before
+  // its words reach the merge, and the line before it has left the merge's
+  // HANC by then.
   logic records_open;
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) records_open <= 1'b0;
-    else if (sum_valid || u_gold.g_gold.u_anc_parser.head_line) records_open <= 1'b0;
+    else if (sum_valid || u_gold.g_gold.u_anc_parser.head_line || !u_gold.g_gold.u_anc_parser.window3.locked) records_open <= 1'b0;
     else if (rec_c_valid) records_open <= 1'b1;
   end
 `ifndef UNCONSTRAINED
