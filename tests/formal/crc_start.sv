@@ -41,6 +41,35 @@ module crc_start import cowrie_pkg::*; (
   always_comb if (rst_n) assume (!(u_unit.sav_found && sav_pending && u_unit.pair4 < 12'd2));
 `endif
 
+  // Follow the CRC that the phase-1 branch starts at pair 4, the only value the
+  // mutant's copy changes, until a branch loads the register from zero again,
+  // and then into crc_final at pair 3, as the CRC proof on the unit as written does
+  logic started_at_word8;
+  logic final_from_word8;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      started_at_word8 <= 1'b0;
+      final_from_word8 <= 1'b0;
+    end else begin
+      if (u_unit.pair4 == 12'd3) started_at_word8 <= u_unit.phase4 && started_at_word8;
+      else if (u_unit.pair4 == 12'd4 && u_unit.phase4) started_at_word8 <= 1'b1;
+      else if (u_unit.sav_delay2) started_at_word8 <= 1'b0;
+      if (u_unit.pair4 == 12'd3) final_from_word8 <= started_at_word8;
+    end
+  end
+
+  // Hold both copies together outside that CRC, and keep it from the compare
+  always_comb begin
+    if (rst_n) begin
+      assert (u_unit.crc[1] == u_unit.crc_shadow[1] && u_unit.crc_final[1] == u_unit.crc_final_shadow[1]);
+      assert (started_at_word8 || u_unit.crc[0] == u_unit.crc_shadow[0]);
+      assert (final_from_word8 || u_unit.crc_final[0] == u_unit.crc_final_shadow[0]);
+      assert (u_unit.crc_word0 == u_unit.crc_word0_shadow && u_unit.crc_word1 == u_unit.crc_word1_shadow);
+      assert (u_unit.armed == u_unit.armed_shadow && u_unit.check_armed == u_unit.check_armed_shadow);
+      assert (!(final_from_word8 && u_unit.pair4 == 12'd5 && u_unit.check_armed && u_unit.word.locked));
+    end
+  end
+
   always_comb assert (u_unit.crc_error == u_unit.crc_error_shadow);
 
 endmodule

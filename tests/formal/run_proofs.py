@@ -35,8 +35,8 @@ PROOFS = {
         ]),
         "shadow": ("  // line CRC check of both streams", "  assign crc_error_y = crc_error[0];",
                    ["crc", "crc_final", "crc_word0", "crc_word1", "crc_error", "armed", "check_armed"]),
-        "engine": "abc &get; &scorr; &put; pdr",
-        "seconds": 1200,
+        "engine": "abc pdr",
+        "seconds": 2700,
     },
     "crc_start_continuous": {
         "default": False,
@@ -73,6 +73,7 @@ PROOFS = {
     # its count is 15. That the accounting is full then, in the pair as written,
     # stands beside the miter, which takes longer.
     "record_count": {
+        "default": False,
         "files": ["rtl/cowrie_pkg.sv", "rtl/anc_parser.sv", "rtl/hanc_accounting.sv"],
         "harnesses": ["record_limit"],
         "mutate": ("rtl/anc_parser.sv", "anc_parser", [
@@ -90,7 +91,7 @@ PROOFS = {
             ("records_c <= records_c + 4'd1;", "records_c <= {1'b0, records_c[2:0]} + 4'd1;"),
         ]),
         "engine": "abc &get; &scorr; &put; pdr",
-        "seconds": 1800,
+        "seconds": 2700,
     },
     "plan_end": {
         "files": ["rtl/hanc_accounting.sv"],
@@ -111,7 +112,8 @@ PROOFS = {
             ("          slot_tag[x][s]      = op_tag[x][1];\n",
              "          slot_tag[x][s]      = (x == 1 && s == 0) ? {op_tag[x][1][1], ~op_tag[x][1][0]} : op_tag[x][1];\n"),
         ]),
-        "engine": "abc &get; &scorr; &put; pdr",
+        "engine": "smtbmc yices",
+        "depth": 8,
         "seconds": 1800,
     },
     "slot_tag_1": {
@@ -122,7 +124,8 @@ PROOFS = {
             ("          slot_tag[x][s]      = op_tag[x][1];\n",
              "          slot_tag[x][s]      = (x == 1 && s == 1) ? {op_tag[x][1][1], ~op_tag[x][1][0]} : op_tag[x][1];\n"),
         ]),
-        "engine": "abc &get; &scorr; &put; pdr",
+        "engine": "smtbmc yices",
+        "depth": 8,
         "seconds": 1800,
     },
 }

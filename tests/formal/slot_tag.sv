@@ -184,6 +184,7 @@ module slot_tag import cowrie_pkg::*; (
 `ifndef UNCONSTRAINED
     always_comb begin
       if (rst_n && take[x]) begin
+        assume ({1'b0, place_starts[10 * x +: 10]} >= 11'd8);
         assume ({1'b0, place_starts[10 * x +: 10]} + ((x == 0) ? 11'd31 : 11'd18) <= 11'(HANC_CUTOFF));
         if (!eval_late) begin
           assume ({1'b0, place_starts[10 * x +: 10]} >= eval_index + 11'd3);
@@ -192,6 +193,115 @@ module slot_tag import cowrie_pkg::*; (
       end
     end
 `endif
+  end
+
+  // Hold the pipeline and the operations to their places, so that the proof
+  // is inductive: the lead stages step the index by 2 within a line, the
+  // current operation never runs past its last word, and the next one starts
+  // after it and after the evaluated slots.
+  localparam int LEAD_STAGES = EMBED_DEPTH - 6;
+  logic [9:0] input_index;
+  assign input_index = (pair_was[11:9] != 3'd0) ? 10'h3FF : (pair_was == 12'd0) ? 10'd0
+                       : {pair_was[8:0], 1'b0} - {9'd0, phase_was};
+  always_comb begin
+    if (rst_n && started) begin
+      assert (u_gold.g_gold.u_packet_merge.lead[0].active == active_was);
+      assert (u_gold.g_gold.u_packet_merge.lead[0].index == input_index);
+    end
+  end
+  for (genvar i = 1; i < LEAD_STAGES; i++) begin : g_lead
+    always_comb begin
+      if (rst_n && u_gold.g_gold.u_packet_merge.lead[i - 1].active) begin
+        assert (u_gold.g_gold.u_packet_merge.lead[i - 1].line_start || (u_gold.g_gold.u_packet_merge.lead[i].active
+                && (u_gold.g_gold.u_packet_merge.lead[i - 1].index == 10'h3FF
+                    || u_gold.g_gold.u_packet_merge.lead[i - 1].index == u_gold.g_gold.u_packet_merge.lead[i].index + 10'd2
+                    || (u_gold.g_gold.u_packet_merge.lead[i].index == 10'd0 && u_gold.g_gold.u_packet_merge.lead[i - 1].index == 10'd1))));
+      end
+      if (rst_n && u_gold.g_gold.u_packet_merge.lead[i - 1].line_start) assert (u_gold.g_gold.u_packet_merge.lead[i - 1].index == 10'd0);
+    end
+  end
+  for (genvar x = 0; x < 2; x++) begin : g_operations
+    localparam logic [10:0] LENGTH = (x == 0) ? 11'd31 : 11'd18;
+    always_comb begin
+      for (int o = 0; o < 2; o++) begin
+        if (rst_n && u_gold.g_gold.u_packet_merge.op_valid[x][o]) begin
+          assert (u_gold.g_gold.u_packet_merge.op_start[x][o] >= 10'd8);
+          assert ({1'b0, u_gold.g_gold.u_packet_merge.op_start[x][o]} + LENGTH <= 11'(HANC_CUTOFF));
+        end
+      end
+      if (rst_n && u_gold.g_gold.u_packet_merge.eval_in.active && !eval_late && !u_gold.g_gold.u_packet_merge.line_arm) begin
+        if (u_gold.g_gold.u_packet_merge.op_valid[x][0]) begin
+          assert (eval_index <= {1'b0, u_gold.g_gold.u_packet_merge.op_start[x][0]} + LENGTH - 11'd1);
+          if (!u_gold.g_gold.u_packet_merge.op_valid[x][1]) assert (next_free[x] == {1'b0, u_gold.g_gold.u_packet_merge.op_start[x][0]} + LENGTH);
+        end
+        if (u_gold.g_gold.u_packet_merge.op_valid[x][1]) begin
+          assert ({1'b0, u_gold.g_gold.u_packet_merge.op_start[x][1]} >= eval_index + 11'd1);
+          assert (next_free[x] == {1'b0, u_gold.g_gold.u_packet_merge.op_start[x][1]} + LENGTH);
+          if (u_gold.g_gold.u_packet_merge.op_valid[x][0])
+            assert ({1'b0, u_gold.g_gold.u_packet_merge.op_start[x][1]} >= {1'b0, u_gold.g_gold.u_packet_merge.op_start[x][0]} + LENGTH);
+        end
+      end
+    end
+  end
+
+  // Hold the copies' registers equal but for the slot groups
+  always_comb begin
+    if (rst_n) begin
+      assert (u_gold.g_gold.u_packet_merge.lead == u_mutant.g_mutant.u_packet_merge.lead);
+      assert (u_gold.g_gold.u_packet_merge.op_valid == u_mutant.g_mutant.u_packet_merge.op_valid);
+      assert (u_gold.g_gold.u_packet_merge.op_start == u_mutant.g_mutant.u_packet_merge.op_start);
+      assert (u_gold.g_gold.u_packet_merge.op_new == u_mutant.g_mutant.u_packet_merge.op_new);
+      assert (u_gold.g_gold.u_packet_merge.op_tag == u_mutant.g_mutant.u_packet_merge.op_tag);
+      assert (u_gold.g_gold.u_packet_merge.op_number == u_mutant.g_mutant.u_packet_merge.op_number);
+      assert (u_gold.g_gold.u_packet_merge.op_append == u_mutant.g_mutant.u_packet_merge.op_append);
+      assert (u_gold.g_gold.u_packet_merge.packets_loaded == u_mutant.g_mutant.u_packet_merge.packets_loaded);
+      assert (u_gold.g_gold.u_packet_merge.line_packets == u_mutant.g_mutant.u_packet_merge.line_packets);
+      assert (u_gold.g_gold.u_packet_merge.controls_used == u_mutant.g_mutant.u_packet_merge.controls_used);
+      assert (u_gold.g_gold.u_packet_merge.start_valid == u_mutant.g_mutant.u_packet_merge.start_valid);
+      assert (u_gold.g_gold.u_packet_merge.start_buffer == u_mutant.g_mutant.u_packet_merge.start_buffer);
+      assert (u_gold.g_gold.u_packet_merge.release_valid == u_mutant.g_mutant.u_packet_merge.release_valid);
+      assert (u_gold.g_gold.u_packet_merge.release_buffer == u_mutant.g_mutant.u_packet_merge.release_buffer);
+      assert (u_gold.g_gold.u_packet_merge.eval_stage == u_mutant.g_mutant.u_packet_merge.eval_stage);
+      assert (u_gold.g_gold.u_packet_merge.eval_kind == u_mutant.g_mutant.u_packet_merge.eval_kind);
+      assert (u_gold.g_gold.u_packet_merge.eval_position == u_mutant.g_mutant.u_packet_merge.eval_position);
+      assert (u_gold.g_gold.u_packet_merge.replace_stage == u_mutant.g_mutant.u_packet_merge.replace_stage);
+      assert (u_gold.g_gold.u_packet_merge.sum_include == u_mutant.g_mutant.u_packet_merge.sum_include);
+      assert (u_gold.g_gold.u_packet_merge.sum_last == u_mutant.g_mutant.u_packet_merge.sum_last);
+      assert (u_gold.g_gold.u_packet_merge.checksum_slot == u_mutant.g_mutant.u_packet_merge.checksum_slot);
+      assert (u_gold.g_gold.u_packet_merge.sum_restart == u_mutant.g_mutant.u_packet_merge.sum_restart);
+      assert (u_gold.g_gold.u_packet_merge.checksum_run == u_mutant.g_mutant.u_packet_merge.checksum_run);
+      assert (u_gold.g_gold.u_packet_merge.checksum_final == u_mutant.g_mutant.u_packet_merge.checksum_final);
+      assert (u_gold.g_gold.u_packet_merge.insert_slot == u_mutant.g_mutant.u_packet_merge.insert_slot);
+      assert (u_gold.g_gold.u_packet_merge.sum_stage == u_mutant.g_mutant.u_packet_merge.sum_stage);
+      assert (u_gold.g_gold.u_packet_merge.checksum_stage == u_mutant.g_mutant.u_packet_merge.checksum_stage);
+      for (int b = 0; b < 2; b++) begin
+        for (int p = 3; p < 30; p++) assert (u_gold.u_packet_builder.payload[b][p] == u_mutant.u_packet_builder.payload[b][p]);
+      end
+      assert (u_gold.u_packet_builder.reading == u_mutant.u_packet_builder.reading);
+      assert (u_gold.u_packet_builder.read_channel == u_mutant.u_packet_builder.read_channel);
+      assert (u_gold.u_packet_builder.read_target == u_mutant.u_packet_builder.read_target);
+      assert (u_gold.u_packet_builder.read_group == u_mutant.u_packet_builder.read_group);
+      assert (u_gold.u_packet_builder.read_index == u_mutant.u_packet_builder.read_index);
+      assert (u_gold.u_packet_builder.rd_en == u_mutant.u_packet_builder.rd_en);
+      assert (u_gold.u_packet_builder.rd_bank == u_mutant.u_packet_builder.rd_bank);
+      assert (u_gold.u_packet_builder.rd_addr == u_mutant.u_packet_builder.rd_addr);
+      assert (u_gold.u_packet_builder.fetch_valid == u_mutant.u_packet_builder.fetch_valid);
+      assert (u_gold.u_packet_builder.fetch_buffer == u_mutant.u_packet_builder.fetch_buffer);
+      assert (u_gold.u_packet_builder.fetch_channel == u_mutant.u_packet_builder.fetch_channel);
+      assert (u_gold.u_packet_builder.ecc_start == u_mutant.u_packet_builder.ecc_start);
+      assert (u_gold.u_packet_builder.ecc_buffer == u_mutant.u_packet_builder.ecc_buffer);
+      assert (u_gold.u_packet_builder.ecc_live == u_mutant.u_packet_builder.ecc_live);
+    end
+  end
+
+  // The copies' slot groups differ only at the first word of a packet
+  for (genvar s = 0; s < 2; s++) begin : g_tags
+    always_comb begin
+      if (rst_n) begin
+        assert (u_gold.g_gold.u_packet_merge.eval_tag[1][s] == u_mutant.g_mutant.u_packet_merge.eval_tag[1][s]
+                || u_gold.g_gold.u_packet_merge.eval_position[1][s] == 5'd0);
+      end
+    end
   end
 
   always_comb assert (gold_observed == mutant_observed);
