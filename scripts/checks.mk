@@ -3,14 +3,14 @@
 include tools/fourstate.mk
 
 OWN_CHECKS := own-scan-shift own-reset-fourstate own-random-start own-arst-in-frame own-clock-figures own-clock-edges \
-  own-utilization own-ir-drop handoff-checks rate-switch-test own-counter-saturation
+  own-utilization own-ir-drop handoff-checks rate-switch-test own-counter-saturation own-mutant-proofs
 OWN_DIR ?= $(CHECK_DIR)
 SRAM_LEF := $(VIEWS_DIR)/$(SRAM).lef
 CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
   $(SRAM_DIR)/verilog/$(SRAM).v
 
-.PHONY: own-checks $(OWN_CHECKS) own-mutant-proofs
+.PHONY: own-checks $(OWN_CHECKS)
 
 # Every check runs, and the target fails if any of them failed
 own-checks:

@@ -78,6 +78,15 @@ module record_count import cowrie_pkg::*; (
   always_comb if (rst_n) assume (!(line_arm && (records_open || rec_c_valid)));
 `endif
 
+  // Assume no C record after the summary of its line, which record_order proves
+  logic after_summary;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) after_summary <= 1'b0;
+    else if (u_unit.g_gold.u_anc_parser.head_line) after_summary <= 1'b0;
+    else if (sum_valid) after_summary <= 1'b1;
+  end
+  always_comb if (rst_n) assume (!(after_summary && rec_c_valid));
+
   // A C record that the parser's limit of 15 holds back, which the mutant would send
   logic held_back;
   always_ff @(posedge clk or negedge rst_n) begin

@@ -156,6 +156,15 @@ module record_limit import cowrie_pkg::*; (
   always_comb if (rst_n) assume (!(line_arm && (records_open || rec_c_valid)));
 `endif
 
+  // Assume no C record after the summary of its line, which record_order proves
+  logic after_summary;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) after_summary <= 1'b0;
+    else if (u_gold.g_gold.u_anc_parser.head_line) after_summary <= 1'b0;
+    else if (sum_valid) after_summary <= 1'b1;
+  end
+  always_comb if (rst_n) assume (!(after_summary && rec_c_valid));
+
   always_comb assert (gold_observed == mutant_observed);
 
 endmodule

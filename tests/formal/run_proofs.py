@@ -83,6 +83,17 @@ PROOFS = {
         "engine": "abc pdr",
         "seconds": 2400,
     },
+    # The parser's part of the record proofs, whose result they assume
+    "record_order": {
+        "files": ["rtl/cowrie_pkg.sv", "rtl/anc_parser.sv", "rtl/hanc_accounting.sv"],
+        "harnesses": ["record_limit"],
+        "mutate": ("rtl/anc_parser.sv", "anc_parser", [
+            ("(s == C ? records_c : records_y)", "(s == C ? {1'b0, records_c[2:0]} : records_y)"),
+            ("records_c <= records_c + 4'd1;", "records_c <= {1'b0, records_c[2:0]} + 4'd1;"),
+        ]),
+        "engine": "abc pdr",
+        "seconds": 1800,
+    },
     "record_limit": {
         "default": False,
         "files": ["rtl/cowrie_pkg.sv", "rtl/anc_parser.sv", "rtl/hanc_accounting.sv"],

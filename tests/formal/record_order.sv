@@ -1,0 +1,84 @@
+// No C record after the summary of its line
+
+module record_order import cowrie_pkg::*; (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  dl_word_t    word,
+  input  logic [12:0] sav_index,
+  input  logic [10:0] line_number,
+  input  logic [15:0] vtime,
+  input  logic [3:0]  own_groups,
+  input  logic        embed_enable,
+  input  logic [10:0] ctl_line,
+  input  logic        line_arm,
+  input  logic [1:0]  take
+);
+
+  logic [191:0] observed;
+  logic         rec_c_valid;
+  logic         sum_valid;
+
+  record_pair #(.MUTANT(1'b0)) u_unit (.*);
+
+  // Start in reset
+  logic started = 1'b0;
+  always_ff @(posedge clk) started <= 1'b1;
+  always_comb if (!started) assume (!rst_n);
+
+  // Assume the front end's word timing
+  // The pair count steps by one each cycle from 0 at the EAV and stops at FFFh,
+  // and it restarts only on the valid word of an EAV, where alone lock can
+  // start. A line is at least 825
+  // cycles long (1650 words, the shortest format), but for the one that reset
+  // cuts short. The phase changes only at a restart, and the SAV position only
+  // at the end of a whole line, where the front end measures it.
+  logic [11:0] pair_was;
+  logic        phase_was;
+  logic [12:0] sav_index_was;
+  logic        restart;
+  logic        restarted;
+  logic        locked_was;
+  assign restart = word.pair == 12'd0 && pair_was != 12'd0;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_was      <= '0;
+      phase_was     <= 1'b0;
+      sav_index_was <= '0;
+      restarted     <= 1'b0;
+      locked_was    <= 1'b0;
+    end else begin
+      locked_was    <= word.locked;
+      pair_was      <= word.pair;
+      phase_was     <= word.phase;
+      sav_index_was <= sav_index;
+      if (restart) restarted <= 1'b1;
+    end
+  end
+  always_comb begin
+    if (rst_n) begin
+      assume (word.pair == 12'd0 || word.pair == pair_was + 12'd1 || (pair_was == 12'hFFF && word.pair == 12'hFFF));
+      assume (word.pair == 12'd0 || word.phase == phase_was);
+      assume (!restart || word.valid);
+      assume (!(word.locked && !locked_was) || word.pair == 12'd0);
+`ifndef UNCONSTRAINED
+      assume (!restart || !restarted || pair_was >= 12'd824);
+      assume (sav_index == sav_index_was || (restart && restarted && pair_was >= 12'd824));
+`else
+      assume (sav_index == sav_index_was || restart);
+`endif
+    end else begin
+      assume (word == '0 && sav_index == '0);
+    end
+  end
+
+  // Records of a line come before its summary
+  logic after_summary;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) after_summary <= 1'b0;
+    else if (u_unit.g_gold.u_anc_parser.head_line) after_summary <= 1'b0;
+    else if (sum_valid) after_summary <= 1'b1;
+  end
+
+  always_comb if (rst_n) assert (!(after_summary && rec_c_valid));
+
+endmodule
