@@ -33,9 +33,6 @@ module crc_start import cowrie_pkg::*; (
     else if (u_unit.eav_found) sav_pending <= 1'b1;
     else if (u_unit.sav_found || !u_unit.stage3.valid) sav_pending <= 1'b0;
   end
-`ifdef CONTINUOUS
-  always_comb if (rst_n) assume (rx_valid);
-`endif
 `ifndef UNCONSTRAINED
   always_comb if (rst_n) assume (!(u_unit.eav_found && sav_pending));
   always_comb if (rst_n) assume (!(u_unit.sav_found && sav_pending && u_unit.pair4 < 12'd2));

@@ -78,14 +78,17 @@ module record_count import cowrie_pkg::*; (
   always_comb if (rst_n) assume (!(line_arm && (records_open || rec_c_valid)));
 `endif
 
-  // Assume no C record after the summary of its line, which record_order proves
+  // Assume no C record, or one the limit holds back, after the summary of its line, which record_order proves
   logic after_summary;
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) after_summary <= 1'b0;
     else if (u_unit.g_gold.u_anc_parser.head_line) after_summary <= 1'b0;
     else if (sum_valid) after_summary <= 1'b1;
   end
-  always_comb if (rst_n) assume (!(after_summary && rec_c_valid));
+  logic candidate;
+  assign candidate = u_unit.g_gold.u_anc_parser.head_found[1] && embed_enable && (u_unit.g_gold.u_anc_parser.head_start[1][12:3] != '0)
+                    && (u_unit.g_gold.u_anc_parser.head_next[1] <= {1'b0, u_unit.g_gold.u_anc_parser.hanc_end}) && u_unit.g_gold.u_anc_parser.head_replace[1];
+  always_comb if (rst_n) assume (!((after_summary || sum_valid) && candidate));
 
   // A C record that the parser's limit of 15 holds back, which the mutant would send
   logic held_back;

@@ -71,7 +71,11 @@ module record_order import cowrie_pkg::*; (
     end
   end
 
-  // Records of a line come before its summary
+  // C records of a line, and those its limit holds back, come before its summary
+  logic candidate;
+  assign candidate = u_unit.g_gold.u_anc_parser.head_found[1] && embed_enable && (u_unit.g_gold.u_anc_parser.head_start[1][12:3] != '0)
+                    && (u_unit.g_gold.u_anc_parser.head_next[1] <= {1'b0, u_unit.g_gold.u_anc_parser.hanc_end}) && u_unit.g_gold.u_anc_parser.head_replace[1];
+
   logic after_summary;
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) after_summary <= 1'b0;
@@ -79,6 +83,6 @@ module record_order import cowrie_pkg::*; (
     else if (sum_valid) after_summary <= 1'b1;
   end
 
-  always_comb if (rst_n) assert (!(after_summary && rec_c_valid));
+  always_comb if (rst_n) assert (!((after_summary || sum_valid) && candidate));
 
 endmodule

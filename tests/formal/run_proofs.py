@@ -38,20 +38,6 @@ PROOFS = {
         "engine": "abc pdr",
         "seconds": 2700,
     },
-    "crc_start_continuous": {
-        "default": False,
-        "harness": "crc_start",
-        "defines": ["CONTINUOUS"],
-        "files": ["rtl/cowrie_pkg.sv"],
-        "mutate": ("rtl/video_front_end.sv", "video_front_end", [
-            ("crc_shadow[s]       <= crc_word(18'd0, stream_word(stage4.video, s, 1));",
-             "crc_shadow[s]       <= crc_word(18'd0, stream_word(stage4.video, s, 1) | ((s == 0) ? 10'h020 : 10'h000));"),
-        ]),
-        "shadow": ("  // line CRC check of both streams", "  assign crc_error_y = crc_error[0];",
-                   ["crc", "crc_final", "crc_word0", "crc_word1", "crc_error", "armed", "check_armed"]),
-        "engine": "abc &get; &scorr; &put; pdr",
-        "seconds": 2400,
-    },
     # The mutant changes the group of a slot that the next operation covers alone.
     # Where that happens, and the control word at the slot's position, hold for
     # the unit as written.
@@ -61,9 +47,8 @@ PROOFS = {
         "depth": 8,
         "seconds": 2400,
     },
-    # The mutant changes only the CRC that the phase-1 branch starts at pair 4, until
-    # the register is loaded from zero again. That CRC reaching no armed check, in
-    # the unit as written, stands beside the miter, which takes longer.
+    # The last step of crc_start alone, on the unit as written: the CRC that the
+    # phase-1 branch starts at pair 4 is never compared
     "crc_taint": {
         "files": ["rtl/cowrie_pkg.sv", "rtl/video_front_end.sv"],
         "engine": "abc pdr",
@@ -114,30 +99,6 @@ PROOFS = {
         ]),
         "engine": "abc &get; &scorr; &put; pdr",
         "seconds": 1200,
-    },
-    "slot_tag_0": {
-        "default": False,
-        "harness": "slot_tag",
-        "files": ["rtl/cowrie_pkg.sv", "rtl/packet_merge.sv", "rtl/packet_builder.sv"],
-        "mutate": ("rtl/packet_merge.sv", "packet_merge", [
-            ("          slot_tag[x][s]      = op_tag[x][1];\n",
-             "          slot_tag[x][s]      = (x == 1 && s == 0) ? {op_tag[x][1][1], ~op_tag[x][1][0]} : op_tag[x][1];\n"),
-        ]),
-        "engine": "smtbmc yices",
-        "depth": 8,
-        "seconds": 1800,
-    },
-    "slot_tag_1": {
-        "default": False,
-        "harness": "slot_tag",
-        "files": ["rtl/cowrie_pkg.sv", "rtl/packet_merge.sv", "rtl/packet_builder.sv"],
-        "mutate": ("rtl/packet_merge.sv", "packet_merge", [
-            ("          slot_tag[x][s]      = op_tag[x][1];\n",
-             "          slot_tag[x][s]      = (x == 1 && s == 1) ? {op_tag[x][1][1], ~op_tag[x][1][0]} : op_tag[x][1];\n"),
-        ]),
-        "engine": "smtbmc yices",
-        "depth": 8,
-        "seconds": 1800,
     },
 }
 
