@@ -225,3 +225,15 @@ stage did not produce the figure.
      - 0
      - 30,279
      - 3216 x 1461
+   * - :doc:`r19_mutant_survivors`
+     - 20fe567
+     - bench, coverage, mutants, own proofs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
