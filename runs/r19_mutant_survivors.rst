@@ -33,7 +33,7 @@ proofs write their own mutated copies, and rtl/ was not changed.
      - proof, see below
    * - 31 (all)
      - anc_parser, records_c[3] stuck at 0
-     - proof, see below
+     - first part of a proof; the second did not finish
    * - 96 (control)
      - hanc_accounting, plan_end loaded while sum_valid is low
      - proof
@@ -101,11 +101,13 @@ counts survivor 102 as a survivor.
 Proofs
 ------
 
-The other five mutants change no output of their unit in any state that
-the design reaches from reset in functional mode. The proofs use Yosys with
+Four of the other five mutants change no output of their unit in any state
+that the design reaches from reset in functional mode, and the proof of the
+fifth (survivor 31) did not finish. The proofs use Yosys with
 the slang front end and SBY, with ABC's PDR or an SMT k-induction, so each is
-unbounded. ``make own-mutant-proofs`` runs them all (97 s, one of the own
-checks), and ``python3 tests/formal/run_proofs.py NAME`` runs one. The script
+unbounded. ``make own-mutant-proofs`` runs the six that finish (97 s, one
+of the own checks), and ``python3 tests/formal/run_proofs.py NAME`` runs any
+one by name. The script
 copies the unit from rtl/ into its work folder and writes the mutant as a
 renamed copy of the module, changed by exact text replacement, which must
 match once. Each proof starts from all registers at zero with reset asserted
@@ -187,7 +189,7 @@ functional mode from a reset:
    * - 31
      - record_count
      - parser and accounting as written
-     - RECORD_COUNT_RESULT
+     - PDR, no result after 25 minutes (stopped)
 
 Survivor 105 lets the merge offer takes while its word is inactive. They step
 the accounting through its places, which no inactive cycle uses, and the
@@ -241,13 +243,19 @@ holds back, which the mutant sends on to the accounting. The proof is in two
 parts. record_order shows, on the parser as written, that no C record, and
 no record that the limit holds back, comes in or after the cycle of its
 line's summary; a line ends its records at the summary, as the accounting
-expects. record_count assumes that result and shows, on the parser and the
-accounting as written, that whenever the limit holds a record back, the
-accounting has already stored 15 records of the line, so it drops the one
-the mutant would send. A first form of record_count failed on a line of
+expects. The second part, record_count, assumes that result and asks, on
+the parser and the accounting as written, that whenever the limit holds a
+record back, the accounting has already stored 15 records of the line, so
+that it drops the one the mutant would send. A first form of record_count failed on a line of
 about 210 cycles, shorter than the HANC, whose last words passed the parser
 after the next line's SAV position had arrived and so fitted. The line
-length was then assumed as the formats give it. RECORD_LIMIT_RESULT
+length was then assumed as the formats give it, and record_order's result
+added as an assumption. In that form record_count, and a miter of the
+parser and accounting with and without the mutant, each ran 25 minutes in
+PDR without a result and were stopped. Survivor 31 is therefore not shown
+equivalent: record_order is proved, and the count argument of the mutants
+record after the resampler model check stands with it, read and not proved.
+Both proofs stay in the script, outside the default set, and run by name.
 
 Results
 -------
@@ -282,7 +290,8 @@ machine. The twelve runs took 31.6 s together (rtl_simulation_s).
      - 17 of 20 (85%), survivor 103 caught by errors
    * - Survivors without an answer
      - 8
-     - OPEN_COUNT
+     - 2: survivor 31 (argued, part proved) and survivor 102 for sign-off
+       (caught by the unit bench only)
    * - Sign-off bench and coverage
      - not run
      - 18 of 18 bench items, 99.5% lines (1764 of 1772), 98.1% branches
