@@ -237,3 +237,15 @@ stage did not produce the figure.
      - -
      - -
      - -
+   * - :doc:`r19_mutant_survivors`
+     - 20fe567
+     - bench, coverage, mutants, own proofs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
