@@ -10,7 +10,7 @@ had changed, and row S5 is a case reported against the rate write handshake
 after RTL freeze. Rows C1 to C11 come from a reading of the three-leg vclk
 mux (section Clocks and modes) against the requirements, made before it was
 built, which worked the rate switch, scan entry and exit, power-up and
-vrst_n through it. Rows P1 to P6 are faults that the project's own bench, checks,
+vrst_n through it. Rows P1 to P7 are faults that the project's own bench, checks,
 sign-off runs and reading found. For each row the table gives the failing case, its
 severity, the fix now in *Cowrie-AED specification* (or why there is none)
 and the bench run or check that covers it. Bench runs are named by their
@@ -344,6 +344,19 @@ plusargs.
        locked line, and passes after it.
      - bench run test=replace (rx_valid low 40 words before the SAV of a
        line whose two owned packets lie behind a 20-word packet)
+   * - P7
+     - The clock edge script found the 3G high phase of registers behind
+       clock gate copies at 6.692 ns at ss on the routed layout of release
+       1.1. A gate copy's rise minus fall delay falls steeply with its input
+       slew at ss, and the sharp edges of the level-0 inverters left the
+       gated sinks 40 ps short at ss while they were among the longest at
+       tt and ff.
+     - medium
+     - ECO 1 on the routed layout resizes 19 level-0 inverters to clkinv_8
+       and 12 lightly loaded leaf buffers to larger clkbufs (section Duty
+       cycle), and every phase keeps 6.704 ns or more at each corner.
+     - the project clock edge script on the ECO's layout at ss, tt and ff,
+       make clock-stages
 
 The planned cell count in the limits (76,000) was also questioned as too
 loose, since the size check allows 1.5 times it. It was first kept as twice

@@ -767,15 +767,38 @@ follow:
 The whole path from the ref_clk pin to each sink has 34 ps of distortion to
 share at every corner, in either direction. The mux takes from the high
 phase, and the leaf buffers and port buffers give some of it back, so the
-budget is kept as a sum along each path. The figures are the largest and
-smallest of the traced sinks of the routed layout, in ps of high phase
-(positive lengthens it), from the clock edge script's stage tables on the
-layout of release 1.1 (run record Release 1.1 sign-off), tt with the ss
-extraction:
+budget is kept as a sum along each path. The mux's loss is the same on every
+sink and grows from ff to ss. A gate copy (sdlclkp_4) gives back far less of
+it at ss than at tt or ff, because its rise minus fall delay falls steeply
+with its input slew at ss (doc/clock_cells.txt), so the gated sinks are the
+shortest at ss and the longest at tt and ff. A change at the root moves every
+sink alike and cannot narrow that spread.
+
+ECO 1 on the routed layout of release 1.1 therefore resizes cells where the
+spread arises (change list eco/eco1_vclk_duty/changes.txt, 31 cells):
+
+* 19 level-0 inverters go from clkinv_16 to clkinv_8. The slower edge that
+  they give their loads lengthens the high phase of the sinks below them by
+  11 to 36 ps at ss, 2 to 11 ps at tt and -2 to +6 ps at ff, most on gate
+  copies. Fifteen of them drive mostly gate copies, and four drive free
+  leaves whose clusters reached the low end at ss.
+* 12 lightly loaded leaf buffers grow from clkbuf_8 or clkbuf_4 to clkbuf_16
+  (one to clkbuf_8). At light loads a larger clkbuf delays the falling edge
+  more against the rising one at every corner, which gives their sinks 15 to
+  31 ps at ss, 8 to 16 ps at tt and 6 to 12 ps at ff.
+
+The figures below are the smallest and largest high-phase change of each
+stage over the 6,814 registers and 10 SRAM clock pins on vclk, in ps, from
+``make clock-stages`` (run record *ECO 1, vclk duty cycle*). Base is the
+layout of release 1.1, expected is that layout with the change list's
+resizes timed on its own wires, before placement and routing, and measured is
+the ECO's routed and extracted layout. Each corner is read with its own
+extraction, tt with the kit's nominal wire rules. The port buffers stand
+outside this table, and the clock edge script gives the ports' phases.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 30 14 12 12 12
+   :widths: 16 26 12 12 12 12
 
    * - Stage
      - Cells
@@ -786,42 +809,59 @@ extraction:
    * - Pin
      - board driver, clkbuf_16 at the pin
      - 0 to +10
-     - +5
-     - +5
+     - +6
      - +4
+     - +3
    * - Mux
      - leg NAND2, output NAND2
      - -35 to -15
-     - -29
-     - -21
-     - -16
+     - -31
+     - -22
+     - -17
    * - Inverter levels 3 to 0
-     - clkinv_16, a few clkinv_8, two pairs
+     - clkinv_16, a few clkinv_8, two pairs (19 more clkinv_8 at level 0
+       after the ECO)
      - -30 to +10
-     - -21 to +6
-     - -28 to -4
-     - -26 to -2
+     - -19 to +3 base,
+       -17 to +6 expected,
+       -14 to +5 measured
+     - -23 to -10 base,
+       -23 to -10 expected,
+       -23 to -10 measured
+     - -22 to -9 base,
+       -24 to -9 expected,
+       -24 to -9 measured
    * - Leaf
      - clkbuf_16, clkbuf_8 or clkbuf_4, or sdlclkp_4 gate copy
      - -10 to +50
-     - -7 to +44
-     - +9 to +49
-     - +8 to +43
-   * - Port
-     - clkbuf_16 port buffer and its wire
-     - +15 to +45
-     - +27 to +44
-     - +20 to +29
-     - +18 to +23
+     - -9 to +46 base,
+       -3 to +53 expected,
+       -3 to +56 measured
+     - +9 to +51 base,
+       +9 to +56 expected,
+       +9 to +58 measured
+     - +7 to +45 base,
+       +9 to +50 expected,
+       +9 to +50 measured
    * - Sum at each sink
      -
      - -34 to +34
-     - -42 to +20
-     - -34 to +20
-     - -27 to +17
+     - -42 to +20 base,
+       -27 to +30 expected,
+       -28 to +30 measured
+     - -32 to +19 base,
+       -24 to +22 expected,
+       -24 to +22 measured
+     - -27 to +17 base,
+       -20 to +17 expected,
+       -20 to +18 measured
 
-At ss the registers' high phase reaches 6.692 ns, 8 ps short, on sinks whose
-gate copy takes nothing back from the mux's loss. That miss stays listed.
+The leaf row passes its budget by up to 8 ps, on gate copies below a
+clkinv_8 whose inverter levels give less, and every sum keeps its budget.
+The expected sums lie within 0.6 ps of the measured ones. On the ECO's
+layout every register and SRAM clock pin keeps at least 6.704 ns in either phase at ss, 6.710 ns
+at tt and 6.714 ns at ff, and the ports at least 6.720 ns (section Duty
+cycle of ref_clk in the integration notes).
 
 The 6.7 ns holds in operation and through a rate switch. It does not hold
 across a change of test_mode: each mux closes the legs that test_mode turns
@@ -1200,6 +1240,15 @@ their leaves stay 0.10 ns short of the latest leaf and their own edge within
 I/O registers' leaf buffer, through a clkbuf_16. The script stops when any
 vclk sink lies at another depth.
 
+The tree that ships is this tree after ECO 1 on the routed layout, which
+resizes 31 of its cells for the duty cycle (section Duty cycle): 19 level-0
+inverters from clkinv_16 to clkinv_8, and 12 leaf buffers from clkbuf_8 or
+clkbuf_4 to clkbuf_16 (one to clkbuf_8). The clock tree script itself is
+unchanged, so that make rebuilds the base layout, and the ECO stage applies
+the change list to it. The resized level-0 inverters delay their sinks by 80
+to 135 ps at ss, none of which lies on the latest branch, and the larger leaf
+buffers bring theirs up to 30 ps earlier.
+
 The budget at ss for the latest register:
 
 .. list-table::
@@ -1246,23 +1295,26 @@ The budget at ss for the latest register:
      - clkinv_16, 30% and 50% of the way to their loads
      - 0.80
      - 0.80
-     - 0.78
+     - 0.80
    * - Leaf
      - leaf buffer or sdlclkp_4 gate copy, with their wires
      - 0.50
      - 0.50
-     - 0.41
+     - 0.40
    * - Total with wires, derated by 1.05
      -
      - 2.55
      - 3.32
-     - 2.51 / 3.24
+     - 2.46 / 3.19
 
 The cells up to the root take 1.34 ns in HD, which leaves 2.16 ns for the
-tree. Measured figures are the latest register of the routed layout of
-release 1.1 with extracted parasitics, from the clock edge script's stage
-table in the run record Release 1.1 sign-off (3G / HD where they differ).
-HD meets 3.5 ns at ss with 0.26 ns in hand, and the vclk skew is 0.47 ns.
+tree. Measured figures are the latest register of the layout that ships, the
+routed layout of release 1.1 after ECO 1, with extracted parasitics, from the
+clock edge script's stage table in the run record Release 1.2 sign-off (3G /
+HD where they differ). The ECO resizes none of that register's cells, but
+its level-1 inverter also drives a resized clkinv_8 and switches 24 ps
+sooner. HD meets 3.5 ns at ss with 0.31 ns in hand, and the vclk
+skew is 0.42 ns.
 
 In scan_shift every tree carries scan_clk. Delay cells on the scan_clk input
 of each early tree's scan leg, ahead of its mux, centre the vclk, aclk and

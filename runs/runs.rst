@@ -249,3 +249,15 @@ stage did not produce the figure.
      - -
      - -
      - -
+   * - :doc:`r20_eco1_vclk_duty`
+     - 603746d
+     - ECO 1 on the routed base, sign-off without the record
+     - +0.603
+     - 0.00
+     - +1.561
+     - +3.982
+     - +0.302 (ff +0.083)
+     - -
+     - 0
+     - 30,279
+     - 3216 x 1461
