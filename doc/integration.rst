@@ -10,8 +10,9 @@ and registers are in *Cowrie-AED specification* and *Cowrie-AED interface*.
 Views
 =====
 
-``make handoff`` builds every view from the routed database of the frozen
-outline into ``build/handoff/``. None of them is kept in the repository.
+``make handoff`` builds every view from the layout that ships, the routed
+database of the frozen outline after ECO 1 (``build/eco1/``), into
+``build/handoff/``. None of them is kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -238,9 +239,10 @@ Duty cycle of ref_clk
 In 3G every phase of ref_clk reaches vclk, rx_vclk and tx_vclk, less what the
 block's own clock path takes from it. The vclk tree is built from pairs of
 clock inverters, so that the path stays close to ref_clk's own duty cycle
-(section Duty cycle of the plan). On the routed layout of release 1.1 (run
-record *Release 1.1 sign-off*), ``make own-clock-edges`` reads these
-shortest phases with a 50% ref_clk, in ns:
+(section Duty cycle of the plan). On the layout that ships, the routed layout
+of release 1.1 with ECO 1 (run record *Release 1.2 sign-off*), ``make
+own-clock-edges`` reads these shortest phases with a 50% ref_clk, in ns. Each
+corner is read with its own extraction, tt with the kit's nominal wire rules.
 
 .. list-table::
    :header-rows: 1
@@ -251,28 +253,35 @@ shortest phases with a 50% ref_clk, in ns:
      - tt_025C_1v80
      - ff_n40C_1v95
    * - rx_vclk, high / low
-     - 6.743 / 6.725
-     - 6.727 / 6.740
+     - 6.744 / 6.724
+     - 6.727 / 6.741
      - 6.728 / 6.740
    * - tx_vclk, high / low
-     - 6.736 / 6.732
-     - 6.720 / 6.745
+     - 6.735 / 6.733
+     - 6.722 / 6.746
      - 6.724 / 6.744
    * - SRAM clock pins, high / low
-     - 6.712 / 6.714
-     - 6.713 / 6.734
-     - 6.719 / 6.734
+     - 6.723 / 6.713
+     - 6.721 / 6.734
+     - 6.722 / 6.735
    * - Registers, high / low
-     - 6.692 / 6.714
-     - 6.700 / 6.714
-     - 6.707 / 6.717
+     - 6.706 / 6.704
+     - 6.710 / 6.712
+     - 6.714 / 6.716
+   * - Duty-cycle error of ref_clk at the pin that every sink tolerates
+     - 4 ps (0.03%)
+     - 10 ps (0.07%)
+     - 14 ps (0.10%)
 
-tt is read with the ss and the ff extraction, and the lower figure is
-given. At both ports every phase keeps 6.7 ns at every corner, with at least
-20 ps to spare, so a duty-cycle error of ref_clk up to that much still keeps
-rx_vclk and tx_vclk at 6.7 ns. Inside the block the registers behind some
-clock gate copies see a high phase of 6.692 ns at ss, 8 ps short of the
-6.7 ns, and this miss stays listed in signoff/pending.
+A duty-cycle error of ref_clk shortens every high phase and lengthens every
+low phase by the same amount, or the other way round, so the block tolerates
+the smaller of its shortest high and shortest low phase's margins over
+6.7 ns. At ss that is 4 ps toward a long high phase and 6 ps toward a short
+one, both set by the registers. The ports alone tolerate 24 ps at ss, 22 ps
+at tt and 24 ps at ff. The 34 ps budget is almost spent inside the block, so
+ref_clk must reach the pin with a duty cycle of 50% within these figures,
+which a clock source with its own duty-cycle error will not hold without a
+duty-cycle correction ahead of the block.
 
 The 6.7 ns is measured only by the clock edge script (``make
 own-clock-edges``). Sign-off's pulse-width check passes on this layout, but it
@@ -351,8 +360,8 @@ that the Liberty marks as sequential: every register of a netlist, and in
 the RTL the SRAMs, clock gates and clock-mux cells. It also records the first
 active word after each switch. The test prints each criterion and figure and
 fails if any is missed. ``make own-checks`` runs it on the RTL, and ``make
-signoff`` runs it on the final netlist as well, with its output kept in
-``build/checks/rate_switch_netlist.log``. On the release netlist it took
+signoff`` runs it on the shipped netlist (``build/eco1/final/cowrie_aed.v``)
+as well, with its output kept in ``build/checks/rate_switch_netlist.log``. On the release netlist it took
 146 s (commit 1232754, ``make rate-switch-test
 SWITCH_NETLIST=build/final/cowrie_aed.v`` with 3 simulator threads).
 
@@ -455,17 +464,8 @@ between the release of hresetn and that of vrst_n.
 Open items
 ==========
 
-The block is not signed off. These items stand in ``signoff/pending`` with
-the figures of the release run's layout:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 30 40
-
-   * - Item
-     - Target
-     - Figure
-   * - High phase of vclk in 3G
-     - 6.7 ns at the ports, SRAMs and registers
-     - 6.692 ns at the registers at ss_100C_1v60; 6.700 ns at tt and
-       6.707 ns at ff, and every port, SRAM and low phase, meet it
+No item stands in ``signoff/pending``. The release run of release 1.2 (run
+record *Release 1.2 sign-off*) gave SIGNOFF PASS on the layout that ships,
+and the project's own checks and the rate switch test on its netlist
+passed. The duty-cycle tolerance of ref_clk at the pin (section Duty cycle of
+ref_clk) is a condition on the chip, not an open item of the block.

@@ -261,3 +261,15 @@ stage did not produce the figure.
      - 0
      - 30,279
      - 3216 x 1461
+   * - :doc:`r21_release_1_2_signoff`
+     - e8c71c5
+     - sign-off of ECO 1's layout, SIGNOFF PASS
+     - +0.603
+     - 0.00
+     - +1.561
+     - +3.982
+     - +0.302 (ff +0.083)
+     - -
+     - 0
+     - 30,279
+     - 3216 x 1461

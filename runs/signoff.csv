@@ -17,3 +17,21 @@ cowrie_aed,setup_slack_ns,0.56919
 cowrie_aed,synth_cells,26700
 cowrie_aed,timed_endpoints,61952
 cowrie_aed,wire_length_um,1.81182e+06
+cowrie_aed_eco1,bench_interp_taps,32
+cowrie_aed_eco1,bench_latency_cycles,400
+cowrie_aed_eco1,bench_resample_cycles,512
+cowrie_aed_eco1,bench_video_words_per_cycle,1
+cowrie_aed_eco1,cell_area_um2,405902
+cowrie_aed_eco1,core_area_um2,4.59811e+06
+cowrie_aed_eco1,die_area_um2,4.69721e+06
+cowrie_aed_eco1,excepted_endpoints,2502
+cowrie_aed_eco1,exceptions,21
+cowrie_aed_eco1,hold_slack_ns,0.083293
+cowrie_aed_eco1,max_delays_ns,46
+cowrie_aed_eco1,period_ns,13.468
+cowrie_aed_eco1,power_mw,90.0521
+cowrie_aed_eco1,resample_cycles_per_tap,16
+cowrie_aed_eco1,setup_slack_ns,0.602797
+cowrie_aed_eco1,synth_cells,26700
+cowrie_aed_eco1,timed_endpoints,61952
+cowrie_aed_eco1,wire_length_um,1.81189e+06
