@@ -26,13 +26,12 @@ Sign-off
    all      90 % (at least 85), 27 of 30 caught (2 others proved equivalent, 1 set aside)
    control  85 % (at least 70), 17 of 20 caught (2 others proved equivalent)
    PASS  goals        15 of 15 items passed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   record       18 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS cowrie_aed_eco1: 29 passed; not applicable: lock, rebuilt, levels, faults, record
 
 The lock check had nothing to compare in a clone outside the project's
-folder, as in every release run; ``signoff lock`` in the project passes with
-29 locked files. The frozen figures are cells added 0, removed 0, resized 31,
+folder and was not applicable, as in every release run; ``signoff lock`` in
+the project passes with 29 locked files. The frozen figures are cells added 0, removed 0, resized 31,
 moved 9 and nets routed again 42, within the goals that the change list
 sets.
 

@@ -5,89 +5,31 @@ set layout $::env(CLOCK_LAYOUT)
 set spef $::env(CLOCK_SPEF)
 set changes [expr {[info exists ::env(CLOCK_CHANGES)] ? $::env(CLOCK_CHANGES) : ""}]
 set out_file $::env(CLOCK_OUT)
-set mode func_3g
-set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
-set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+set script_name clock_stages
+source [file join [file dirname [info script]] clock_session.tcl]
 set stages {pin mux level3 level2 level1 level0 leaf}
-
-proc fail {message} {
-  global corner
-  puts "clock_stages: $corner FAIL, $message"
-  exit 1
-}
-
-# Read the layout, this corner's views and its extracted wires
-foreach file [list $layout $spef constraints/$mode.sdc {*}$changes] {
-  if {![file exists $file]} {
-    fail "missing input '$file'"
-  }
-}
-read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
-read_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
-read_lef $::env(VIEWS_DIR)/$sram_master.lef
-read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
-read_liberty $::env(VIEWS_DIR)/${sram_master}_TT_1p8V_25C.lib
-read_def $layout
-read_sdc constraints/$mode.sdc
-set_propagated_clock [all_clocks]
-read_spef $spef
+read_clock_session $corner $layout $spef
 
 # Resize the cells of an ECO's change list on the unchanged wires
 # This gives the change's expected figures before it is placed and routed.
 if {$changes ne ""} {
-  set stream [open $changes]
-  set count 0
-  while {[gets $stream line] >= 0} {
-    set line [string trim [regsub {#.*$} $line ""]]
-    if {$line eq ""} {
-      continue
-    }
-    if {[llength $line] != 4 || [lindex $line 0] ne "resize"} {
-      fail "cannot read '$line' in $changes"
-    }
-    lassign $line verb name old_master new_master
-    set cell [get_cells -quiet $name]
-    if {$cell eq "" || [get_property $cell ref_name] ne "sky130_fd_sc_hd__$old_master"} {
-      fail "$name is not a $old_master"
-    }
-    replace_cell $cell sky130_fd_sc_hd__$new_master
-    incr count
+  set resizes [read_resizes $changes]
+  foreach resize $resizes {
+    lassign $resize name old_master new_master
+    replace_cell [get_cells $name] sky130_fd_sc_hd__$new_master
   }
-  close $stream
-  puts "clock_stages: $count cells resized from $changes"
+  puts "clock_stages: [llength $resizes] cells resized from $changes"
 }
 report_worst_slack -max
 set half_period [expr {[get_property [get_clocks vclk] period] / 2.0}]
-
-# Latest arrival of one edge of vclk at a pin, in either transition
-proc edge_arrival {pin edge {clocks {vclk ref_clk}} {transitions {rise fall}}} {
-  set latest ""
-  foreach transition $transitions {
-    foreach vertex [$pin vertices] {
-      set paths [$vertex path_iterator $transition max]
-      while {[$paths has_next]} {
-        set path [$paths next]
-        if {[regexp {[\^v]max (\S+) ([\^v]) \(clock prop\)} [$path tag] -> name path_edge]
-            && $name in $clocks && $path_edge eq $edge} {
-          set value [expr {[$path arrival] * 1e9}]
-          if {$latest eq "" || $value > $latest} {
-            set latest $value
-          }
-        }
-      }
-      $paths finish
-    }
-  }
-  return $latest
-}
 
 # High-phase change at a pin in ps, against half the period
 proc high_change {pin} {
   global changes_at half_period
   set key [get_full_name $pin]
   if {![info exists changes_at($key)]} {
-    set rise [edge_arrival $pin ^]
-    set fall [edge_arrival $pin v]
+    set rise [edge_arrival $pin ^ {vclk ref_clk} {rise fall}]
+    set fall [edge_arrival $pin v {vclk ref_clk} {rise fall}]
     if {$rise eq "" || $fall eq ""} {
       fail "no vclk edges at $key"
     }
@@ -111,22 +53,7 @@ proc stage_of {cell} {
   return leaf
 }
 
-# Take the registers and the SRAM clock pins on vclk
-# The embedding FIFOs' write ports are on aclk and are left out.
-set sinks {}
-foreach pin [get_pins [all_registers -edge_triggered -clock_pins -clock vclk]] {
-  if {[get_property [get_cells -of_objects $pin] ref_name] ne $sram_master} {
-    lappend sinks $pin
-  }
-}
-foreach cell [get_cells -hierarchical -filter "ref_name==$sram_master"] {
-  foreach name {clk0 clk1} {
-    set pin [get_pins [get_full_name $cell]/$name]
-    if {[edge_arrival $pin ^ vclk rise] ne "" && [edge_arrival $pin v vclk fall] ne ""} {
-      lappend sinks $pin
-    }
-  }
-}
+set sinks [vclk_sinks]
 
 # Walk each sink back to the ref_clk pin
 # A stage's figure is its cell and the wire after it, so that the stages add up to the sink's.
@@ -150,7 +77,7 @@ foreach sink $sinks {
     set input ""
     foreach name {A B CLK} {
       set candidate [get_pins -quiet [get_full_name $cell]/$name]
-      if {$candidate ne "" && [edge_arrival $candidate ^] ne ""} {
+      if {$candidate ne "" && [edge_arrival $candidate ^ {vclk ref_clk} {rise fall}] ne ""} {
         set input $candidate
         break
       }

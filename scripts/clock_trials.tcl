@@ -5,70 +5,12 @@ set layout $::env(CLOCK_LAYOUT)
 set spef $::env(CLOCK_SPEF)
 set changes $::env(CLOCK_CHANGES)
 set out_file $::env(CLOCK_OUT)
-set mode func_3g
-set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
-set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+set script_name clock_trials
+source [file join [file dirname [info script]] clock_session.tcl]
+read_clock_session $corner $layout $spef
+set resizes [read_resizes $changes]
 
-proc fail {message} {
-  global corner
-  puts "clock_trials: $corner FAIL, $message"
-  exit 1
-}
-
-# Read the base layout, this corner's views and its extracted wires
-foreach file [list $layout $spef $changes constraints/$mode.sdc] {
-  if {![file exists $file]} {
-    fail "missing input '$file'"
-  }
-}
-read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
-read_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
-read_lef $::env(VIEWS_DIR)/$sram_master.lef
-read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
-read_liberty $::env(VIEWS_DIR)/${sram_master}_TT_1p8V_25C.lib
-read_def $layout
-read_sdc constraints/$mode.sdc
-set_propagated_clock [all_clocks]
-read_spef $spef
-
-# Read the change list
-set resizes {}
-set stream [open $changes]
-while {[gets $stream line] >= 0} {
-  set line [string trim [regsub {#.*$} $line ""]]
-  if {$line eq ""} {
-    continue
-  }
-  if {[llength $line] != 4 || [lindex $line 0] ne "resize"} {
-    fail "cannot read '$line' in $changes"
-  }
-  lassign $line verb name old_master new_master
-  set cell [get_cells -quiet $name]
-  if {$cell eq "" || [get_property $cell ref_name] ne "sky130_fd_sc_hd__$old_master"} {
-    fail "$name is not a $old_master"
-  }
-  lappend resizes [list $name $old_master $new_master]
-}
-close $stream
-
-# Latest arrival of one edge of vclk at a sink, and the sink's high-phase change in ps
-proc edge_arrival {pin edge transition} {
-  set latest ""
-  foreach vertex [$pin vertices] {
-    set paths [$vertex path_iterator $transition max]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[regexp {[\^v]max vclk ([\^v]) \(clock prop\)} [$path tag] -> path_edge] && $path_edge eq $edge} {
-        set value [expr {[$path arrival] * 1e9}]
-        if {$latest eq "" || $value > $latest} {
-          set latest $value
-        }
-      }
-    }
-    $paths finish
-  }
-  return $latest
-}
+# Each sink's high-phase change and rising-edge arrival, in ps
 proc measure {pins} {
   global half_period
 
@@ -76,8 +18,8 @@ proc measure {pins} {
   report_worst_slack -max
   set figures {}
   foreach pin $pins {
-    set rise [edge_arrival $pin ^ rise]
-    set fall [edge_arrival $pin v fall]
+    set rise [edge_arrival $pin ^ vclk rise]
+    set fall [edge_arrival $pin v vclk fall]
     if {$rise eq "" || $fall eq ""} {
       fail "no vclk edges at [get_full_name $pin]"
     }
