@@ -69,6 +69,63 @@ module record_pair import cowrie_pkg::*; #(
 
 endmodule
 
+// The front end's word timing, as the record proofs assume it
+// The pair count steps by one each cycle from 0 at the EAV and stops at FFFh,
+// and it restarts only on the valid word of an EAV, where alone lock can
+// start. A line is at least 825 cycles long (1650 words, the shortest format),
+// but for the one that reset cuts short. The phase changes only at a restart,
+// and the SAV position only at the end of a whole line, where the front end
+// measures it. Without LINE_LENGTH a line may be of any length.
+module word_timing import cowrie_pkg::*; #(
+  parameter bit LINE_LENGTH = 1'b1
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  dl_word_t    word,
+  input  logic [12:0] sav_index
+);
+
+  logic [11:0] pair_was;
+  logic        phase_was;
+  logic [12:0] sav_index_was;
+  logic        restart;
+  logic        restarted;
+  logic        locked_was;
+  assign restart = word.pair == 12'd0 && pair_was != 12'd0;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_was      <= '0;
+      phase_was     <= 1'b0;
+      sav_index_was <= '0;
+      restarted     <= 1'b0;
+      locked_was    <= 1'b0;
+    end else begin
+      locked_was    <= word.locked;
+      pair_was      <= word.pair;
+      phase_was     <= word.phase;
+      sav_index_was <= sav_index;
+      if (restart) restarted <= 1'b1;
+    end
+  end
+  always_comb begin
+    if (rst_n) begin
+      assume (word.pair == 12'd0 || word.pair == pair_was + 12'd1 || (pair_was == 12'hFFF && word.pair == 12'hFFF));
+      assume (word.pair == 12'd0 || word.phase == phase_was);
+      assume (!restart || word.valid);
+      assume (!(word.locked && !locked_was) || word.pair == 12'd0);
+      if (LINE_LENGTH) begin
+        assume (!restart || !restarted || pair_was >= 12'd824);
+        assume (sav_index == sav_index_was || (restart && restarted && pair_was >= 12'd824));
+      end else begin
+        assume (sav_index == sav_index_was || restart);
+      end
+    end else begin
+      assume (word == '0 && sav_index == '0);
+    end
+  end
+
+endmodule
+
 module record_limit import cowrie_pkg::*; (
   input  logic        clk,
   input  logic        rst_n,
@@ -100,46 +157,7 @@ module record_limit import cowrie_pkg::*; (
   always_comb if (!started) assume (!rst_n);
 
   // Assume the front end's word timing
-  // The pair count steps by one each cycle from 0 at the EAV and stops at FFFh,
-  // and it restarts only on the valid word of an EAV, where alone lock can
-  // start. A line is at least 825
-  // cycles long (1650 words, the shortest format), but for the one that reset
-  // cuts short. The phase changes only at a restart, and the SAV position only
-  // at the end of a whole line, where the front end measures it.
-  logic [11:0] pair_was;
-  logic        phase_was;
-  logic [12:0] sav_index_was;
-  logic        restart;
-  logic        restarted;
-  logic        locked_was;
-  assign restart = word.pair == 12'd0 && pair_was != 12'd0;
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pair_was      <= '0;
-      phase_was     <= 1'b0;
-      sav_index_was <= '0;
-      restarted     <= 1'b0;
-      locked_was    <= 1'b0;
-    end else begin
-      locked_was    <= word.locked;
-      pair_was      <= word.pair;
-      phase_was     <= word.phase;
-      sav_index_was <= sav_index;
-      if (restart) restarted <= 1'b1;
-    end
-  end
-  always_comb begin
-    if (rst_n) begin
-      assume (word.pair == 12'd0 || word.pair == pair_was + 12'd1 || (pair_was == 12'hFFF && word.pair == 12'hFFF));
-      assume (word.pair == 12'd0 || word.phase == phase_was);
-      assume (!restart || word.valid);
-      assume (!(word.locked && !locked_was) || word.pair == 12'd0);
-      assume (!restart || !restarted || pair_was >= 12'd824);
-      assume (sav_index == sav_index_was || (restart && restarted && pair_was >= 12'd824));
-    end else begin
-      assume (word == '0 && sav_index == '0);
-    end
-  end
+  word_timing u_word_timing (.*);
 
   // Assume the merge arms no line between a record and the end of its line's records
   // They end at the summary, at a loss of lock, which lasts until a line start,
