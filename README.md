@@ -27,9 +27,11 @@ the ECO, ran the whole sign-off on the ECO's layout
 (signoff/cowrie_aed_eco1.toml), recorded the base's clock figures as the
 ECO's start, and ran the project's own checks and the rate switch test on
 the ECO's layout and netlist. Later commits change documents, run records
-and runs/signoff.csv, and move the common parts of the two new clock scripts
+and runs/signoff.csv, move the common parts of the two new clock scripts
 into one session script, whose tables and figures come out identical (commit
-c8b39e9). Slack is the worst over the mode's paths at the
+c8b39e9), and state the front end's word timing once for the three record
+proofs, which elaborate to the same cells and checks and give the same proof
+results (commit d6cb9fb). Slack is the worst over the mode's paths at the
 named corner. The SRAMs have a typical timing view only,
 so paths through them are estimates.
 
