@@ -334,13 +334,14 @@ ignore writes.
      - CONFIG
      - RO
      - none
-     - 0x0190_0020
-     - [7:0] INTERP_TAPS (32), [24:16] latency in cycles (400)
+     - 0x0190_0120
+     - [7:0] INTERP_TAPS (32), [15:8] REVISION (1), [24:16] latency in cycles (400)
    * - 0x008
      - CTRL
      - RW
      - hclk
-     - 0x0009_0005
+     - 0x0009_0005 at power-up; after hresetn alone 0x0009_0004 in HD and
+       0x0009_0005 in 3G (RATE keeps the running rate)
      - [0] RATE, [1] EMBED_EN, [2] DEEMBED_EN, [7:4] OWN, [26:16] CTL_LINE
    * - 0x00C
      - STATUS
@@ -457,9 +458,11 @@ CTRL
      - Meaning
    * - 0
      - RATE
-     - 1
+     - see text
      - requested rate, 1 = 3G, 0 = HD. The running rate follows it as
-       described in section `Rate changes`_
+       described in section `Rate changes`_. hresetn alone leaves it at the
+       running rate; at power-up, and when hresetn and vrst_n overlap, it
+       is 1
    * - 1
      - EMBED_EN
      - 0
@@ -515,7 +518,22 @@ STATUS
      - bit g-1: the phase loop of group g is locked
 
 Each bit is a synchronized copy of its source, a few hclk cycles late. Bits
-1 and 4 to 11 read 0 while the vclk domain is in reset.
+1 and 4 to 11 read 0 while the vclk domain is in reset. Bits 0, 2 and 3 are
+not cleared by hresetn. Bit 0 shows a change of the running rate after the
+second or third hclk edge that follows it, at all times, from the first
+access after hresetn's release too. Bit 2 reads 1 from vrst_n's assertion, at
+once, until the second or third hclk edge after the vclk domain leaves reset.
+
+CONFIG
+------
+
+CONFIG is read-only. REVISION (bits 15:8) counts changes of behaviour at the
+ports and registers. Bits 15:8 read 0 in release 1.2 and every earlier
+release, where hresetn sets CTRL.RATE to 1. They read 1 from release 1.3,
+where hresetn alone leaves CTRL.RATE at the running rate (section
+`Rate changes`_), and every later value keeps that rule. Software that serves
+both tests REVISION >= 1. ID and the other CONFIG fields are the same in
+both.
 
 LINE and RESAMPLE
 -----------------
@@ -580,9 +598,61 @@ ref_clk cycles (5 with the planned structure) and gives no vclk, rx_vclk or
 tx_vclk phase under 6.7 ns. The specification, section Rate switch, gives
 its start and end points.
 
-After hresetn alone, CTRL.RATE reads 1 while the running rate is unchanged.
-Read STATUS bit 0 and write it into RATE with your first CTRL write, or that
-write switches the rate.
+hresetn and RATE
+----------------
+
+This part holds for REVISION 1 (section `CONFIG`_). Edges are counted on
+hclk: A1 is the first rising edge that samples hresetn low, and E1 the first
+that samples it high again, so an access whose address phase is at E1 is the
+first after the release. hresetn clears the ref_clk side of the CTRL write
+handshake at once, and releases it through a two-flop ref_clk synchronizer.
+
+STATUS bit 0 shows a change of the running rate after the second or third
+hclk edge that follows it. STATUS bit 2 reads 1 from the assertion of vrst_n,
+at once, until the second or third hclk edge after the vclk domain leaves
+reset. hresetn clears neither.
+
+RATE has no reset value of its own. At each hclk edge from A1 on it is
+loaded, in this order of priority:
+
+1. at A1 to E1, where STATUS bit 2 reads 1 before the edge: 1;
+2. at the edge that ends a CTRL write's data phase: the value written;
+3. while no CTRL write was made since hresetn, where STATUS bit 2 reads 0
+   before the edge: STATUS bit 0, the running rate;
+4. at any other edge it keeps its value.
+
+The ref_clk copy of RATE is not reset. As before, the running rate loads it at
+each write event and follows it while vrst_n is asserted.
+
+What you see:
+
+- hresetn alone never changes the running rate. RATE and STATUS bit 0 read
+  the running rate from the first access after the release, and a
+  read-modify-write of CTRL that keeps RATE starts no switch. A write of the
+  other value switches the rate as before. The one exception is a write
+  event of your own that was taken in the last two hclk cycles before A1
+  (see `When requests meet`_): both then read the new rate from the second
+  access after the release.
+- While STATUS bit 2 reads 1, RATE is not loaded from the running rate
+  (rule 3 waits), because the running rate follows RATE then, and the two
+  following each other could hold a power-up or stale value.
+- At power-up both resets are asserted, so rule 1 sets RATE to 1 and the
+  running rate follows it during vrst_n: the block starts in 3G with
+  RATE = 1. The same holds whenever vrst_n is asserted before E1 and lasts
+  past it, and when hresetn is asserted 4 ref_clk cycles (54 ns) or more
+  before vrst_n's release.
+- vrst_n alone behaves as before: RATE keeps its value, and the running rate
+  follows it during the reset.
+- Close to vrst_n's release, hresetn can leave RATE at 1 while the running
+  rate stays HD (see `When requests meet`_). This happens only while STATUS
+  bit 2 reads 1. After hresetn, software that finds STATUS bit 2 = 1 waits
+  until it reads 0: from the third hclk cycle (60 ns) after the access that
+  read 0, RATE reads the running rate.
+
+With REVISION 0 (release 1.2 and earlier), hresetn sets RATE to 1 while the
+running rate is unchanged, and STATUS bit 0 reads 1 at the first access
+after the release. On such a design write RATE with the value that you want
+to run, never a value read back after hresetn.
 
 
 Embedding after a reset
@@ -687,18 +757,52 @@ When requests meet
        within one hclk and 11 ref_clk cycles (168 ns) of the later of the
        write's data phase and the release, with no phase under 6.7 ns.
    * - hresetn during a rate switch
-     - The switch completes. No write event is made by the reset.
+     - The switch completes. No write event is made by the reset. The
+       running rate changed at the switch's start, so RATE and STATUS bit 0
+       read the new rate from the first access after the release if the
+       switch started two hclk cycles or more before A1, and from the
+       second access otherwise.
    * - hresetn while the write event of a CTRL write is still crossing to
        ref_clk
      - The order is free. The write event is either taken, and its switch
        completes, or lost with the reset, and the running rate stays. It has
        always been taken when hresetn is asserted one hclk and three ref_clk
-       cycles (61 ns) or more after the write's data phase. Either way no
-       phase is short, and STATUS bit 0 shows the running rate.
+       cycles (61 ns) or more after the edge that ends the write's data
+       phase. Either way no phase is short, and RATE and STATUS bit 0 read
+       the running rate from the second access after the release (from the
+       first where the event was taken two hclk cycles or more before A1). A
+       write that keeps RATE starts no switch in either order.
    * - hresetn alone, after any number of CTRL writes
      - No write event, whether the count of CTRL writes since the last
-       hresetn is odd or even. The running rate stays, also where it differs
-       from the reset value of RATE.
+       hresetn is odd or even. The running rate stays, and RATE reads it.
+   * - A CTRL write at an edge where RATE would take a new value of STATUS
+       bit 0 (rule 3)
+     - The write wins: RATE takes the value written, and stops following
+       STATUS bit 0 until the next hresetn. The write event switches the
+       rate if that value differs from the running rate.
+   * - A CTRL write in the first hclk cycle after hresetn (address phase at
+       E1)
+     - Taken. RATE takes the value written at the end of the data phase. Its
+       write event reaches ref_clk once the ref_clk side of the handshake is
+       out of reset, and carries the value written: a write that keeps RATE
+       starts no switch, a write of the other value switches the rate.
+   * - hresetn and vrst_n together, hresetn released first
+     - If vrst_n is asserted before E1 and is still asserted at E1, RATE is
+       1 from the first edge of A1 to E1 that follows vrst_n's assertion, and
+       stays 1 (rule 3 waits while STATUS bit 2 reads 1). The running rate
+       follows it during vrst_n, so the rate is 3G when vrst_n ends. A
+       vrst_n asserted after E1 is a vrst_n after hresetn alone.
+   * - hresetn and vrst_n together, vrst_n released first
+     - RATE is 1 from A1. If hresetn is asserted 4 ref_clk cycles (54 ns) or
+       more before vrst_n's release, the running rate takes 3G before the
+       release has passed its ref_clk synchronizer, and the rate is 3G. If
+       it is asserted later, up to the edge at which STATUS bit 2 falls, the
+       rate is 3G or stays, and RATE reads 1 while STATUS bit 2 reads 1, then
+       the running rate from the third hclk cycle after STATUS bit 2 reads 0.
+   * - vrst_n asserted after hresetn alone (after E1), with no CTRL write
+       between
+     - RATE holds the running rate through vrst_n (rule 3 waits), and the
+       running rate, which follows RATE, stays.
    * - An AHB write to a register of a domain in reset
      - ERROR, and the write has no effect (COUNT_CLEAR while STATUS bit 2
        is 1, DROP_CLEAR while STATUS bit 3 is 1). CTRL and the other hclk

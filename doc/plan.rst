@@ -929,6 +929,42 @@ makes no write event. While vrst_n is asserted the running rate follows the
 synchronized level. At any other time it changes only on a write event, so a
 reset of hclk alone never changes the rate of live video.
 
+The hclk copy of the running rate (STATUS bit 0) is a two-flop synchronizer
+with no reset, so it is right from the first cycle after hresetn. RATE has
+no reset value of its own. At each hclk edge it is loaded, in this order of
+priority (A1 is the first edge that samples hresetn low, E1 the first that
+samples it high again; "vclk domain in reset" is the hclk view of the vclk
+reset behind STATUS bit 2, set at once by vrst_n and cleared two or three hclk
+edges after the vclk domain's release, and not cleared by hresetn):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Condition before the hclk edge
+     - RATE becomes
+   * - A1 to E1, with the vclk domain in reset
+     - 1: power-up, or hresetn together with vrst_n
+   * - the edge that ends a CTRL write's data phase
+     - the value written
+   * - no CTRL write since hresetn, the vclk domain out of reset
+     - STATUS bit 0, the running rate
+   * - otherwise
+     - unchanged
+
+Two new hclk registers serve this: one that is 0 in hresetn and 1 from the
+edge after E1, and one that is 0 from hresetn to the first CTRL write. While
+vrst_n is asserted the running rate follows RATE, so RATE does not follow the
+running rate then: that loop could hold a power-up or stale value. The
+ref_clk copy of RATE has no reset, so the running rate never takes a reset
+value from it: after hresetn alone it carries RATE, which is the running rate,
+and a write event that the reset's asynchronous clear of the toggle side may
+make loads that level, the running rate or a value whose write was in flight.
+hresetn with vrst_n gives 3G through the first row, which the running rate
+follows during vrst_n. CONFIG bits 15:8 (REVISION) read 1 in the design with
+this rule and 0 before it. The interface, sections Rate changes and When
+requests meet, gives the windows around the resets' edges, counted in edges.
+
 A switch starts at the first ref_clk edge at which a write event has brought
 a synchronized RATE that differs from the running rate. It ends at the
 rising edge that completes the first full vclk period at the new rate, at
@@ -1012,13 +1048,16 @@ Each reset alone
        Video passes with its 400-cycle latency, and de-embedding goes on.
        DROPPED reads 0 and DROP_CLEAR answers ERROR.
    * - hresetn
-     - Every hclk register returns to its reset value. CTRL reads
-       0x0009_0005, so embedding stops (EMBED_EN = 0) and the video passes
-       unchanged, and IRQ_STATUS and IRQ_ENABLE clear, so irq falls. The
-       running rate does not change, so CTRL.RATE may disagree with STATUS
-       bit 0 afterwards. Copy STATUS bit 0 into RATE at your first CTRL
-       write, or that write will switch the rate. Counters in vclk and aclk
-       keep their values.
+     - Every hclk register returns to its reset value, except CTRL.RATE and
+       the synchronizers behind STATUS bits 0, 2 and 3, which only their own
+       sources clear. CTRL reads 0x0009_0004 in HD and 0x0009_0005 in 3G,
+       the running rate in bit 0, so embedding
+       stops (EMBED_EN = 0) and the video passes unchanged, and IRQ_STATUS
+       and IRQ_ENABLE clear, so irq falls. The running rate does not change,
+       and RATE and STATUS bit 0 read it from the first access after the
+       release, so a read-modify-write of CTRL starts no switch (interface,
+       section Rate changes, gives the cases where a write event or vrst_n
+       meets the reset). Counters in vclk and aclk keep their values.
 
 Minimum lengths
 ---------------
