@@ -131,7 +131,7 @@ route: cts
 # The change list resizes cells of the routed base layout. Only the resized cells may move,
 # and only their nets are routed again.
 ECO_CHANGES := eco/eco1_vclk_duty/changes.txt
-.PHONY: eco base-gds
+.PHONY: eco base-gds eco1-gds
 eco: route
 	$(STAGE) eco $(ECO_DIR) --salt "$(PNR_VERSION)" $(FLOW_COMMON) --input flow/eco.tcl --input constraints \
 	  --input $(ECO_CHANGES) --input $(ROUTE_DIR)/9_routed.odb --input $(ROUTE_DIR)/$(DESIGN)_ss_100C_1v60.spef \
@@ -144,10 +144,66 @@ eco: route
 	  $(call LAYOUT_ENV,$(ECO_DIR),$(ECO_DIR)/10_eco.odb) $(PNR_RUN) flow/extract.tcl
 	$(call stage_timing,eco,$(ECO_DIR),$(ECO_DIR)/10_eco.odb,FLOW_PARASITICS=spef FLOW_SPEF_DIR=$(ECO_DIR),--input $(ECO_DIR)/$(DESIGN)_ss_100C_1v60.spef)
 
-# The shipped layout is the ECO's
-SHIP_DIR := $(ECO_DIR)
-SHIP_FINAL_DIR := $(ECO_FINAL_DIR)
-SHIP_ODB := $(ECO_DIR)/10_eco.odb
+# Engineering change 2: CTRL.RATE keeps the running rate across hresetn alone
+# The RTL and bench changes are patches that apply to copies of rtl/ and tb/, which a design
+# description of their own names. The copy is synthesized with the flow's script, and the
+# change list (generated from the two netlists and ECO 1's layout, and committed) edits ECO 1's
+# routed database: cells are added, removed and reconnected, the new cells are placed with every
+# other cell locked, and the touched nets are routed again.
+ECO2_PATCH_DIR := eco/eco2_ctrl_rate
+ECO2_PATCHES := $(ECO2_PATCH_DIR)/rtl.patch $(ECO2_PATCH_DIR)/bench.patch
+ECO2_DIR := $(BUILD)/eco2
+ECO2_FINAL_DIR := $(ECO2_DIR)/final
+ECO2_SRC := $(ECO2_DIR)/src
+ECO2_SYNTH_DIR := $(ECO2_DIR)/synth
+ECO2_CHANGES := $(ECO2_PATCH_DIR)/changes.txt
+ECO2_RTL_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO2_SRC)/design.json'))['files']))")
+ECO2_LIBS := $(SC_LIB) $(VIEWS_DIR)/$(SRAM)_TT_1p8V_25C.lib
+.PHONY: eco2-src eco2-synth eco2-changes eco2
+
+eco2-src:
+	$(STAGE) eco2_src $(ECO2_DIR) --input scripts/eco_source.py --input rtl --input tb --input design.json \
+	  $(addprefix --input ,$(ECO2_PATCHES)) --output $(ECO2_SRC)/design.json -- \
+	  $(PYTHON) scripts/eco_source.py --design design.json $(addprefix --patch ,$(ECO2_PATCHES)) --out $(ECO2_SRC)
+
+eco2-synth: eco2-src views
+	$(STAGE) eco2_synth $(ECO2_SYNTH_DIR) --salt "$(SYNTH_VERSION)" --input tools/synth.tcl --input constraints \
+	  --input $(VIEWS_DIR) --input $(ECO2_SRC)/rtl --output $(ECO2_SYNTH_DIR)/$(DESIGN).v -- \
+	  env VIEWS_DIR=$(VIEWS_DIR) $(SYNTH_RUN) $(ECO2_SYNTH_DIR) $(SDC) $(ECO2_RTL_FILES)
+
+# The committed change list must be what its generator gives now.
+eco2-changes: eco2-synth eco synth
+	$(STAGE) eco2_changes $(ECO2_DIR) --input scripts/eco_patch.py --input scripts/eco_netlist.py \
+	  --input scripts/liberty.py --input $(SYNTH_DIR)/$(DESIGN).v --input $(ECO2_SYNTH_DIR)/$(DESIGN).v \
+	  --input $(ECO_FINAL_DIR)/$(DESIGN).v --input $(ECO_FINAL_DIR)/$(DESIGN).def --input $(PLACE_DIR)/scan_chains.rpt \
+	  --output $(ECO2_DIR)/changes.txt -- \
+	  env PYTHONHASHSEED=0 $(PYTHON) scripts/eco_patch.py --frozen $(SYNTH_DIR)/$(DESIGN).v \
+	  --patched $(ECO2_SYNTH_DIR)/$(DESIGN).v --layout $(ECO_FINAL_DIR)/$(DESIGN).v --def $(ECO_FINAL_DIR)/$(DESIGN).def \
+	  --chains $(PLACE_DIR)/scan_chains.rpt $(addprefix --lib ,$(ECO2_LIBS)) \
+	  --title "ECO 2: CTRL.RATE keeps the running rate across hresetn alone, on ECO 1's routed layout" \
+	  --out $(ECO2_DIR)/changes.txt
+	@if cmp -s $(ECO2_DIR)/changes.txt $(ECO2_CHANGES); then echo "eco2-changes: $(ECO2_CHANGES) is up to date"; \
+	else diff $(ECO2_CHANGES) $(ECO2_DIR)/changes.txt | head -20; \
+	  echo "eco2-changes: FAIL, $(ECO2_CHANGES) differs from its generator's output $(ECO2_DIR)/changes.txt"; exit 1; fi
+
+eco2: eco eco2-changes
+	$(STAGE) eco $(ECO2_DIR) --salt "$(PNR_VERSION)" $(FLOW_COMMON) --input flow/eco.tcl --input constraints \
+	  --input $(ECO2_CHANGES) --input $(ECO_DIR)/10_eco.odb --input $(ECO_DIR)/$(DESIGN)_ss_100C_1v60.spef \
+	  --input $(ECO_DIR)/$(DESIGN)_ff_n40C_1v95.spef --input $(PLACE_DIR)/scan_chains.rpt --output $(ECO2_DIR)/10_eco.odb \
+	  --output $(ECO2_FINAL_DIR)/$(DESIGN).def --output $(ECO2_FINAL_DIR)/$(DESIGN).v --output $(ECO2_DIR)/scan_chains.rpt -- \
+	  $(call LAYOUT_ENV,$(ECO2_DIR),$(ECO_DIR)/10_eco.odb) ECO_CHANGES=$(ECO2_CHANGES) FLOW_SPEF_DIR=$(ECO_DIR) \
+	  FINAL_DIR=$(ECO2_FINAL_DIR) SCAN_CHAINS_IN=$(PLACE_DIR)/scan_chains.rpt $(PNR_RUN) flow/eco.tcl
+	$(STAGE) eco_extract $(ECO2_DIR) --salt "$(PNR_VERSION)" $(FLOW_COMMON) --input flow/extract.tcl \
+	  --input $(ECO2_DIR)/10_eco.odb $(foreach corner,$(EXTRACT_CORNERS),--output $(ECO2_DIR)/$(DESIGN)_$(corner).spef) -- \
+	  $(call LAYOUT_ENV,$(ECO2_DIR),$(ECO2_DIR)/10_eco.odb) $(PNR_RUN) flow/extract.tcl
+	$(call stage_timing,eco,$(ECO2_DIR),$(ECO2_DIR)/10_eco.odb,FLOW_PARASITICS=spef FLOW_SPEF_DIR=$(ECO2_DIR),--input $(ECO2_DIR)/$(DESIGN)_ss_100C_1v60.spef)
+
+# The shipped layout is ECO 2's
+SHIP_DIR := $(ECO2_DIR)
+SHIP_FINAL_DIR := $(ECO2_FINAL_DIR)
+SHIP_ODB := $(ECO2_DIR)/10_eco.odb
+SHIP_SRC := $(ECO2_SRC)
+SHIP_CHAINS := $(ECO2_DIR)/scan_chains.rpt
 
 # GDS of a routed layout: $(call gds_stage,NAME,FOLDER)
 GDS_LAYOUTS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(SRAM_DIR)/gds/$(SRAM).gds
@@ -158,8 +214,10 @@ define gds_stage
 	  -rd top=$(DESIGN) -rd lyt=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
 	  -rd lefs="$(PLATFORM_LEFS) $(VIEWS_DIR)/$(SRAM).lef" -rd layouts="$(GDS_LAYOUTS)"
 endef
-gds: eco
+gds: eco2
 	$(call gds_stage,gds,$(SHIP_FINAL_DIR))
+eco1-gds: eco
+	$(call gds_stage,gds,$(ECO_FINAL_DIR))
 base-gds: route
 	$(call gds_stage,gds,$(FINAL_DIR))
 
@@ -201,7 +259,7 @@ handoff: gds
 	ls -l $(HANDOFF_DIR)
 
 # Picture of the routed layout
-routed-image: eco
+routed-image: eco2
 	mkdir -p doc/images
 	env QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(SHIP_FINAL_DIR)/$(DESIGN).def \
 	  LAYOUT_LEFS="$(PLATFORM_LEFS) $(VIEWS_DIR)/$(SRAM).lef" LAYOUT_IMAGE=doc/images/routed.png \
@@ -243,15 +301,18 @@ layout-image: place
 # global placement with its checks, equivalence of that netlist, sign-off's
 # early run on the stitched layout, and the floorplan targets.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-SHIP_NAME := $(DESIGN)_eco1
+SHIP_NAME := $(DESIGN)_eco2
 SHIP_CONFIG := signoff/$(SHIP_NAME).toml
+ECO1_CONFIG := signoff/$(DESIGN)_eco1.toml
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 CI_CORES ?= 8
 .PHONY: ci ci-signoff ci-early
 
-ci-signoff:
+# Bench, coverage and mutants run on the RTL that ships, ECO 2's patched copy.
+ci-signoff: eco2-src
+	signoff validate $(ECO1_CONFIG)
 	signoff validate $(SHIP_CONFIG)
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci -j $(CI_CORES)
+	signoff run $(SHIP_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci -j $(CI_CORES)
 
 ci-early: place-global
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/5_stitched.def --out $(BUILD)/signoff/early
@@ -261,18 +322,22 @@ ci: ci-signoff ci-flow equivalence ci-early check-floorplan
 # Own checks beside sign-off
 include scripts/checks.mk
 
-# Clock figures of the base layout, recorded as the ECO's start
+# Clock figures of an ECO's start layout, recorded beside the ECO's own
 # The base misses the 3G phase, so the verdicts are kept without failing the target, but
-# every session must finish and write its rows.
-ECO_START_DIR := $(CHECK_DIR)/eco1_start
+# every session must finish and write its rows. ECO 2 starts from ECO 1's layout.
+ECO_START_NAME ?= eco2_start
+ECO_START_LAYOUT ?= $(ECO_FINAL_DIR)
+ECO_START_SPEF_DIR ?= $(ECO_DIR)
+ECO_START_DIR := $(CHECK_DIR)/$(ECO_START_NAME)
 .PHONY: eco-start-figures
-eco-start-figures: route
+eco-start-figures: eco
 	@mkdir -p $(ECO_START_DIR)
-	@echo "eco_start: clock figures of $(FINAL_DIR)/$(DESIGN).def in $(ECO_START_DIR)"
+	@echo "eco_start: clock figures of $(ECO_START_LAYOUT)/$(DESIGN).def in $(ECO_START_DIR)"
 	@for target in own-clock-edges own-clock-figures; do \
 	  $(MAKE) --no-print-directory $$target OWN_DIR=$(ECO_START_DIR) \
-	    FINAL_DEF=$(FINAL_DIR)/$(DESIGN).def EDGE_SPEF_DIR=$(ROUTE_DIR) CLOCK_LAYOUT=$(FINAL_DIR)/$(DESIGN).def \
-	    CLOCK_SPEF=$(ROUTE_DIR)/$(DESIGN)_CORNER.spef > $(ECO_START_DIR)/$$target.log 2>&1; \
+	    FINAL_DEF=$(ECO_START_LAYOUT)/$(DESIGN).def EDGE_SPEF_DIR=$(ECO_START_SPEF_DIR) \
+	    CLOCK_LAYOUT=$(ECO_START_LAYOUT)/$(DESIGN).def \
+	    CLOCK_SPEF=$(ECO_START_SPEF_DIR)/$(DESIGN)_CORNER.spef > $(ECO_START_DIR)/$$target.log 2>&1; \
 	  grep -h '^clock_edges: \(PASS\|FAIL\)$$\|^clock_figures: \(PASS\|FAIL\)$$' $(ECO_START_DIR)/$$target.log; \
 	done; \
 	status=0; for table in clock_edges.txt clock_figures.txt; do \
@@ -286,8 +351,13 @@ eco-start-figures: route
 	fi; \
 	if [ $$status -eq 0 ]; then echo "eco_start: recorded"; fi; exit $$status
 
+# Release 1.2, ECO 1's layout, with its own sign-off configuration
+.PHONY: signoff-eco1
+signoff-eco1: eco1-gds
+	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)_eco1
+
 # Whole sign-off
-# Every stage to GDS and the hand-off views, the ECO's sign-off run, the base's clock figures,
+# Every stage to GDS and the hand-off views, the ECO's sign-off run, its start's clock figures,
 # the high phase by stage, the project's own checks and the rate switch test on the shipped
 # netlist. All run even if
 # one fails. The recipe calls make, so make -n runs it too, sign-off included.
@@ -301,7 +371,8 @@ signoff: gds handoff
 	signoff run $(SHIP_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(SHIP_NAME) || status=1; \
 	$(MAKE) --no-print-directory eco-start-figures || status=1; \
 	$(MAKE) --no-print-directory clock-stages || status=1; \
-	$(MAKE) --no-print-directory own-checks NETLIST=$(SHIP_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory eco2-changes || status=1; \
+	$(MAKE) --no-print-directory own-checks NETLIST=$(SHIP_NETLIST) SCAN_CHAINS=$(SHIP_CHAINS) || status=1; \
 	mkdir -p $(OWN_DIR); \
 	echo "rate_switch: testing $(SHIP_NETLIST), output in $(SWITCH_LOG)"; \
 	$(MAKE) --no-print-directory rate-switch-test SWITCH_NETLIST=$(SHIP_NETLIST) > $(SWITCH_LOG) 2>&1; \

@@ -5,6 +5,12 @@ include tools/fourstate.mk
 OWN_CHECKS := own-scan-shift own-reset-fourstate own-random-start own-arst-in-frame own-clock-figures own-clock-edges \
   own-utilization own-ir-drop handoff-checks rate-switch-test own-counter-saturation own-mutant-proofs
 OWN_DIR ?= $(CHECK_DIR)
+
+# The RTL and bench that ship: ECO 2's patched copies and the design description that names them
+CHECK_SRC ?= $(SHIP_SRC)
+CHECK_DESIGN := $(CHECK_SRC)/design.json
+CHECK_TB := $(CHECK_SRC)/tb
+CHECK_RTL_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(CHECK_DESIGN)'))['files']))")
 SRAM_LEF := $(VIEWS_DIR)/$(SRAM).lef
 CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
@@ -27,13 +33,13 @@ own-scan-shift:
 	$(PYTHON) scripts/scan_shift_sim.py --netlist $(NETLIST) --chains $(SCAN_CHAINS) --work $(OWN_DIR)/scan_shift
 
 # Four-state reset simulation of the RTL
-FOURSTATE_RTL_DIR ?= rtl
+FOURSTATE_RTL_DIR ?= $(CHECK_SRC)/rtl
 FOURSTATE_LOG := $(OWN_DIR)/reset_fourstate.log
-own-reset-fourstate:
+own-reset-fourstate: eco2-src
 	@mkdir -p $(OWN_DIR)
 	@echo "reset_fourstate: simulating $(FOURSTATE_RTL_DIR) from an unknown state, log in $(FOURSTATE_LOG)"
-	@$(call fourstate_sim,reset_fourstate_tb,$(CELL_MODELS) $(patsubst rtl/%,$(FOURSTATE_RTL_DIR)/%,$(RTL_FILES)) \
-	  tb/reset_fourstate_tb.sv,$(FOURSTATE_LOG)); status=$$?; \
+	@$(call fourstate_sim,reset_fourstate_tb,$(CELL_MODELS) $(patsubst $(CHECK_SRC)/rtl/%,$(FOURSTATE_RTL_DIR)/%,$(CHECK_RTL_FILES)) \
+	  $(CHECK_TB)/reset_fourstate_tb.sv,$(FOURSTATE_LOG)); status=$$?; \
 	grep '^reset_fourstate' $(FOURSTATE_LOG); \
 	if [ $$status -ne 0 ] || ! grep -q '^reset_fourstate: PASS' $(FOURSTATE_LOG); then \
 	  echo "reset_fourstate: FAIL (exit $$status)"; exit 1; fi
@@ -42,7 +48,7 @@ own-reset-fourstate:
 # A run passes when it prints BENCH PASS and no BENCH FAIL and the simulator exits 0.
 define bench_run
 	log=$(4); echo "$(5): run $(2), seed $(3), log in $$log"; \
-	$(1) +incdir+tb $(CELL_MODELS) $(RTL_FILES) tb/cowrie_aed_tb.sv +test=$(2) +seed=$(3) > $$log 2>&1; \
+	$(1) +incdir+$(CHECK_TB) $(CELL_MODELS) $(CHECK_RTL_FILES) $(CHECK_TB)/cowrie_aed_tb.sv +test=$(2) +seed=$(3) > $$log 2>&1; \
 	exit_status=$$?; grep '^ERROR' $$log | head -5; \
 	if [ $$exit_status -eq 0 ] && grep -q '^BENCH PASS$$' $$log && ! grep -q 'BENCH FAIL' $$log; then \
 	  echo "$(5): $(2) seed $(3) PASS"; else echo "$(5): $(2) seed $(3) FAIL (exit $$exit_status)"; status=1; fi
@@ -52,7 +58,7 @@ endef
 RANDOM_START_RUNS := resets reset_min rate_switch scan_power workload
 RANDOM_START_SEEDS := 1 2
 RANDOM_START_DIR := $(OWN_DIR)/random_start
-own-random-start:
+own-random-start: eco2-src
 	@mkdir -p $(RANDOM_START_DIR)
 	@status=0; for run in $(RANDOM_START_RUNS); do for seed in $(RANDOM_START_SEEDS); do \
 	  $(call bench_run,$(call bench_sim_random,$$seed),$$run,$$seed,$(RANDOM_START_DIR)/$${run}_$$seed.log,random_start); \
@@ -62,7 +68,7 @@ own-random-start:
 # arst_n in each aclk cycle of a TDM frame, in 3G and in HD
 # Sign-off's bench takes twelve runs and 40 s in all, and each of these simulates 27 ms, so they run here.
 ARST_IN_FRAME_RUNS := arst_in_frame arst_in_frame_hd
-own-arst-in-frame:
+own-arst-in-frame: eco2-src
 	@mkdir -p $(OWN_DIR)
 	@status=0; for run in $(ARST_IN_FRAME_RUNS); do \
 	  $(call bench_run,$(BENCH_SIM),$$run,1,$(OWN_DIR)/$$run.log,arst_in_frame); \
@@ -74,8 +80,8 @@ own-arst-in-frame:
 # The top-level bench would need a second of video for that many packets, so this runs
 # in the simulator and in Verilator, as sign-off's bench does.
 SATURATION_DIR := $(OWN_DIR)/counter_saturation
-SATURATION_FILES := rtl/cowrie_pkg.sv rtl/synchronizer.sv rtl/ahb_registers.sv tb/counter_saturation_tb.sv
-own-counter-saturation:
+SATURATION_FILES := $(addprefix $(CHECK_SRC)/,rtl/cowrie_pkg.sv rtl/synchronizer.sv rtl/ahb_registers.sv tb/counter_saturation_tb.sv)
+own-counter-saturation: eco2-src
 	@mkdir -p $(SATURATION_DIR)
 	@echo "counter_saturation: simulator and Verilator, logs in $(SATURATION_DIR)"
 	@status=0; \
@@ -254,8 +260,8 @@ handoff-liberty:
 # the command line, with a monitor on the ports and on every register and macro clock pin.
 # The own checks run it on the RTL, and make signoff runs it on the final netlist as well.
 RATE_SWITCH_NETLIST = $(SWITCH_NETLIST)
-rate-switch-test:
-	$(PYTHON) scripts/rate_switch_test.py --design design.json $(addprefix --netlist ,$(RATE_SWITCH_NETLIST)) \
+rate-switch-test: eco2-src
+	$(PYTHON) scripts/rate_switch_test.py --design $(CHECK_DESIGN) $(addprefix --netlist ,$(RATE_SWITCH_NETLIST)) \
 	  --models $(CELL_MODELS) $(addprefix --lib ,$(SC_LIB) $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib) \
-	  --monitor tb/rate_switch_monitor.sv --simulator "$(if $(RATE_SWITCH_NETLIST),$(BENCH_SIM_NETLIST),$(BENCH_SIM))" \
+	  --monitor $(CHECK_TB)/rate_switch_monitor.sv --simulator "$(if $(RATE_SWITCH_NETLIST),$(BENCH_SIM_NETLIST),$(BENCH_SIM))" \
 	  --work $(OWN_DIR)/rate_switch$(if $(RATE_SWITCH_NETLIST),_netlist)

@@ -1,5 +1,6 @@
 # Cowrie-AED sign-off settings shared by the base layout and its ECOs
-design = "design.json"
+# Each configuration names its own design description: ECO 2 ships patched copies of the RTL
+# and bench.
 patience = 3
 
 [[mode]]
