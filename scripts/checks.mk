@@ -3,7 +3,8 @@
 include tools/fourstate.mk
 
 OWN_CHECKS := own-scan-shift own-reset-fourstate own-random-start own-arst-in-frame own-clock-figures own-clock-edges \
-  own-utilization own-ir-drop handoff-checks rate-switch-test own-counter-saturation own-mutant-proofs
+  own-utilization own-ir-drop handoff-checks rate-switch-test own-counter-saturation own-mutant-proofs \
+  own-rate-after-hresetn
 OWN_DIR ?= $(CHECK_DIR)
 
 # The RTL and bench that ship: ECO 2's patched copies and the design description that names them
@@ -55,7 +56,7 @@ define bench_run
 endef
 
 # Bench runs that reset the design, each from random two-state start values
-RANDOM_START_RUNS := resets reset_min rate_switch scan_power workload
+RANDOM_START_RUNS := resets reset_min rate_switch scan_power workload rate_after_hresetn rate_reset_meet
 RANDOM_START_SEEDS := 1 2
 RANDOM_START_DIR := $(OWN_DIR)/random_start
 own-random-start: eco2-src
@@ -75,6 +76,16 @@ own-arst-in-frame: eco2-src
 	  grep '\] arst_n in 512' $(OWN_DIR)/$$run.log; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "arst_in_frame: FAIL"; exit 1; fi; echo "arst_in_frame: PASS"
+
+# The rate after hresetn, each run alone
+# Sign-off's bench takes twelve runs at most, so its resets run goes on into both of these.
+RATE_HRESETN_RUNS := rate_after_hresetn rate_reset_meet
+own-rate-after-hresetn: eco2-src
+	@mkdir -p $(OWN_DIR)
+	@status=0; for run in $(RATE_HRESETN_RUNS); do \
+	  $(call bench_run,$(BENCH_SIM),$$run,1,$(OWN_DIR)/$$run.log,rate_after_hresetn); \
+	done; \
+	if [ $$status -ne 0 ]; then echo "rate_after_hresetn: FAIL"; exit 1; fi; echo "rate_after_hresetn: PASS"
 
 # Event counters past 65,535 events, in a unit bench of the register block
 # The top-level bench would need a second of video for that many packets, so this runs
