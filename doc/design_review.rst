@@ -11,7 +11,13 @@ after RTL freeze. Rows C1 to C11 come from a reading of the three-leg vclk
 mux (section Clocks and modes) against the requirements, made before it was
 built, which worked the rate switch, scan entry and exit, power-up and
 vrst_n through it. Rows P1 to P7 are faults that the project's own bench, checks,
-sign-off runs and reading found. For each row the table gives the failing case, its
+sign-off runs and reading found. Rows E1 to E7 come from a reading of the
+sections changed for release 1.3 (CTRL.RATE across hresetn alone: the
+interface's Rate changes and When requests meet, the registers CTRL, STATUS
+and CONFIG, and the specification's Rate switch and Resets) against the
+requirements, by a reader who had no part in them, before the RTL patch was
+written. Its cases were counted by hand on the first text of the change;
+the fixes below are in the text and the patch that ship. For each row the table gives the failing case, its
 severity, the fix now in *Cowrie-AED specification* (or why there is none)
 and the bench run or check that covers it. Bench runs are named by their
 plusargs.
@@ -357,6 +363,92 @@ plusargs.
        cycle), and every phase keeps 6.704 ns or more at each corner.
      - the project clock edge script on the ECO's layout at ss, tt and ff,
        make clock-stages
+   * - E1
+     - Overlap of hresetn and vrst_n was not defined. Counted on the first
+       text: vrst_n asserted 14 ns into a two-cycle hresetn in HD ended in HD
+       with RATE = 0, where the text promised 3G; hresetn asserted 23 ns after
+       vrst_n's release switched HD video to 3G with no write, because the
+       ref_clk copy of RATE was reset to 1 while the vclk reset was still
+       seen in ref_clk. Two rows of the table covered the same instants with
+       opposite outcomes.
+     - high
+     - The ref_clk copy of RATE has no reset, so hresetn never sets the
+       running rate on its own. Overlap is judged on hclk edges A1 to E1:
+       where STATUS bit 2 (set at once by vrst_n) reads 1, RATE becomes 1,
+       and the running rate follows it during vrst_n. The table gives the
+       windows in counted edges, and the rows no longer overlap.
+     - bench run test=rate_reset_meet (overlaps from HD in both orders:
+       hresetn asserted from 598 ns before to 10 ns after vrst_n's release,
+       vrst_n from before hresetn to 4 ns before E1), also inside sign-off's
+       test=resets
+   * - E2
+     - vrst_n asserted 19 ns after the release of hresetn alone took the
+       running rate to 3G for about three ref_clk cycles, from the reset
+       value of the ref_clk copy of RATE, with a possible 6.7 ns phase on the
+       forwarded clocks in HD.
+     - high
+     - Same fix as E1: the copy is never reset, so it carries RATE, which
+       holds the running rate after hresetn alone. The exception in the
+       table is gone.
+     - bench run test=rate_reset_meet (vrst_n 21 to 60 ns and 1 us after the
+       release of hresetn alone in HD: no 3G period allowed, RATE and STATUS
+       bit 0 read HD during and after vrst_n)
+   * - E3
+     - The text did not say whether hresetn clears the synchronizer behind
+       STATUS bit 2. Reset to 1 it would let hresetn alone in HD set RATE to
+       1 for two accesses; reset to 0 it would leave the power-up rate to a
+       loop through an unreset register.
+     - high
+     - The text states that bits 0, 2 and 3 of STATUS are cleared only by
+       their own sources, bit 2 at once by vrst_n, and that rule 1 reads bit
+       2 before each edge.
+     - bench runs test=rate_after_hresetn (CTRL and STATUS read in the first
+       cycle after hresetn alone in HD, then a read-modify-write with no
+       switch) and test=rate_reset_meet (power-up with each reset released
+       first)
+   * - E4
+     - The time bounds for a write event in flight at hresetn ("fourth
+       edge", "four cycles", "always meets") did not follow from the text,
+       and disagreed by one edge; the structure of the ref_clk clear was not
+       stated.
+     - medium
+     - The text states that hresetn clears the ref_clk side at once and
+       releases it through a two-flop synchronizer, counts every bound in
+       hclk edges from A1 and E1, and gives the outcome as the first or the
+       second access after the release.
+     - bench run test=rate_reset_meet (hresetn 0 to 7 hclk cycles after a
+       write of the other rate, CTRL or STATUS read first; writes that keep
+       RATE 0 to 3 cycles before hresetn)
+   * - E5
+     - An asynchronous clear of the ref_clk copy of RATE could load 3G into
+       the unreset running-rate register when a keep-HD write event was
+       taken at the instant of hresetn, an outcome the table did not list.
+     - medium
+     - The copy has no reset, so a write event that the clear's skew might
+       make loads RATE's level, which is the running rate or the value of
+       the write in flight, both listed outcomes. The residual, a running
+       rate that could go metastable when hresetn meets the edge that takes
+       a write of the other value, is the same as in release 1.2 and is
+       listed in the integration notes.
+     - reading; sign-off crossings check on the ECO's layout
+   * - E6
+     - Statements a software or verification engineer could not use: STATUS
+       bit 0's latency, "once STATUS bit 2 has fallen" against "within four
+       cycles", CTRL's value after hresetn given as one number, times counted
+       from unnamed edges.
+     - low
+     - Latency given as the second or third hclk edge; one rule for software
+       (wait for STATUS bit 2 = 0, then 60 ns); CTRL given as 0x0009_0004 in
+       HD and 0x0009_0005 in 3G; bounds counted from A1 and E1.
+     - bench run test=rate_reset_meet (a read in every hclk cycle after the
+       release, checked against the rule for STATUS bit 2)
+   * - E7
+     - REVISION was only in a paragraph, with no access type, no statement
+       that bits 15:8 read 0 before, and no rule for later values.
+     - low
+     - CONFIG's table gives REVISION (read-only, 1); bits 15:8 read 0 in
+       every earlier release; every value of 1 or more keeps the rule.
+     - bench: the exact CONFIG check (0x0190_0120) in every run's bring-up
 
 The planned cell count in the limits (76,000) was also questioned as too
 loose, since the size check allows 1.5 times it. It was first kept as twice

@@ -315,9 +315,35 @@ running rate. To switch:
 
 A write that leaves RATE unchanged does not disturb the clocks. A second
 write during a switch takes effect at once, and the switch ends within 8
-ref_clk cycles of that write. After hresetn alone CTRL.RATE reads 1 while the
-running rate is unchanged, so copy STATUS bit 0 into RATE at your first CTRL
-write.
+ref_clk cycles of that write. After hresetn alone CTRL.RATE reads the running
+rate, so a read-modify-write of CTRL switches nothing (REVISION 1, below).
+
+
+Changes for software in release 1.3
+===================================
+
+Release 1.3 changes one behaviour at the registers. In release 1.2 and
+earlier, hresetn set CTRL.RATE to 1 while the running rate stayed, so the
+first read-modify-write of CTRL after a host reboot (to set EMBED_EN, say)
+switched HD video to 3G, and STATUS bit 0 read 1 at the first access after
+the release too. From release 1.3, hresetn alone leaves RATE at the running
+rate, and both RATE and STATUS bit 0 read it from the first access after the
+release. The interface, section Rate changes, gives the rule and the windows
+around vrst_n.
+
+Tell the two apart by CONFIG bits 15:8, REVISION: 0 in release 1.2 and every
+earlier release, 1 from release 1.3 (CONFIG reads 0x0190_0120 in place of
+0x0190_0020). ID is the same. Software that serves both:
+
+* With REVISION 0, write RATE with the rate that you want to run, as
+  before, never with a value read back after hresetn.
+* With REVISION 1 or more, a read-modify-write of CTRL keeps the running
+  rate. If STATUS bit 2 reads 1 after hresetn (the vclk domain was in reset
+  near the host reset), wait until it reads 0: from 60 ns after that read,
+  RATE reads the running rate.
+
+Nothing else changes at the ports: the same pins, timing and views, and the
+same power-up state (3G, CTRL = 0x0009_0005).
 
 
 Models and constraints by chip mode
@@ -412,6 +438,16 @@ ref_clk cycles and 4 aclk cycles. hresetn must be released in step with hclk,
 as AHB-Lite specifies, and held for at least 2 hclk cycles. The reasons and
 what each reset does alone are in the specification, section Resets.
 
+hresetn clears the ref_clk side of the CTRL write handshake asynchronously.
+If it is asserted within the ref_clk setup window of the edge that takes the
+write event of a CTRL write of the other rate, the running-rate register
+can go metastable at that edge; it settles to the old or the new rate, the
+two outcomes that the interface lists, but its fan-out into the vclk mux is
+not protected against the metastable cycle. Release 1.2 has the same
+exposure. A write that keeps RATE has none, since both inputs of that
+register then carry the same level. Keep a host reset 61 ns or more away
+from a CTRL write that changes RATE.
+
 If you simulate the block from a random start state with a reset held low
 from time zero, drive that reset high at time zero and low in the same time
 step, after every always block has started (a nonblocking assignment in an
@@ -454,8 +490,9 @@ test_mode to 0, keep ref_clk, aclk and hclk running, and then:
 3. Release vrst_n and arst_n, each after its minimum length.
 
 vrst_n must be released after hresetn was asserted. While vrst_n is asserted
-the running rate follows CTRL.RATE, and only hresetn returns RATE to 1, so a
-vrst_n released first keeps the rate that the shift left. After these resets
+the running rate follows CTRL.RATE, and only hresetn with the vclk domain in
+reset returns RATE to 1, so a vrst_n released first keeps the rate that the
+shift left. After these resets
 CTRL reads 0x0009_0005, STATUS bit 0 reads 1, and vclk, rx_vclk and tx_vclk
 run at 74.25 MHz (3G). To start at the HD rate instead, write CTRL.RATE = 0
 between the release of hresetn and that of vrst_n.
