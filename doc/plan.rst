@@ -1439,8 +1439,11 @@ Every functional register is a scan flip-flop, except the clock muxes'
 enables and the divider. There are eight chains, on scan_in[7:0] and
 scan_out[7:0]. No chain crosses a clock domain, and none ends on the first
 stage of a synchronizer. The chains are split among vclk, aclk and hclk by
-register count after synthesis (not yet measured) and stitched by location
-after the first global placement. In scan_shift every clock root takes
+register count after synthesis and stitched by location after the first
+global placement: six vclk chains of 1,134 to 1,136 flops, one aclk chain of
+344 and one hclk chain of 266. ECO 2 adds two hclk flops to the hclk chain
+(268), next to the nearest flop of that chain; its two new ref_clk flops stay
+off the chains with the other ref_clk registers of the clock roots. In scan_shift every clock root takes
 scan_clk, clock gates are opened by scan_en, and the SRAMs' chip selects are
 held inactive. The project's shift simulation passes a pattern through every
 chain.

@@ -273,3 +273,15 @@ stage did not produce the figure.
      - 0
      - 30,279
      - 3216 x 1461
+   * - :doc:`r22_eco2_ctrl_rate`
+     - fa85f57
+     - ECO 2 on ECO 1's layout, sign-off groups run with --only
+     - +0.603
+     - 0.00
+     - +1.596
+     - +3.980
+     - +0.317 (ff +0.083)
+     - -
+     - 0
+     - 30,284
+     - 3216 x 1461
