@@ -35,3 +35,20 @@ cowrie_aed_eco1,setup_slack_ns,0.602797
 cowrie_aed_eco1,synth_cells,26700
 cowrie_aed_eco1,timed_endpoints,61952
 cowrie_aed_eco1,wire_length_um,1.81189e+06
+cowrie_aed_eco2,bench_interp_taps,32
+cowrie_aed_eco2,bench_latency_cycles,400
+cowrie_aed_eco2,bench_resample_cycles,512
+cowrie_aed_eco2,bench_video_words_per_cycle,1
+cowrie_aed_eco2,cell_area_um2,405971
+cowrie_aed_eco2,core_area_um2,4.59811e+06
+cowrie_aed_eco2,die_area_um2,4.69721e+06
+cowrie_aed_eco2,excepted_endpoints,2502
+cowrie_aed_eco2,exceptions,21
+cowrie_aed_eco2,hold_slack_ns,0.083162
+cowrie_aed_eco2,max_delays_ns,46
+cowrie_aed_eco2,period_ns,13.468
+cowrie_aed_eco2,power_mw,90.0616
+cowrie_aed_eco2,setup_slack_ns,0.602799
+cowrie_aed_eco2,synth_cells,26760
+cowrie_aed_eco2,timed_endpoints,61953
+cowrie_aed_eco2,wire_length_um,1.81295e+06
