@@ -48,6 +48,7 @@ cowrie_aed_eco2,hold_slack_ns,0.083162
 cowrie_aed_eco2,max_delays_ns,46
 cowrie_aed_eco2,period_ns,13.468
 cowrie_aed_eco2,power_mw,90.0616
+cowrie_aed_eco2,resample_cycles_per_tap,16
 cowrie_aed_eco2,setup_slack_ns,0.602799
 cowrie_aed_eco2,synth_cells,26760
 cowrie_aed_eco2,timed_endpoints,61953
