@@ -285,3 +285,15 @@ stage did not produce the figure.
      - 0
      - 30,284
      - 3216 x 1461
+   * - :doc:`r23_release_1_3_signoff`
+     - 43fb198
+     - release run of ECO 2's layout, not finished at landing (25 checks passed by then)
+     - +0.603
+     - 0.00
+     - +1.596
+     - +3.980
+     - +0.317 (ff +0.083)
+     - -
+     - 0
+     - 30,284
+     - 3216 x 1461

@@ -17,61 +17,130 @@ are in [doc/interface.rst](doc/interface.rst), the review table is
 
 ## Targets and results
 
-Release 1.2. The layout that ships is the routed layout of release 1.1 (the
-base, rebuilt unchanged by make) after ECO 1, which resizes 31 cells of the
-vclk tree for the 3G duty cycle (eco/eco1_vclk_duty/changes.txt,
-runs/r20_eco1_vclk_duty.rst). Figures come from the release run
-(runs/r21_release_1_2_signoff.rst): one `make signoff SIGNOFF_FLAGS=--record`
-from a clean checkout of commit e8c71c5, which rebuilt the base, applied
-the ECO, ran the whole sign-off on the ECO's layout
-(signoff/cowrie_aed_eco1.toml), recorded the base's clock figures as the
-ECO's start, and ran the project's own checks and the rate switch test on
-the ECO's layout and netlist. Later commits change documents, run records
-and runs/signoff.csv, move the common parts of the two new clock scripts
-into one session script, whose tables and figures come out identical (commit
-c8b39e9), and state the front end's word timing once for the three record
-proofs, which elaborate to the same cells and checks and give the same proof
-results (commit d6cb9fb). Slack is the worst over the mode's paths at the
-named corner. The SRAMs have a typical timing view only,
-so paths through them are estimates.
+Release 1.3. The layout that ships is ECO 2 on ECO 1's routed layout, which
+is the base of release 1.1 after ECO 1 (31 vclk tree cells resized for the 3G
+duty cycle, eco/eco1_vclk_duty, runs/r20_eco1_vclk_duty.rst). make rebuilds
+the base and ECO 1 with the same DEF checksums as release 1.2. ECO 2 makes
+CTRL.RATE and STATUS bit 0 keep the running rate across hresetn alone and
+adds CONFIG.REVISION = 1 (eco/eco2_ctrl_rate: the RTL and bench patches and
+the change list; runs/r22_eco2_ctrl_rate.rst). The release run
+(runs/r23_release_1_3_signoff.rst) is one `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of commit 43fb198
+(fast-forwarded while it ran to 106d2b4, which adds only the last recorded
+figure). It rebuilt the base, ECO 1 and ECO 2 (the same final DEFs as the
+runs below) and had not finished when this commit was made. The figures
+below come from the checks that it had passed by then, from runs of sign-off
+with --only on the same layout (whose figures were recorded, commits 43fb198
+and 106d2b4; r22), and from the project's own checks run on that layout in
+the project at commit 106d2b4 (r23). Slack is the worst over the mode's
+paths at the named corner. The SRAMs have a typical timing view only, so paths through
+them are estimates.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup and recovery at ss_100C_1v60, func_3g / func_hd / scan_shift | >= 0 | +0.603 / +1.561 / +3.982 ns | sign-off r21 |
-| Hold and removal at ss, all modes | >= 0 | +0.302 ns (worst, removal in func_3g and func_hd) | sign-off r21 |
-| Hold and removal at ff_n40C_1v95, all modes | >= 0 | +0.083 ns (worst, hold in scan_shift) | sign-off r21 |
-| Setup and hold uncertainty | 3% of each period, 50 ps | in every SDC; sign-off's sdc check passes | sign-off r21 |
-| Insertion, ref_clk pin to every vclk sink | <= 3.5 ns | func_3g 2.453 / 1.406 / 0.967 ns; func_hd 3.182 / 1.759 / 1.186 ns (ss / tt / ff) | own clock figures r21 |
-| vclk skew, each mode | <= 0.6 ns | 0.424 ns ss, 0.257 tt, 0.180 ff; scan_clk over the three trees in scan_shift the same | own clock figures r21 |
-| High and low phase of vclk, rx_vclk, tx_vclk | >= 6.7 ns | the clock edge script alone measures it (sign-off's pulse-width check takes each cell's Liberty minimum). 3G at the registers 6.706 / 6.704 ns (high / low) at ss, 6.710 / 6.712 at tt, 6.714 / 6.716 at ff; SRAM clock pins 6.713 ns and more, rx_vclk and tx_vclk 6.722 ns and more, every HD phase over 13 ns. Each corner is read with its own extraction, tt with the kit's nominal wire rules | own clock edges r21 |
-| Rate switch under traffic | no pulse < 6.7 ns, settled in 8 ref_clk cycles, latency 400 again | on the RTL and on the shipped netlist: shortest phase 6.734 ns at the ports and at all 7,919 register, clock gate and SRAM clock pins of the netlist, the two switches under traffic settled 2.3 and 4.9 ref_clk cycles after their start, latency 400 again 13.5 and 6.7 ns after their end; gate-level runs of the whole bench pass on both netlists | rate switch test r21, sign-off gatesim r21 |
-| Latency port to port, every run and format | exactly 400 | 400 in all 12 runs | sign-off bench r21 |
-| Each reset from a random start and in each cycle of a transfer | tested | the bench runs resets, reset_min, rate_switch, scan_power and workload from 2 random starts each, arst_n in each aclk cycle of a TDM frame at both rates (arst_in_frame, arst_in_frame_hd) and through a line's packet issue (reset_min), all passing | own checks r21, sign-off bench r21 |
-| Static IR drop per rail, SRAMs at 5 mW | <= 3% | 0.40% (7.27 mV) | sign-off r21 |
-| Video words per cycle (workload) | >= 1.0 | 1.0000 | sign-off bench r21 |
-| INTERP_TAPS | 8 to 32 | 32 (CONFIG reads 0x0190_0020) | sign-off bench r21 |
-| Resample cycles per 48 kHz period | <= 773, <= 16 a tap | 512, 16 a tap | sign-off bench r21 |
-| Cells | planned 31,000 placed at INTERP_TAPS = 32 (limit 62,000); the requirements' estimate of 38,000 is not reached by the function | 26,700 synthesized, 30,279 placed | sign-off r21 |
-| Outline | 2.2:1, frozen at RTL freeze | die 3215.86 x 1460.64 um (4,697,214 um2); 45.17% at the first placement; standard-cell area at the end 405,902 um2, 106 um2 under the base's | sign-off r21, own utilization r21 |
-| DRC, LVS, antennas | clean | DRC passes (3 of 3 items), LVS 10 of 10, antenna check passes | sign-off r21 |
-| Coverage | 90% of lines and branches | 99.5% lines, 98.1% branches | sign-off r21 |
-| Mutants | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), 85% (17 of 20); of the eight survivors of release 1.1, two are now caught by the bench, one by a unit bench that sign-off does not run, three are shown equivalent by proofs under stated input assumptions, survivor 5 by a proof and a reading of the RTL, and survivor 31 has half a proof (runs/r19_mutant_survivors.rst) | sign-off r21 |
-| ECO 1 frozen figures | cells added and removed 0, resized 31, moved 31 and nets routed again 62 at most | 0, 0, 31, 9 and 42; ports, pins, pin order, outline and logic unchanged from the base | sign-off frozen and goals r21 |
-| Hand-off views | GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC per mode | every view passes its check, from the ECO's layout; the constraints give sign-off's slack within 0.7 ps in all 12 mode, corner and check pairs, and the models are within 50 ps of the flat port slacks | own hand-off checks r21 |
-| Power (workload, typical corner) | not a limit | 90.1 mW, 52.0 of it in the SRAMs | sign-off r21 |
+| Setup and recovery at ss_100C_1v60, func_3g / func_hd / scan_shift | >= 0 | +0.603 / +1.596 / +3.980 ns | sign-off r22, r23 |
+| Hold and removal at ss, all modes | >= 0 | +0.317 ns (worst, in func_3g and func_hd) | sign-off r22, r23 |
+| Hold and removal at ff_n40C_1v95, all modes | >= 0 | +0.083 ns (worst, hold in scan_shift) | sign-off r22, r23 |
+| Setup and hold uncertainty | 3% of each period, 50 ps | in every SDC; sign-off's sdc check passes | sign-off r22, r23 |
+| Insertion, ref_clk pin to every vclk sink | <= 3.5 ns | func_3g 2.453 / 1.406 / 0.967 ns; func_hd 3.182 / 1.758 / 1.186 ns (ss / tt / ff), as in release 1.2 | own clock figures r23 |
+| vclk skew, each mode | <= 0.6 ns | 0.424 ns ss, 0.257 tt, 0.180 ff; scan_clk over the three trees in scan_shift the same | own clock figures r23 |
+| High and low phase of vclk, rx_vclk, tx_vclk | >= 6.7 ns | the clock edge script alone measures it (sign-off's pulse-width check takes each cell's Liberty minimum). 3G at the registers 6.706 / 6.704 ns (high / low) at ss, 6.710 / 6.712 at tt, 6.714 / 6.716 at ff; SRAM clock pins 6.713 ns and more, rx_vclk and tx_vclk 6.722 ns and more, every HD phase over 13 ns, the same as release 1.2 (ECO 2 leaves the vclk tree alone). Each corner is read with its own extraction, tt with the kit's nominal wire rules | own clock edges r23 |
+| Rate switch under traffic | no pulse < 6.7 ns, settled in 8 ref_clk cycles, latency 400 again | on the RTL and on the shipped netlist: shortest phase 6.734 ns at the ports and at all 7,921 register, clock gate and SRAM clock pins of the netlist (7,919 in release 1.2, and the two new hclk flops), the two switches under traffic settled 2.3 and 4.9 ref_clk cycles after their start, latency 400 again 13.5 and 6.7 ns after their end; gate-level runs of the whole bench passed on both netlists in a run of sign-off with --only before the release | rate switch test r23, sign-off gatesim r23 |
+| CTRL.RATE across hresetn alone | RATE and STATUS bit 0 read the running rate from the first access; a read-modify-write starts no switch (interface, section Rate changes) | rate_after_hresetn and rate_reset_meet pass on the RTL that ships and fail on the released RTL; sign-off's resets run carries both | sign-off bench r23, own checks r23, r22 |
+| Latency port to port, every run and format | exactly 400 | 400 in all 12 runs | sign-off bench r23 |
+| Each reset from a random start and in each cycle of a transfer | tested | the bench runs resets, reset_min, rate_switch, scan_power, workload, rate_after_hresetn and rate_reset_meet from 2 random starts each, arst_n in each aclk cycle of a TDM frame at both rates (arst_in_frame, arst_in_frame_hd) and through a line's packet issue (reset_min), all passing | own checks r23, sign-off bench r23 |
+| Static IR drop per rail, SRAMs at 5 mW | <= 3% | 0.40% (7.27 mV) | sign-off r22, r23 |
+| Video words per cycle (workload) | >= 1.0 | 1.0000 | sign-off bench r23 |
+| INTERP_TAPS | 8 to 32 | 32 (CONFIG reads 0x0190_0120: REVISION 1) | sign-off bench r23 |
+| Resample cycles per 48 kHz period | <= 773, <= 16 a tap | 512, 16 a tap | sign-off bench r23 |
+| Cells | planned 31,000 placed at INTERP_TAPS = 32 (limit 62,000); the requirements' estimate of 38,000 is not reached by the function | 26,760 synthesized (ECO 2's patched RTL), 30,284 placed | sign-off r22, r23 |
+| Outline | 2.2:1, frozen at RTL freeze | die 3215.86 x 1460.64 um (4,697,214 um2); 45.17% at the first placement; standard-cell area at the end 405,970 um2 | sign-off r22, r23 |
+| DRC, LVS, antennas | clean | DRC passes (3 of 3 items), LVS 10 of 10, antenna check passes | sign-off r22, r23 |
+| Coverage | 90% of lines and branches | passes (3 of 3 items); 11 points left uncovered, none in ECO 2's new logic | sign-off r22, r23 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), 80% (16 of 20); survivors 5, 13, 31, 96, 102 and 105 as in release 1.2 (runs/r19_mutant_survivors.rst), and 110, the ref_clk synchronizer of the write toggle inverted, which ECO 2 made invisible within the specification (runs/r23_release_1_3_signoff.rst) | sign-off r22, r23 |
+| ECO 2 frozen figures | from the change list: 16 removed, 21 added, none resized or moved, nets routed again at most 166 | 21 added, 16 removed, 0 resized, 0 moved, 98 nets routed again (83 touched by the list, 15 neighbours); ports, pins, pin order, outline, placement and clock trees unchanged but for the listed cells | sign-off frozen r22, r23; goals r22 |
+| Hand-off views | GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC per mode | every view passes its check, from ECO 2's layout; the constraints give sign-off's slack within 0.7 ps in all 12 mode, corner and check pairs | own hand-off checks r23 |
+| Power (workload, typical corner) | not a limit | 90.06 mW, 52.0 of it in the SRAMs | sign-off r22, r23 |
 
 ## Status
 
-Sign-off's verdict on the release run is SIGNOFF PASS on the layout that
-ships, with 29 checks passing, and the project's own checks and the rate
-switch test on the shipped netlist pass, so `make signoff` ends without a
-failure. The design is signed off at the specification's targets, and
-signoff/pending holds no row.
+Not signed off yet. ECO 2's layout has passed every check of sign-off,
+but not in one run: when this commit was made the release run had passed
+25 checks (design, size, structure, crossings, placement, antenna, equiv,
+parasitics, electrical, corners, slack, frozen, grid, exceptions, clocks,
+constrained, sdc, macros, bench, coverage, rtl, routing, lvs, mutants, drc)
+and was still running power, ir, gatesim, faults, goals and the record
+check. Runs with --only on the same layout passed power, ir, gatesim and
+goals (run record *ECO 2, CTRL.RATE across hresetn alone*); the fault check
+has not finished in any run, and the planted fault was seen to fail the two
+runs of the rate after hresetn in the simulator instead. Only SIGNOFF PASS
+is signed off, so the design is signed off when the release run gives it.
+signoff/pending holds no row. The own checks that the release run had not
+reached passed in the project on the same layout: the clock edges and
+figures at ss, tt and ff, the hand-off checks, the rate switch test on the
+netlist, the scan shift simulation and the IR drop script; the four-state
+reset simulation, the random starts (now with the two new runs) and
+arst_in_frame passed in an earlier clean run of commit 7f29a7f, whose
+sources differ from 106d2b4's only in runs/, stopped before its end.
 
-The margins of the 3G duty cycle are thin: the registers keep 4 ps over
-6.7 ns at ss (6.704 ns low phase), so ref_clk must reach the pin within
-4 ps of a 50% duty cycle at ss, 10 ps at tt and 14 ps at ff (integration
-notes, section Duty cycle of ref_clk).
+The margins of the 3G duty cycle stay thin, as in release 1.2: the registers
+keep a few ps over 6.7 ns at ss, so ref_clk must reach the pin within that
+of a 50% duty cycle (integration notes, section Duty cycle of ref_clk).
+
+Closed in release 1.3
+- CTRL.RATE across hresetn alone. After a host reset alone, RATE and STATUS
+  bit 0 read the running rate from the first access after the release, so a
+  read-modify-write of CTRL (to set EMBED_EN) no longer switches a live HD
+  stream to 3G. Power-up and hresetn together with vrst_n still give 3G with
+  RATE = 1. CONFIG bits 15:8 (REVISION) read 1, 0 in every earlier release
+  (doc/interface.rst, sections Rate changes, When requests meet and CONFIG;
+  doc/integration.rst, section Changes for software in release 1.3).
+- The change's text was read against the requirements by a reader who had no
+  part in it, before the RTL patch; its seven findings are review rows E1 to
+  E7, each with its fix and the bench run that covers it.
+- ECO 2 on ECO 1's routed layout (runs/r22_eco2_ctrl_rate.rst). The RTL and
+  bench changes are patches in eco/eco2_ctrl_rate that make applies to
+  copies (`make eco2-src`), whose design description sign-off, CI and the own
+  checks read. The change list is generated from the synthesized netlists of
+  the frozen and patched RTL and ECO 1's layout (scripts/eco_patch.py, `make
+  eco2-changes`, which fails if the committed list differs from it): 16 cells
+  removed, 21 added, 7 of them flops. The two new hclk flops are scan flops
+  on an hclk leaf of 12 flops and stitched into the hclk chain (268 flops);
+  the two new ref_clk flops stay off the chains with the other ref_clk
+  registers. flow/eco.tcl now adds, removes and connects cells with every
+  other cell locked, and repairs antennas after rerouting. A sign-off fault
+  puts the released RATE behaviour back into the RTL copy and must fail the
+  bench. `make signoff-eco1` still signs off release 1.2.
+- The scheduler mutant that does not count issued packets (release 1.2's
+  open note) was run against the whole bench: all twelve runs of sign-off's
+  bench passed with it and arst_in_frame and arst_in_frame_hd killed it.
+  reset_min now also pulses arst_n 60 to 90 vclk cycles after a line start,
+  where the mutant adds a fifth packet or a headless one, and kills it.
+
+Open and noticed
+- The release run did not finish before this commit; its verdict, the fault
+  check and the own checks after sign-off are still to be seen in it
+  (runs/r23_release_1_3_signoff.rst says how far it got).
+- Mutant survivor 110, new with ECO 2: the ref_clk synchronizer of the CTRL
+  write toggle inverted makes a write event when hresetn's release reaches
+  ref_clk, which now loads the running rate and changes nothing. It shows
+  only in windows where the interface lets the outcome be either rate, or
+  with clocks faster than specified; no bench run within the specification
+  tells it apart, and there is no proof.
+- Of the bench's new checks that pass on both RTLs, one (the new rate at the
+  first access after a hresetn that meets a switch, where the text allows
+  the old one in a window) was not made to fail by its writer's scratch
+  change, since the patched RTL never uses the allowance.
+- The windows around the resets' edges were run at the bench's offsets, at
+  one ref_clk phase against hclk, on the RTL only; a write event that meets
+  hresetn can leave the running rate metastable, as in release 1.2
+  (integration notes, section Resets).
+- The bench now takes about 45 minutes to build in Verilator, against about
+  18 before the new runs; sign-off's bench check took 2,721 s in the release
+  run, and CI grows by about as much.
+- sign-off's frozen check counts 98 nets routed again, 15 of them
+  neighbours that the router moved; the goal allows one neighbour for each of
+  the 83 nets that the change list touches.
 
 Closed in release 1.2
 - 3G high phase of vclk: 6.692 ns at ss in release 1.1, now 6.704 ns or
@@ -126,14 +195,15 @@ layout keeps. Three RTL changes followed, each for a reported reason: the
 three-leg vclk mux (the insertion delay in the clock figures), the HANC
 accounting's record count (review row P6, a failing bench run), and the
 withdrawal of a line's packets at arst_n (the failing run arst_in_frame).
-Since release 1.1 rtl/ is locked, and release 1.2 changes no RTL: the base
-layout is rebuilt as it was, and later changes are ECOs on it, each with its
-change list in eco/.
+Since release 1.1 rtl/ is locked. Release 1.2 changed no RTL; release 1.3
+changes it only through ECO 2's patch, applied to a copy: the base layout and
+ECO 1 are rebuilt as they were, and later changes are ECOs on them, each with
+its change list in eco/.
 
 ## Hand-off views
 
-`make handoff` builds the views from the layout that ships, the ECO's
-routed database (build/eco1/), into build/handoff/: the merged GDS, the abstract LEF, a Liberty model for each
+`make handoff` builds the views from the layout that ships, ECO 2's
+routed database (build/eco2/), into build/handoff/: the merged GDS, the abstract LEF, a Liberty model for each
 mode (func_3g, func_hd, scan_shift) at ss_100C_1v60 and ff_n40C_1v95, the
 netlist, SPEF at both corners and a self-contained SDC for each mode. None is
 kept in the repository. `make handoff-checks` checks each view against the
@@ -149,24 +219,29 @@ chip mode and what each one leaves out.
 .ci/run
 ```
 
-It runs `make ci`: `signoff validate` on the ECO's configuration, sign-off's
-lock, design, bench, coverage and mutants checks, the
-flow through global placement with its checks (no unconstrained endpoint, no
-constraint that matches nothing, legal macros, every supply pin connected),
-the equivalence check of that netlist against the RTL, sign-off's early run
-on the stitched layout, and the floorplan and scan targets. `make signoff`
-rebuilds the base layout, applies ECO 1 (`make eco`), builds the GDS and runs
-the whole sign-off on the ECO's layout with signoff/cowrie_aed_eco1.toml,
-records the base's clock figures as the ECO's start
+It runs `make ci`: `signoff validate` on both ECO configurations, sign-off's
+lock, design, bench, coverage and mutants checks on the RTL and bench that
+ship (ECO 2's patched copies, `make eco2-src`), the flow through global
+placement with its checks (no unconstrained endpoint, no constraint that
+matches nothing, legal macros, every supply pin connected), the equivalence
+check of that netlist against the frozen RTL, sign-off's early run on the
+stitched layout, and the floorplan and scan targets. `make signoff` rebuilds
+the base layout, applies ECO 1 (`make eco`) and ECO 2 (`make eco2`, after
+checking the committed change list against its generator), builds the GDS
+and runs the whole sign-off on ECO 2's layout with
+signoff/cowrie_aed_eco2.toml, records ECO 1's clock figures as ECO 2's start
 (`make eco-start-figures`), tabulates the high phase by stage
-(`make clock-stages`), and runs the project's own
-checks (`make own-checks`), which include the hand-off views' checks
-(`make handoff-checks`) and the rate switch test (`make rate-switch-test`,
-on the RTL or on `SWITCH_NETLIST=path`). The views and their checks are
-described in [doc/integration.rst](doc/integration.rst). `make signoff` then
-runs the rate switch test on the shipped netlist. CI passed on a clean clone
-of the release commit e8c71c5 with an empty HOME (26 minutes, beside the
-release run), and on commit d075297 (26 minutes).
+(`make clock-stages`), and runs the project's own checks (`make own-checks`),
+which include the hand-off views' checks (`make handoff-checks`), the two
+runs of the rate after hresetn alone (`make own-rate-after-hresetn`) and the
+rate switch test (`make rate-switch-test`, on the RTL or on
+`SWITCH_NETLIST=path`). The views and their checks are described in
+[doc/integration.rst](doc/integration.rst). `make signoff` then runs the rate
+switch test on the shipped netlist. `make signoff-eco1` builds release 1.2's
+layout and signs it off with signoff/cowrie_aed_eco1.toml. CI was not run by hand on release 1.3's commits. The checks that CI runs
+with sign-off (design, bench, coverage and mutants on the RTL that ships)
+passed in the release run, and the flow, equivalence and floorplan
+targets that CI runs are those of release 1.2, unchanged.
 
 ## Tools
 
@@ -185,10 +260,10 @@ release run), and on commit d075297 (26 minutes).
 | rtl/ | SystemVerilog, one module per file, top `cowrie_aed` |
 | tb/ | the top-level bench, the four-state reset harness and the counter saturation bench |
 | model/ | Python reference model; `model/make_cases.py` writes tests/cases/ |
-| tests/ | the model's cases, and tests/formal/ with the mutant equivalence proofs |
+| tests/ | the model's cases, tests/formal/ with the mutant equivalence proofs, and tests/faults/ with sign-off's planted fault |
 | constraints/ | one SDC per mode: func_3g, func_hd, scan_shift |
 | flow/ | one Tcl script per layout stage |
 | scripts/ | stage runner, checks and GDS merge |
-| eco/ | one folder per ECO with its change list; `eco1_vclk_duty` ships |
-| signoff/ | sign-off configurations of the base and of ECO 1, their shared settings, locked limits and open items |
+| eco/ | one folder per ECO with its change list, and ECO 2's RTL and bench patches; `eco2_ctrl_rate` ships |
+| signoff/ | sign-off configurations of the base, ECO 1 and ECO 2, their shared settings, locked limits and open items |
 | runs/ | the run table and a record of each run that decided something |
