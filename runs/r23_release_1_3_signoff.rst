@@ -18,10 +18,10 @@ release run was going, its clone was fast-forwarded from 43fb198 to 106d2b4,
 which differs only in runs/signoff.csv; no stage of the build reads that file,
 and sign-off's record check reads it at the end of the run.
 
-When this record was written (18:26) the run had passed the checks below
-and was still running power, ir, gatesim, faults, goals and the record
-check, after which it runs the own checks. Its verdict is not in this
-record.
+When this record was written (18:50) the run had passed every check that it
+runs but the fault check, which was building the bench on the faulted copy
+(about 45 minutes), and the record check, which comes last; after them it
+runs the own checks. Its verdict is not in this record.
 
 Sign-off lines of the release run
 ---------------------------------
@@ -55,6 +55,11 @@ Sign-off lines of the release run
    PASS  lvs          10 of 10 items passed, 3058 s
    PASS  mutants      2 of 2 items passed, 3602 s
    PASS  drc          3 of 3 items passed, 3778 s
+   PASS  gatesim      24 of 24 items passed, 5283 s
+   PASS  power        5 of 5 items passed, 5294 s
+   PASS  ir           2 of 2 items passed, 5379 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        16 of 16 items passed, 0 s
 
 Own checks on ECO 2's layout
 ----------------------------
@@ -116,8 +121,8 @@ when its record check passes within 2%):
      - +0.083
 
 Power on the workload at tt is 90.06 mW and the static drop 0.404% on VPWR
-(7.27 mV). The mutant run on the RTL that ships (sign-off's mutants check, in
-a run with --only before the release) caught 27 of 30 in the whole draw (90%,
+(7.27 mV). Sign-off's mutants check on the RTL that ships (in the release run,
+and the same in a run with --only before it) caught 27 of 30 in the whole draw (90%,
 bar 85%) and 16 of 20 in control logic (80%, bar 70%). Its survivors are
 release 1.2's six (5, 13, 31, 96, 102, 105; run record *Mutant survivors*) and
 one new one, 110: the first stage of the ref_clk synchronizer of the CTRL

@@ -287,7 +287,7 @@ stage did not produce the figure.
      - 3216 x 1461
    * - :doc:`r23_release_1_3_signoff`
      - 43fb198
-     - release run of ECO 2's layout, not finished at landing (25 checks passed by then)
+     - release run of ECO 2's layout, not finished at landing (29 checks passed, faults and record still running)
      - +0.603
      - 0.00
      - +1.596

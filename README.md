@@ -38,10 +38,10 @@ them are estimates.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup and recovery at ss_100C_1v60, func_3g / func_hd / scan_shift | >= 0 | +0.603 / +1.596 / +3.980 ns | sign-off r22, r23 |
-| Hold and removal at ss, all modes | >= 0 | +0.317 ns (worst, in func_3g and func_hd) | sign-off r22, r23 |
-| Hold and removal at ff_n40C_1v95, all modes | >= 0 | +0.083 ns (worst, hold in scan_shift) | sign-off r22, r23 |
-| Setup and hold uncertainty | 3% of each period, 50 ps | in every SDC; sign-off's sdc check passes | sign-off r22, r23 |
+| Setup and recovery at ss_100C_1v60, func_3g / func_hd / scan_shift | >= 0 | +0.603 / +1.596 / +3.980 ns | sign-off r23 |
+| Hold and removal at ss, all modes | >= 0 | +0.317 ns (worst, in func_3g and func_hd) | sign-off r23 |
+| Hold and removal at ff_n40C_1v95, all modes | >= 0 | +0.083 ns (worst, hold in scan_shift) | sign-off r23 |
+| Setup and hold uncertainty | 3% of each period, 50 ps | in every SDC; sign-off's sdc check passes | sign-off r23 |
 | Insertion, ref_clk pin to every vclk sink | <= 3.5 ns | func_3g 2.453 / 1.406 / 0.967 ns; func_hd 3.182 / 1.758 / 1.186 ns (ss / tt / ff), as in release 1.2 | own clock figures r23 |
 | vclk skew, each mode | <= 0.6 ns | 0.424 ns ss, 0.257 tt, 0.180 ff; scan_clk over the three trees in scan_shift the same | own clock figures r23 |
 | High and low phase of vclk, rx_vclk, tx_vclk | >= 6.7 ns | the clock edge script alone measures it (sign-off's pulse-width check takes each cell's Liberty minimum). 3G at the registers 6.706 / 6.704 ns (high / low) at ss, 6.710 / 6.712 at tt, 6.714 / 6.716 at ff; SRAM clock pins 6.713 ns and more, rx_vclk and tx_vclk 6.722 ns and more, every HD phase over 13 ns, the same as release 1.2 (ECO 2 leaves the vclk tree alone). Each corner is read with its own extraction, tt with the kit's nominal wire rules | own clock edges r23 |
@@ -49,33 +49,31 @@ them are estimates.
 | CTRL.RATE across hresetn alone | RATE and STATUS bit 0 read the running rate from the first access; a read-modify-write starts no switch (interface, section Rate changes) | rate_after_hresetn and rate_reset_meet pass on the RTL that ships and fail on the released RTL; sign-off's resets run carries both | sign-off bench r23, own checks r23, r22 |
 | Latency port to port, every run and format | exactly 400 | 400 in all 12 runs | sign-off bench r23 |
 | Each reset from a random start and in each cycle of a transfer | tested | the bench runs resets, reset_min, rate_switch, scan_power, workload, rate_after_hresetn and rate_reset_meet from 2 random starts each, arst_n in each aclk cycle of a TDM frame at both rates (arst_in_frame, arst_in_frame_hd) and through a line's packet issue (reset_min), all passing | own checks r23, sign-off bench r23 |
-| Static IR drop per rail, SRAMs at 5 mW | <= 3% | 0.40% (7.27 mV) | sign-off r22, r23 |
+| Static IR drop per rail, SRAMs at 5 mW | <= 3% | 0.40% (7.27 mV) | sign-off r23 |
 | Video words per cycle (workload) | >= 1.0 | 1.0000 | sign-off bench r23 |
 | INTERP_TAPS | 8 to 32 | 32 (CONFIG reads 0x0190_0120: REVISION 1) | sign-off bench r23 |
 | Resample cycles per 48 kHz period | <= 773, <= 16 a tap | 512, 16 a tap | sign-off bench r23 |
-| Cells | planned 31,000 placed at INTERP_TAPS = 32 (limit 62,000); the requirements' estimate of 38,000 is not reached by the function | 26,760 synthesized (ECO 2's patched RTL), 30,284 placed | sign-off r22, r23 |
-| Outline | 2.2:1, frozen at RTL freeze | die 3215.86 x 1460.64 um (4,697,214 um2); 45.17% at the first placement; standard-cell area at the end 405,970 um2 | sign-off r22, r23 |
-| DRC, LVS, antennas | clean | DRC passes (3 of 3 items), LVS 10 of 10, antenna check passes | sign-off r22, r23 |
-| Coverage | 90% of lines and branches | passes (3 of 3 items); 11 points left uncovered, none in ECO 2's new logic | sign-off r22, r23 |
-| Mutants | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), 80% (16 of 20); survivors 5, 13, 31, 96, 102 and 105 as in release 1.2 (runs/r19_mutant_survivors.rst), and 110, the ref_clk synchronizer of the write toggle inverted, which ECO 2 made invisible within the specification (runs/r23_release_1_3_signoff.rst) | sign-off r22, r23 |
-| ECO 2 frozen figures | from the change list: 16 removed, 21 added, none resized or moved, nets routed again at most 166 | 21 added, 16 removed, 0 resized, 0 moved, 98 nets routed again (83 touched by the list, 15 neighbours); ports, pins, pin order, outline, placement and clock trees unchanged but for the listed cells | sign-off frozen r22, r23; goals r22 |
+| Cells | planned 31,000 placed at INTERP_TAPS = 32 (limit 62,000); the requirements' estimate of 38,000 is not reached by the function | 26,760 synthesized (ECO 2's patched RTL), 30,284 placed | sign-off r23 |
+| Outline | 2.2:1, frozen at RTL freeze | die 3215.86 x 1460.64 um (4,697,214 um2); 45.17% at the first placement; standard-cell area at the end 405,970 um2 | sign-off r23 |
+| DRC, LVS, antennas | clean | DRC passes (3 of 3 items), LVS 10 of 10, antenna check passes | sign-off r23 |
+| Coverage | 90% of lines and branches | passes (3 of 3 items); 11 points left uncovered, none in ECO 2's new logic | sign-off r23 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), 80% (16 of 20); survivors 5, 13, 31, 96, 102 and 105 as in release 1.2 (runs/r19_mutant_survivors.rst), and 110, the ref_clk synchronizer of the write toggle inverted, which ECO 2 made invisible within the specification (runs/r23_release_1_3_signoff.rst) | sign-off r23 |
+| ECO 2 frozen figures | from the change list: 16 removed, 21 added, none resized or moved, nets routed again at most 166 | 21 added, 16 removed, 0 resized, 0 moved, 98 nets routed again (83 touched by the list, 15 neighbours); ports, pins, pin order, outline, placement and clock trees unchanged but for the listed cells | sign-off frozen and goals r23 |
 | Hand-off views | GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC per mode | every view passes its check, from ECO 2's layout; the constraints give sign-off's slack within 0.7 ps in all 12 mode, corner and check pairs | own hand-off checks r23 |
-| Power (workload, typical corner) | not a limit | 90.06 mW, 52.0 of it in the SRAMs | sign-off r22, r23 |
+| Power (workload, typical corner) | not a limit | 90.06 mW, 52.0 of it in the SRAMs | sign-off r23 |
 
 ## Status
 
 Not signed off yet. ECO 2's layout has passed every check of sign-off,
-but not in one run: when this commit was made the release run had passed
-25 checks (design, size, structure, crossings, placement, antenna, equiv,
+but not yet in one run: when this commit was made the release run had passed
+29 checks (design, size, structure, crossings, placement, antenna, equiv,
 parasitics, electrical, corners, slack, frozen, grid, exceptions, clocks,
-constrained, sdc, macros, bench, coverage, rtl, routing, lvs, mutants, drc)
-and was still running power, ir, gatesim, faults, goals and the record
-check. Runs with --only on the same layout passed power, ir, gatesim and
-goals (run record *ECO 2, CTRL.RATE across hresetn alone*); the fault check
-has not finished in any run, and the planted fault was seen to fail the two
-runs of the rate after hresetn in the simulator instead. Only SIGNOFF PASS
-is signed off, so the design is signed off when the release run gives it.
-signoff/pending holds no row. The own checks that the release run had not
+constrained, sdc, macros, bench, coverage, rtl, routing, lvs, mutants, drc,
+gatesim, power, ir, goals; levels, lock and rebuilt not applicable) and was
+still running the fault check and then the record check. The fault check has
+not finished in any run; the planted fault was seen to fail the two runs of
+the rate after hresetn in the simulator instead. Only SIGNOFF PASS is signed
+off, so the design is signed off when the release run gives it. signoff/pending holds no row. The own checks that the release run had not
 reached passed in the project on the same layout: the clock edges and
 figures at ss, tt and ff, the hand-off checks, the rate switch test on the
 netlist, the scan shift simulation and the IR drop script; the four-state
