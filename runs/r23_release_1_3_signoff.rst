@@ -29,7 +29,6 @@ Sign-off lines of the release run
 .. code-block:: text
 
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design       14 of 14 items passed, 2 s
    PASS  size         2 of 2 items passed, 7 s
    PASS  structure    7 of 7 items passed, 27 s
@@ -60,6 +59,10 @@ Sign-off lines of the release run
    PASS  ir           2 of 2 items passed, 5379 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        16 of 16 items passed, 0 s
+
+The lock check had nothing to compare in a clone outside the project's
+folder and was not applicable (its line is left out above), as in every
+release run.
 
 Own checks on ECO 2's layout
 ----------------------------
