@@ -214,7 +214,6 @@ def main():
                     continue
             return net
 
-    lines = []
     new_cells = {}
     new_nets = set()
     connections = []
@@ -389,18 +388,11 @@ def main():
     attached = defaultdict(set)
     for inst, pin, net in connections:
         attached[inst].add(net)
-    for inst, pin, net, key in endpoint_lines:
-        if inst in new_cells:
-            continue
     net_pins = defaultdict(list)
     for inst, pin, net in connections:
         net_pins[net].append(inst)
     for inst, pin, net, key in endpoint_lines:
         net_pins[net].append(inst)
-    for name, (master, pins) in layout.insts.items():
-        for pin, net in pins.items():
-            if net in net_pins or net in {n for n in attached}:
-                pass
     layout_net_insts = defaultdict(list)
     for name, (master, pins) in layout.insts.items():
         for pin, net in pins.items():
@@ -427,10 +419,6 @@ def main():
                 for other in net_pins.get(net, []):
                     if other != inst and other in position:
                         points_xy.append(position[other])
-            if inst in [flops[b][0] for b in flops]:
-                base = en.register_base(inst)
-                for other_inst, pin, net, key in endpoint_lines:
-                    pass
             if points_xy:
                 position[inst] = (sum(p[0] for p in points_xy) / len(points_xy),
                                   sum(p[1] for p in points_xy) / len(points_xy))
@@ -470,7 +458,6 @@ def main():
             fail(f"{nearest} ends its chain; the new flop would end it instead")
         flop_lines.append((name, "SCE", layout.insts[nearest][1]["SCE"], f"scan enable of {nearest}"))
         flop_lines.append((name, "SCD", previous_q, f"after {nearest} in chain {chain_of[nearest][0]}"))
-        q_net = build(patched.insts[name][1]["Q"]) if patched.insts[name][1]["Q"] in keys["patched"] else None
         flop_lines.append((name, "Q", patched.insts[name][1]["Q"], "new net"))
         new_nets.add(patched.insts[name][1]["Q"])
         stitch_lines.append((successor, "SCD", patched.insts[name][1]["Q"], f"{name} now precedes it"))
