@@ -33,7 +33,7 @@ below come from the checks that it had passed by then, from runs of sign-off
 with --only on the same layout (whose figures were recorded, commits 43fb198
 and 106d2b4; r22), and from the project's own checks run on that layout in
 the project at commit 106d2b4 (r23). Slack is the worst over the mode's
-paths at the named corner. The SRAMs have a typical timing view only, so paths through
+paths at the named corner. Later commits change documents and run records, and commit fc7b87b removes dead code from the change list generator, whose output stays byte for byte the committed change list. The SRAMs have a typical timing view only, so paths through
 them are estimates.
 
 | Target (specification) | Limit | Measured | Run |
