@@ -276,3 +276,9 @@ rate-switch-test: eco2-src
 	  --models $(CELL_MODELS) $(addprefix --lib ,$(SC_LIB) $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib) \
 	  --monitor $(CHECK_TB)/rate_switch_monitor.sv --simulator "$(if $(RATE_SWITCH_NETLIST),$(BENCH_SIM_NETLIST),$(BENCH_SIM))" \
 	  --work $(OWN_DIR)/rate_switch$(if $(RATE_SWITCH_NETLIST),_netlist)
+
+# The bench's results of two sign-off runs of one configuration, for a change of the bench's
+# structure alone: make compare-bench BEFORE=build/signoff/X AFTER=build/signoff/Y
+.PHONY: compare-bench
+compare-bench:
+	$(PYTHON) scripts/compare_bench.py --before $(BEFORE) --after $(AFTER)
