@@ -7,7 +7,8 @@ folders of two sign-off runs, this compares:
     report (wall time, speed, memory) and the line naming the file that called $finish,
     whose folder differs between clones;
   - the bench check's items;
-  - the mutants' verdicts and the runs that caught them (mutants/mutants.csv);
+  - the mutants' verdicts and changes (mutants/mutants.csv), leaving out the folder of the
+    RTL copy; the run named for a caught mutant is counted, not compared;
   - coverage's figures, which must not be lower after;
   - the fault check's items, which give the runs that the planted fault failed.
 A missing folder, file, check or figure fails. Prints one line per item and a verdict.
@@ -21,6 +22,7 @@ import sys
 from pathlib import Path
 
 SIM_REPORT = re.compile(r"^- (S i m u l a t i o n   R e p o r t|\w+: )")
+MUTANT_PATH = re.compile(r"^\S*?/rtl/")
 FINISH_LINE = re.compile(r"^- \S+:\d+: Verilog \$finish$")
 
 
@@ -99,6 +101,9 @@ def compare_items(check_before, check_after, name, result):
 
 
 def compare_mutants(before, after, result):
+    """Verdicts must match. Sign-off keeps one catching run for each caught mutant, and which
+    one it names differed between sign-off runs whose run logs were the same, so that column
+    is counted, not compared."""
     rows = []
     for folder in (before, after):
         path = folder / "mutants" / "mutants.csv"
@@ -106,12 +111,16 @@ def compare_mutants(before, after, result):
             result.missing(str(path))
             return
         with path.open() as handle:
-            rows.append([(r["number"], r["draw"], r["verdict"], r["run"]) for r in csv.DictReader(handle)])
+            rows.append([(r["number"], r["draw"], r["verdict"], MUTANT_PATH.sub("rtl/", r["change"]), r["run"])
+                         for r in csv.DictReader(handle)])
     if not rows[0]:
         result.missing("rows of mutants.csv")
         return
     caught = sum(1 for r in rows[0] if r[2] == "caught")
-    result.item(rows[0] == rows[1], f"mutants: {len(rows[0])} rows, {caught} caught, same runs catching")
+    other_run = sum(1 for a, b in zip(rows[0], rows[1]) if a[4] != b[4])
+    result.item([r[:4] for r in rows[0]] == [r[:4] for r in rows[1]],
+                f"mutants: {len(rows[0])} rows, {caught} caught; verdicts and changes compared, "
+                f"{other_run} caught mutants named by another of their failing runs")
 
 
 def compare_coverage(check_before, check_after, result):
