@@ -10,7 +10,8 @@ folders of two sign-off runs, this compares:
   - the mutants' verdicts and changes (mutants/mutants.csv), leaving out the folder of the
     RTL copy; the run named for a caught mutant is counted, not compared;
   - coverage's figures, which must not be lower after;
-  - the fault check's items, which give the runs that the planted fault failed.
+  - the fault check's items and each fault's run logs, which give the runs that the planted
+    fault failed.
 A missing folder, file, check or figure fails. Prints one line per item and a verdict.
 """
 
@@ -64,26 +65,27 @@ def check_of(report, name, folder, result):
     return check
 
 
-def compare_logs(before, after, result):
-    logs_before = sorted(p.name for p in (before / "bench").glob("run.*.log"))
-    logs_after = sorted(p.name for p in (after / "bench").glob("run.*.log"))
+def compare_logs(before, after, result, folder="bench", label="log"):
+    logs_before = sorted(p.name for p in (before / folder).glob("run.*.log"))
+    logs_after = sorted(p.name for p in (after / folder).glob("run.*.log"))
     if not logs_before:
-        result.missing(f"bench run logs in {before / 'bench'}")
+        result.missing(f"bench run logs in {before / folder}")
     if not logs_after:
-        result.missing(f"bench run logs in {after / 'bench'}")
+        result.missing(f"bench run logs in {after / folder}")
     for name in sorted(set(logs_before) | set(logs_after)):
         if name not in logs_before or name not in logs_after:
-            result.missing(f"{name} in {'before' if name not in logs_before else 'after'}")
+            result.missing(f"{folder}/{name} in {'before' if name not in logs_before else 'after'}")
             continue
-        lines_before = kept_lines(before / "bench" / name)
-        lines_after = kept_lines(after / "bench" / name)
+        lines_before = kept_lines(before / folder / name)
+        lines_after = kept_lines(after / folder / name)
         same = lines_before == lines_after
-        detail = f"{len(lines_before)} lines, {check_lines(lines_before)} report and check lines"
+        verdict = next((line for line in lines_before if line.startswith("BENCH ")), "no BENCH line")
+        detail = f"{len(lines_before)} lines, {check_lines(lines_before)} report and check lines, {verdict}"
         if not same:
             first = next((i for i, (a, b) in enumerate(zip(lines_before, lines_after)) if a != b),
                          min(len(lines_before), len(lines_after)))
             detail += f"; first difference at line {first + 1} of {len(lines_before)} before, {len(lines_after)} after"
-        result.item(same, f"log {name}: {detail}")
+        result.item(same, f"{label} {name}: {detail}")
 
 
 def compare_items(check_before, check_after, name, result):
@@ -153,6 +155,11 @@ def main():
     compare_items(*checks["mutants"], "mutants", result)
     compare_coverage(*checks["coverage"], result)
     compare_items(*checks["faults"], "faults", result)
+    faults = sorted(p.name for p in (args.before / "faults").glob("*") if p.is_dir())
+    if not faults:
+        result.missing(f"fault folders in {args.before / 'faults'}")
+    for fault in faults:
+        compare_logs(args.before, args.after, result, f"faults/{fault}/run/bench", f"fault {fault} log")
     if result.failed:
         print(f"compare_bench: FAIL, {result.failed} items differ or are missing")
         sys.exit(1)
