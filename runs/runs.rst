@@ -286,8 +286,8 @@ stage did not produce the figure.
      - 30,284
      - 3216 x 1461
    * - :doc:`r23_release_1_3_signoff`
-     - 43fb198
-     - release run of ECO 2's layout, not finished at landing (29 checks passed, faults and record still running)
+     - 5736bb8
+     - release run of ECO 2's layout: SIGNOFF PASS, 32 checks passed (an earlier run on 43fb198 did not finish)
      - +0.603
      - 0.00
      - +1.596
@@ -297,3 +297,15 @@ stage did not produce the figure.
      - 0
      - 30,284
      - 3216 x 1461
+   * - :doc:`r24_bench_build`
+     - 32c26ab, 06b2564
+     - bench build and CI times before and after one fork per run: bench build 38 to 3.4 minutes, CI 94 to 11 minutes, same run logs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
