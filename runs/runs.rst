@@ -309,3 +309,15 @@ stage did not produce the figure.
      - -
      - -
      - -
+   * - :doc:`r25_release_1_3_1_signoff`
+     - 6565004
+     - release run of ECO 2's layout with the forked bench: SIGNOFF PASS, 32 checks passed, in 39 minutes
+     - +0.603
+     - 0.00
+     - +1.596
+     - +3.980
+     - +0.317 (ff +0.083)
+     - -
+     - 0
+     - 30,284
+     - 3216 x 1461
