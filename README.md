@@ -17,73 +17,88 @@ are in [doc/interface.rst](doc/interface.rst), the review table is
 
 ## Targets and results
 
-Release 1.3. The layout that ships is ECO 2 on ECO 1's routed layout, which
-is the base of release 1.1 after ECO 1 (31 vclk tree cells resized for the 3G
-duty cycle, eco/eco1_vclk_duty, runs/r20_eco1_vclk_duty.rst). make rebuilds
-the base and ECO 1 with the same DEF checksums as release 1.2. ECO 2 makes
-CTRL.RATE and STATUS bit 0 keep the running rate across hresetn alone and
-adds CONFIG.REVISION = 1 (eco/eco2_ctrl_rate: the RTL and bench patches and
-the change list; runs/r22_eco2_ctrl_rate.rst). The release run
-(runs/r23_release_1_3_signoff.rst) is one `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of commit 43fb198
-(fast-forwarded while it ran to 106d2b4, which adds only the last recorded
-figure). It rebuilt the base, ECO 1 and ECO 2 (the same final DEFs as the
-runs below) and had not finished when this commit was made. The figures
-below come from the checks that it had passed by then, from runs of sign-off
-with --only on the same layout (whose figures were recorded, commits 43fb198
-and 106d2b4; r22), and from the project's own checks run on that layout in
-the project at commit 106d2b4 (r23). Slack is the worst over the mode's
-paths at the named corner. Later commits change documents and run records, and commit fc7b87b removes dead code from the change list generator, whose output stays byte for byte the committed change list. The SRAMs have a typical timing view only, so paths through
-them are estimates.
+Release 1.3.1. The layout that ships is ECO 2 on ECO 1's routed layout,
+which is the base of release 1.1 after ECO 1 (31 vclk tree cells resized for
+the 3G duty cycle, eco/eco1_vclk_duty, runs/r20_eco1_vclk_duty.rst). make
+rebuilds the base and ECO 1 with the same DEF checksums as release 1.2. ECO 2
+makes CTRL.RATE and STATUS bit 0 keep the running rate across hresetn alone
+and adds CONFIG.REVISION = 1 (eco/eco2_ctrl_rate: the RTL and bench patches
+and the change list; runs/r22_eco2_ctrl_rate.rst). Release 1.3.1 is release
+1.3's layout with the bench built in 3.4 minutes instead of 38: ECO 2's bench
+patch starts each run in a fork of its own, and every run prints the same
+lines as before (runs/r24_bench_build.rst).
+
+The figures below come from release 1.3.1's release run
+(runs/r25_release_1_3_1_signoff.rst): one `make signoff
+SIGNOFF_FLAGS=--release` on a clean clone of commit 6565004, which rebuilt the
+base, ECO 1 and ECO 2 (final DEFs e7194c08..., fb1242b1..., 5375bcf3...), gave
+SIGNOFF PASS and ran the own checks after it. Release 1.3's release run, on
+commit 5736bb8 (runs/r23_release_1_3_signoff.rst), gave SIGNOFF PASS with the
+same figures but the bench's wall time. Commits after 6565004 change documents
+and run records, and make the bench comparison script (scripts/compare_bench.py,
+which no check of sign-off or CI runs) compare each planted fault's run logs
+too. Slack is the worst over the mode's paths at the named corner. The SRAMs
+have a typical timing view only, so paths through them are estimates.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup and recovery at ss_100C_1v60, func_3g / func_hd / scan_shift | >= 0 | +0.603 / +1.596 / +3.980 ns | sign-off r23 |
-| Hold and removal at ss, all modes | >= 0 | +0.317 ns (worst, in func_3g and func_hd) | sign-off r23 |
-| Hold and removal at ff_n40C_1v95, all modes | >= 0 | +0.083 ns (worst, hold in scan_shift) | sign-off r23 |
-| Setup and hold uncertainty | 3% of each period, 50 ps | in every SDC; sign-off's sdc check passes | sign-off r23 |
-| Insertion, ref_clk pin to every vclk sink | <= 3.5 ns | func_3g 2.453 / 1.406 / 0.967 ns; func_hd 3.182 / 1.758 / 1.186 ns (ss / tt / ff), as in release 1.2 | own clock figures r23 |
-| vclk skew, each mode | <= 0.6 ns | 0.424 ns ss, 0.257 tt, 0.180 ff; scan_clk over the three trees in scan_shift the same | own clock figures r23 |
-| High and low phase of vclk, rx_vclk, tx_vclk | >= 6.7 ns | the clock edge script alone measures it (sign-off's pulse-width check takes each cell's Liberty minimum). 3G at the registers 6.706 / 6.704 ns (high / low) at ss, 6.710 / 6.712 at tt, 6.714 / 6.716 at ff; SRAM clock pins 6.713 ns and more, rx_vclk and tx_vclk 6.722 ns and more, every HD phase over 13 ns, the same as release 1.2 (ECO 2 leaves the vclk tree alone). Each corner is read with its own extraction, tt with the kit's nominal wire rules | own clock edges r23 |
-| Rate switch under traffic | no pulse < 6.7 ns, settled in 8 ref_clk cycles, latency 400 again | on the RTL and on the shipped netlist: shortest phase 6.734 ns at the ports and at all 7,921 register, clock gate and SRAM clock pins of the netlist (7,919 in release 1.2, and the two new hclk flops), the two switches under traffic settled 2.3 and 4.9 ref_clk cycles after their start, latency 400 again 13.5 and 6.7 ns after their end; gate-level runs of the whole bench passed on both netlists in a run of sign-off with --only before the release | rate switch test r23, sign-off gatesim r23 |
-| CTRL.RATE across hresetn alone | RATE and STATUS bit 0 read the running rate from the first access; a read-modify-write starts no switch (interface, section Rate changes) | rate_after_hresetn and rate_reset_meet pass on the RTL that ships and fail on the released RTL; sign-off's resets run carries both | sign-off bench r23, own checks r23, r22 |
-| Latency port to port, every run and format | exactly 400 | 400 in all 12 runs | sign-off bench r23 |
-| Each reset from a random start and in each cycle of a transfer | tested | the bench runs resets, reset_min, rate_switch, scan_power, workload, rate_after_hresetn and rate_reset_meet from 2 random starts each, arst_n in each aclk cycle of a TDM frame at both rates (arst_in_frame, arst_in_frame_hd) and through a line's packet issue (reset_min), all passing | own checks r23, sign-off bench r23 |
-| Static IR drop per rail, SRAMs at 5 mW | <= 3% | 0.40% (7.27 mV) | sign-off r23 |
-| Video words per cycle (workload) | >= 1.0 | 1.0000 | sign-off bench r23 |
-| INTERP_TAPS | 8 to 32 | 32 (CONFIG reads 0x0190_0120: REVISION 1) | sign-off bench r23 |
-| Resample cycles per 48 kHz period | <= 773, <= 16 a tap | 512, 16 a tap | sign-off bench r23 |
-| Cells | planned 31,000 placed at INTERP_TAPS = 32 (limit 62,000); the requirements' estimate of 38,000 is not reached by the function | 26,760 synthesized (ECO 2's patched RTL), 30,284 placed | sign-off r23 |
-| Outline | 2.2:1, frozen at RTL freeze | die 3215.86 x 1460.64 um (4,697,214 um2); 45.17% at the first placement; standard-cell area at the end 405,970 um2 | sign-off r23 |
-| DRC, LVS, antennas | clean | DRC passes (3 of 3 items), LVS 10 of 10, antenna check passes | sign-off r23 |
-| Coverage | 90% of lines and branches | passes (3 of 3 items); 11 points left uncovered, none in ECO 2's new logic | sign-off r23 |
-| Mutants | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), 80% (16 of 20); survivors 5, 13, 31, 96, 102 and 105 as in release 1.2 (runs/r19_mutant_survivors.rst), and 110, the ref_clk synchronizer of the write toggle inverted, which ECO 2 made invisible within the specification (runs/r23_release_1_3_signoff.rst) | sign-off r23 |
-| ECO 2 frozen figures | from the change list: 16 removed, 21 added, none resized or moved, nets routed again at most 166 | 21 added, 16 removed, 0 resized, 0 moved, 98 nets routed again (83 touched by the list, 15 neighbours); ports, pins, pin order, outline, placement and clock trees unchanged but for the listed cells | sign-off frozen and goals r23 |
-| Hand-off views | GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC per mode | every view passes its check, from ECO 2's layout; the constraints give sign-off's slack within 0.7 ps in all 12 mode, corner and check pairs | own hand-off checks r23 |
-| Power (workload, typical corner) | not a limit | 90.06 mW, 52.0 of it in the SRAMs | sign-off r23 |
+| Setup and recovery at ss_100C_1v60, func_3g / func_hd / scan_shift | >= 0 | +0.603 / +1.596 / +3.980 ns | sign-off r25 |
+| Hold and removal at ss, all modes | >= 0 | +0.317 ns (worst, in func_3g and func_hd) | sign-off r25 |
+| Hold and removal at ff_n40C_1v95, all modes | >= 0 | +0.083 ns (worst, hold in scan_shift) | sign-off r25 |
+| Setup and hold uncertainty | 3% of each period, 50 ps | in every SDC; sign-off's sdc check passes | sign-off r25 |
+| Insertion, ref_clk pin to every vclk sink | <= 3.5 ns | func_3g 2.453 / 1.406 / 0.967 ns; func_hd 3.182 / 1.758 / 1.186 ns (ss / tt / ff), as in release 1.2 | own clock figures r25 |
+| vclk skew, each mode | <= 0.6 ns | 0.424 ns ss, 0.257 tt, 0.180 ff; scan_clk over the three trees in scan_shift the same | own clock figures r25 |
+| High and low phase of vclk, rx_vclk, tx_vclk | >= 6.7 ns | the clock edge script alone measures it (sign-off's pulse-width check takes each cell's Liberty minimum). 3G at the registers 6.706 / 6.704 ns (high / low) at ss, 6.710 / 6.712 at tt, 6.714 / 6.716 at ff; SRAM clock pins 6.713 ns and more, rx_vclk and tx_vclk 6.722 ns and more, every HD phase over 13 ns, the same as release 1.2 (ECO 2 leaves the vclk tree alone). Each corner is read with its own extraction, tt with the kit's nominal wire rules | own clock edges r25 |
+| Rate switch under traffic | no pulse < 6.7 ns, settled in 8 ref_clk cycles, latency 400 again | on the RTL and on the shipped netlist: shortest phase 6.734 ns at the ports and at all 7,921 register, clock gate and SRAM clock pins of the netlist (7,919 in release 1.2, and the two new hclk flops), the two switches under traffic settled 2.3 and 4.9 ref_clk cycles after their start, latency 400 again 13.5 and 6.7 ns after their end; sign-off's gate-level runs of the whole bench passed on the shipped netlist | rate switch test r25, sign-off gatesim r25 |
+| CTRL.RATE across hresetn alone | RATE and STATUS bit 0 read the running rate from the first access; a read-modify-write starts no switch (interface, section Rate changes) | rate_after_hresetn and rate_reset_meet pass on the RTL that ships and fail on the released RTL; sign-off's resets run carries both | sign-off bench r25, own checks r25, r22 |
+| Latency port to port, every run and format | exactly 400 | 400 in all 12 runs | sign-off bench r25 |
+| Each reset from a random start and in each cycle of a transfer | tested | the bench runs resets, reset_min, rate_switch, scan_power, workload, rate_after_hresetn and rate_reset_meet from 2 random starts each, arst_n in each aclk cycle of a TDM frame at both rates (arst_in_frame, arst_in_frame_hd) and through a line's packet issue (reset_min), all passing | own checks r25, sign-off bench r25 |
+| Static IR drop per rail, SRAMs at 5 mW | <= 3% | 0.40% (7.27 mV) | sign-off r25 |
+| Video words per cycle (workload) | >= 1.0 | 1.0000 | sign-off bench r25 |
+| INTERP_TAPS | 8 to 32 | 32 (CONFIG reads 0x0190_0120: REVISION 1) | sign-off bench r25 |
+| Resample cycles per 48 kHz period | <= 773, <= 16 a tap | 512, 16 a tap | sign-off bench r25 |
+| Cells | planned 31,000 placed at INTERP_TAPS = 32 (limit 62,000); the requirements' estimate of 38,000 is not reached by the function | 26,760 synthesized (ECO 2's patched RTL), 30,284 placed | sign-off r25 |
+| Outline | 2.2:1, frozen at RTL freeze | die 3215.86 x 1460.64 um (4,697,214 um2); 45.17% at the first placement; standard-cell area at the end 405,970 um2 | sign-off r25 |
+| DRC, LVS, antennas | clean | DRC passes (3 of 3 items), LVS 10 of 10, antenna check passes | sign-off r25 |
+| Coverage | 90% of lines and branches | passes (3 of 3 items); 11 points left uncovered, none in ECO 2's new logic | sign-off r25 |
+| Mutants | 85% of 30, 70% of 20 in control logic | 90% (27 of 30), 80% (16 of 20); survivors 5, 13, 31, 96, 102 and 105 as in release 1.2 (runs/r19_mutant_survivors.rst), and 110, the ref_clk synchronizer of the write toggle inverted, which ECO 2 made invisible within the specification (runs/r23_release_1_3_signoff.rst) | sign-off r25 |
+| ECO 2 frozen figures | from the change list: 16 removed, 21 added, none resized or moved, nets routed again at most 166 | 21 added, 16 removed, 0 resized, 0 moved, 98 nets routed again (83 touched by the list, 15 neighbours); ports, pins, pin order, outline, placement and clock trees unchanged but for the listed cells | sign-off frozen and goals r25 |
+| Hand-off views | GDS, LEF, Liberty per mode and corner, netlist, SPEF, SDC per mode | every view passes its check, from ECO 2's layout; the constraints give sign-off's slack within 0.7 ps in all 12 mode, corner and check pairs | own hand-off checks r25 |
+| Power (workload, typical corner) | not a limit | 90.06 mW, 52.0 of it in the SRAMs | sign-off r25 |
 
 ## Status
 
-Not signed off yet. ECO 2's layout has passed every check of sign-off,
-but not yet in one run: when this commit was made the release run had passed
-29 checks (design, size, structure, crossings, placement, antenna, equiv,
-parasitics, electrical, corners, slack, frozen, grid, exceptions, clocks,
-constrained, sdc, macros, bench, coverage, rtl, routing, lvs, mutants, drc,
-gatesim, power, ir, goals; levels, lock and rebuilt not applicable) and was
-still running the fault check and then the record check. The fault check has
-not finished in any run; the planted fault was seen to fail the two runs of
-the rate after hresetn in the simulator instead. Only SIGNOFF PASS is signed
-off, so the design is signed off when the release run gives it. signoff/pending holds no row. The own checks that the release run had not
-reached passed in the project on the same layout: the clock edges and
-figures at ss, tt and ff, the hand-off checks, the rate switch test on the
-netlist, the scan shift simulation and the IR drop script; the four-state
-reset simulation, the random starts (now with the two new runs) and
-arst_in_frame passed in an earlier clean run of commit 7f29a7f, whose
-sources differ from 106d2b4's only in runs/, stopped before its end.
+Signed off at the specification's targets. Release 1.3.1's release run
+(commit 6565004) gave SIGNOFF PASS on cowrie_aed_eco2 with 32 checks passed
+(lock, faults and record among them; rebuilt and levels not applicable), and
+the own checks and the rate switch test on the shipped netlist that it runs
+after sign-off passed; make exited 0. Release 1.3's release run on commit
+5736bb8, the same layout with the slower bench, gave SIGNOFF PASS too, with
+its own checks passing. signoff/pending holds no row.
 
 The margins of the 3G duty cycle stay thin, as in release 1.2: the registers
 keep a few ps over 6.7 ns at ss, so ref_clk must reach the pin within that
 of a 50% duty cycle (integration notes, section Duty cycle of ref_clk).
+
+Closed in release 1.3.1
+- Release 1.3's release run to its verdict: SIGNOFF PASS on 5736bb8, with
+  the lock check comparing the locked files (the clone laid as CI's), the
+  fault check and the record check (runs/r23_release_1_3_signoff.rst).
+- The bench's build time (runs/r24_bench_build.rst). The simulator inlined
+  every run into the one process that starts them, and ECO 2's two new runs
+  twice, into a function of 170,870 lines whose C++ compile took 2,271 s.
+  ECO 2's bench patch now starts each run in a fork of its own (tb/ stays
+  release 1.2's bench): the largest function has 18,245 lines and the bench
+  builds in 3.4 minutes against 38 (10.6 for release 1.2's bench, built the
+  same way). `make compare-bench` shows that the twelve run logs, the
+  planted fault's twelve run logs, the mutant verdicts and coverage are the
+  same as in release 1.3's release run.
+- CI: 94 minutes on 5736bb8, 88 of them in sign-off's bench checks; with the
+  bench change and the flow, equivalence and early checks run beside those
+  (`make -j 4` in .ci/run), 11 minutes on 06b2564.
+- The bench check that was never seen to fail (the rate at the first access
+  after an hresetn that meets a switch) failed on a scratch change of the RTL
+  copy that makes RATE read the other rate there; the output is in r24.
 
 Closed in release 1.3
 - CTRL.RATE across hresetn alone. After a host reset alone, RATE and STATUS
@@ -116,29 +131,28 @@ Closed in release 1.3
   where the mutant adds a fifth packet or a headless one, and kills it.
 
 Open and noticed
-- The release run did not finish before this commit; its verdict, the fault
-  check and the own checks after sign-off are still to be seen in it
-  (runs/r23_release_1_3_signoff.rst says how far it got).
 - Mutant survivor 110, new with ECO 2: the ref_clk synchronizer of the CTRL
   write toggle inverted makes a write event when hresetn's release reaches
   ref_clk, which now loads the running rate and changes nothing. It shows
   only in windows where the interface lets the outcome be either rate, or
   with clocks faster than specified; no bench run within the specification
   tells it apart, and there is no proof.
-- Of the bench's new checks that pass on both RTLs, one (the new rate at the
-  first access after a hresetn that meets a switch, where the text allows
-  the old one in a window) was not made to fail by its writer's scratch
-  change, since the patched RTL never uses the allowance.
+- The scratch change that made the first-access check fail also failed
+  earlier checks of the same run, and it reached only the cases where CTRL
+  is read first (STATUS bit 0 comes from another copy of the rate); no
+  scratch change was made for the STATUS-first cases.
 - The windows around the resets' edges were run at the bench's offsets, at
   one ref_clk phase against hclk, on the RTL only; a write event that meets
   hresetn can leave the running rate metastable, as in release 1.2
   (integration notes, section Resets).
-- The bench now takes about 45 minutes to build in Verilator, against about
-  18 before the new runs; sign-off's bench check took 2,721 s in the release
-  run, and CI grows by about as much.
 - sign-off's frozen check counts 98 nets routed again, 15 of them
   neighbours that the router moved; the goal allows one neighbour for each of
   the 83 nets that the change list touches.
+- Sign-off names one catching run for each caught mutant, and it named
+  another run for 25 of 43 mutants between two runs with the same run logs,
+  so the comparison counts that column instead of comparing it.
+- The times in runs/r23, r24 and r25 were taken on a machine that ran other
+  runs beside them; CI's 11 minutes is one run.
 
 Closed in release 1.2
 - 3G high phase of vclk: 6.692 ns at ss in release 1.1, now 6.704 ns or
@@ -217,7 +231,7 @@ chip mode and what each one leaves out.
 .ci/run
 ```
 
-It runs `make ci`: `signoff validate` on both ECO configurations, sign-off's
+It runs `make -j 4 --output-sync=target ci`: `signoff validate` on both ECO configurations, sign-off's
 lock, design, bench, coverage and mutants checks on the RTL and bench that
 ship (ECO 2's patched copies, `make eco2-src`), the flow through global
 placement with its checks (no unconstrained endpoint, no constraint that
@@ -236,10 +250,10 @@ rate switch test (`make rate-switch-test`, on the RTL or on
 `SWITCH_NETLIST=path`). The views and their checks are described in
 [doc/integration.rst](doc/integration.rst). `make signoff` then runs the rate
 switch test on the shipped netlist. `make signoff-eco1` builds release 1.2's
-layout and signs it off with signoff/cowrie_aed_eco1.toml. CI was not run by hand on release 1.3's commits. The checks that CI runs
-with sign-off (design, bench, coverage and mutants on the RTL that ships)
-passed in the release run, and the flow, equivalence and floorplan
-targets that CI runs are those of release 1.2, unchanged.
+layout and signs it off with signoff/cowrie_aed_eco1.toml. The flow, equivalence, early and floorplan targets run beside
+sign-off's bench checks, which take most of CI's time. CI (`bash .ci/run`,
+CI=true, an empty HOME, a clean clone) passed on 5736bb8 in 94 minutes and,
+after the bench change, on 06b2564 in 11 minutes (runs/r24_bench_build.rst).
 
 ## Tools
 
