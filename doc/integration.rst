@@ -501,8 +501,11 @@ between the release of hresetn and that of vrst_n.
 Open items
 ==========
 
-No item stands in ``signoff/pending``. The release run of release 1.2 (run
-record *Release 1.2 sign-off*) gave SIGNOFF PASS on the layout that ships,
-and the project's own checks and the rate switch test on its netlist
-passed. The duty-cycle tolerance of ref_clk at the pin (section Duty cycle of
+No item stands in ``signoff/pending``. The layout that ships is ECO 2's
+(release 1.3). The release runs of release 1.3 and of release 1.3.1 (run
+records *Release 1.3 sign-off* and *Release 1.3.1 sign-off*) gave SIGNOFF
+PASS on it, and the project's own checks and the rate switch test on its
+netlist passed in both. Release 1.3.1 changes only the project's bench: the
+block, its hand-off views and its registers are release 1.3's, and CONFIG's
+REVISION stays 1. The duty-cycle tolerance of ref_clk at the pin (section Duty cycle of
 ref_clk) is a condition on the chip, not an open item of the block.
