@@ -239,9 +239,11 @@ Duty cycle of ref_clk
 In 3G every phase of ref_clk reaches vclk, rx_vclk and tx_vclk, less what the
 block's own clock path takes from it. The vclk tree is built from pairs of
 clock inverters, so that the path stays close to ref_clk's own duty cycle
-(section Duty cycle of the plan). On the layout that ships, the routed layout
-of release 1.1 with ECO 1 (run record *Release 1.2 sign-off*), ``make
-own-clock-edges`` reads these shortest phases with a 50% ref_clk, in ns. Each
+(section Duty cycle of the plan). On the routed layout of release 1.1 with
+ECO 1 (run record *Release 1.2 sign-off*), ``make own-clock-edges`` reads
+these shortest phases with a 50% ref_clk, in ns; ECO 2, the layout that
+ships, leaves the vclk tree alone, and the release runs of releases 1.3 and
+1.3.1 read the same figures. Each
 corner is read with its own extraction, tt with the kit's nominal wire rules.
 
 .. list-table::
