@@ -253,7 +253,9 @@ switch test on the shipped netlist. `make signoff-eco1` builds release 1.2's
 layout and signs it off with signoff/cowrie_aed_eco1.toml. The flow, equivalence, early and floorplan targets run beside
 sign-off's bench checks, which take most of CI's time. CI (`bash .ci/run`,
 CI=true, an empty HOME, a clean clone) passed on 5736bb8 in 94 minutes and,
-after the bench change, on 06b2564 in 11 minutes (runs/r24_bench_build.rst).
+after the bench change, on 06b2564 in 11 minutes (runs/r24_bench_build.rst)
+and on 8845fac, the README of release 1.3.1, in 12.6 minutes, beside release
+1.2's sign-off run.
 
 ## Tools
 
