@@ -117,3 +117,17 @@ The own clock tables (build/checks/clock_figures.txt and clock_edges.txt)
 are byte for byte those of release 1.3's release run. The own checks that run
 the bench in the simulator (random starts, arst_in_frame, the rate switch
 test and the rate after hresetn) ran the forked bench too.
+
+Release 1.2 after the change
+----------------------------
+
+The change leaves tb/, rtl/ and signoff/cowrie_aed_eco1.toml alone. ``make
+signoff-eco1 SIGNOFF_CORES=8`` on a clean clone of 46c840b, laid as above,
+started at 00:34 and ended at 01:51 with make exit 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS cowrie_aed_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+Its record check passed against release 1.2's rows of runs/signoff.csv (20
+of 20 items).

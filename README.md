@@ -250,7 +250,9 @@ rate switch test (`make rate-switch-test`, on the RTL or on
 `SWITCH_NETLIST=path`). The views and their checks are described in
 [doc/integration.rst](doc/integration.rst). `make signoff` then runs the rate
 switch test on the shipped netlist. `make signoff-eco1` builds release 1.2's
-layout and signs it off with signoff/cowrie_aed_eco1.toml. The flow, equivalence, early and floorplan targets run beside
+layout and signs it off with signoff/cowrie_aed_eco1.toml; on a clean clone
+of 46c840b (tb/ as in release 1.2) it gave SIGNOFF PASS with 31 checks
+(runs/r25_release_1_3_1_signoff.rst). The flow, equivalence, early and floorplan targets run beside
 sign-off's bench checks, which take most of CI's time. CI (`bash .ci/run`,
 CI=true, an empty HOME, a clean clone) passed on 5736bb8 in 94 minutes and,
 after the bench change, on 06b2564 in 11 minutes (runs/r24_bench_build.rst)
