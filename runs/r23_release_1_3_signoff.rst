@@ -4,7 +4,7 @@ Release 1.3 sign-off
 The release run is ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=8``
 on a clean clone of commit 5736bb8, in a folder whose parent also holds a
 copy of the locked files, as CI's clone is laid, with build/ a link to an
-empty folder. It started at 20:45 and gave its verdict at 23:48 (3 hours 3
+empty folder. It started at 20:43 and gave its verdict at 23:48 (3 hours 6
 minutes); the own checks after it ended at 00:29, and make exited with
 status 0. It rebuilt the base layout and ECO 1 (final DEFs e7194c08...
 and fb1242b1..., as in release 1.2), applied ECO 2 (final DEF 5375bcf3..., the

@@ -10,7 +10,7 @@ The release run is ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=10``
 on a clean clone of commit 6565004, laid as release 1.3's (a parent folder
 with a copy of the locked files, build/ a link to an empty folder). It
 started at 23:48, while release 1.3's release run was in its own checks, and
-gave its verdict at 00:27 (39 minutes, against 3 hours 3 minutes for release
+gave its verdict at 00:27 (39 minutes, against 3 hours 6 minutes for release
 1.3's); the own checks after it ended at 01:09, and make exited with status
 0. It rebuilt the base layout, ECO 1 and ECO 2 with the final DEFs of
 release 1.3 (e7194c08..., fb1242b1..., 5375bcf3...).
