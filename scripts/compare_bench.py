@@ -22,7 +22,7 @@ import re
 import sys
 from pathlib import Path
 
-SIM_REPORT = re.compile(r"^- (S i m u l a t i o n   R e p o r t|\w+: )")
+SIM_REPORT = re.compile(r"^- (S i m u l a t i o n   R e p o r t: |Verilator: )")
 MUTANT_PATH = re.compile(r"^\S*?/rtl/")
 FINISH_LINE = re.compile(r"^- \S+:\d+: Verilog \$finish$")
 
@@ -155,9 +155,10 @@ def main():
     compare_items(*checks["mutants"], "mutants", result)
     compare_coverage(*checks["coverage"], result)
     compare_items(*checks["faults"], "faults", result)
-    faults = sorted(p.name for p in (args.before / "faults").glob("*") if p.is_dir())
+    faults = sorted({p.name for folder in (args.before, args.after)
+                     for p in (folder / "faults").glob("*") if p.is_dir()})
     if not faults:
-        result.missing(f"fault folders in {args.before / 'faults'}")
+        result.missing(f"fault folders in {args.before / 'faults'} and {args.after / 'faults'}")
     for fault in faults:
         compare_logs(args.before, args.after, result, f"faults/{fault}/run/bench", f"fault {fault} log")
     if result.failed:
