@@ -37,7 +37,8 @@ commit 5736bb8 (runs/r23_release_1_3_signoff.rst), gave SIGNOFF PASS with the
 same figures but the bench's wall time. Commits after 6565004 change documents
 and run records, and make the bench comparison script (scripts/compare_bench.py,
 which no check of sign-off or CI runs) compare each planted fault's run logs
-too. Slack is the worst over the mode's paths at the named corner. The SRAMs
+too and drop only the simulator's own report lines (23df8bb); both release
+comparisons give the same result with it. Slack is the worst over the mode's paths at the named corner. The SRAMs
 have a typical timing view only, so paths through them are estimates.
 
 | Target (specification) | Limit | Measured | Run |
