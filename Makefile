@@ -37,8 +37,12 @@ CHECK_DIR := $(BUILD)/checks
 # Stage runner
 # A stage runs again only when the content of its inputs or its command changes.
 STAGE := $(PYTHON) scripts/run_stage.py
-FLOW_COMMON := --input flow/settings.tcl --input flow/common.tcl --input $(VIEWS_DIR)
-LAYOUT_ENV = env VIEWS_DIR=$(VIEWS_DIR) FLOW_OUT=$(1) FLOW_INPUT=$(2) FLOW_SDC=$(SDC)
+# A derivative layout names its own settings file in FLOW_VARIANT.
+FLOW_VARIANT ?=
+FLOW_COMMON := --input flow/settings.tcl --input flow/common.tcl --input $(VIEWS_DIR) \
+  $(if $(FLOW_VARIANT),--input $(FLOW_VARIANT))
+LAYOUT_ENV = env VIEWS_DIR=$(VIEWS_DIR) FLOW_OUT=$(1) FLOW_INPUT=$(2) FLOW_SDC=$(SDC) \
+  $(if $(FLOW_VARIANT),FLOW_VARIANT=$(FLOW_VARIANT))
 
 # Equivalence check
 # The last netlist of the CI flow is proved by default, the placed one with EQ_STAGE=place.
@@ -198,6 +202,78 @@ eco2: eco eco2-changes
 	  $(call LAYOUT_ENV,$(ECO2_DIR),$(ECO2_DIR)/10_eco.odb) $(PNR_RUN) flow/extract.tcl
 	$(call stage_timing,eco,$(ECO2_DIR),$(ECO2_DIR)/10_eco.odb,FLOW_PARASITICS=spef FLOW_SPEF_DIR=$(ECO2_DIR),--input $(ECO2_DIR)/$(DESIGN)_ss_100C_1v60.spef)
 
+# Leaf sizes for the 3G phase on the routed layout
+# Every leaf of the vclk tree is tried in each of its sizes at ss, tt and ff on the routed and
+# extracted layout, one session a corner. A leaf whose sinks gain phase margin at the worst corner
+# takes that size, unless its latest edge would move by more than PHASE_DELAY ns at ss. The
+# resizes are applied as ECO 1's were (flow/eco.tcl): every other cell is locked, and only the
+# touched nets are routed again.
+PHASE_DIR := $(BUILD)/phase
+PHASE_FINAL_DIR := $(PHASE_DIR)/final
+PHASE_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+PHASE_DELAY := 0.03
+PHASE_TRIALS := $(addprefix phase-trials-,$(PHASE_CORNERS))
+.PHONY: phase phase-gds $(PHASE_TRIALS)
+$(PHASE_TRIALS): phase-trials-%:
+	$(STAGE) phase_trials_$* $(PHASE_DIR) --input scripts/phase_trials.tcl --input scripts/clock_session.tcl \
+	  --input constraints --input $(VIEWS_DIR) --input $(FINAL_DIR)/$(DESIGN).def --input $(ROUTE_DIR)/$(DESIGN)_$*.spef \
+	  --output $(PHASE_DIR)/trials_$*.txt -- \
+	  env VIEWS_DIR=$(VIEWS_DIR) CLOCK_CORNER=$* CLOCK_LAYOUT=$(FINAL_DIR)/$(DESIGN).def \
+	  CLOCK_SPEF=$(ROUTE_DIR)/$(DESIGN)_$*.spef CLOCK_OUT=$(PHASE_DIR)/trials_$*.txt \
+	  $(OPENROAD) -no_init -threads 2 -exit scripts/phase_trials.tcl
+
+phase: route
+	$(MAKE) --no-print-directory -j 3 $(PHASE_TRIALS)
+	$(STAGE) phase_changes $(PHASE_DIR) --input scripts/phase_changes.py \
+	  $(foreach corner,$(PHASE_CORNERS),--input $(PHASE_DIR)/trials_$(corner).txt) --output $(PHASE_DIR)/changes.txt -- \
+	  $(PYTHON) scripts/phase_changes.py $(foreach corner,$(PHASE_CORNERS),--trials $(corner)=$(PHASE_DIR)/trials_$(corner).txt) \
+	  --period 13.468 --limit 6.7 --delay $(PHASE_DELAY) \
+	  --title "Leaf sizes for the 3G phase, on the routed layout of $(FINAL_DIR)" --out $(PHASE_DIR)/changes.txt
+	$(STAGE) phase_eco $(PHASE_DIR) --salt "$(PNR_VERSION)" $(FLOW_COMMON) --input flow/eco.tcl --input constraints \
+	  --input $(PHASE_DIR)/changes.txt --input $(ROUTE_DIR)/9_routed.odb --input $(ROUTE_DIR)/$(DESIGN)_ss_100C_1v60.spef \
+	  --input $(ROUTE_DIR)/$(DESIGN)_ff_n40C_1v95.spef --output $(PHASE_DIR)/10_eco.odb \
+	  --output $(PHASE_FINAL_DIR)/$(DESIGN).def --output $(PHASE_FINAL_DIR)/$(DESIGN).v -- \
+	  $(call LAYOUT_ENV,$(PHASE_DIR),$(ROUTE_DIR)/9_routed.odb) ECO_CHANGES=$(PHASE_DIR)/changes.txt \
+	  FLOW_SPEF_DIR=$(ROUTE_DIR) FINAL_DIR=$(PHASE_FINAL_DIR) $(PNR_RUN) flow/eco.tcl
+	$(STAGE) phase_extract $(PHASE_DIR) --salt "$(PNR_VERSION)" $(FLOW_COMMON) --input flow/extract.tcl \
+	  --input $(PHASE_DIR)/10_eco.odb $(foreach corner,$(EXTRACT_CORNERS),--output $(PHASE_DIR)/$(DESIGN)_$(corner).spef) -- \
+	  $(call LAYOUT_ENV,$(PHASE_DIR),$(PHASE_DIR)/10_eco.odb) $(PNR_RUN) flow/extract.tcl
+	$(call stage_timing,phase,$(PHASE_DIR),$(PHASE_DIR)/10_eco.odb,FLOW_PARASITICS=spef FLOW_SPEF_DIR=$(PHASE_DIR),--input $(PHASE_DIR)/$(DESIGN)_ss_100C_1v60.spef)
+
+# Compact derivative cowrie_aed_compact
+# Release 1.3.1's function, ECO 2's patched RTL, laid out from its own synthesis with the same
+# flow scripts on an outline of its own: its settings are flow/compact.tcl and its build folder
+# $(COMPACT_BUILD). The stages are the block's, run by make with the derivative's variables.
+COMPACT_NAME := $(DESIGN)_compact
+COMPACT_BUILD := $(BUILD)/compact
+COMPACT_SETTINGS := flow/compact.tcl
+COMPACT_CONFIG := signoff/$(COMPACT_NAME).toml
+# Its tools run at a thread count of their own, pinned so that every run repeats exactly,
+# which also leaves cores for the block's stages beside it.
+COMPACT_THREADS := 4
+COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD) FLOW_VARIANT=$(COMPACT_SETTINGS) \
+  TOOL_THREADS=$(COMPACT_THREADS) \
+  RTL_FILES="$(ECO2_RTL_FILES)" SIGNOFF_CONFIG=$(COMPACT_CONFIG)
+.PHONY: compact compact-floorplan compact-place-global compact-place compact-cts
+compact-floorplan: eco2-src
+	$(COMPACT_MAKE) floorplan
+compact-place-global: eco2-src
+	$(COMPACT_MAKE) place-global
+compact-place: eco2-src
+	$(COMPACT_MAKE) place
+compact-cts: eco2-src
+	$(COMPACT_MAKE) cts
+compact: eco2-src
+	$(COMPACT_MAKE) phase
+compact-gds: eco2-src
+	$(COMPACT_MAKE) phase-gds
+
+# The derivative's flow through global placement with its checks, and sign-off's early run
+.PHONY: ci-compact compact-gds
+ci-compact: eco2-src
+	$(COMPACT_MAKE) ci-flow ci-early
+	$(MAKE) --no-print-directory check-floorplan-compact
+
 # The shipped layout is ECO 2's
 SHIP_DIR := $(ECO2_DIR)
 SHIP_FINAL_DIR := $(ECO2_FINAL_DIR)
@@ -220,6 +296,8 @@ eco1-gds: eco
 	$(call gds_stage,gds,$(ECO_FINAL_DIR))
 base-gds: route
 	$(call gds_stage,gds,$(FINAL_DIR))
+phase-gds: phase
+	$(call gds_stage,gds,$(PHASE_FINAL_DIR))
 
 # Hand-off views
 # The netlist, parasitics and constraints are written from the final DEF, as sign-off reads the layout.
@@ -312,15 +390,18 @@ CI_CORES ?= 8
 ci-signoff: eco2-src
 	signoff validate $(ECO1_CONFIG)
 	signoff validate $(SHIP_CONFIG)
+	signoff validate $(COMPACT_CONFIG)
 	signoff run $(SHIP_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci -j $(CI_CORES)
 
 ci-early: place-global
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/5_stitched.def --out $(BUILD)/signoff/early
 
-ci: ci-signoff ci-flow equivalence ci-early check-floorplan
+ci: ci-signoff ci-flow equivalence ci-early check-floorplan ci-compact
 
 # Own checks beside sign-off
 include scripts/checks.mk
+include scripts/compact_checks.mk
+include scripts/handoff_compact.mk
 
 # Clock figures of an ECO's start layout, recorded beside the ECO's own
 # The base misses the 3G phase, so the verdicts are kept without failing the target, but
@@ -356,17 +437,27 @@ eco-start-figures: eco
 signoff-eco1: eco1-gds
 	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)_eco1
 
+# Release 2.0, the compact derivative, with its own sign-off configuration and own checks
+COMPACT_SIGNOFF_DIR := $(BUILD)/signoff/$(COMPACT_NAME)
+.PHONY: signoff-compact
+# The block's hand-off abstract is built too, since the derivative's is read beside it.
+signoff-compact: compact-gds handoff-compact handoff
+	@status=0; \
+	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(COMPACT_SIGNOFF_DIR) || status=1; \
+	$(MAKE) --no-print-directory own-checks-compact || status=1; \
+	exit $$status
+
 # Whole sign-off
-# Every stage to GDS and the hand-off views, the ECO's sign-off run, its start's clock figures,
-# the high phase by stage, the project's own checks and the rate switch test on the shipped
-# netlist. All run even if
+# Every stage to GDS and the hand-off views of both layouts: ECO 2's sign-off run, its start's
+# clock figures, the high phase by stage, the project's own checks and the rate switch test on
+# the shipped netlist, then the derivative's sign-off run and own checks. All run even if
 # one fails. The recipe calls make, so make -n runs it too, sign-off included.
 SIGNOFF_CORES ?= 10
 SIGNOFF_FLAGS ?=
 SWITCH_LOG := $(OWN_DIR)/rate_switch_netlist.log
 SHIP_NETLIST := $(SHIP_FINAL_DIR)/$(DESIGN).v
 .PHONY: signoff
-signoff: gds handoff
+signoff: gds handoff compact-gds handoff-compact
 	@status=0; \
 	signoff run $(SHIP_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(SHIP_NAME) || status=1; \
 	$(MAKE) --no-print-directory eco-start-figures || status=1; \
@@ -381,4 +472,6 @@ signoff: gds handoff
 	if [ $$switch_status -ne 0 ] || ! grep -q '^rate_switch: PASS$$' $(SWITCH_LOG); then \
 	  echo "rate-switch-test on $(SHIP_NETLIST): FAIL"; status=1; \
 	else echo "rate-switch-test on $(SHIP_NETLIST): PASS"; fi; \
+	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(COMPACT_SIGNOFF_DIR) || status=1; \
+	$(MAKE) --no-print-directory own-checks-compact || status=1; \
 	exit $$status

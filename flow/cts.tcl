@@ -109,6 +109,53 @@ if {![info exists divider]} {
   error "cts: no divider found behind the vclk root"
 }
 
+# Stand the vclk mux at its clock pin
+# A layout whose settings name vclk_root_pin gathers the vclk mux beside that pin before the
+# tree is built, where placement pulled it towards the middle of its sinks. The divider stands
+# at the pin, so its output reaches the mux's HD leg without a long bare wire, and the top of the
+# tree then stands beside the mux.
+# The mux's own registers, the divider's other loads, the pin's registers and the registers
+# clocked by any of these cells come along, so that no net of either leg crosses the die.
+if {[info exists vclk_root_pin]} {
+  set pin_box [[$block findBTerm $vclk_root_pin] getBBox]
+  set core_box [$block getCoreArea]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set mux_prefix [regsub {[^.]+$} [dict get $clock_roots vclk] {}]
+  set moved [dict get $mux_cells vclk]
+  foreach inst [$block getInsts] {
+    if {[string first $mux_prefix [$inst getName]] == 0 && $inst ni $moved} {
+      lappend moved $inst
+    }
+  }
+  foreach net [list [[[$block findInst $divider] findITerm Q] getNet] [[$block findBTerm $vclk_root_pin] getNet]] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ni $moved} {
+        lappend moved [$iterm getInst]
+      }
+    }
+  }
+  foreach inst $moved {
+    if {$inst eq [$block findInst [dict get $clock_roots vclk]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {[[$load getMTerm] getName] in {CLK CLK_N} && [$load getInst] ni $moved} {
+          lappend moved [$load getInst]
+        }
+      }
+    }
+  }
+  foreach inst $moved {
+    $inst setLocation $x [$core_box yMin]
+  }
+  puts [format "cts: vclk mux, divider and their loads, [llength $moved] cells, moved beside %s at %.2f um" \
+    $vclk_root_pin [expr {double($x) / $dbu}]]
+}
+
 # Keep the clock path's own cells
 # The divider and the mux cells are sized for equal edges, which the 6.7 ns pulse target needs.
 # They are kept before the trees are built, because the steps up to the repairs otherwise shrink
@@ -144,7 +191,7 @@ proc split_by_location {loads limit {minimum 1} {span 1e9}} {
   set ys [lmap item $loads {lindex $item 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set count [expr {int(ceil([group_load $loads] / $limit))}]
+  set count [expr {int(ceil([group_load $loads] / [distance_limit $limit $loads]))}]
   if {$width + $height > $span} {
     set count [expr {max($count, 2)}]
   }
@@ -155,6 +202,21 @@ proc split_by_location {loads limit {minimum 1} {span 1e9}} {
   set cut [expr {max($minimum, min([llength $loads] - $minimum, round([llength $loads] * double($count / 2) / $count)))}]
   return [concat [split_by_location [lrange $sorted 0 [expr {$cut - 1}]] $limit $minimum $span] \
     [split_by_location [lrange $sorted $cut end] $limit $minimum $span]]
+}
+
+# Load limit of a group by its distance from the vclk root
+# A layout whose settings give vclk_load_scale {near far} scales the limit from near at the root
+# to far at the farthest sink, so that branches close to the root take more load and come later,
+# and far branches take less and come sooner.
+proc distance_limit {limit loads} {
+  global vclk_load_scale root_point farthest_sink
+  if {![info exists vclk_load_scale] || ![info exists root_point]} {
+    return $limit
+  }
+  lassign [group_centre $loads] x y
+  set share [expr {min(1.0, (abs($x - [lindex $root_point 0]) + abs($y - [lindex $root_point 1])) / $farthest_sink)}]
+  lassign $vclk_load_scale near far
+  return [expr {$limit * ($near + $share * ($far - $near))}]
 }
 
 # Centre of a group of loads
@@ -295,6 +357,15 @@ foreach gate $gates {
   puts "cts: $gate_name drives [llength $loads] registers as [llength $groups] copies"
 }
 
+# Distance of the farthest vclk sink from the root, which scales the load limits
+if {[info exists vclk_load_scale]} {
+  set root_point [pin_location [output_pin [$block findInst [dict get $clock_roots vclk]]]]
+  set farthest_sink 1.0
+  foreach load $free_loads {
+    set farthest_sink [expr {max($farthest_sink, abs([lindex $load 0] - [lindex $root_point 0]) + abs([lindex $load 1] - [lindex $root_point 1]))}]
+  }
+}
+
 # Build the vclk tree from the leaves up
 # Leaf buffers and gate copies form the lowest level. Every level above is made of clock
 # inverters, each at the centre of a group of loads, and takes all the loads of the level
@@ -335,7 +406,13 @@ set level 0
 set inversions 0
 while {[llength $loads] > 1} {
   set limit [expr {$level == 0 ? $vclk_level0_load : $vclk_inverter_load}]
+  if {[info exists vclk_level_loads] && $level < [llength $vclk_level_loads]} {
+    set limit [lindex $vclk_level_loads $level]
+  }
   set groups [split_by_location $loads $limit 2]
+  if {[info exists vclk_top_load] && $inversions % 2 == 1 && [group_load $loads] <= $vclk_top_load} {
+    set groups [list $loads]
+  }
   set cell $vclk_inverter_cell
   if {[llength $groups] == 1 && $inversions % 2 == 0} {
     set cell $vclk_top_cell
@@ -348,6 +425,8 @@ while {[llength $loads] > 1} {
   }
   incr level
 }
+
+unset -nocomplain root_point
 
 # Stand the top beside the root and pull the levels below it towards their drivers
 # The root NAND then drives one short net. Each level below the top stands its share of
@@ -433,13 +512,34 @@ proc weaken {inst cells watched latest_limit slew_limit} {
 }
 
 set trimmed 0
-foreach inst [dict get $level_cells 0] {
+foreach inst [dict get $level_cells $vclk_trim_level] {
   weaken $inst $vclk_trim_cells [leaf_outputs $inst] [expr {$target - $vclk_trim_guard}] $vclk_trim_slew
   if {[[$inst getMaster] getName] ne $vclk_inverter_cell} {
     incr trimmed
   }
 }
-puts "cts: $trimmed of [llength [dict get $level_cells 0]] inverters at level 0 made weaker"
+puts "cts: $trimmed of [llength [dict get $level_cells $vclk_trim_level]] inverters at level $vclk_trim_level made weaker"
+
+# Arrival of a vclk edge at a pin at the slow corner, in ns
+proc edge_arrival {pin transition edge} {
+  set latest ""
+  foreach vertex [$pin vertices] {
+    set paths [$vertex path_iterator $transition max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {[\^v]max vclk ([\^v]) \(clock prop\)} [$path tag] -> path_edge] && $path_edge eq $edge} {
+        set value [expr {[$path arrival] * 1e9}]
+        if {$latest eq "" || $value > $latest} {
+          set latest $value
+        }
+      }
+    }
+    $paths finish
+  }
+  return $latest
+}
+
+
 
 set_dont_touch $tree_cells
 puts "cts: vclk tree of [llength $tree_cells] cells"
@@ -624,6 +724,46 @@ detailed_placement
 
 # Keep the forwarded clock buffers where they were hung
 set_dont_touch [dict values $forwarded_clocks]
+
+# Size the leaves for the 3G duty cycle
+# A layout whose settings give vclk_phase_cells gives each leaf buffer and clock gate copy the cell
+# of that list, of its own kind, whose output's high phase at the slow corner lies nearest half
+# the vclk period, unless it would come more than vclk_phase_delay later than the cell it has.
+# A leaf's rise minus fall delay depends on its cell, its load and its input edge
+# (doc/clock_cells.txt), while its delay changes little between sizes, so each leaf is timed
+# rather than sized by a rule. It runs once the clock pins are buffered, since the bare nets from
+# the pins shift every branch's phase alike.
+if {[info exists vclk_phase_cells]} {
+  estimate_parasitics -placement
+  set_propagated_clock [all_clocks]
+  set half_period [expr {[get_property [get_clocks vclk] period] / 2.0}]
+  set sized {}
+  foreach load $loads_at_leaves {
+    set inst [[lindex $load 3] getInst]
+    set kind [regsub {_[0-9]+$} [[$inst getMaster] getName] {}]
+    set output [get_pins [$inst getName]/[[[output_pin $inst] getMTerm] getName]]
+    unset_dont_touch [$inst getName]
+    set start [edge_arrival $output rise ^]
+    set best ""
+    foreach cell $vclk_phase_cells {
+      if {[regsub {_[0-9]+$} $cell {}] ne $kind} {
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster $cell]
+      if {[edge_arrival $output rise ^] > $start + $vclk_phase_delay} {
+        continue
+      }
+      set error [expr {abs([edge_arrival $output fall v] - [edge_arrival $output rise ^] - $half_period)}]
+      if {$best eq "" || $error < [lindex $best 1]} {
+        set best [list $cell $error]
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    set_dont_touch [$inst getName]
+    dict incr sized [regsub {^sky130_fd_sc_hd__} [lindex $best 0] {}]
+  }
+  puts "cts: leaves sized for the 3G phase: $sized"
+}
 
 # Time with the tree in the modes
 # The rates give vclk different latencies from the ref_clk pin, and in shift every tree

@@ -60,6 +60,7 @@ set die_x1 [expr {$core_x1 + $margin_x}]
 set die_y1 [expr {$core_y1 + $margin_y}]
 initialize_floorplan -site $site -die_area [list 0 0 $die_x1 $die_y1] -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 source $platform_dir/make_tracks.tcl
+puts [format "floorplan: die area %.0f um2, width over height %.3f" [expr {$die_x1 * $die_y1}] [expr {$die_x1 / $die_y1}]]
 puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, %.1f%% planned" \
   $die_x1 $die_y1 [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] \
   [expr {100.0 * ($cell_area + $scan_area + $sram_area) / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]]
@@ -70,12 +71,20 @@ puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, %.1f%% planned
 set sram_master_obj [$db findMaster $sram_master]
 set sram_width [expr {double([$sram_master_obj getWidth]) / $dbu}]
 set sram_height [expr {double([$sram_master_obj getHeight]) / $dbu}]
+# A layout whose settings give sram_column_gaps (the west band and the two column channels,
+# in um) takes those widths, and the east band takes the rest.
 set free_width [expr {$core_x1 - $core_x0 - 3.0 * $sram_width}]
 set channel_x [expr {$free_width / 6.0}]
 set column_x {}
-foreach column {0 1 2} {
-  set x [expr {$core_x0 + 2.0 * $channel_x + $column * ($sram_width + $channel_x)}]
-  lappend column_x [expr {$core_x0 + round(($x - $core_x0) / $site_width) * $site_width}]
+if {[info exists sram_column_gaps]} {
+  lassign $sram_column_gaps west_gap west_channel east_channel
+  set starts [list $west_gap [expr {$west_gap + $sram_width + $west_channel}] \
+    [expr {$west_gap + 2.0 * $sram_width + $west_channel + $east_channel}]]
+} else {
+  set starts [lmap column {0 1 2} {expr {2.0 * $channel_x + $column * ($sram_width + $channel_x)}}]
+}
+foreach start $starts {
+  lappend column_x [expr {$core_x0 + round($start / $site_width) * $site_width}]
 }
 
 # Work out the SRAM rows
@@ -97,6 +106,7 @@ set gaps [list \
   west [expr {[lindex $column_x 0] - $core_x0}] \
   east [expr {$core_x1 - [lindex $column_x 2] - $sram_width}] \
   column [expr {[lindex $column_x 1] - [lindex $column_x 0] - $sram_width}] \
+  east_column [expr {[lindex $column_x 2] - [lindex $column_x 1] - $sram_width}] \
   north [expr {$core_y1 - $north_top}] \
   south [expr {$south_y - $core_y0}] \
   spine [expr {$north_y - $south_top}]]
@@ -143,14 +153,64 @@ foreach y [list $south_y $north_y] {
   }
 }
 
+# Keep units in placement regions
+# A layout whose settings give placement_regions keeps the instances that match each pattern
+# inside its box (um). Other cells may share a region.
+proc add_region {name box insts} {
+  global block dbu
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  lassign $box x0 y0 x1 y1
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  puts [format "floorplan: region %s, %d instances in %.2f %.2f %.2f %.2f" $name [llength $insts] {*}$box]
+}
+
+if {[info exists placement_regions]} {
+  foreach {name pattern box} $placement_regions {
+    set insts [lmap inst [$block getInsts] {expr {[string match $pattern [$inst getName]] ? $inst : [continue]}}]
+    add_region $name $box $insts
+  }
+}
+
+# Keep each SRAM's read captures at its read port
+# A layout whose settings give sram_capture_depth holds each wrapper's read_data registers in a
+# band of that depth (um) beside the macro's read port, so that every dout1 net stays short.
+if {[info exists sram_capture_depth]} {
+  foreach inst $srams {
+    set box [$inst getBBox]
+    set x0 [expr {double([$box xMin]) / $dbu}]
+    set x1 [expr {double([$box xMax]) / $dbu}]
+    if {[$inst getOrient] eq "MX"} {
+      set y1 [expr {double([$box yMin]) / $dbu - $sram_halo}]
+      set y0 [expr {$y1 - $sram_capture_depth}]
+    } else {
+      set y0 [expr {double([$box yMax]) / $dbu + $sram_halo}]
+      set y1 [expr {$y0 + $sram_capture_depth}]
+    }
+    set wrapper [regsub {\.macro$} [$inst getName] {}]
+    set insts [lmap other [$block getInsts] {expr {[string match "$wrapper.read_data*" [$other getName]] ? $other : [continue]}}]
+    add_region [regsub -all {\.} $wrapper _]_captures [list $x0 $y0 $x1 $y1] $insts
+  }
+}
+
 # Cut rows and add taps
 tapcell -distance $tap_distance -tapcell_master $tap_master \
   -halo_width_x $sram_halo -halo_width_y $sram_halo
 
 # Place the clock pin
 # ref_clk enters the south edge in line with the channel west of DL1,
-# which leads straight to the clock root in the spine.
-set ref_clk_x [expr {([lindex $column_x 0] + $sram_width + [lindex $column_x 1]) / 2.0}]
+# which leads straight to the clock root in the spine. A layout whose settings give
+# ref_clk_channel east takes the channel east of DL1 instead.
+set ref_clk_column 0
+if {[info exists ref_clk_channel] && $ref_clk_channel eq "east"} {
+  set ref_clk_column 1
+}
+set ref_clk_x [expr {([lindex $column_x $ref_clk_column] + $sram_width + [lindex $column_x [expr {$ref_clk_column + 1}]]) / 2.0}]
 place_pin -pin_name ref_clk -layer met2 -location [list $ref_clk_x 0] -force_to_die_boundary
 
 # Place pins by edge
@@ -175,7 +235,7 @@ set_io_pin_constraint -pin_names $east -region right:*
 set_io_pin_constraint -pin_names $east -group -order
 set_io_pin_constraint -pin_names $north -region [format "top:%.2f-%.2f" [expr {$centre_x - 150}] [expr {$centre_x + 150}]]
 set_io_pin_constraint -pin_names $north -group -order
-set_io_pin_constraint -pin_names $south_ahb -region [format "bottom:%.2f-%.2f" [expr {$centre_x - 200}] [expr {$die_x1 - 100}]]
+set_io_pin_constraint -pin_names $south_ahb -region [format "bottom:%.2f-%.2f" [expr {max($centre_x - 200, $ref_clk_x + 20)}] [expr {$die_x1 - 100}]]
 set_io_pin_constraint -pin_names $south_ahb -group -order
 set_io_pin_constraint -pin_names $south_test -region [format "bottom:%.2f-%.2f" 100 [expr {$ref_clk_x - 20}]]
 set_io_pin_constraint -pin_names $south_test -group -order

@@ -84,8 +84,8 @@ set clock_max_skew 0.40
 # at level 0 and vclk_inverter_load fF higher up. A leaf buffer under the load of an entry of
 # vclk_leaf_sizes takes that smaller cell. The top stands beside the root, and the levels
 # below it the shares of vclk_level_pull of the way from their driver to the centre of their loads.
-# Inverters at level 0 whose leaves come early are made weaker, down to the last cell of
-# vclk_trim_cells, with their edge within vclk_trim_slew at ss.
+# Inverters at level vclk_trim_level whose leaves come early are made weaker, down to the last
+# cell of vclk_trim_cells, with their edge within vclk_trim_slew at ss.
 set vclk_leaf_cell sky130_fd_sc_hd__clkbuf_16
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set clock_wire_cap 0.215
@@ -99,6 +99,7 @@ set vclk_level0_load 340
 set vclk_inverter_load 420
 set vclk_top_cell sky130_fd_sc_hd__clkbuf_16
 set vclk_level_pull {0.0 0.3 0.5}
+set vclk_trim_level 0
 set vclk_trim_cells {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4}
 set vclk_trim_guard 0.10
 set vclk_trim_slew 0.26
@@ -138,3 +139,9 @@ set scan_first_stage {\.stage1(_reg)?\M}
 set scan_tail_avoid {\.stage[12](_reg)?\M|_hold(\[|\M)|_gray(\[|\M)|_toggle\M|_request\M|_acknowledge\M|running_rate|fill_bank|pp_rd_data|\.word(\[|\M)}
 set scan_clock_port scan_clk
 set scan_domains {vclk ref_clk aclk aclk hclk hclk}
+
+# Settings of a derivative layout
+# A derivative names its own settings file in FLOW_VARIANT, which overrides the settings above.
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+  source $::env(FLOW_VARIANT)
+}

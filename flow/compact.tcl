@@ -1,0 +1,73 @@
+# Settings of the compact derivative, cowrie_aed_compact
+# The derivative is release 1.3.1's function on an outline of its own. These settings override
+# the block's in flow/settings.tcl; everything not named here is the block's.
+
+# Outline
+# Standard cells with their scan twins and the six SRAMs fill 65% of the core at the first
+# placement, in a 2.2:1 die from west to east. The core is given in sites and rows, sized from
+# the derivative's first synthesis and then frozen.
+set core_utilization 0.65
+set frozen_core_sites 5788
+set frozen_core_rows 440
+
+# SRAM columns and rows
+# The west band, the west column channel and the east column channel, in um; the east band
+# takes the rest of the free width. The outer bands share what the channels leave in the ratio
+# of the placed area of their units in release 1.3.1, and each channel carries the write ports'
+# buses between the spine and the outer rows.
+set sram_column_gaps {211.0 70.0 70.0}
+set sram_band_north 76.0
+set sram_band_south 88.0
+
+# Clock pin
+# ref_clk enters in line with the channel east of DL1, since the vclk sinks' centre lies east of
+# the die's middle (x = 1,433 um at the first placement). From there 99% of the sinks lie within
+# 2,262 um of the pin, against 2,676 um from the channel west of DL1. The pins keep their order
+# along the south edge: the test pins west of ref_clk, the AHB pins east of it.
+set ref_clk_channel east
+
+# vclk tree
+# ECO 1's lesson, that the 3G phase is set by the edges at the leaves, as a rule of the tree:
+# every leaf buffer and gate copy takes the size that centres its own 3G high phase at ss.
+set vclk_leaf_sizes {}
+set vclk_phase_cells {
+  sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
+  sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1
+}
+set vclk_phase_delay 0.03
+
+# Loads of each inverter level in fF, from level 0 up
+# Level 1 takes lighter groups than the block's, since the outer bands spread each group's loads
+# further. Level 2 stands beside the top at the root, so its groups are made larger, which keeps
+# the top's own load near the block's.
+set vclk_level_loads {300 200 550}
+
+# Each level stands half way from its driver to the centre of its loads below level 2, which
+# stands beside the top at the root. Level 1 stands further out than in the block, which evens
+# out the two long nets between level 2 and level 0.
+set vclk_level_pull {0.0 0.5 0.5}
+
+# Branches near the root take up to 1.5 times the load, and those at the farthest sinks 0.75
+# times, since the root stands at the pin, west of the sinks' centre.
+set vclk_load_scale {1.5 0.75}
+
+# Early branches near the root wait for the far ones at level 1, whose slower edge the level-0
+# clkinv_16 sharpens again. Weaker inverters at level 0 left their leaves' 3G high phase up to
+# 40 ps long at ss and made it depend more on the corner than a leaf's size takes back.
+set vclk_trim_level 1
+set vclk_trim_slew 0.50
+
+# One inverter takes the whole level below it as the top, once that gives the leaves the
+# clock's own polarity and its estimated load is within vclk_top_load fF, so that the tree keeps
+# the block's four inverter levels across the wider spread of the outer bands. The estimate takes the wire to the loads where they were built, but
+# the level below the top then stands beside it at the root, so the top's own net stays short.
+set vclk_top_load 3000
+
+# The spine's middle lies east of the ref_clk pin, so placement draws the vclk mux away from
+# the divider at the pin. The mux stands at the pin instead, as the plan has it.
+set vclk_root_pin ref_clk
+
+# Hold margin of the repair after the tree
+# In scan shift the rx_data inputs reach the front end's first stage, at the west band's far end
+# from the root, and routing took up to 0.19 ns of their fast-corner hold margin after the tree.
+set hold_margin 0.25
