@@ -94,10 +94,14 @@ def read_def(path):
     text = Path(path).read_text()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [float(v) / units for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    # A row of one site's height has no y step, so its height is the pitch between rows.
     rows = []
     for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
         x, y, count_x, count_y, step_x, step_y = (float(v) for v in match.groups())
-        rows.append((x / units, y / units, (x + count_x * step_x) / units, (y + count_y * max(step_y, 1)) / units))
+        rows.append((x / units, y / units, (x + count_x * step_x) / units, count_y, step_y / units))
+    origins = sorted({row[1] for row in rows})
+    pitch = min((b - a for a, b in zip(origins, origins[1:])), default=0.0)
+    rows = [(x0, y0, x1, y0 + count_y * (step_y if step_y > 0 else pitch)) for x0, y0, x1, count_y, step_y in rows]
     sections = def_sections(text)
 
     components = {}
@@ -235,13 +239,22 @@ def side_of(x, y, die):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True, help="placed design")
-    parser.add_argument("--settings", required=True, help="flow settings (Tcl)")
+    parser.add_argument("--settings", action="append", required=True,
+                        help="flow settings (Tcl), a later file overriding an earlier one")
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and SRAM LEF")
+    parser.add_argument("--utilization", type=float, default=100 * UTILIZATION,
+                        help="utilization at the first placement, percent of the core")
+    parser.add_argument("--max-die-area", type=float, help="largest die area, um2")
+    parser.add_argument("--aspect-range", type=float, nargs=2, metavar=("MIN", "MAX"),
+                        help="die width over height")
     args = parser.parse_args()
 
     check = Check()
-    print(f"check_floorplan: reading {args.settings}")
-    settings = read_settings(args.settings)
+    settings = {}
+    for path in args.settings:
+        print(f"check_floorplan: reading {path}")
+        settings.update(read_settings(path))
+    target = args.utilization / 100
     print(f"check_floorplan: reading {len(args.lef)} LEF files")
     macros = read_lefs(args.lef)
     print(f"check_floorplan: reading {args.def_file}")
@@ -257,8 +270,8 @@ def main():
         return settings[name]
 
     value = setting("core_utilization")
-    check.expect(value is not None and abs(float(value) - UTILIZATION) < 1e-6,
-                 f"setting core_utilization {value} is {UTILIZATION}")
+    check.expect(value is not None and abs(float(value) - target) < 1e-6,
+                 f"setting core_utilization {value} is {target:g}")
     value = setting("aspect_ratio")
     check.expect(value is not None and abs(float(value) - ASPECT_RATIO) < 1e-6,
                  f"setting aspect_ratio {value} is {ASPECT_RATIO}")
@@ -275,6 +288,12 @@ def main():
     width, height = die[2] - die[0], die[3] - die[1]
     check.expect(abs(width / height - ASPECT_RATIO) <= ASPECT_TOLERANCE * ASPECT_RATIO,
                  f"die {width:.2f} x {height:.2f} um is {ASPECT_RATIO}:1 west to east ({width / height:.3f})")
+    if args.max_die_area is not None:
+        check.expect(width * height <= args.max_die_area,
+                     f"die area {width * height:.0f} um2 is at most {args.max_die_area:.0f} um2")
+    if args.aspect_range is not None:
+        low, high = args.aspect_range
+        check.expect(low <= width / height <= high, f"die width over height {width / height:.3f} is {low} to {high}")
     check.expect(len(layout["rows"]) > 0, f"{len(layout['rows'])} rows")
     if not layout["rows"]:
         return check.failures
@@ -299,9 +318,9 @@ def main():
             cell_area += size[0] * size[1]
     utilization = (cell_area + sram_area) / core_area
     check.expect(unplaced == 0, f"{unplaced} unplaced instances")
-    check.expect(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+    check.expect(abs(utilization - target) <= UTILIZATION_TOLERANCE,
                  f"utilization {100 * utilization:.1f}% (cells {cell_area:.0f} um2, SRAMs {sram_area:.0f} um2, "
-                 f"core {core_area:.0f} um2) within {100 * UTILIZATION_TOLERANCE:.0f} points of {100 * UTILIZATION:.0f}%")
+                 f"core {core_area:.0f} um2) within {100 * UTILIZATION_TOLERANCE:.0f} points of {100 * target:.0f}%")
 
     # SRAM placement
     sram_size = macros.get(SRAM_MASTER, {}).get("size", (0.0, 0.0))

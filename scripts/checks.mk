@@ -143,8 +143,9 @@ own-clock-figures:
 
 # Utilization at the first placement
 UTILIZATION_DEF ?= $(PLACE_DIR)/4_global.def
+UTILIZATION_TARGET ?= 45
 own-utilization:
-	$(PYTHON) scripts/utilization.py --def $(UTILIZATION_DEF) --sram $(SRAM) \
+	$(PYTHON) scripts/utilization.py --def $(UTILIZATION_DEF) --sram $(SRAM) --target $(UTILIZATION_TARGET) \
 	  $(addprefix --lef ,$(PLATFORM_LEFS) $(SRAM_LEF))
 
 # Static IR drop per rail from the last sign-off run

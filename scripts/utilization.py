@@ -47,13 +47,17 @@ def main():
 
     # Core from the rows
     units = float(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    # A row of one site's height has no y step, so its height is the pitch between rows.
     rows = []
     for x, y, count_x, count_y, step_x, step_y in re.findall(
             r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
         x, y = int(x) / units, int(y) / units
-        rows.append((x, y, x + int(count_x) * int(step_x) / units, y + int(count_y) * max(int(step_y), 1) / units))
-    if not rows:
-        fail("no rows in the DEF")
+        rows.append((x, y, x + int(count_x) * int(step_x) / units, y, int(count_y), int(step_y) / units))
+    if len(rows) < 2:
+        fail("fewer than two rows in the DEF")
+    origins = sorted({row[1] for row in rows})
+    pitch = min(b - a for a, b in zip(origins, origins[1:]))
+    rows = [(x0, y0, x1, y0 + count_y * (step_y if step_y > 0 else pitch)) for x0, y0, x1, _, count_y, step_y in rows]
     core_x0 = min(row[0] for row in rows)
     core_y0 = min(row[1] for row in rows)
     core_x1 = max(row[2] for row in rows)
