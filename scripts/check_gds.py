@@ -40,21 +40,47 @@ gds_path = setting("gds")
 signed_path = setting("signed")
 def_path = setting("def")
 top_name = setting("top")
+cell_name = globals().get("cell") or top_name
 for path in (gds_path, signed_path, def_path):
     if not os.path.isfile(path):
         print(f"check_gds: FAIL no file {path}", flush=True)
         sys.exit(1)
-
-# Compare with the GDS that sign-off's decks read
-handoff, signed = digest(gds_path), digest(signed_path)
-verdict(handoff == signed, f"sha256 {handoff[:16]} against the signed-off layout's {signed[:16]} ({signed_path})")
-
-# Check the cell tree: one top, every cell drawn
 layout = pya.Layout()
 layout.read(gds_path)
+
+# Compare with the GDS that sign-off's decks read
+# A hand-off under a cell name of its own is that layout with the top renamed, so the two
+# layouts are compared, cell by cell and shape by shape, with the signed-off top renamed alike.
+if cell_name == top_name:
+    handoff, signed = digest(gds_path), digest(signed_path)
+    verdict(handoff == signed, f"sha256 {handoff[:16]} against the signed-off layout's {signed[:16]} ({signed_path})")
+else:
+    signed_layout = pya.Layout()
+    signed_layout.read(signed_path)
+    signed_tops = [cell.name for cell in signed_layout.top_cells()]
+    differences = []
+    if signed_tops == [top_name] and not signed_layout.has_cell(cell_name):
+        signed_layout.cell(top_name).name = cell_name
+        place = {}
+        comparison = pya.LayoutDiff()
+        comparison.on_begin_cell(lambda a, b: place.update(cell=(a or b).name, layer=""))
+        comparison.on_begin_layer(lambda info, a, b: place.update(layer=f" on {info}"))
+        for kind in ("inst", "box", "polygon", "path", "text", "edge"):
+            getattr(comparison, f"on_begin_{kind}_differences")(lambda kind=kind: differences.append(
+                f"{kind} differences in {place['cell']}{place['layer'] if kind != 'inst' else ''}"))
+        for side, name in (("a", "the hand-off"), ("b", "the signed-off")):
+            getattr(comparison, f"on_cell_in_{side}_only")(
+                lambda cell, name=name: differences.append(f"cell {cell.name} in {name} layout only"))
+        same = comparison.compare(layout, signed_layout)
+    else:
+        same = False
+    verdict(same, f"layout equal to the signed-off layout's ({signed_path}, top cells {signed_tops}) with its top"
+            f" {top_name} named {cell_name}" + "".join(f"\n  {line}" for line in differences[:10]))
+
+# Check the cell tree: one top, every cell drawn
 tops = [cell.name for cell in layout.top_cells()]
-verdict(tops == [top_name], f"top cells {tops}, expected [{top_name}]")
-top = layout.cell(top_name)
+verdict(tops == [cell_name], f"top cells {tops}, expected [{cell_name}]")
+top = layout.cell(cell_name)
 if top is None:
     print("check_gds: FAIL, no top cell")
     sys.exit(1)

@@ -25,8 +25,10 @@ def read_macro(path, dbu):
 
     size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+) ;", body, re.M)
     origin = re.search(r"^\s*ORIGIN (\S+) (\S+) ;", body, re.M)
+    foreign = re.search(r"^\s*FOREIGN (\S+)", body, re.M)
     macro = {
         "name": name,
+        "foreign": foreign.group(1) if foreign else None,
         "size": (units(size.group(1)), units(size.group(2))) if size else None,
         "origin": (units(origin.group(1)), units(origin.group(2))) if origin else (0, 0),
         "pins": {},
@@ -92,10 +94,12 @@ def main():
     parser.add_argument("--lef", required=True, help="hand-off abstract")
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF")
     parser.add_argument("--tech", required=True, help="technology LEF")
-    parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"),
-                        help="the frozen die in microns")
+    parser.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="the frozen die in microns, if the block has one")
     parser.add_argument("--obstruct", nargs="+", required=True, help="layers that must be obstructed")
     parser.add_argument("--reader", default="openroad", help="tool that must read the abstract")
+    parser.add_argument("--cell", help="name of the macro, the DEF's design by default")
+    parser.add_argument("--beside", nargs="+", default=[], help="abstracts of other blocks to read in the same session")
     args = parser.parse_args()
 
     failures = []
@@ -105,7 +109,7 @@ def main():
         if not condition:
             failures.append(message)
 
-    for path in (args.lef, args.def_file, args.tech):
+    for path in (args.lef, args.def_file, args.tech, *args.beside):
         if not Path(path).is_file():
             print(f"check_lef: FAIL no file {path}")
             sys.exit(1)
@@ -120,6 +124,12 @@ def main():
     def um(value):
         return f"{value / dbu:.3f}"
 
+    # Check the macro's name
+    design = re.search(r"^DESIGN (\S+) ;", layout.text, re.M)
+    cell = args.cell or (design.group(1) if design else None)
+    verdict(cell and macro["name"] == cell and macro["foreign"] == cell,
+            f"MACRO {macro['name']} with FOREIGN {macro['foreign']}, expected {cell}")
+
     # Read the abstract in the layout tool
     with tempfile.TemporaryDirectory() as folder:
         script = Path(folder) / "read.tcl"
@@ -131,13 +141,36 @@ def main():
     verdict(result.returncode == 0 and f"read {macro['name']}" in output and not problems,
             f"{args.reader} reads {args.lef} without a warning" + "".join(f"\n  {line}" for line in problems[:10]))
 
+    # Read it beside the other abstracts in one session
+    # The reader keeps a second macro of a name that it holds already, and says nothing, so every
+    # macro of the session is listed and each name must come once.
+    if args.beside:
+        with tempfile.TemporaryDirectory() as folder:
+            script = Path(folder) / "read_beside.tcl"
+            lines = [f"read_lef {{{path}}}" for path in (args.tech, *args.beside, args.lef)]
+            lines += ["foreach lib [[ord::get_db] getLibs] {", "  foreach master [$lib getMasters] {",
+                      '    puts "macro [$lib getName] [$master getName]"', "  }", "}"]
+            script.write_text("\n".join(lines) + "\n")
+            result = subprocess.run([args.reader, "-no_init", "-exit", str(script)], capture_output=True, text=True)
+        output = result.stdout + result.stderr
+        problems = [line for line in output.splitlines() if re.search(r"\b(WARNING|ERROR|Error)\b", line)]
+        names = [line.split()[2] for line in output.splitlines() if line.startswith("macro ")]
+        repeated = sorted({name for name in names if names.count(name) > 1})
+        verdict(result.returncode == 0 and macro["name"] in names and not repeated and not problems,
+                f"{args.reader} reads {args.lef} beside {' '.join(args.beside)}: {len(names)} macros"
+                + (f", {' '.join(repeated)} more than once" if repeated else ", each name once")
+                + "".join(f"\n  {line}" for line in problems[:10]))
+
     # Compare the size with the die
     die = layout.die
     die_size = (die[2] - die[0], die[3] - die[1])
-    frozen = (round(args.die[0] * dbu), round(args.die[1] * dbu))
-    verdict(macro["size"] == die_size == frozen,
-            f"SIZE {um(macro['size'][0]) if macro['size'] else '-'} x {um(macro['size'][1]) if macro['size'] else '-'}"
-            f" um, DEF die {um(die_size[0])} x {um(die_size[1])}, frozen {um(frozen[0])} x {um(frozen[1])}")
+    size = f"SIZE {um(macro['size'][0]) if macro['size'] else '-'} x {um(macro['size'][1]) if macro['size'] else '-'}"
+    if args.die:
+        frozen = (round(args.die[0] * dbu), round(args.die[1] * dbu))
+        verdict(macro["size"] == die_size == frozen,
+                f"{size} um, DEF die {um(die_size[0])} x {um(die_size[1])}, frozen {um(frozen[0])} x {um(frozen[1])}")
+    else:
+        verdict(macro["size"] == die_size, f"{size} um, DEF die {um(die_size[0])} x {um(die_size[1])}")
     offset = (die[0] - macro["origin"][0], die[1] - macro["origin"][1])
 
     def placed(rect):

@@ -24,11 +24,12 @@ class ModelError(Exception):
 
 
 def model_cell(text):
+    """The model's library name and its one cell"""
     libraries = read_liberty(text).find("library")
     cells = libraries[0].find("cell") if len(libraries) == 1 else []
     if len(cells) != 1:
         raise ModelError(f"{len(cells)} cells, expected one library with one cell")
-    return cells[0]
+    return libraries[0].name, cells[0]
 
 
 def model_ports(cell):
@@ -197,7 +198,8 @@ def exception(tokens, kept):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--design", required=True, help="name of the block, its model's cell")
+    parser.add_argument("--design", required=True, help="name of the block")
+    parser.add_argument("--cell", help="name of the model's cell and of the views, the block's by default")
     parser.add_argument("--views", required=True, help="hand-off folder")
     parser.add_argument("--mode", action="append", required=True)
     parser.add_argument("--corner", action="append", required=True)
@@ -209,6 +211,7 @@ def main():
     args = parser.parse_args()
 
     views = Path(args.views)
+    cell_name = args.cell or args.design
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     libs = {}
@@ -224,12 +227,12 @@ def main():
             failures.append(message)
         return condition
 
-    netlist = views / f"{args.design}.v"
+    netlist = views / f"{cell_name}.v"
     for mode in args.mode:
-        sdc = views / f"{args.design}_{mode}.sdc"
+        sdc = views / f"{cell_name}_{mode}.sdc"
         for corner in args.corner:
-            model = views / f"{args.design}_{mode}_{corner}.lib"
-            spef = views / f"{args.design}_{corner}.spef"
+            model = views / f"{cell_name}_{mode}_{corner}.lib"
+            spef = views / f"{cell_name}_{corner}.spef"
             label = f"{mode} {corner}"
             missing = [str(path) for path in (model, sdc, netlist, spef) if not path.is_file()]
             if missing or corner not in libs:
@@ -240,13 +243,16 @@ def main():
 
             # Check the clock pins and the forwarded clocks
             try:
-                cell = model_cell(text)
+                library, cell = model_cell(text)
                 ports = model_ports(cell)
                 marked, generated = clock_pins(cell)
                 clocks = read_clocks(sdc_text)
             except (ModelError, ValueError, AttributeError) as error:
                 verdict(False, f"{label}: {model} not read: {error}")
                 continue
+            expected_library = f"{cell_name}_{mode}_{corner}"
+            verdict(cell.name == cell_name and library == expected_library,
+                    f"{label}: cell {cell.name} in library {library}, expected {cell_name} in {expected_library}")
             inputs = [name for name in args.clocks if ports.get(name, ("",))[0] == "input" and name in marked]
             verdict(len(inputs) == len(args.clocks), f"{label}: clock inputs {' '.join(inputs)} of {' '.join(args.clocks)}")
             for name in args.forwarded:
@@ -267,22 +273,22 @@ def main():
                     references.add(objects(tokens[tokens.index("-reference_pin") + 1])[0][1])
             try:
                 flat, flat_messages = timing_session.run(work, f"flat_{mode}_{corner}", libs[corner], netlist,
-                                                         args.design, sdc=sdc, spef=spef, reports=["ports"],
+                                                         cell_name, sdc=sdc, spef=spef, reports=["ports"],
                                                          reference_pins=references)
             except timing_session.SessionError as error:
                 verdict(False, str(error))
                 continue
 
             # Time the model in a wrapper with the same port budgets
-            top = f"{args.design}_context"
-            (work / f"{top}.v").write_text(wrapper(ports, args.design, top))
+            top = f"{cell_name}_context"
+            (work / f"{top}.v").write_text(wrapper(ports, cell_name, top))
             try:
                 context, dropped = context_constraints(sdc_text, flat["references"])
             except (ModelError, ValueError) as error:
                 verdict(False, f"{label}: context constraints not made: {error}")
                 continue
             context_sdc = work / f"context_{mode}_{corner}.sdc"
-            context_sdc.write_text(f"# Context of {args.design} in {mode}, written by check_liberty from {sdc.name}\n"
+            context_sdc.write_text(f"# Context of {cell_name} in {mode}, written by check_liberty from {sdc.name}\n"
                                    + context)
             print(f"check_liberty: {label}: context constraints in {context_sdc}, left out "
                   + ", ".join(f"{count} {head}" for head, count in sorted(dropped.items())))

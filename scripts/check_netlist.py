@@ -3,21 +3,23 @@
 
 import argparse
 import hashlib
+import re
 import sys
 from pathlib import Path
 
 import timing_session
 
 
-def digest(path):
-    return hashlib.sha256(Path(path).read_bytes()).hexdigest()
+def digest(data):
+    return hashlib.sha256(data).hexdigest()
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True, help="hand-off netlist")
     parser.add_argument("--proved", required=True, help="the netlist that sign-off wrote from the final DEF and proved")
-    parser.add_argument("--top", required=True)
+    parser.add_argument("--top", required=True, help="the proved netlist's module")
+    parser.add_argument("--cell", help="the hand-off netlist's module, the top by default")
     parser.add_argument("--spef", action="append", required=True, help="CORNER=FILE, one for each corner")
     parser.add_argument("--lib", action="append", required=True, help="CORNER=FILE, cells and macros of a corner")
     parser.add_argument("--work", required=True)
@@ -35,8 +37,22 @@ def main():
         if not Path(path).is_file():
             print(f"check_netlist: FAIL no file {path}")
             sys.exit(1)
-    handoff, proved = digest(args.netlist), digest(args.proved)
-    verdict(handoff == proved, f"netlist sha256 {handoff[:16]} against sign-off's {proved[:16]} ({args.proved})")
+    cell = args.cell or args.top
+    handoff_text = Path(args.netlist).read_bytes()
+    proved_text = Path(args.proved).read_bytes()
+    modules = [name.decode() for name in re.findall(rb"^module (\S+)", handoff_text, re.M)]
+    verdict(modules == [cell], f"modules {modules} in {args.netlist}, expected [{cell}]")
+
+    # A hand-off under a cell name of its own must be sign-off's netlist with the module renamed
+    renamed = ""
+    if cell != args.top:
+        proved_text, count = re.subn(rb"^module " + re.escape(args.top.encode()) + rb" \(",
+                                     f"module {cell} (".encode(), proved_text, flags=re.M)
+        renamed = (f" with module {args.top} named {cell}" if count == 1
+                   else f", which declares {args.top} {count} times")
+    handoff, proved = digest(handoff_text), digest(proved_text)
+    verdict(handoff == proved,
+            f"netlist sha256 {handoff[:16]} against sign-off's {proved[:16]} ({args.proved}){renamed}")
 
     # Read each corner's parasitics onto the netlist
     # A driver without parasitics passes only where its pin joins no load (an unused output,
@@ -47,13 +63,20 @@ def main():
         libs.setdefault(corner, []).append(path)
     for entry in args.spef:
         corner, spef = entry.split("=", 1)
+        if not Path(spef).is_file():
+            verdict(False, f"{corner}: no file {spef}")
+            continue
+        with open(spef) as stream:
+            design = re.search(r'^\*DESIGN "([^"]*)"', "".join(stream.readline() for _ in range(20)), re.M)
+        verdict(design and design.group(1) == cell,
+                f"{corner}: *DESIGN {design.group(1) if design else 'missing'} in {spef}, expected {cell}")
         if corner not in libs:
             verdict(False, f"{corner}: no Liberty given")
             continue
         print(f"check_netlist: reading {spef} onto {args.netlist} at {corner}")
         try:
             results, messages = timing_session.run(args.work, f"annotation_{corner}", libs[corner], args.netlist,
-                                                   args.top, spef=spef, reports=["annotation"])
+                                                   cell, spef=spef, reports=["annotation"])
         except timing_session.SessionError as error:
             verdict(False, str(error))
             continue

@@ -18,6 +18,7 @@ OUTSIDE = ("source", "read_sdc", "read_verilog", "read_liberty", "read_spef", "e
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", required=True)
+    parser.add_argument("--cell", help="name of the hand-off cell and its views, the design's by default")
     parser.add_argument("--views", required=True, help="hand-off folder")
     parser.add_argument("--mode", action="append", required=True)
     parser.add_argument("--corner", action="append", required=True)
@@ -28,6 +29,7 @@ def main():
     args = parser.parse_args()
 
     views = Path(args.views)
+    cell = args.cell or args.design
     libs = {}
     for entry in args.lib:
         corner, path = entry.split("=", 1)
@@ -48,7 +50,7 @@ def main():
     handoff_set = {path.name for path in views.iterdir()} if views.is_dir() else set()
 
     for mode in args.mode:
-        sdc = views / f"{args.design}_{mode}.sdc"
+        sdc = views / f"{cell}_{mode}.sdc"
         if not sdc.is_file():
             verdict(False, f"{mode}: no file {sdc}")
             continue
@@ -66,16 +68,22 @@ def main():
         verdict(not reaching, f"{mode}: {sdc.name} stands alone, reading no file outside the hand-off set"
                 + "".join(f"\n  {line[:120]}" for line in reaching[:10]))
 
+        # Check that it names no other cell
+        designs = [tokens[1] for tokens in map(words, commands(sdc.read_text()))
+                   if tokens[0] == "current_design" and len(tokens) > 1]
+        verdict(all(name == cell for name in designs),
+                f"{mode}: current_design {' '.join(designs) or 'not set'}, expected {cell} where set")
+
         # Read it with the netlist and parasitics in a clean session
         for corner in args.corner:
-            spef = views / f"{args.design}_{corner}.spef"
-            netlist = views / f"{args.design}.v"
+            spef = views / f"{cell}_{corner}.spef"
+            netlist = views / f"{cell}.v"
             if corner not in libs or not spef.is_file() or not netlist.is_file():
                 verdict(False, f"{mode} {corner}: missing Liberty, {spef.name} or {netlist.name}")
                 continue
             try:
                 results, messages = timing_session.run(args.work, f"sdc_{mode}_{corner}", libs[corner], netlist,
-                                                       args.design, sdc=sdc, spef=spef)
+                                                       cell, sdc=sdc, spef=spef)
             except timing_session.SessionError as error:
                 verdict(False, str(error))
                 continue

@@ -63,6 +63,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF")
     parser.add_argument("--tech", required=True, help="technology LEF")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--cell", help="name of the macro, the abstract's own by default")
     args = parser.parse_args()
 
     layout = Layout(args.def_file)
@@ -91,6 +92,22 @@ def main():
     tail = lines[index:]
     if not pins or not obstruction_layers or not any(line.startswith("END ") for line in tail):
         sys.exit(f"handoff_lef: {args.lef} is not an abstract with pins and obstructions")
+
+    # Name the macro
+    # The name stands on the MACRO, FOREIGN and END lines, and the GDS's top cell must take the same.
+    macros = [line.split()[1] for line in head if line.startswith("MACRO ")]
+    if len(macros) != 1:
+        sys.exit(f"handoff_lef: {args.lef} holds {len(macros)} macros, expected one")
+    macro = macros[0]
+    if args.cell and args.cell != macro:
+        foreign = [index for index, line in enumerate(head) if line.startswith(f"  FOREIGN {macro} ")]
+        ends = [index for index, line in enumerate(tail) if line == f"END {macro}"]
+        if len(foreign) != 1 or len(ends) != 1:
+            sys.exit(f"handoff_lef: {args.lef} lacks one FOREIGN and one END line of {macro}")
+        head = [f"MACRO {args.cell}" if line == f"MACRO {macro}" else line for line in head]
+        head[foreign[0]] = head[foreign[0]].replace(f"FOREIGN {macro} ", f"FOREIGN {args.cell} ", 1)
+        tail[ends[0]] = f"END {args.cell}"
+        print(f"handoff_lef: macro {macro} named {args.cell}")
 
     # Replace each supply pin's end stubs by the straps of its net
     # The chip's grid joins the straps, so the abstract gives them whole.

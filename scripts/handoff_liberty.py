@@ -28,6 +28,7 @@ def main():
     parser.add_argument("--sdc", required=True, help="the mode's constraints as the timer wrote them")
     parser.add_argument("--forwarded", required=True, help="the timer's delays of those clocks from their sources")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--cell", help="name of the model's cell, the timer's by default")
     args = parser.parse_args()
 
     text = Path(args.lib).read_text()
@@ -35,6 +36,18 @@ def main():
     cells = re.findall(r'^  cell \("?([^")]+)"?\) \{\n', text, re.M)
     if len(cells) != 1:
         sys.exit(f"handoff_liberty: {args.lib} holds {len(cells)} cells, expected one")
+
+    # Name the cell and its library
+    # The library's name begins with the cell's, so that a set of models of two cells keeps both.
+    if args.cell and args.cell != cells[0]:
+        library = re.search(r'^library \(([^)]+)\) \{\n', text, re.M)
+        if not library or not library.group(1).startswith(f"{cells[0]}_"):
+            sys.exit(f"handoff_liberty: the library of {args.lib} is not named after its cell {cells[0]}")
+        library_name = args.cell + library.group(1)[len(cells[0]):]
+        text = text[:library.start(1)] + library_name + text[library.end(1):]
+        text = re.sub(rf'^  cell \("?{re.escape(cells[0])}"?\) \{{\n', f'  cell ("{args.cell}") {{\n', text,
+                      count=1, flags=re.M)
+        print(f"handoff_liberty: cell {cells[0]} named {args.cell}, library {library_name}")
 
     # Describe each clock that leaves on an output port
     # The model writer marks such a pin as a clock but gives no source, so a generated_clock
