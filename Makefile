@@ -202,44 +202,6 @@ eco2: eco eco2-changes
 	  $(call LAYOUT_ENV,$(ECO2_DIR),$(ECO2_DIR)/10_eco.odb) $(PNR_RUN) flow/extract.tcl
 	$(call stage_timing,eco,$(ECO2_DIR),$(ECO2_DIR)/10_eco.odb,FLOW_PARASITICS=spef FLOW_SPEF_DIR=$(ECO2_DIR),--input $(ECO2_DIR)/$(DESIGN)_ss_100C_1v60.spef)
 
-# Leaf sizes for the 3G phase on the routed layout
-# Every leaf of the vclk tree is tried in each of its sizes at ss, tt and ff on the routed and
-# extracted layout, one session a corner. A leaf whose sinks gain phase margin at the worst corner
-# takes that size, unless its latest edge would move by more than PHASE_DELAY ns at ss. The
-# resizes are applied as ECO 1's were (flow/eco.tcl): every other cell is locked, and only the
-# touched nets are routed again.
-PHASE_DIR := $(BUILD)/phase
-PHASE_FINAL_DIR := $(PHASE_DIR)/final
-PHASE_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-PHASE_DELAY := 0.03
-PHASE_TRIALS := $(addprefix phase-trials-,$(PHASE_CORNERS))
-.PHONY: phase phase-gds $(PHASE_TRIALS)
-$(PHASE_TRIALS): phase-trials-%:
-	$(STAGE) phase_trials_$* $(PHASE_DIR) --input scripts/phase_trials.tcl --input scripts/clock_session.tcl \
-	  --input constraints --input $(VIEWS_DIR) --input $(FINAL_DIR)/$(DESIGN).def --input $(ROUTE_DIR)/$(DESIGN)_$*.spef \
-	  --output $(PHASE_DIR)/trials_$*.txt -- \
-	  env VIEWS_DIR=$(VIEWS_DIR) CLOCK_CORNER=$* CLOCK_LAYOUT=$(FINAL_DIR)/$(DESIGN).def \
-	  CLOCK_SPEF=$(ROUTE_DIR)/$(DESIGN)_$*.spef CLOCK_OUT=$(PHASE_DIR)/trials_$*.txt \
-	  $(OPENROAD) -no_init -threads 2 -exit scripts/phase_trials.tcl
-
-phase: route
-	$(MAKE) --no-print-directory -j 3 $(PHASE_TRIALS)
-	$(STAGE) phase_changes $(PHASE_DIR) --input scripts/phase_changes.py \
-	  $(foreach corner,$(PHASE_CORNERS),--input $(PHASE_DIR)/trials_$(corner).txt) --output $(PHASE_DIR)/changes.txt -- \
-	  $(PYTHON) scripts/phase_changes.py $(foreach corner,$(PHASE_CORNERS),--trials $(corner)=$(PHASE_DIR)/trials_$(corner).txt) \
-	  --period 13.468 --limit 6.7 --delay $(PHASE_DELAY) \
-	  --title "Leaf sizes for the 3G phase, on the routed layout of $(FINAL_DIR)" --out $(PHASE_DIR)/changes.txt
-	$(STAGE) phase_eco $(PHASE_DIR) --salt "$(PNR_VERSION)" $(FLOW_COMMON) --input flow/eco.tcl --input constraints \
-	  --input $(PHASE_DIR)/changes.txt --input $(ROUTE_DIR)/9_routed.odb --input $(ROUTE_DIR)/$(DESIGN)_ss_100C_1v60.spef \
-	  --input $(ROUTE_DIR)/$(DESIGN)_ff_n40C_1v95.spef --output $(PHASE_DIR)/10_eco.odb \
-	  --output $(PHASE_FINAL_DIR)/$(DESIGN).def --output $(PHASE_FINAL_DIR)/$(DESIGN).v -- \
-	  $(call LAYOUT_ENV,$(PHASE_DIR),$(ROUTE_DIR)/9_routed.odb) ECO_CHANGES=$(PHASE_DIR)/changes.txt \
-	  FLOW_SPEF_DIR=$(ROUTE_DIR) FINAL_DIR=$(PHASE_FINAL_DIR) $(PNR_RUN) flow/eco.tcl
-	$(STAGE) phase_extract $(PHASE_DIR) --salt "$(PNR_VERSION)" $(FLOW_COMMON) --input flow/extract.tcl \
-	  --input $(PHASE_DIR)/10_eco.odb $(foreach corner,$(EXTRACT_CORNERS),--output $(PHASE_DIR)/$(DESIGN)_$(corner).spef) -- \
-	  $(call LAYOUT_ENV,$(PHASE_DIR),$(PHASE_DIR)/10_eco.odb) $(PNR_RUN) flow/extract.tcl
-	$(call stage_timing,phase,$(PHASE_DIR),$(PHASE_DIR)/10_eco.odb,FLOW_PARASITICS=spef FLOW_SPEF_DIR=$(PHASE_DIR),--input $(PHASE_DIR)/$(DESIGN)_ss_100C_1v60.spef)
-
 # Compact derivative cowrie_aed_compact
 # Release 1.3.1's function, ECO 2's patched RTL, laid out from its own synthesis with the same
 # flow scripts on an outline of its own: its settings are flow/compact.tcl and its build folder
@@ -264,9 +226,9 @@ compact-place: eco2-src
 compact-cts: eco2-src
 	$(COMPACT_MAKE) cts
 compact: eco2-src
-	$(COMPACT_MAKE) phase
+	$(COMPACT_MAKE) route
 compact-gds: eco2-src
-	$(COMPACT_MAKE) phase-gds
+	$(COMPACT_MAKE) base-gds
 
 # The derivative's flow through global placement with its checks, and sign-off's early run
 .PHONY: ci-compact compact-gds
@@ -296,8 +258,6 @@ eco1-gds: eco
 	$(call gds_stage,gds,$(ECO_FINAL_DIR))
 base-gds: route
 	$(call gds_stage,gds,$(FINAL_DIR))
-phase-gds: phase
-	$(call gds_stage,gds,$(PHASE_FINAL_DIR))
 
 # Hand-off views
 # The netlist, parasitics and constraints are written from the final DEF, as sign-off reads the layout.

@@ -3,8 +3,8 @@
 # Layout and folders
 # Every hand-off view names the cell cowrie_aed_compact, so that a library can hold it beside the
 # block's. The layout's top module stays cowrie_aed for synthesis, equivalence and sign-off.
-COMPACT_LAYOUT_DIR := $(COMPACT_BUILD)/phase/final
-COMPACT_LAYOUT_ODB := $(COMPACT_BUILD)/phase/10_eco.odb
+COMPACT_LAYOUT_DIR := $(COMPACT_BUILD)/final
+COMPACT_LAYOUT_ODB := $(COMPACT_BUILD)/route/9_routed.odb
 COMPACT_DEF = $(COMPACT_LAYOUT_DIR)/$(DESIGN).def
 COMPACT_HANDOFF_DIR := $(COMPACT_BUILD)/handoff
 COMPACT_HANDOFF_WORK := $(COMPACT_BUILD)/handoff_work

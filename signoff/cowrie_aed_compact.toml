@@ -5,11 +5,10 @@ include = ["signoff/cowrie_aed_compact.limits.toml", "signoff/cowrie_aed.common.
 # applied (eco/eco2_ctrl_rate, make eco2-src).
 design = "build/eco2/src/design.json"
 
-# The layout is the routed one after its leaf sizes for the 3G phase (make compact).
 [files]
 synth = "build/compact/synth/cowrie_aed.v"
-def = "build/compact/phase/final/cowrie_aed.def"
-gds = "build/compact/phase/final/cowrie_aed.gds"
+def = "build/compact/final/cowrie_aed.def"
+gds = "build/compact/final/cowrie_aed.gds"
 
 # The released behaviour put back into the RTL copy: hresetn sets RATE to 1 again.
 # The bench's runs of the rate after hresetn must fail on it.
