@@ -741,6 +741,9 @@ if {[info exists vclk_phase_cells]} {
   foreach load $loads_at_leaves {
     set inst [[lindex $load 3] getInst]
     set kind [regsub {_[0-9]+$} [[$inst getMaster] getName] {}]
+    if {[lsearch -glob $vclk_phase_cells ${kind}_*] < 0} {
+      continue
+    }
     set output [get_pins [$inst getName]/[[[output_pin $inst] getMTerm] getName]]
     unset_dont_touch [$inst getName]
     set start [edge_arrival $output rise ^]
