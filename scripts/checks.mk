@@ -4,7 +4,7 @@ include tools/fourstate.mk
 
 OWN_CHECKS := own-scan-shift own-reset-fourstate own-random-start own-arst-in-frame own-clock-figures own-clock-edges \
   own-utilization own-ir-drop handoff-checks rate-switch-test own-counter-saturation own-mutant-proofs \
-  own-rate-after-hresetn
+  own-rate-after-hresetn own-dout1-load
 OWN_DIR ?= $(CHECK_DIR)
 
 # The RTL and bench that ship: ECO 2's patched copies and the design description that names them
@@ -147,6 +147,13 @@ UTILIZATION_TARGET ?= 45
 own-utilization:
 	$(PYTHON) scripts/utilization.py --def $(UTILIZATION_DEF) --sram $(SRAM) --target $(UTILIZATION_TARGET) \
 	  $(addprefix --lef ,$(PLATFORM_LEFS) $(SRAM_LEF))
+
+# Load on the SRAMs' read-data pins at ss
+# Each read dout1 net's extracted wire and pins against the macro's largest dout1 load, the last
+# point of its delay table, and the plan's 24 fF a net.
+own-dout1-load:
+	$(PYTHON) scripts/dout1_load.py --def $(FINAL_DEF) --spef $(SHIP_DIR)/$(DESIGN)_ss_100C_1v60.spef \
+	  --lib $(SC_LIB) --lib $(VIEWS_DIR)/$(SRAM)_TT_1p8V_25C.lib --macro $(SRAM) --limit 27.56 --planned 24
 
 # Static IR drop per rail from the last sign-off run
 IR_RUN ?= $(BUILD)/signoff/$(SHIP_NAME)

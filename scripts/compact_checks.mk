@@ -32,8 +32,8 @@ COMPACT_CHECK_ARGS = --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(COM
 # block's shipped copy and the block's own checks already run them on it.
 COMPACT_OWN_CHECKS := own-utilization-compact own-clock-figures-compact own-clock-edges-compact \
   own-scan-shift-compact check-floorplan-compact rate-switch-rtl-compact rate-switch-netlist-compact \
-  own-ir-drop-compact handoff-checks-compact
-COMPACT_BLOCK_CHECKS := own-utilization own-clock-edges own-scan-shift own-ir-drop
+  own-ir-drop-compact own-dout1-load-compact handoff-checks-compact
+COMPACT_BLOCK_CHECKS := own-utilization own-clock-edges own-scan-shift own-ir-drop own-dout1-load
 
 .PHONY: own-checks-compact check-floorplan-compact own-clock-figures-compact rate-switch-rtl-compact \
   rate-switch-netlist-compact $(addsuffix -compact,$(COMPACT_BLOCK_CHECKS))
