@@ -400,14 +400,19 @@ def main():
         if layer not in SIGNAL_LAYERS:
             check.expect(False, f"pin {name} is on {layer}")
     print(f"check_floorplan: {len(layout['pins'])} pins looked at")
+    # ref_clk is in line with the channel beside DL1 that the settings name (west unless given)
     ref_clk = layout["pins"].get("ref_clk")
-    west_of = srams.get("u_deembed_fifo.u_de1.macro")
-    east_of = srams.get("u_video_delay_line.u_dl1.macro")
+    channel = settings.get("ref_clk_channel", "west")
+    if channel not in ("west", "east"):
+        check.expect(False, f"setting ref_clk_channel {channel} is west or east")
+    pair = (("u_deembed_fifo.u_de1.macro", "u_video_delay_line.u_dl1.macro") if channel == "west"
+            else ("u_video_delay_line.u_dl1.macro", "u_embed_fifo.u_em1.macro"))
+    west_of, east_of = srams.get(pair[0]), srams.get(pair[1])
     if ref_clk and ref_clk["ports"] and west_of and east_of:
         x = ref_clk["ports"][0][1]
-        check.expect(west_of[2] < x < east_of[0], f"ref_clk at x {x:.2f} um lies in the channel west of DL1")
+        check.expect(west_of[2] < x < east_of[0], f"ref_clk at x {x:.2f} um lies in the channel {channel} of DL1")
     else:
-        check.expect(False, "ref_clk and the SRAMs DE1 and DL1 are found")
+        check.expect(False, f"ref_clk and the SRAMs {pair[0]} and {pair[1]} are found")
 
     # Routing layers
     high = sorted(layer for layer, routed in layout["routed_layers"].items() if layer not in SIGNAL_LAYERS and routed)
