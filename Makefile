@@ -111,6 +111,7 @@ endef
 # Clock trees and repair
 cts: place
 	$(STAGE) cts $(CTS_DIR) --salt "$(PNR_VERSION)" $(FLOW_COMMON) --input flow/cts.tcl --input flow/clock_drivers.tcl \
+	  --input flow/clock_leaves.tcl \
 	  --input constraints --input $(PLACE_DIR)/6_placed.odb --output $(CTS_DIR)/7_cts.odb -- \
 	  $(call LAYOUT_ENV,$(CTS_DIR),$(PLACE_DIR)/6_placed.odb) $(PNR_RUN) flow/cts.tcl
 	$(call stage_timing,cts,$(CTS_DIR),$(CTS_DIR)/7_cts.odb,FLOW_PARASITICS=estimate)
@@ -119,6 +120,7 @@ cts: place
 EXTRACT_CORNERS := ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
 route: cts
 	$(STAGE) global_route $(ROUTE_DIR) --salt "$(PNR_VERSION)" $(FLOW_COMMON) --input flow/route.tcl \
+	  --input flow/clock_leaves.tcl \
 	  --input constraints --input $(CTS_DIR)/7_cts.odb --output $(ROUTE_DIR)/8_global.odb -- \
 	  $(call LAYOUT_ENV,$(ROUTE_DIR),$(CTS_DIR)/7_cts.odb) ROUTE_STEP=global $(PNR_RUN) flow/route.tcl
 	$(STAGE) detail_route $(ROUTE_DIR) --salt "$(PNR_VERSION)" $(FLOW_COMMON) --input flow/route.tcl \
@@ -302,6 +304,15 @@ routed-image: eco2
 	env QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(SHIP_FINAL_DIR)/$(DESIGN).def \
 	  LAYOUT_LEFS="$(PLATFORM_LEFS) $(VIEWS_DIR)/$(SRAM).lef" LAYOUT_IMAGE=doc/images/routed.png \
 	  $(OPENROAD) -exit scripts/layout_image.tcl
+
+# Small picture of the derivative's routed layout, for the README
+.PHONY: compact-image
+compact-image: compact
+	mkdir -p doc/images $(COMPACT_BUILD)/images
+	env QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(COMPACT_BUILD)/final/$(DESIGN).def \
+	  LAYOUT_LEFS="$(PLATFORM_LEFS) $(COMPACT_BUILD)/views/$(SRAM).lef" LAYOUT_IMAGE=$(COMPACT_BUILD)/images/routed.png \
+	  $(OPENROAD) -exit scripts/layout_image.tcl
+	convert $(COMPACT_BUILD)/images/routed.png -resize 800x -colors 64 doc/images/compact_routed.png
 
 # Sign-off checks of the layout
 LAYOUT_SIGNOFF_CHECKS ?= slack,electrical,clocks,routing,antenna,placement,macros,grid

@@ -28,13 +28,16 @@ set ref_clk_channel east
 
 # vclk tree
 # ECO 1's lesson, that the 3G phase is set by the edges at the leaves, as a rule of the tree:
-# every leaf buffer and gate copy takes the size that centres its own 3G high phase at ss.
+# every leaf buffer and gate copy takes the size that centres its own 3G high phase at ss, at
+# the tree stage and again on the global routes. A smaller gate copy's edge at its registers
+# broke sign-off's clock slew limit of 150 ps at tt, so a leaf keeps its edge within 0.20 ns at ss.
 set vclk_leaf_sizes {}
 set vclk_phase_cells {
   sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
   sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1
 }
 set vclk_phase_delay 0.03
+set vclk_phase_slew 0.20
 
 # Loads of each inverter level in fF, from level 0 up
 # Level 1 takes lighter groups than the block's, since the outer bands spread each group's loads
@@ -48,7 +51,7 @@ set vclk_level_loads {300 200 550}
 set vclk_level_pull {0.0 0.5 0.5}
 
 # Branches near the root take up to 1.5 times the load, and those at the farthest sinks 0.75
-# times, since the root stands at the pin, west of the sinks' centre.
+# times, since the root stands at the pin on the south edge, far from the north band's sinks.
 set vclk_load_scale {1.5 0.75}
 
 # Early branches near the root wait for the far ones at level 1, whose slower edge the level-0
@@ -71,3 +74,14 @@ set vclk_root_pin ref_clk
 # In scan shift the rx_data inputs reach the front end's first stage, at the west band's far end
 # from the root, and routing took up to 0.19 ns of their fast-corner hold margin after the tree.
 set hold_margin 0.25
+
+# Cells of the HD leg
+# The divider and the vclk mux's ref_div2 leg and join carry only the HD and scan clocks, whose
+# phases lie far above 6.7 ns, so they are sized for speed: the HD leg took 1.53 ns from the
+# ref_clk pin to the mux's output, against 1.35 ns in the block.
+set clock_path_sizes {
+  u_clock_reset.u_divider sky130_fd_sc_hd__dfxtp_4
+  u_clock_reset.u_vclk_mux.u_leg_b sky130_fd_sc_hd__nand2_4
+  u_clock_reset.u_vclk_mux.u_join sky130_fd_sc_hd__nand2_4
+  u_clock_reset.u_vclk_mux.u_join_inv sky130_fd_sc_hd__clkinv_4
+}

@@ -2,6 +2,7 @@
 
 set multi_corner 1
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] clock_leaves.tcl]
 set out_dir $::env(FLOW_OUT)
 
 read_db $::env(FLOW_INPUT)
@@ -160,6 +161,20 @@ if {[info exists vclk_root_pin]} {
 # The divider and the mux cells are sized for equal edges, which the 6.7 ns pulse target needs.
 # They are kept before the trees are built, because the steps up to the repairs otherwise shrink
 # the output NANDs to nand2_1 and build a tree between the muxes.
+# Size the HD leg of the vclk mux
+# A layout whose settings give clock_path_sizes gives those clock path cells their cell. The
+# divider and the mux's ref_div2 leg and join carry the HD and scan clocks alone, whose phases
+# are far above 6.7 ns, so they may be sized for speed.
+if {[info exists clock_path_sizes]} {
+  foreach {name master} $clock_path_sizes {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || $name ni $fixed_cells} {
+      error "cts: $name is no clock path cell"
+    }
+    $inst swapMaster [[ord::get_db] findMaster $master]
+  }
+  puts "cts: [expr {[llength $clock_path_sizes] / 2}] clock path cells sized for the HD leg"
+}
 set_dont_touch $fixed_cells
 puts "cts: [llength $fixed_cells] clock path cells kept as they are, divider $divider"
 
@@ -520,24 +535,6 @@ foreach inst [dict get $level_cells $vclk_trim_level] {
 }
 puts "cts: $trimmed of [llength [dict get $level_cells $vclk_trim_level]] inverters at level $vclk_trim_level made weaker"
 
-# Arrival of a vclk edge at a pin at the slow corner, in ns
-proc edge_arrival {pin transition edge} {
-  set latest ""
-  foreach vertex [$pin vertices] {
-    set paths [$vertex path_iterator $transition max]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[regexp {[\^v]max vclk ([\^v]) \(clock prop\)} [$path tag] -> path_edge] && $path_edge eq $edge} {
-        set value [expr {[$path arrival] * 1e9}]
-        if {$latest eq "" || $value > $latest} {
-          set latest $value
-        }
-      }
-    }
-    $paths finish
-  }
-  return $latest
-}
 
 
 
@@ -726,46 +723,12 @@ detailed_placement
 set_dont_touch [dict values $forwarded_clocks]
 
 # Size the leaves for the 3G duty cycle
-# A layout whose settings give vclk_phase_cells gives each leaf buffer and clock gate copy the cell
-# of that list, of its own kind, whose output's high phase at the slow corner lies nearest half
-# the vclk period, unless it would come more than vclk_phase_delay later than the cell it has.
-# A leaf's rise minus fall delay depends on its cell, its load and its input edge
-# (doc/clock_cells.txt), while its delay changes little between sizes, so each leaf is timed
-# rather than sized by a rule. It runs once the clock pins are buffered, since the bare nets from
-# the pins shift every branch's phase alike.
+# It runs once the clock pins are buffered, since the bare nets from the pins shift every
+# branch's phase alike.
 if {[info exists vclk_phase_cells]} {
   estimate_parasitics -placement
   set_propagated_clock [all_clocks]
-  set half_period [expr {[get_property [get_clocks vclk] period] / 2.0}]
-  set sized {}
-  foreach load $loads_at_leaves {
-    set inst [[lindex $load 3] getInst]
-    set kind [regsub {_[0-9]+$} [[$inst getMaster] getName] {}]
-    if {[lsearch -glob $vclk_phase_cells ${kind}_*] < 0} {
-      continue
-    }
-    set output [get_pins [$inst getName]/[[[output_pin $inst] getMTerm] getName]]
-    unset_dont_touch [$inst getName]
-    set start [edge_arrival $output rise ^]
-    set best ""
-    foreach cell $vclk_phase_cells {
-      if {[regsub {_[0-9]+$} $cell {}] ne $kind} {
-        continue
-      }
-      $inst swapMaster [[ord::get_db] findMaster $cell]
-      if {[edge_arrival $output rise ^] > $start + $vclk_phase_delay} {
-        continue
-      }
-      set error [expr {abs([edge_arrival $output fall v] - [edge_arrival $output rise ^] - $half_period)}]
-      if {$best eq "" || $error < [lindex $best 1]} {
-        set best [list $cell $error]
-      }
-    }
-    $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
-    set_dont_touch [$inst getName]
-    dict incr sized [regsub {^sky130_fd_sc_hd__} [lindex $best 0] {}]
-  }
-  puts "cts: leaves sized for the 3G phase: $sized"
+  size_leaves_for_phase [lmap load $loads_at_leaves {[lindex $load 3] getInst}] cts
 }
 
 # Time with the tree in the modes

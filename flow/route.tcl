@@ -47,6 +47,17 @@ if {$step eq "global"} {
   global_route -start_incremental
   estimate_parasitics -global_routing
   repair_design
+
+  # Size the leaves for the 3G duty cycle again on the global routes
+  # The tree stage sized them on estimated wires, which put a leaf's phase up to 20 ps off the
+  # extracted layout's.
+  if {[info exists vclk_phase_cells]} {
+    source [file join [file dirname [info script]] clock_leaves.tcl]
+    estimate_parasitics -global_routing
+    set leaves [lmap inst [$block getInsts] {expr {[regexp {^vclk_leaf_[0-9]+$} [$inst getName]]
+      || [regexp {__sdlclkp_[0-9]+$} [[$inst getMaster] getName]] ? $inst : [continue]}}]
+    size_leaves_for_phase $leaves route
+  }
   detailed_placement
   global_route -end_incremental
   check_placement -verbose
