@@ -455,3 +455,174 @@ loose, since the size check allows 1.5 times it. It was first kept as twice
 the 38,000 estimate. After RTL freeze the limit became 62,000, twice the
 planned 31,000 placed cells at INTERP_TAPS = 32, because the function does
 not reach the 38,000 estimate at the top of the INTERP_TAPS range.
+
+
+Compact derivative
+==================
+
+The section Compact derivative of *Cowrie-AED specification* was read
+against the requirements and the derivative's sign-off limits by a reader
+who had no part in it, before its first routed layout. Rows D1 to D3 come
+from the derivative's architecture and are answered in that section. The
+fix column of rows D4 to D7 gives the reader's proposal; what was done and
+which run covers each row follows the table. Clock figures in the failing
+cases come from the clock tree stage of ``make compact`` on the first
+placement, with estimated wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The largest 2.2:1 core under the die limit of 3,300,000 um2, about
+       2,662 x 1,210 um, holds about 387,000 um2 of standard cells at 65%,
+       only 4.7% more than the 370,000 um2 of release 1.3.1 at its first
+       placement. A larger first netlist would push a 65% outline over the
+       limit, and the section did not say which rule gives way.
+     - medium
+     - The die limit binds. The die takes the largest outline under it, and
+       the utilization rises above 65% if the netlist needs it (section
+       Outline of the derivative).
+     - the floorplan script on the derivative's first placement (cell and
+       SRAM area, utilization, die area and ratio against the goals);
+       sign-off goals die_area_um2 and die_aspect_ratio
+   * - D2
+     - The section said that the smaller die eases the delay-line read
+       wires, but the captures sit at the read ports in both layouts, and
+       the bound is the largest dout1 load of 27.56 fF. A 150 um dout1 route
+       on met3 comes to about 33.8 fF, 23% over, and leaves the macro's delay
+       table.
+     - low
+     - The read wires are bounded by capacitance and planned at no more than
+       24 fF a net, and the captures are held near their read ports (section
+       Delay-line read wires).
+     - sign-off's electrical check of the capacitance of all 192 dout1 nets
+       at ss in func_3g; the worst dout1 net in the derivative's run record
+   * - D3
+     - The derivative keeps the top module cowrie_aed, so its GDS top cell,
+       LEF macro and Liberty cell would carry the name of release 1.3.1 with
+       another size and timing. A library that holds both keeps only one.
+     - low
+     - The hand-off views name the cell cowrie_aed_compact. The top module
+       stays cowrie_aed for synthesis, equivalence and sign-off (section
+       Hand-off views).
+     - the derivative's hand-off checks (the cell name in every view, the LEF
+       size equal to its DEF die, both LEFs read in one session without a
+       duplicate)
+   * - D4
+     - Each of the seven tree stage runs read for this review, whose tree
+       settings changed between runs, misses both vclk targets at ss. The
+       insertion delay from the ref_clk pin in HD is 3.58 to 4.35 ns against
+       3.5 ns, and the skew is 0.62 to 1.03 ns against 0.6 ns, with 3.60 ns
+       and 0.67 ns in the latest (3G insertion 2.75 to 3.16 ns). The block's
+       tree stage gives 3.23 ns and 0.50 ns and its routed layout 3.19 and
+       0.42 ns, so routing is not expected to close the gap. In scan_shift
+       vclk alone spans 0.70 to 0.92 ns, so the delay cells cannot bring the
+       three trees within 0.6 ns. The section says that neither figure closes
+       on estimates, but it gives no measure and no decision for a miss.
+     - high
+     - Proposed for section Clock tree: the layout is routed only once the
+       tree stage meets 3.5 ns and 0.6 ns at ss in every mode. The first
+       measure is a placement region for bank 1 of the resampler. Its 448
+       registers lie at x = 2,094 to 2,525 um in the north band and the
+       north end of the east band, and they are 425 of the 486 vclk
+       registers more than 2,350 um from the ref_clk pin. Moved within that
+       distance, they leave the tx output registers (about 2,420 um) as the
+       farthest sinks instead of 2,783 um. If the targets are still missed,
+       the section states the miss and its figures as a deviation from the
+       requirements.
+     - the tree stage's clock report at ss and ff before routing; make
+       own-clock-figures-compact (insertion and skew per domain, mode and
+       corner on the extracted wires)
+   * - D5
+     - The pulse-width report of the tree stage in func_3g at ss gives 3G
+       phases under 6.7 ns in each of its last four runs: a low phase of
+       6.58 ns at the clk1 pin of DL0 and its read captures in one, and a
+       high phase of 6.68 ns at 51 sinks in the latest. The section turns
+       ECO 1's resizes into rules of the tree and drops the ECO stage, so a
+       routed layout that misses has no planned repair. It also lets the
+       trim take a level-0 inverter that the phase rule made a clkinv_8 on
+       to clkinv_4.
+     - medium
+     - Proposed for section Clock tree: the phase sizing at level 0 is the
+       last change to those inverters, and the trim that holds early
+       branches back works one level higher. A phase ECO on the routed
+       layout, made from the per-sink phases of the clock edge check as ECO 1
+       was, stays a planned stage of the derivative and is run whenever a
+       phase at any corner is under 6.7 ns.
+     - the tree stage's pulse-width report in func_3g at ss before routing;
+       make own-clock-edges-compact at ss, tt and ff on the routed and
+       extracted layout, and again on the ECO's layout
+   * - D6
+     - Nothing in the derivative's settings holds the read captures near
+       their read ports, and the placement stage of ``make compact`` does
+       not. The captures of DL0 lie a median 267 um and up to 941 um
+       (dout1[1]) from their dout1 pins, and 27 of its 32 dout1 nets (54 of
+       the 192) got a repair buffer at the pin. The 150 um and 0.05 ns of
+       section Delay-line read then do not hold, and the capacitance check of
+       row D2 sees only the short net up to the buffer. The capture of EM0's
+       dout1[2], 108 um away without a buffer, comes to 24.8 fF on met3 by the
+       section's own figures, over the 24 fF planned.
+     - low
+     - Each read capture is placed within 100 um of its dout1 pin (24 fF at
+       0.215 fF per um with the 1.6 fF D pin), moved beside its pin before
+       detailed placement as the tree script does for the vclk mux. Where a
+       repair buffer stays, the delay-line read budget takes the buffer and
+       its wire.
+     - a check of each capture's distance from its dout1 pin on the
+       derivative's placement, to be added to make check-floorplan-compact;
+       sign-off timing of the delay-line read paths at ss in func_3g; the
+       capacitance check of row D2
+   * - D7
+     - The utilization check takes the top of each row as its origin plus
+       one database unit, so the core that it reads is one row short:
+       2,662.5 x 1,194.1 um instead of 440 rows of 2.72 um, 1,196.8 um. The
+       section's 65.21% at the first global placement and 65.52% after repair
+       are 65.06% and 65.37%. The block's 45.17% is read the same way and is
+       45.08%.
+     - low
+     - The check takes each row's height from its site (2.72 um), and the
+       section gives 65.06% and 65.37%.
+     - make own-utilization-compact and make check-floorplan-compact, which
+       must read a core of 2,662.48 x 1,196.80 um on the derivative's first
+       placement
+
+What each row led to:
+
+* D1: the 65% outline from the first synthesis is a die of 3,269,055 um2,
+  30,945 um2 under the limit, so the limit does not bind (run record
+  *Compact derivative: first synthesis and outline*). The row's figures
+  leave out the margins: the largest 2.2:1 die under the limit holds a core
+  of about 2,675.8 x 1,202.2 um, or about 383,800 um2 of standard cells at
+  65%, against about 366,100 um2 at release 1.3.1's first placement.
+* D2: the read nets are held to the macro's limit by the repair's buffers at
+  the pins, not by holding the captures near the ports (row D6).
+  ``make own-dout1-load-compact`` sums each read dout1 net's extracted wire
+  and pins at ss, and sign-off's electrical check passes on all of them; the
+  figures are in the run record *Release 2.0 sign-off*.
+* D3: done as proposed (``make handoff-compact``, ``make
+  handoff-checks-compact``).
+* D4: the skew is met (0.591 ns at ss on the routed layout). The func_hd
+  insertion delay is not: 3.625 ns at ss after the trials of the run records
+  *Compact derivative: floorplan and clock tree trials* and *Compact
+  derivative: clock tree*. The region for the resampler's banks was tried
+  and made the tree later (4.19 ns and 1.35 ns of skew at the tree stage).
+  The miss stands in signoff/pending.
+* D5: the skew trim now works at level 1, so it no longer changes the cells
+  that set the phase, and every leaf is sized for the phase. The phase is
+  still short. A post-route stage that tried every leaf size at three
+  corners found no gain at the worst leaf and was removed; sizing the leaves
+  again on the global routes took the miss to 16 ps at ss, 9 ps at tt and
+  8 ps at ff. The miss stands in signoff/pending.
+* D6: placement regions that held each SRAM's read captures within 40 um of
+  its read port were tried and cost placement slack (-0.44 to -0.75 ns) and
+  clock skew, so they are not used. The read paths meet setup in sign-off's
+  slack check, and every dout1 net stays within its limit (row D2).
+* D7: done. Both scripts take a row's height from the row pitch; the first
+  placement reads 65.07% (the row's 65.06% was read on an earlier
+  placement), and release 1.3.1's 45.09%.

@@ -10,9 +10,10 @@ and registers are in *Cowrie-AED specification* and *Cowrie-AED interface*.
 Views
 =====
 
-``make handoff`` builds every view from the layout that ships, the routed
-database of the frozen outline after ECO 1 (``build/eco1/``), into
-``build/handoff/``. None of them is kept in the repository.
+``make handoff`` builds every view from the layout of release 1.3.1, the
+routed database of the frozen outline after ECO 2 (``build/eco2/``), into
+``build/handoff/``. None of them is kept in the repository. The compact
+derivative of release 2.0 has views of its own (section Compact derivative).
 
 .. list-table::
    :header-rows: 1
@@ -388,7 +389,7 @@ that the Liberty marks as sequential: every register of a netlist, and in
 the RTL the SRAMs, clock gates and clock-mux cells. It also records the first
 active word after each switch. The test prints each criterion and figure and
 fails if any is missed. ``make own-checks`` runs it on the RTL, and ``make
-signoff`` runs it on the shipped netlist (``build/eco1/final/cowrie_aed.v``)
+signoff`` runs it on the shipped netlist (``build/eco2/final/cowrie_aed.v``)
 as well, with its output kept in ``build/checks/rate_switch_netlist.log``. On the release netlist it took
 146 s (commit 1232754, ``make rate-switch-test
 SWITCH_NETLIST=build/final/cowrie_aed.v`` with 3 simulator threads).
@@ -500,14 +501,122 @@ run at 74.25 MHz (3G). To start at the HD rate instead, write CTRL.RATE = 0
 between the release of hresetn and that of vrst_n.
 
 
+Compact derivative
+==================
+
+Release 2.0 adds ``cowrie_aed_compact``, the same block on a smaller die for
+a chip that cannot give it 4.7 mm2. Its function, registers, ports, clocks,
+modes and constraints are release 1.3.1's: the same RTL (the frozen RTL with
+ECO 2's patches), CONFIG.REVISION 1, the same SDC for each mode and the same
+pin sides and order. Everything in these notes holds for it except what this
+section gives. Its layout is its own, from synthesis, and it is not signed
+off at every target (section Open items).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - cowrie_aed_compact (release 2.0)
+     - cowrie_aed (release 1.3.1)
+   * - Cell name in every view
+     - ``cowrie_aed_compact`` (the top module inside stays ``cowrie_aed``)
+     - ``cowrie_aed``
+   * - Die
+     - 2,682.72 x 1,218.56 um (3,269,055 um2)
+     - 3,215.86 x 1,460.64 um (4,697,214 um2)
+   * - rx pins (west edge)
+     - y = 517.1 to 575.6 um
+     - mid-height
+   * - tx pins (east edge)
+     - y = 594.7 to 653.1 um
+     - mid-height
+   * - TDM, aclk and arst_n pins (north edge)
+     - x = 1,484.7 to 1,491.1 um
+     - near the centre
+   * - ref_clk (south edge)
+     - x = 1,692.6 um, in line with the channel east of DL1
+     - in line with the channel west of DL1
+   * - Test pins and vrst_n (south edge, west of ref_clk)
+     - x = 1,280.4 to 1,297.9 um
+     - west of ref_clk
+   * - AHB-Lite pins and irq (south edge, east of ref_clk)
+     - x = 1,712.8 to 1,793.8 um
+     - east of the centre
+   * - Supply pins
+     - the met5 straps, as the LEF gives them
+     - 53 met5 straps for each net
+
+The pins' positions are those of the routed layout of commit 0f00c7c; the
+LEF of ``make handoff-compact`` is the reference. ref_clk moved to the other
+side of DL1 because the vclk sinks' centre lies east of the die's middle in
+the derivative. The order along each edge is the block's.
+
+``make handoff-compact`` builds the derivative's views into
+``build/compact/handoff/`` under the cell name, so that a library can hold
+both releases: ``cowrie_aed_compact.gds``, ``.lef``, ``.v``,
+``cowrie_aed_compact_<mode>_<corner>.lib`` for each mode at ss_100C_1v60 and
+ff_n40C_1v95, SPEF at both corners and ``cowrie_aed_compact_<mode>.sdc``.
+``make handoff-checks-compact`` checks them as the block's are checked, and
+also checks the cell name in every view and reads both releases' LEFs in one
+session.
+
+Duty cycle of ref_clk
+---------------------
+
+The derivative's layout tolerates no duty-cycle error of ref_clk at the pin
+in 3G. With a 50% ref_clk, ``make own-clock-edges-compact`` reads these
+shortest phases, in ns (run record *Compact derivative: clock tree*):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Sinks
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+   * - rx_vclk, high / low
+     - 6.747 / 6.721
+     - 6.727 / 6.741
+     - 6.725 / 6.743
+   * - tx_vclk, high / low
+     - 6.750 / 6.718
+     - 6.732 / 6.736
+     - 6.729 / 6.739
+   * - SRAM clock pins, high / low
+     - 6.733 / 6.709
+     - 6.720 / 6.728
+     - 6.717 / 6.729
+   * - Registers, high / low
+     - 6.684 / 6.696
+     - 6.695 / 6.691
+     - 6.707 / 6.692
+   * - Duty-cycle error of ref_clk that every sink tolerates
+     - none (16 ps short)
+     - none (9 ps short)
+     - none (8 ps short)
+
+A duty-cycle error lengthens one phase at every sink and shortens the other
+by the same amount. At every corner both the registers' shortest high phase
+and their shortest low phase lie under 6.7 ns, so no duty cycle of ref_clk
+brings them to 6.7 ns. The ports alone tolerate 18 ps at ss, 27 ps at tt and
+25 ps at ff, and the SRAM clock pins 9, 20 and 17 ps. In HD every phase
+stays above 13.2 ns. Release 1.3.1's layout (section Duty cycle of ref_clk)
+is the one to use where the 3G phase must hold at 6.7 ns.
+
 Open items
 ==========
 
-No item stands in ``signoff/pending``. The layout that ships is ECO 2's
-(release 1.3). The release runs of release 1.3 and of release 1.3.1 (run
-records *Release 1.3 sign-off* and *Release 1.3.1 sign-off*) gave SIGNOFF
-PASS on it, and the project's own checks and the rate switch test on its
-netlist passed in both. Release 1.3.1 changes only the project's bench: the
+Release 1.3.1's layout is ECO 2's (release 1.3). The release runs of release
+1.3 and of release 1.3.1 (run records *Release 1.3 sign-off* and *Release
+1.3.1 sign-off*) gave SIGNOFF PASS on it, and the project's own checks and
+the rate switch test on its netlist passed in both; no item of it stands in
+``signoff/pending``. The compact derivative of release 2.0 misses two of the
+specification's clock targets, and both stand in ``signoff/pending``: the
+insertion delay from the ref_clk pin in HD (3.625 ns at ss against 3.5 ns)
+and the 3G high and low phase (16 ps short of 6.7 ns at some registers at ss,
+9 ps at tt and 8 ps at ff). Release 1.3.1 changes only the project's bench: the
 block, its hand-off views and its registers are release 1.3's, and CONFIG's
 REVISION stays 1. The duty-cycle tolerance of ref_clk at the pin (section Duty cycle of
 ref_clk) is a condition on the chip, not an open item of the block.

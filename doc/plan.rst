@@ -1494,3 +1494,577 @@ therefore an estimate, as is the 5 mW per SRAM taken for the IR drop. The
 cell area, the fixed-cell delays of the clock path and the register counts
 per domain are estimates until the first synthesis and placement, and the
 figures marked "not yet measured" are open.
+
+
+Compact derivative
+==================
+
+Release 2.0 adds a derivative, ``cowrie_aed_compact``. It is the function
+of release 1.3.1, the frozen RTL with ECO 2's patches, laid out from its own
+synthesis on a smaller outline. Top module, clocks, modes, ports, pin edges
+and order, constraints and targets are the block's. So are its sign-off
+limits, except that a die of at most 3,300,000 um2 with a width over height
+of 2.15 to 2.25 replaces the frozen outline of section `Estimates`_. The
+layout runs the block's flow scripts with the settings in flow/compact.tcl,
+which override the block's, and ``make compact`` builds it in build/compact.
+
+Figures below that are not marked as estimates come from the derivative's
+first synthesis and placement (run record *Compact derivative: first
+synthesis and outline*), from its trials of floorplan and clock tree rules
+(run record *Compact derivative: floorplan and clock tree trials*), or from
+the block's runs named beside them. The figures of the derivative's routed
+layout and the open items of release 2.0 are given in its run records and
+in the README (section Targets and results).
+
+Outline
+-------
+
+The outline is a 2.2:1 rectangle from west to east, sized so that the
+standard cells, scan flip-flops included, and the six SRAMs fill 65% of the
+core at the first placement. It is set from the first synthesis (26,766
+cells, 7,454 of them registers) and frozen as 5,788 sites by 440 rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - Standard cells of the first synthesis
+     - 318,892 um2
+   * - Scan flip-flops in place of plain ones
+     - 46,706 um2 more
+   * - Six SRAMs
+     - 1,707,231 um2
+   * - Total
+     - 2,072,829 um2
+   * - Core at 65%
+     - 2,072,829 / 0.65 = 3,188,968 um2
+   * - Die at 2.2:1, with the block's margins of 10.12 and 10.88 um
+     - about 2,683 x 1,219 um
+   * - Core, rounded down to sites and rows
+     - 5,788 x 440 = 2,662.48 x 1,196.80 um (3,186,456 um2, 65.05%)
+   * - Die
+     - 2,682.72 x 1,218.56 um = 3,269,055 um2, 2.202:1
+
+The die limit is close. The largest 2.2:1 outline under it, with the same
+margins, has a core of 5,817 sites by 442 rows (2,675.82 x 1,202.24 um) and a
+die of 2,696.06 x 1,224.00 um (3,299,977 um2). At 65% that core holds
+383,800 um2 of standard cells with their scan flip-flops, against 365,598 um2
+from the first synthesis and about 366,100 um2 at the block's first
+placement (45.09% of its core of 3,195.62 x 1,438.88 um). A later netlist
+that needs more than 383,800 um2 takes that largest outline, and its
+utilization rises above 65% (design review D1). The die limit is a sign-off
+limit and 65% a sizing target, so the 65% gives way.
+
+The utilization check takes the core from the rows, each row one site
+(2.72 um) tall, so it reads the whole 2,662.48 x 1,196.80 um (design review
+D7). On the first global placement it reads 65.07%, and about 65.4% after
+repair. The placer's own figure after repair, 66.6%, also counts the 18,800
+tap cells. The worst setup slack at placement with ideal clocks is
+-0.44 ns, against -0.50 ns at the block's same stage.
+
+Floorplan
+---------
+
+The SRAMs keep the block's three columns of two in data-flow order, with
+the same orientations (section `SRAM placement`_), so each read port faces
+the spine and each write port an outer band. The free width is 2,662.48 -
+3 x 683.1 = 613.2 um and the free height 1,196.80 - 2 x 416.54 = 363.7 um.
+They are shared out by what has to pass through each region, not in equal
+parts.
+
+* The column channels are 70 um, the 60 um minimum plus the two 5 um halos,
+  because little more than the buses between the spine and the outer rows
+  passes through them (section `Routing capacity`_). Rounding to sites gives
+  69.92 um from SRAM to SRAM, which the floorplan script checks against the
+  60 um minimum.
+* The outer bands share the remaining 473.2 um in the ratio of their units'
+  placed area in release 1.3.1, 68.8k um2 in the west (front end, parser,
+  BCH decoder and de-embed FIFOs) and 85.6k um2 in the east (embedder, embed
+  FIFOs and TDM transmitter). That gives 211 and 262 um.
+* The north and south bands are set at 76 and 88 um, a little above the
+  60 um minimum, the south one larger for the AHB registers (about
+  20,000 um2) and the clock root. The script then moves each SRAM row's top
+  edge onto the 6.9 um grid, towards the spine, which makes them 82.18 and
+  90.88 um.
+* The spine takes the rest, 190.66 um, about half of the block's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 39
+
+   * - Region
+     - Derivative (um)
+     - Block (um)
+     - Placed area (um2)
+     - Contents at the first placement
+   * - West band
+     - 211.14
+     - 382.26
+     - 49.7k (6.4k)
+     - rx pins, BCH decoder
+   * - West column channel
+     - 69.92
+     - 190.90
+     - 0.5k for both (1.5k)
+     - delay-line write buses, de-embed read addresses
+   * - East column channel
+     - 69.92
+     - 190.90
+     -
+     - embed FIFO write buses, delay-line read addresses
+   * - East band
+     - 262.20
+     - 382.26
+     - 69.4k (0.1k)
+     - half the embedder, TDM transmitter, tx pins
+   * - North band
+     - 82.18
+     - 103.46
+     - 59.5k (0.2k)
+     - TDM pins, part of the resampler
+   * - Spine
+     - 190.66
+     - 397.66
+     - 164.8k (362.8k)
+     - read captures, front end, parser, FIFO logic, the rest of the
+       resampler and embedder
+   * - South band
+     - 90.88
+     - 104.68
+     - 32.1k (35.0k)
+     - AHB registers, clock root, ref_clk and test pins
+
+The placed area is that of the derivative's placement, 376.0k um2 in all,
+with release 1.3.1's routed layout (406.0k um2) in brackets. In the block
+nine tenths of the logic sat in the spine and the outer bands stayed nearly
+empty. In the derivative the spine holds less than half, and the BCH
+decoder, half of the embedder and nearly half of the resampler move out to
+the bands. Note that about 37% of the area belongs to cells with no unit in
+their name (unnamed cells from synthesis and the repair buffers), so the
+unit figures behind the band ratio cover only part of the logic.
+
+No placement region is used. Two kinds were tried: one that held the
+resampler's sample banks in the north band over the west and centre
+columns, and one for each SRAM that held its read captures within 40 um of
+its read port. Both pulled logic away from where the placer had put it for
+timing. They cost placement slack and left more gate copies on long wires
+from their level-0 inverter, so the clock tree came later, not earlier.
+
+Pins
+----
+
+The pins keep their edges and their order within each group, and the
+floorplan script places them on the new outline, so their positions move
+with it. ref_clk moves as well. In the block it enters the south edge in
+line with the channel west of DL1. In the derivative it enters in line with
+the channel east of DL1, between DL1 and EM1, because the vclk sinks' centre
+lies east of the die's middle (x = 1,433 um at the first placement, with the
+middle at 1,341 um). From the east channel 99% of the sinks lie within
+2,262 um of the pin, and from the west channel within 2,676 um.
+
+The test pins stay west of ref_clk and the AHB-Lite pins east of it. In
+the block the AHB-Lite region starts 200 um west of the die's centre. In the
+derivative that point lies west of ref_clk, so the region starts 20 um east
+of ref_clk instead, at 1,712 um. The test pins take the edge from 100 um to
+20 um west of ref_clk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 25 25
+
+   * - Edge
+     - Pins
+     - Derivative (um)
+     - Block (um)
+   * - West
+     - rx_data, rx_valid, rx_format, rx_vclk
+     - y 517.1 to 575.6
+     - y 597.4 to 655.9
+   * - East
+     - tx_data, tx_valid, tx_format, tx_vclk
+     - y 594.7 to 653.1
+     - y 616.4 to 674.9
+   * - North
+     - aclk, arst_n and the TDM pins
+     - x 1,484.7 to 1,491.1
+     - x 1,458.0 to 1,464.4
+   * - South
+     - ref_clk, in line with the channel east of DL1 (block: west of DL1)
+     - x 1,692.57
+     - x 1,170.93
+   * - South
+     - vrst_n and the test pins
+     - x 1,280.4 to 1,297.9
+     - x 1,129.5 to 1,147.0
+   * - South
+     - hclk, hresetn, the AHB-Lite pins and irq
+     - x 1,712.8 to 1,793.8
+     - x 1,417.5 to 1,498.5
+
+The derivative's positions are those that the floorplan script gives with
+the settings of flow/compact.tcl.
+
+Routing capacity
+----------------
+
+The SRAMs block met1 to met4, so signals cross a row of SRAMs only in the
+column channels and the outer bands, and pass between the west and east
+ends only in the spine and the north and south bands. The kit's pitches are
+0.34 um on met1, 0.46 um on met2, 0.68 um on met3 and 0.92 um on met4, with
+met1 and met3 horizontal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Region and direction
+     - Layers
+     - Derivative tracks
+     - Block tracks
+   * - Column channel, north to south
+     - met2 / met4
+     - 152 / 76
+     - 415 / 207
+   * - Spine, west to east
+     - met1 / met3
+     - 560 / 280
+     - 1,169 / 584
+   * - North band, west to east
+     - met1 / met3
+     - 241 / 120
+     - 304 / 152
+   * - South band, west to east
+     - met1 / met3
+     - 267 / 133
+     - 307 / 153
+
+The grid takes part of these. Each met4 strap pair (two 1.6 um straps,
+1.6 um apart, every 40.48 um) takes about 6 met4 tracks. Its via stacks down
+to the met1 rails put a 1.6 x 0.48 um pad on met2 and met3 at the rails,
+which take about 9 met2 tracks under the pair and about half the met3
+tracks where the pair crosses them. The west column channel holds two pairs
+and the east channel one, which leaves about 134 met2 and 64 met4 tracks in
+the west channel and about 143 and 70 in the east. In the spine about 140
+met3 tracks run through from end to end, against about 290 in the block, and
+met1 is mostly taken by the cells in the rows. These are estimates.
+
+The widest buses are these:
+
+* Each column channel segment, between the two SRAMs of a row, carries the
+  write port of the SRAM to its east (din0, wmask0, addr0, csb0 and web0,
+  47 signals) between the spine and the outer band, and the read address
+  and select of the SRAM to its west (8 signals that leave through the
+  channel or the outer edge). The west channel thus carries the 64-bit
+  delay-line word to DL0 and DL1 in two halves of 32 bits, and the east
+  channel the embed FIFOs' write buses. About 55 of some 200 tracks are
+  needed in each segment.
+* In the spine, the 64-bit delay-line word runs from its captures beside
+  the read ports to the embedder, on 64 of the 140 met3 tracks, and the
+  de-embed read data (64 bits) runs to the resampler. The 40-bit video words
+  enter and leave in the outer bands, at the spine's height.
+
+The spine is therefore the tightest region, and the router takes met1 and
+the north and south bands for what met3 cannot carry there. At the first
+placement the estimated wire length is 1.30 x 10^6 um, against
+1.16 x 10^6 um for the block (11% more, because the logic is spread into
+the bands), and the placer rates its most congested 1% of the die about as
+the block's. Global routing's congestion report and sign-off's routing
+check give the routed figures.
+
+Clock tree
+----------
+
+The vclk tree keeps the block's targets at ss, tt and ff: an insertion
+delay of at most 3.5 ns from the ref_clk pin, HD included, a skew of at most
+0.6 ns, and high and low phases of at least 6.7 ns at each register, clock
+gate, SRAM clock pin and exported port. HD at ss remains the hard case.
+
+The smaller die does not shorten the tree. In the block the registers sat
+in the spine and the south band, and in the derivative they are spread over
+all the bands. Their distances along x and y from the ref_clk pin, in line
+with the channel west of DL1 as at the first placement, are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Distance from the ref_clk pin
+     - Derivative, first placement
+     - Release 1.3.1, routed
+   * - Median register
+     - 1,374 um
+     - 1,245 um
+   * - 90th percentile
+     - 2,281 um
+     - 1,845 um
+   * - Farthest register
+     - 2,783 um (resampler bank, north band over EM0)
+     - 2,195 um (CRC regenerator output, east band)
+
+The clock tree script builds the block's tree from the sinks up: leaf
+buffers and clock gate copies among their registers, then four levels of
+clkinv_16 inverters, of which the top one stands beside the root NAND, so
+every sink passes the same five cells below the root. The derivative's
+settings change the root, the top, the loads of each level and where early
+branches are held back.
+
+The root stands at the pin. At the first placement the placer had drawn the
+vclk mux about 530 um away from the divider at the ref_clk pin, towards the
+middle of its sinks. The divider's output then crossed that distance bare
+and took 0.76 ns more in the ref_div2 leg than in the block. Before it
+builds the tree, the script therefore moves the vclk mux beside the ref_clk
+pin, with the divider's loads, the pin's registers and the registers that
+these cells clock, as the block keeps it (section `SRAM placement`_).
+
+The top takes one inverter. Under the block's rule a driver takes a group
+only while its estimated load stays within 420 fF, and a top above an even
+number of inverter levels is a clkbuf_16, so that the leaves see the clock's
+own polarity. With the registers spread over the whole core, the first trial
+split the level above level 0 in two and then took a clkbuf_16 on top. That
+fifth stage takes 0.30 to 0.43 ns at ss (doc/clock_cells.txt, 80 to 150 fF),
+the whole of the block's HD margin of 0.31 ns. In the derivative, once one
+more inverter gives the leaves the clock's own polarity, that inverter takes
+the whole level below it as the top, provided their estimated load is within
+3,000 fF. The estimate counts the wire to where the level-2 inverters were
+built, but they then stand beside the top at the root, so the top's own net
+stays short. The tree thus keeps four inverter levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 16 12 24
+
+   * - Level
+     - Cells
+     - Load limit (fF)
+     - Block (fF)
+     - Placement
+   * - Leaf
+     - clkbuf_16, clkbuf_8 or clkbuf_4 leaf buffer, sdlclkp_4, sdlclkp_2
+       or sdlclkp_1 gate copy, sized for the 3G phase
+     - 130, gate copies 25, within 200 um
+     - 130, 25
+     - at the centre of its registers
+   * - 0
+     - clkinv_16
+     - 300
+     - 340
+     - half way from its driver to its loads
+   * - 1
+     - clkinv_16, early ones trimmed to clkinv_8 or clkinv_4
+     - 200
+     - 420
+     - half way (block 30%)
+   * - 2
+     - clkinv_16
+     - 550
+     - 420
+     - beside the top, at the root
+   * - 3
+     - one clkinv_16
+     - all of level 2, 3,000 estimated
+     - 420
+     - beside the root NAND
+
+Level 1 takes lighter groups than in the block, because the outer bands
+spread each group's loads further, and it stands half way to its loads, so
+that the two long nets from level 2 down to level 0 are of about equal
+length. Level 2 stands at the root and takes larger groups, which keeps the
+top's own load near the block's. Of the trials, these level loads and the
+level-1 placement gave the largest gain in both insertion delay and skew.
+
+The load limits of the leaf buffers and of levels 0 to 2 are scaled with
+the distance of each group from the root, from 1.5 times the limit beside
+the root to 0.75 times at the farthest sink. Branches near the root thus
+take more load and come later, and far branches take less and come sooner.
+
+Early branches are held back at level 1. A level-1 inverter whose leaves
+come early takes clkinv_8, then clkinv_4, as long as its leaves stay at
+least 0.10 ns ahead of the latest leaf of the tree and its own edge within
+0.50 ns at ss. The level-0 clkinv_16 below it sharpens the edge again. The
+block trims at level 0 with a 0.26 ns slew limit. In the derivative, weaker
+inverters at level 0 left their leaves' 3G high phase up to 40 ps long at
+ss, and made it depend more on the corner than a leaf's size can take back.
+
+Hold is repaired after the tree with a margin of 0.25 ns, against 0.15 ns
+in the block. In scan_shift the rx_data inputs reach the front end's first
+stage at the west band's far end from the root, and routing took up to
+0.19 ns of their hold margin at ff after the tree.
+
+The budget of the insertion delay in HD at ss, for the latest register:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ns
+   * - Target from the ref_clk pin
+     - 3.50
+   * - Pin net, divider, mux leg, join and root NAND, beside the pin as in
+       the block (section `Clock tree and insertion delay`_)
+     - 1.34
+   * - Tree from the root to the latest register, routed
+     - at most 2.16
+   * - Routed layout over the tree stage's estimate at the latest sinks
+       (trials)
+     - 0.12 to 0.18
+   * - Tree from the root at the tree stage, on estimated wires
+     - at most about 1.98
+
+The tree stage must therefore report no more than about 3.32 ns from the
+pin in HD for the routed layout to meet 3.5 ns. The tree stage reports the
+insertion delay and skew on estimated wires, and the clock figures check
+(``make own-clock-figures-compact``) gives those of the routed and extracted
+layout at each corner. With these rules the routed layout meets the skew at
+ss, but not the insertion delay in HD at ss. That miss is a deviation from
+the requirements and an open item of release 2.0.
+
+3G phase
+--------
+
+The 3G high and low phases must stay at or above 6.7 ns at every sink and
+port, at ss, tt and ff, which leaves 34 ps either way from the 6.734 ns of a
+50% ref_clk (section `Duty cycle`_). The block met this with ECO 1 on its
+routed layout. The derivative has no ECO stage, and its tree sizes the
+leaves for the phase instead.
+
+Once the clock pins are buffered, the clock tree script times each leaf
+buffer and gate copy at ss on estimated wires. Each takes the cell of its
+own kind (clkbuf_16, clkbuf_8 or clkbuf_4 for a leaf buffer, sdlclkp_4,
+sdlclkp_2 or sdlclkp_1 for a gate copy) whose 3G high phase at its output
+lies nearest 6.734 ns, but no cell that makes its rising edge more than
+30 ps later than the cell it has. Every leaf buffer starts as a clkbuf_16,
+because the block's rule of smaller cells for light loads is not used. A
+leaf's rise minus fall delay depends on its cell, its load and its input
+edge (doc/clock_cells.txt), while its delay changes little between sizes,
+so each leaf is timed rather than sized by a rule. The sizing waits for the
+pin buffers because the bare nets from the pins shift every branch's phase
+alike.
+
+The first trial made ECO 1's resizes into rules by cell type: every leaf
+buffer a clkbuf_16, and every level-0 inverter over gate copies a clkinv_8.
+The slower edge of the clkinv_8 gave the heavily gated branches high phases
+of 6.80 ns at ss, while the leaves under clkinv_16 sat at 6.65 ns. No rule
+by cell type can centre both, so neither rule is kept, and level 0 stays
+clkinv_16.
+
+No phase stage follows routing. A stage that tried every leaf in each of
+its sizes on the routed layout, at ss, tt and ff, found no sizes that bring
+every phase up to 6.7 ns, so it was dropped. With these rules some
+registers stay short of 6.7 ns, in the low phase at ss and in the high
+phase at tt, and the 3G phase is the second open item of release 2.0.
+
+The clock edge check (``make own-clock-edges-compact``) measures the phases
+at each sink of the routed and extracted layout at each corner, and its
+figures decide. Its shortest high and low phases also give the duty-cycle
+error of ref_clk at the pin that the layout tolerates, the smaller of their
+margins over 6.7 ns, at each corner. Release 1.3.1 tolerates 4 ps at ss,
+10 ps at tt and 14 ps at ff. The integration notes must give the
+derivative's margins beside these, and a negative margin means that even a
+50% ref_clk leaves that phase short.
+
+Delay-line read wires
+---------------------
+
+The dout1 wires run from each read port to its captures in the spine in
+both layouts, so they do not get shorter with the die. Their bound is the
+macro's largest dout1 load, 27.56 fF, the last point of its delay table. A
+capture flip-flop's D pin takes 1.6 fF, and the wire takes about 0.215 fF
+per um on met3 and 0.137 fF per um on met2, which allows about 120 um of
+met3 or 190 um of met2. A 150 um route on met3 comes to about 33.8 fF, so
+the 150 um of section `Delay-line read`_ holds on met2 only. Each dout1 net
+is therefore planned at no more than 24 fF, which leaves 3.6 fF for
+extraction (design review D2).
+
+No placement region holds the captures at their ports, because the trial of
+such regions cost placement slack and made the tree later. The placer sets
+them by timing, and where repair puts a buffer on a dout1 net, that net ends
+at the buffer and the read path takes the buffer and the rest of the wire.
+In the derivative's first placement the longest dout1 net, on EM0, has a
+half perimeter of 108 um, almost all of it north to south, and the longest
+of the delay line's has 92 um. At 0.215 fF per um all the way the former
+comes to 24.8 fF, over the 24 fF planned, and to about 16.5 fF with its
+vertical run on met2 (estimates). In release 1.3.1's routed layout the
+longest half perimeter is 84 um. The read window and its slack stay as in
+section `Delay-line read`_.
+
+Sign-off's electrical check tests the capacitance of all 192 dout1 nets at
+ss in func_3g. The dout1 load check (``make own-dout1-load-compact``) reads
+each net's extracted wire and pins against 27.56 fF and the planned 24 fF,
+and the derivative's run record gives the worst of them.
+
+Power grid
+----------
+
+The grid is the block's, with met1 rails, met4 straps every 40.48 um and
+met5 straps every 27.2 um, fed at the west and east ends of the met5
+straps. The derivative's 1,196.80 um core holds 44 met5 straps per net
+(176 feed points), against 53 in the block. A strap across the 2,682.72 um
+die has 0.0285 x 2682.72 / 1.6 = 47.8 ohm, and with 44 in parallel, fed from
+both ends, the net's effective resistance is 47.8 / 44 / 8 = 0.136 ohm. The
+block's is 57.3 / 53 / 8 = 0.135 ohm. At a fixed aspect ratio and strap
+pitch the strap length and the strap count scale together, so the met5
+share of the drop is the block's for the same current. Release 1.3.1's
+sign-off gives 90.1 mW, about 50 mA, which makes 6.8 mV on met5 (estimate).
+
+The denser rows carry more current per length of met1 rail between met4
+straps, so the local share of the drop grows (not estimated). Release 1.3.1
+measured 7.27 mV (0.40%) on VPWR against a limit of 54 mV (3% of 1.80 V),
+with each SRAM at 5 mW, so the grid is kept as it is. Sign-off's IR check
+gives the derivative's drop per rail, and ``make own-ir-drop-compact`` reads
+it against 3%.
+
+Modes and test
+--------------
+
+Nothing changes in function or constraints. func_3g, func_hd and
+scan_shift use the block's constraint files, with the same clocks, case
+analysis, uncertainties and port budgets. The delay cells that centre the
+vclk, aclk and hclk trees in scan_shift are chosen again by the clock tree
+script for the derivative's trees.
+
+The scan chains are stitched again by location on the derivative's first
+global placement. There are eight, with the same domains on the same scan
+pins and the same lengths as in release 1.3.1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Chain
+     - Domain
+     - Flip-flops
+     - Release 1.3.1
+   * - scan_in[0], [1], [3], [5], [6]
+     - vclk
+     - 1,136 each
+     - 1,136 each
+   * - scan_in[7]
+     - vclk
+     - 1,134
+     - 1,134
+   * - scan_in[4]
+     - aclk
+     - 344
+     - 344
+   * - scan_in[2]
+     - hclk
+     - 268
+     - 268
+
+The order of the flip-flops along each chain follows the new placement, so
+the block's scan patterns do not apply to the derivative. The shift
+simulation (``make own-scan-shift-compact``) passes a pattern through each
+chain of the derivative's netlist.
+
+Hand-off views
+--------------
+
+The hand-off views of the derivative name the cell ``cowrie_aed_compact``
+in the GDS top cell, the LEF macro, the Liberty cell, the netlist module and
+the SPEF design, so that a library can hold both releases (design review
+D3). The top module stays ``cowrie_aed`` for synthesis, equivalence and
+sign-off. The chip takes the derivative's LEF, since the pins move with the
+outline.
