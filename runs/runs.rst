@@ -321,3 +321,39 @@ stage did not produce the figure.
      - 0
      - 30,284
      - 3216 x 1461
+   * - :doc:`r26_compact_outline`
+     - b6a8a43
+     - placement
+     - -0.44
+     - -2.82
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 26,766 synthesized
+     - 2683 x 1219
+   * - :doc:`r27_compact_floorplan_trials`
+     - see record
+     - routing
+     - see record
+     - -
+     - -
+     - -
+     - -
+     - 46 to 95
+     - 0
+     - -
+     - 2683 x 1219
+   * - :doc:`r28_compact_clock_tree`
+     - 0f00c7c
+     - routing
+     - +1.14
+     - 0.00
+     - +1.58
+     - +2.90
+     - +0.67 (ff +0.21)
+     - 49
+     - 0
+     - -
+     - 2683 x 1219
