@@ -462,7 +462,9 @@ Compact derivative
 
 The section Compact derivative of *Cowrie-AED specification* was read
 against the requirements and the derivative's sign-off limits by a reader
-who had no part in it, before its first routed layout. Rows D1 to D3 come
+who had no part in it, while the first layouts were being built: after the
+first placement and the first clock tree trials, and before the layout that
+ships. Rows D1 to D3 come
 from the derivative's architecture and are answered in that section. The
 fix column of rows D4 to D7 gives the reader's proposal; what was done and
 which run covers each row follows the table. Clock figures in the failing
