@@ -64,7 +64,20 @@ ref_clk pin in func_hd is 3.625 ns at ss against 3.5 ns. The 3G high and low
 phase is 16 ps short of 6.7 ns at some registers at ss, 9 ps at tt and 8 ps
 at ff, so the derivative tolerates no duty-cycle error of ref_clk. Release
 2.0 is therefore not signed off at every target; release 1.3.1 stays signed
-off. Its release run is in the run record *Release 2.0 sign-off*.
+off.
+
+Release run
+-----------
+
+The release run (run record *Release 2.0 sign-off*) is one ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean clone of commit 98f9216, laid as release
+1.3.1's. It rebuilt the base, ECO 1 and ECO 2 with release 1.3.1's final
+DEFs and the derivative with the record run's DEF, gave SIGNOFF PASS on
+cowrie_aed_eco2 with 32 checks (lock, faults and record among them) and on
+cowrie_aed_compact with 31 checks, and release 1.3.1's own checks and the
+rate switch test on its netlist passed again. The derivative's own checks
+miss the func_hd insertion delay, the 3G phase and one hand-off model
+tolerance, as listed in signoff/pending.
 
 
 Release 1.3.1

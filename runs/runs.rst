@@ -357,3 +357,15 @@ stage did not produce the figure.
      - 0
      - -
      - 2683 x 1219
+   * - :doc:`r29_release_2_0_signoff`
+     - 98f9216
+     - release run of both layouts: SIGNOFF PASS on cowrie_aed_eco2 (32 checks) and on cowrie_aed_compact (31 checks); the derivative's own clock checks miss
+     - +1.389
+     - 0.00
+     - +1.586
+     - +2.942
+     - +0.637 (ff +0.194)
+     - 49
+     - 0
+     - 32,855
+     - 2683 x 1219

@@ -21,10 +21,11 @@ decided something.
 
 Release 1.3.1's figures come from its release run on commit 6565004 (run record [Release
 1.3.1 sign-off](runs/r25_release_1_3_1_signoff.rst)); its utilization and dout1 load come
-from the own checks on the same layout rebuilt at commit 0f00c7c. Release 2.0's figures
-come from `signoff run signoff/cowrie_aed_compact.toml --record` and the derivative's own
-checks on the layout of commit 0f00c7c (run record [Compact derivative: clock
-tree](runs/r28_compact_clock_tree.rst)). The Run column names the part of the run for both
+from release 2.0's release run, which rebuilt the same layout. Release 2.0's figures come
+from `signoff run signoff/cowrie_aed_compact.toml --record` and the derivative's own checks
+on the layout of commit 0f00c7c (run record [Compact derivative: clock
+tree](runs/r28_compact_clock_tree.rst)); release 2.0's release run on commit 98f9216
+rebuilt that layout with the same DEF and recorded figures. The Run column names the part of the run for both
 releases. Slack is the worst over the mode's paths at the named corner. The SRAMs have a
 typical timing view only, so paths through them are estimates.
 
@@ -62,9 +63,12 @@ switch test on the shipped netlist passed, and signoff/pending holds no row. The
 keep only a few ps over the 6.7 ns 3G phase at ss, so ref_clk must reach the pin within
 that of a 50% duty cycle (integration notes, section Duty cycle of ref_clk).
 
-Release 2.0 is not signed off at every target. Sign-off gave SIGNOFF PASS on
-cowrie_aed_compact with 30 checks passed (commit 98f9216), but the derivative misses two
-clock targets that the project's own checks measure, and both stand in signoff/pending:
+Release 2.0 is not signed off at every target. Its release run, `make signoff
+SIGNOFF_FLAGS=--release` on a clean clone of commit 98f9216 (run record [Release 2.0
+sign-off](runs/r29_release_2_0_signoff.rst)), rebuilt every layout, gave SIGNOFF PASS on
+cowrie_aed_eco2 with 32 checks and on cowrie_aed_compact with 31 checks, and release
+1.3.1's own checks passed again. The derivative misses two clock targets that the
+project's own checks measure, and both stand in signoff/pending:
 the insertion delay from the ref_clk pin in HD is 3.625 ns at ss against 3.5 ns, and the 3G
 high and low phase is 16 ps short of 6.7 ns at some registers at ss (9 ps at tt, 8 ps at
 ff), so the derivative tolerates no duty-cycle error of ref_clk. Eleven floorplan and clock
