@@ -97,3 +97,33 @@ the record run (commit 98f9216):
 those of the record run: setup slack +1.389 / +1.586 / +2.942 ns in func_3g,
 func_hd and scan_shift at ss, hold +0.637 ns at ss and +0.194 ns at ff, die
 3,269,055 um2 at 2.202:1, static IR drop 0.37%, power 91.84 mW.
+
+The derivative's own checks (``make own-checks-compact``, run by ``make
+signoff`` after its sign-off) gave the figures of the run record *Compact
+derivative: clock tree* on the same layout:
+
+.. code-block:: text
+
+   utilization: 65.07% against 65% +/- 2 points
+   clock_figures: func_hd    ss_100C_1v60  vclk       6826    3.034    0.591    3.625  FAIL insertion over 3.5
+   func_3g  ss_100C_1v60  ss_100C_1v60  registers  6814    2.884    6.684    6.696  FAIL phase under 6.7
+   func_3g  tt_025C_1v80  tt_025C_1v80  registers  6814    1.640    6.695    6.691  FAIL phase under 6.7
+   func_3g  ff_n40C_1v95  ff_n40C_1v95  registers  6814    1.104    6.707    6.692  FAIL phase under 6.7
+   scan_shift_sim: PASS, 8 chains
+   check_floorplan: PASS
+   rate_switch: PASS              (RTL, and the derivative's netlist: 7,931 clock pins, shortest phase 6.734 ns)
+   ir_drop: PASS, 2 rails
+   dout1_load: 170 dout1 nets read, 22 unread, worst 16.08 fF, 0 over the planned 24.0 fF, limit 27.56 fF
+   check_liberty: FAIL func_hd ss_100C_1v60: 325 port slacks of the model within 0.05 ns of the flat netlist's ..., largest difference 0.0595 ns (tx_valid min)
+   handoff-checks-compact: FAIL: handoff-liberty-compact   (GDS, LEF, netlist and SDC checks pass)
+   own-checks-compact: FAIL: own-clock-figures-compact own-clock-edges-compact handoff-checks-compact
+
+``make signoff`` ended at 08:07 (2 hours 29 minutes) with status 2, from the
+derivative's own checks alone. These three misses are the rows of
+signoff/pending. Release 2.0 is therefore not signed off at every target:
+both layouts pass sign-off, release 1.3.1 passes its own checks, and the
+derivative misses the func_hd insertion delay (3.625 ns at ss against
+3.5 ns), the 3G phase (16 ps short at ss) and one hand-off model tolerance.
+
+CI (``bash .ci/run``, CI=true, an empty HOME) passed on a clean clone of
+ff6538b in 12.4 minutes, beside the release run.
