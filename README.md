@@ -67,8 +67,9 @@ Release 2.0 is not signed off at every target. Its release run, `make signoff
 SIGNOFF_FLAGS=--release` on a clean clone of commit 98f9216 (run record [Release 2.0
 sign-off](runs/r29_release_2_0_signoff.rst)), rebuilt every layout, gave SIGNOFF PASS on
 cowrie_aed_eco2 with 32 checks and on cowrie_aed_compact with 31 checks, and release
-1.3.1's own checks passed again. The derivative misses two clock targets that the
-project's own checks measure, and both stand in signoff/pending:
+1.3.1's own checks passed again; make exited 2 on the derivative's own checks. The
+derivative misses two clock targets that the project's own checks measure, and both stand
+in signoff/pending:
 the insertion delay from the ref_clk pin in HD is 3.625 ns at ss against 3.5 ns, and the 3G
 high and low phase is 16 ps short of 6.7 ns at some registers at ss (9 ps at tt, 8 ps at
 ff), so the derivative tolerates no duty-cycle error of ref_clk. Eleven floorplan and clock
@@ -93,8 +94,9 @@ Open at release 1.3.1 (each is given in full in the release notes):
 The test command `.ci/run` runs `make -j 4 --output-sync=target ci`: sign-off's lock,
 design, bench, coverage and mutants checks on the RTL and bench that ship, the flow through
 global placement with its checks, equivalence with the frozen RTL, sign-off's early run,
-and the floorplan and scan targets, for the block and for the derivative. It passed on a
-clean clone of 5ccecb0 (CI=true, an empty HOME) in 14.3 minutes, beside a sign-off run. The
+and the floorplan and scan targets, for the block and for the derivative. It passed on
+clean clones of 5ccecb0 in 14.3 minutes and of ff6538b in 12.4 minutes (CI=true, an empty
+HOME), each beside a sign-off run. The
 release notes give the details and earlier CI times.
 
 | Command | What it does |
