@@ -157,10 +157,6 @@ if {[info exists vclk_root_pin]} {
     $vclk_root_pin [expr {double($x) / $dbu}]]
 }
 
-# Keep the clock path's own cells
-# The divider and the mux cells are sized for equal edges, which the 6.7 ns pulse target needs.
-# They are kept before the trees are built, because the steps up to the repairs otherwise shrink
-# the output NANDs to nand2_1 and build a tree between the muxes.
 # Size the HD leg of the vclk mux
 # A layout whose settings give clock_path_sizes gives those clock path cells their cell. The
 # divider and the mux's ref_div2 leg and join carry the HD and scan clocks alone, whose phases
@@ -175,6 +171,11 @@ if {[info exists clock_path_sizes]} {
   }
   puts "cts: [expr {[llength $clock_path_sizes] / 2}] clock path cells sized for the HD leg"
 }
+
+# Keep the clock path's own cells
+# The divider and the mux cells are sized for equal edges, which the 6.7 ns pulse target needs.
+# They are kept before the trees are built, because the steps up to the repairs otherwise shrink
+# the output NANDs to nand2_1 and build a tree between the muxes.
 set_dont_touch $fixed_cells
 puts "cts: [llength $fixed_cells] clock path cells kept as they are, divider $divider"
 
@@ -534,9 +535,6 @@ foreach inst [dict get $level_cells $vclk_trim_level] {
   }
 }
 puts "cts: $trimmed of [llength [dict get $level_cells $vclk_trim_level]] inverters at level $vclk_trim_level made weaker"
-
-
-
 
 set_dont_touch $tree_cells
 puts "cts: vclk tree of [llength $tree_cells] cells"

@@ -153,51 +153,6 @@ foreach y [list $south_y $north_y] {
   }
 }
 
-# Keep units in placement regions
-# A layout whose settings give placement_regions keeps the instances that match each pattern
-# inside its box (um). Other cells may share a region.
-proc add_region {name box insts} {
-  global block dbu
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  lassign $box x0 y0 x1 y1
-  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-  set group [odb::dbGroup_create $region $name]
-  foreach inst $insts {
-    $group addInst $inst
-  }
-  puts [format "floorplan: region %s, %d instances in %.2f %.2f %.2f %.2f" $name [llength $insts] {*}$box]
-}
-
-if {[info exists placement_regions]} {
-  foreach {name pattern box} $placement_regions {
-    set insts [lmap inst [$block getInsts] {expr {[string match $pattern [$inst getName]] ? $inst : [continue]}}]
-    add_region $name $box $insts
-  }
-}
-
-# Keep each SRAM's read captures at its read port
-# A layout whose settings give sram_capture_depth holds each wrapper's read_data registers in a
-# band of that depth (um) beside the macro's read port, so that every dout1 net stays short.
-if {[info exists sram_capture_depth]} {
-  foreach inst $srams {
-    set box [$inst getBBox]
-    set x0 [expr {double([$box xMin]) / $dbu}]
-    set x1 [expr {double([$box xMax]) / $dbu}]
-    if {[$inst getOrient] eq "MX"} {
-      set y1 [expr {double([$box yMin]) / $dbu - $sram_halo}]
-      set y0 [expr {$y1 - $sram_capture_depth}]
-    } else {
-      set y0 [expr {double([$box yMax]) / $dbu + $sram_halo}]
-      set y1 [expr {$y0 + $sram_capture_depth}]
-    }
-    set wrapper [regsub {\.macro$} [$inst getName] {}]
-    set insts [lmap other [$block getInsts] {expr {[string match "$wrapper.read_data*" [$other getName]] ? $other : [continue]}}]
-    add_region [regsub -all {\.} $wrapper _]_captures [list $x0 $y0 $x1 $y1] $insts
-  }
-}
-
 # Cut rows and add taps
 tapcell -distance $tap_distance -tapcell_master $tap_master \
   -halo_width_x $sram_halo -halo_width_y $sram_halo
