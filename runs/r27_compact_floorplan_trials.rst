@@ -93,7 +93,8 @@ the weakest cell for 57 of 66 level-0 inverters.
 
 Trials 5 and 6 moved logic that the placer had put where the timing wanted
 it. Both cost placement slack and left more gate copies on long wires from
-their level-0 inverter, so the tree got later, not earlier.
+their level-0 inverter, so the tree got later, not earlier. Their region code
+was removed from the floorplan script afterwards.
 
 Trial 8 gave the largest gain: with level 1 half way from level 2 to its
 loads, the two long nets between the root and level 0 are of about equal
