@@ -25,7 +25,9 @@ from release 2.0's release run, which rebuilt the same layout. Release 2.0's fig
 from `signoff run signoff/cowrie_aed_compact.toml --record` and the derivative's own checks
 on the layout of commit 0f00c7c (run record [Compact derivative: clock
 tree](runs/r28_compact_clock_tree.rst)); release 2.0's release run on commit 98f9216
-rebuilt that layout with the same DEF and recorded figures. The Run column names the part of the run for both
+rebuilt that layout with the same DEF and recorded figures. Commits after 98f9216 change
+documents and records, and remove flow code that no setting turned on (ca88718); at that
+commit make still rebuilds every layout with the release run's DEF checksums. The Run column names the part of the run for both
 releases. Slack is the worst over the mode's paths at the named corner. The SRAMs have a
 typical timing view only, so paths through them are estimates.
 
