@@ -140,9 +140,11 @@ What each view assumes and leaves out
   not checked through a model (it reads optimistic on the inputs and
   pessimistic on scan_out). Sign-off checks them in the block.
 * In func_hd the forwarded clocks leave through the divider, which the model
-  writer cannot describe. Their arcs from ref_clk are single values taken
-  with a 20 fF load, the load in the constraints, so a heavier load on
-  rx_vclk or tx_vclk is not modelled in func_hd.
+  writer cannot describe. Their arcs from ref_clk are therefore timed in the
+  block at seven slews on ref_clk (0 to 1.5 ns) and five loads on the port
+  (0 to 0.3 pF), and written as tables over those points. The divider's
+  delay grows with the slew of the ref_clk edge, so the chip's own ref_clk
+  driver counts in these arcs as in the others.
 * The models' checks on the vclk registers are taken from the ref_clk pin
   (scan_clk in scan_shift). In func_hd, time that pin as vclk, a clock
   generated from ref_clk divided by 2 on the model's ref_clk pin, and create

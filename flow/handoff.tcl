@@ -25,6 +25,18 @@ proc set_sense {args} {
   }
   sdc_set_sense {*}$args
 }
+# Note the source of each generated clock
+# The forwarded clocks are measured from the clock port that they lead back to.
+set clock_sources [dict create]
+rename create_generated_clock sdc_create_generated_clock
+proc create_generated_clock {args} {
+  set name_index [lsearch -exact $args -name]
+  set source_index [lsearch -exact $args -source]
+  if {$name_index >= 0 && $source_index >= 0} {
+    dict set ::clock_sources [lindex $args $name_index+1] [get_full_name [lindex $args $source_index+1]]
+  }
+  sdc_create_generated_clock {*}$args
+}
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -32,6 +44,8 @@ rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 rename set_sense {}
 rename sdc_set_sense set_sense
+rename create_generated_clock {}
+rename sdc_create_generated_clock create_generated_clock
 
 # Write the timing model
 foreach leg $stopped_legs {
@@ -45,9 +59,13 @@ foreach leg $stopped_legs {
 
 # Measure the clocks that leave on output ports
 # Where such a clock passes a register (the HD divider), the model writer gives its port no
-# arc, so the nominal delay and slew from its source, as the timer sees them here, go to a
-# side file for the script that completes the model.
+# arc, so the nominal delays and slews from its clock port, as the timer sees them here, go to
+# a side file for the script that completes the model. They are taken over slews at the clock
+# port and loads on the output, as the writer's own arcs are, because the divider's delay grows
+# with the slew of its clock edge and this session has no driving cell to give one.
 unset_timing_derate
+set port_slews {0 0.01 0.028173 0.07937 0.223607 0.629961 1.5}
+set port_loads {0 0.01 0.03 0.1 0.3}
 set forwarded [open $out_dir/${design}_${mode}_$view_corner.forwarded w]
 foreach clock [all_clocks] {
   set port [get_ports -quiet [get_full_name [get_property $clock sources]]]
@@ -55,17 +73,44 @@ foreach clock [all_clocks] {
     continue
   }
   set clock_name [get_full_name $clock]
-  sta::redirect_string_begin
-  report_arrival -digits 6 $port
-  set arrivals [sta::redirect_string_end]
   set half_period [expr {[get_property $clock period] / 2.0}]
-  if {![regexp "\\($clock_name \\^\\) r (\\S+):(\\S+)" $arrivals -> rise_early rise_late]
-      || ![regexp "\\($clock_name v\\) r \\S+ f (\\S+):(\\S+)" $arrivals -> fall_early fall_late]} {
-    error "handoff: no arrival of $clock_name at its port"
+
+  # Follow the generated clocks back to a clock port
+  set source_name $clock_name
+  set source ""
+  while {[dict exists $clock_sources $source_name]} {
+    set source [dict get $clock_sources $source_name]
+    set source_name ""
+    foreach other [all_clocks] {
+      if {[get_full_name [get_property $other sources]] eq $source} {
+        set source_name [get_full_name $other]
+      }
+    }
   }
-  puts $forwarded [format "%s %.6f %.6f %.6f %.6f %.6f %.6f" [get_full_name $port] \
-    $rise_early $rise_late [expr {$fall_early - $half_period}] [expr {$fall_late - $half_period}] \
-    [get_property $port slew_max_rise] [get_property $port slew_max_fall]]
+  set source_port [get_ports -quiet $source]
+  if {[llength $source_port] == 0 || [get_property $source_port direction] ne "input"} {
+    error "handoff: $clock_name leads back to $source, not to a clock port"
+  }
+
+  # Time the port at each slew and load
+  foreach slew $port_slews {
+    set_input_transition $slew $source_port
+    foreach load $port_loads {
+      set_load $load $port
+      sta::redirect_string_begin
+      report_arrival -digits 6 $port
+      set arrivals [sta::redirect_string_end]
+      if {![regexp "\\($clock_name \\^\\) r (\\S+):(\\S+)" $arrivals -> rise_early rise_late]
+          || ![regexp "\\($clock_name v\\) r \\S+ f (\\S+):(\\S+)" $arrivals -> fall_early fall_late]} {
+        error "handoff: no arrival of $clock_name at its port"
+      }
+      puts $forwarded [format "%s %s %g %g %.6f %.6f %.6f %.6f %.6f %.6f" [get_full_name $port] \
+        [get_full_name $source_port] $slew $load $rise_early $rise_late \
+        [expr {$fall_early - $half_period}] [expr {$fall_late - $half_period}] \
+        [get_property $port slew_max_rise] [get_property $port slew_max_fall]]
+    }
+  }
+  puts "handoff: $clock_name measured from [get_full_name $source_port] at [llength $port_slews] slews and [llength $port_loads] loads"
 }
 close $forwarded
 

@@ -74,10 +74,16 @@ def main():
     # Give a clock that passes a register an arc from its master pin
     # Its register toggles on the master's rising edge, so the arc is rising_edge. The model's
     # delays are nominal, and early values stand in a group with an sdf_cond, as the writer does.
+    # The tables are indexed by the slew at the master pin and the output's whole load, which
+    # counts the pin's own capacitance as the writer's tables do.
     measured = {}
     for line in Path(args.forwarded).read_text().splitlines():
-        port, *values = line.split()
-        measured[port] = [float(value) for value in values]
+        port, master, slew, load, *values = line.split()
+        grid = measured.setdefault(port, {"master": master, "points": {}})
+        if master != grid["master"]:
+            sys.exit(f"handoff_liberty: {port} measured from {grid['master']} and {master} in {args.forwarded}")
+        grid["points"][(float(slew), float(load))] = [float(value) for value in values]
+    templates = ""
     for clock in clocks.values():
         if not clock.generated or clock.target_kind != "port":
             continue
@@ -86,21 +92,56 @@ def main():
         end = closing_brace(text, text.index("{", start))
         if re.search(rf'related_pin : "{re.escape(root.target)}";', text[start:end]):
             continue
-        if clock.target not in measured:
+        grid = measured.get(clock.target)
+        if grid is None:
             sys.exit(f"handoff_liberty: no measured delay of {clock.target} in {args.forwarded}")
-        rise_early, rise_late, fall_early, fall_late, rise_slew, fall_slew = measured[clock.target]
+        if grid["master"] != root.target:
+            sys.exit(f"handoff_liberty: {clock.target} measured from {grid['master']}, its clock comes from {root.target}")
+        slews = sorted({slew for slew, _ in grid["points"]})
+        loads = sorted({load for _, load in grid["points"]})
+        if len(grid["points"]) != len(slews) * len(loads):
+            sys.exit(f"handoff_liberty: {clock.target} is not measured at every slew and load in {args.forwarded}")
+        capacitances = [float(value) for value in
+                        re.findall(r"^      (?:rise_|fall_)?capacitance : ([\d.]+);", text[start:end], re.M)]
+        if not capacitances:
+            sys.exit(f"handoff_liberty: {clock.target} has no capacitance in {args.lib}")
+        own = max(capacitances)
+
+        # Write a template and the tables over it
+        template = f"forwarded_{clock.target}"
+        templates += (f"  lu_table_template({template}) {{\n"
+                      f"    variable_1 : input_net_transition;\n"
+                      f"    variable_2 : total_output_net_capacitance;\n"
+                      f"    index_1(\"{','.join(f'{slew:g}' for slew in slews)}\");\n"
+                      f"    index_2(\"{','.join(f'{own + load:.6g}' for load in loads)}\");\n"
+                      f"  }}\n")
+
+        def table(kind, column):
+            rows = ",\\\n".join(
+                " \"" + ",".join(f"{grid['points'][(slew, load)][column]:.5f}" for load in loads) + "\""
+                for slew in slews)
+            return f"        {kind}({template}) {{\n          values(\\\n{rows});\n        }}\n"
+
         arcs = ""
-        for condition, rise, fall in (('        sdf_cond : "1\'b1";\n', rise_early, fall_early), ("", rise_late, fall_late)):
+        for condition, rise, fall in (('        sdf_cond : "1\'b1";\n', 0, 2), ("", 1, 3)):
             arcs += (f"      timing() {{\n        related_pin : \"{root.target}\";\n        timing_type : rising_edge;\n"
                      f"{condition}"
-                     f"        cell_rise(scalar) {{\n          values(\"{rise:.5f}\");\n        }}\n"
-                     f"        rise_transition(scalar) {{\n          values(\"{rise_slew:.5f}\");\n        }}\n"
-                     f"        cell_fall(scalar) {{\n          values(\"{fall:.5f}\");\n        }}\n"
-                     f"        fall_transition(scalar) {{\n          values(\"{fall_slew:.5f}\");\n        }}\n"
-                     f"      }}\n")
+                     + table("cell_rise", rise) + table("rise_transition", 4)
+                     + table("cell_fall", fall) + table("fall_transition", 5)
+                     + "      }\n")
         text = text[:end] + arcs + text[end:]
-        print(f"handoff_liberty: {clock.target} gets rising_edge arcs from {root.target}, "
-              f"rise {rise_early:.3f} to {rise_late:.3f} ns, fall {fall_early:.3f} to {fall_late:.3f} ns")
+        low = grid["points"][(slews[0], loads[0])]
+        high = grid["points"][(slews[-1], loads[-1])]
+        print(f"handoff_liberty: {clock.target} gets rising_edge arcs from {root.target} over {len(slews)} slews"
+              f" and {len(loads)} loads, rise {low[0]:.3f} to {low[1]:.3f} ns at {slews[0]:g} ns and {loads[0]:g} pF,"
+              f" {high[0]:.3f} to {high[1]:.3f} ns at {slews[-1]:g} ns and {loads[-1]:g} pF")
+
+    # Place the templates after the writer's own
+    if templates:
+        last = list(re.finditer(r"^  lu_table_template\(", text, re.M))[-1]
+        after = closing_brace(text, text.index("{", last.start()))
+        after = text.index("\n", after) + 1
+        text = text[:after] + templates + text[after:]
 
     anchor = re.search(r'^  cell \("?[^")]+"?\) \{\n', text, re.M)
     text = text[:anchor.end()] + "".join(groups) + text[anchor.end():]
