@@ -369,3 +369,15 @@ stage did not produce the figure.
      - 0
      - 32,855
      - 2683 x 1219
+   * - :doc:`r30_compact_clock_causes`
+     - 123b644
+     - analysis of release 2.0's routed derivative: insertion by stage, 3G phase by leaf cell, clock wire by layer
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
