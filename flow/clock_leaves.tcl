@@ -28,9 +28,26 @@ proc edge_arrival {pin transition edge} {
 # (doc/clock_cells.txt), while its delay changes little between sizes, so each leaf is timed
 # rather than sized by a rule. A leaf that vclk does not reach is left as it is.
 proc size_leaves_for_phase {insts stage} {
-  global vclk_phase_cells vclk_phase_delay vclk_phase_slew
+  global vclk_phase_cells vclk_phase_delay vclk_phase_slew vclk_phase_guard
   set half_period [expr {[get_property [get_clocks vclk] period] / 2.0}]
   set sized {}
+
+  # Find the latest leaf output
+  # A layout whose settings give vclk_phase_guard lets a leaf come later than vclk_phase_delay
+  # allows, as long as it stays that guard ahead of the latest leaf output of the tree.
+  set latest_limit -1e9
+  if {[info exists vclk_phase_guard]} {
+    foreach inst $insts {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set arrival [edge_arrival [get_pins [$inst getName]/[[$iterm getMTerm] getName]] rise ^]
+          if {$arrival ne ""} {
+            set latest_limit [expr {max($latest_limit, $arrival - $vclk_phase_guard)}]
+          }
+        }
+      }
+    }
+  }
   foreach inst $insts {
     set kind [regsub {_[0-9]+$} [[$inst getMaster] getName] {}]
     if {[lsearch -glob $vclk_phase_cells ${kind}_*] < 0} {
@@ -46,13 +63,14 @@ proc size_leaves_for_phase {insts stage} {
       continue
     }
     unset_dont_touch [$inst getName]
+    set original [[$inst getMaster] getName]
     set best ""
     foreach cell $vclk_phase_cells {
       if {[regsub {_[0-9]+$} $cell {}] ne $kind} {
         continue
       }
       $inst swapMaster [[ord::get_db] findMaster $cell]
-      if {[edge_arrival $output rise ^] > $start + $vclk_phase_delay
+      if {[edge_arrival $output rise ^] > max($start + $vclk_phase_delay, $latest_limit)
           || [get_property $output slew_max] > $vclk_phase_slew} {
         continue
       }
@@ -60,6 +78,11 @@ proc size_leaves_for_phase {insts stage} {
       if {$best eq "" || $error < [lindex $best 1]} {
         set best [list $cell $error]
       }
+    }
+    # Keep the cell it had where no cell meets the limits
+    if {$best eq ""} {
+      set best [list $original 0.0]
+      dict incr sized kept
     }
     $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
     set_dont_touch [$inst getName]

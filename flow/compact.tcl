@@ -15,8 +15,11 @@ set frozen_core_rows 440
 # takes the rest of the free width. The outer bands share what the channels leave in the ratio
 # of the placed area of their units in release 1.3.1, and each channel carries the write ports'
 # buses between the spine and the outer rows.
+# The north band is two gcell rows higher than the first floorplan's, because DL0's write bus
+# runs along it from the west channel to the din0 pins through the resampler's banks, and its
+# horizontal wires overflowed every gcell row above DL0's west end.
 set sram_column_gaps {211.0 70.0 70.0}
-set sram_band_north 76.0
+set sram_band_north 92.0
 set sram_band_south 88.0
 
 # Clock pin
@@ -39,11 +42,30 @@ set vclk_phase_cells {
 set vclk_phase_delay 0.03
 set vclk_phase_slew 0.20
 
+# A leaf ahead of the latest may come later than that, up to the latest leaf output, so that
+# the gate copies whose phase is short at ss can take weaker cells.
+set vclk_phase_guard 0.0
+
+# vclk trunk
+# The root net and the inverter levels' nets stay on met3 and met4. The router takes a net that
+# reaches a clock gate pin as a signal net, so release 2.0's level-0 nets ran up to 790 um on
+# met1 and met2, and its latest sink lost 0.22 ns on one of them.
+set vclk_trunk_layers met3-met4
+
+# Estimates of the tree and routing stages
+# Wire estimates take the slow corner's extraction rules, since the placement estimates put
+# the latest sink 0.12 to 0.18 ns earlier than the extracted layout.
+set estimate_rules $slow_rc_rules
+
 # Loads of each inverter level in fF, from level 0 up
 # Level 1 takes lighter groups than the block's, since the outer bands spread each group's loads
 # further. Level 2 stands beside the top at the root, so its groups are made larger, which keeps
 # the top's own load near the block's.
 set vclk_level_loads {300 200 550}
+
+# The inverters keep the sites that the tree gives them while the other cells are legalized.
+# At 65% the legalizer moved level-0 and level-1 inverters up to 217 um from their points.
+set vclk_hold_sites 1
 
 # Each level stands half way from its driver to the centre of its loads below level 2, which
 # stands beside the top at the root. Level 1 stands further out than in the block, which evens
@@ -75,7 +97,7 @@ set vclk_root_pin ref_clk
 # from the root, and routing took up to 0.19 ns of their fast-corner hold margin after the tree.
 set hold_margin 0.25
 
-# Cells of the HD leg
+# Cells of the clock path
 # The divider and the vclk mux's ref_div2 leg and join carry only the HD and scan clocks, whose
 # phases lie far above 6.7 ns, so they are sized for speed: the HD leg took 1.53 ns from the
 # ref_clk pin to the mux's output, against 1.35 ns in the block.
@@ -85,3 +107,24 @@ set clock_path_sizes {
   u_clock_reset.u_vclk_mux.u_join sky130_fd_sc_hd__nand2_4
   u_clock_reset.u_vclk_mux.u_join_inv sky130_fd_sc_hd__clkinv_4
 }
+
+# The buffer behind the ref_clk pin carries the 3G leg alone, so its cell moves the 3G phase of
+# every sink alike and leaves HD as it is. A buf_12 there adds about 19 ps to the high phase at
+# ss against a clkbuf_8, and 9 ps against a clkbuf_16, which centres the registers at ss.
+set ref_clk_buffer_cell sky130_fd_sc_hd__buf_12
+
+# Read port mouths
+# The read data, read address and read clock pins face the spine, where the interpolator's read
+# logic packed 27 signal pins per 100 um2 in front of DE0, twice the spine's mean. Global
+# placement holds the cells there to 40% over 40 um from the pins' row.
+set sram_port_keepouts {
+  {dout1* addr1* clk1} 40.0 40.0 40
+}
+
+# Routing
+# Global routing keeps less of each layer free than the block's flow does: a quarter of met1
+# rather than 45%, a fifth of met2 and little of met3 and met4. The horizontal wires cross the
+# via stacks of the met4 straps every 40.48 um, where nearly all of the overflow lay, and the
+# last tracks short were vertical ones beside EM0's south-east corner. The detailed router
+# still routes it without a violation.
+set routing_adjustments {met1 0.25 met2 0.20 met3 0.05 met4 0.0}

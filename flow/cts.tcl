@@ -3,6 +3,7 @@
 set multi_corner 1
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clock_leaves.tcl]
+source [file join [file dirname [info script]] .. tools layout_hooks.tcl]
 set out_dir $::env(FLOW_OUT)
 
 read_db $::env(FLOW_INPUT)
@@ -24,6 +25,9 @@ free_scan_enable
 # Set wire values and layers
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
+if {[info exists estimate_rules]} {
+  estimate_like_extraction $estimate_rules
+}
 set_dont_use $dont_use_cells
 set_placement_padding -masters $padded_cells -left 1 -right 1
 
@@ -157,10 +161,8 @@ if {[info exists vclk_root_pin]} {
     $vclk_root_pin [expr {double($x) / $dbu}]]
 }
 
-# Size the HD leg of the vclk mux
-# A layout whose settings give clock_path_sizes gives those clock path cells their cell. The
-# divider and the mux's ref_div2 leg and join carry the HD and scan clocks alone, whose phases
-# are far above 6.7 ns, so they may be sized for speed.
+# Size the clock path cells
+# A layout whose settings give clock_path_sizes gives those clock path cells their cell.
 if {[info exists clock_path_sizes]} {
   foreach {name master} $clock_path_sizes {
     set inst [$block findInst $name]
@@ -169,7 +171,7 @@ if {[info exists clock_path_sizes]} {
     }
     $inst swapMaster [[ord::get_db] findMaster $master]
   }
-  puts "cts: [expr {[llength $clock_path_sizes] / 2}] clock path cells sized for the HD leg"
+  puts "cts: [expr {[llength $clock_path_sizes] / 2}] clock path cells sized"
 }
 
 # Keep the clock path's own cells
@@ -465,6 +467,34 @@ foreach pull $vclk_level_pull pulled [lreverse [lrange [dict keys $level_cells] 
 connect_loads $loads $vclk_root
 puts "cts: top of $level levels beside the root"
 
+# Keep the vclk trunk on the upper layers
+# A layout whose settings give vclk_trunk_layers keeps the root net and every inverter level's
+# output net on those layers. The level-0 nets reach clock gate pins, so the router took them
+# as signal nets and ran hundreds of microns on met1 and met2, at up to 0.22 ns of wire delay.
+# The nets from the root down to level 1 also take the rule vclk_trunk_rule (wider wires at
+# wider spacing), which halves the resistance of the long nets between the levels.
+if {[info exists vclk_trunk_layers]} {
+  set trunk_nets [list $vclk_root]
+  set wide_nets [list $vclk_root]
+  dict for {trunk_level insts} $level_cells {
+    foreach inst $insts {
+      lappend trunk_nets [[output_pin $inst] getNet]
+      if {$trunk_level > 0} {
+        lappend wide_nets [[output_pin $inst] getNet]
+      }
+    }
+  }
+  keep_net_layers [lmap net $trunk_nets {$net getName}] $vclk_trunk_layers
+  puts "cts: [llength $trunk_nets] vclk trunk nets kept on $vclk_trunk_layers"
+  if {[info exists vclk_trunk_rule]} {
+    create_ndr -name vclk_trunk {*}$vclk_trunk_rule
+    foreach net $wide_nets {
+      assign_ndr -ndr vclk_trunk -net [$net getName]
+    }
+    puts "cts: [llength $wide_nets] vclk trunk nets given the rule vclk_trunk"
+  }
+}
+
 # Latest arrival of a rising clock edge at a pin, in ns
 proc latest_arrival {pin} {
   set latest -1e9
@@ -499,7 +529,85 @@ proc leaf_outputs {inst} {
 # cell of vclk_trim_cells that keeps its leaves no later than the latest leaf of the whole tree,
 # so that early branches wait for it. A slow edge there would lengthen the high phase at its
 # leaves, so the inverter's edge is held within vclk_trim_slew.
+set planned [dict create]
+dict for {tree_level insts} $level_cells {
+  foreach inst $insts {
+    dict set planned $inst [list $tree_level {*}[$inst getLocation]]
+  }
+}
+
+# Hold the inverters at their planned sites
+# A layout whose settings give vclk_hold_sites puts each inverter of the tree on the free site
+# nearest its planned point and holds it there while the other cells are legalized.
+if {[info exists vclk_hold_sites] && $vclk_hold_sites} {
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIXED FIRM LOCKED COVER} && ![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  set rows [lmap row [$block getRows] {list [[$row getBBox] xMin] [[$row getBBox] yMin] [[$row getBBox] xMax] \
+    [[$row getSite] getWidth] [$row getOrient]}]
+  set held 0
+  dict for {inst entry} $planned {
+    lassign $entry tree_level x y
+    set width [[$inst getMaster] getWidth]
+    set best ""
+    foreach row $rows {
+      lassign $row row_x0 row_y row_x1 site_width orient
+      if {$row_x1 - $row_x0 < $width || abs($row_y - $y) > 100 * $dbu} {
+        continue
+      }
+      set site_x [expr {$row_x0 + round(double(min(max($x, $row_x0), $row_x1 - $width) - $row_x0) / $site_width) * $site_width}]
+      if {$site_x + $width > $row_x1} {
+        set site_x [expr {$site_x - $site_width}]
+      }
+      set distance [expr {abs($row_y - $y) + abs($site_x - $x)}]
+      if {$best ne "" && $distance >= [lindex $best 0]} {
+        continue
+      }
+      set clear 1
+      foreach span [expr {[dict exists $taken $row_y] ? [dict get $taken $row_y] : {}}] {
+        if {$site_x < [lindex $span 1] && $site_x + $width > [lindex $span 0]} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        set best [list $distance $site_x $row_y $orient]
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    lassign $best distance site_x site_y orient
+    $inst setOrient $orient
+    $inst setLocation $site_x $site_y
+    $inst setPlacementStatus FIRM
+    dict lappend taken $site_y [list $site_x [expr {$site_x + $width}]]
+    incr held
+  }
+  puts "cts: $held tree inverters held at their planned sites"
+}
 detailed_placement
+dict for {inst entry} $planned {
+  $inst setPlacementStatus PLACED
+}
+
+# Report how far legalization moved the inverters
+set moved [dict create]
+dict for {inst entry} $planned {
+  lassign $entry tree_level x y
+  lassign [$inst getLocation] new_x new_y
+  set distance [expr {(abs($new_x - $x) + abs($new_y - $y)) / double($dbu)}]
+  if {![dict exists $moved $tree_level] || $distance > [dict get $moved $tree_level]} {
+    dict set moved $tree_level $distance
+  }
+}
+dict for {tree_level distance} $moved {
+  puts [format "cts: level %d inverters moved up to %.1f um by legalization" $tree_level $distance]
+}
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 set leaf_cells [lmap load $loads_at_leaves {[[lindex $load 3] getInst] getName}]
@@ -719,6 +827,26 @@ detailed_placement
 
 # Keep the forwarded clock buffers where they were hung
 set_dont_touch [dict values $forwarded_clocks]
+
+# Size the ref_clk pin's buffer
+# A layout whose settings give ref_clk_buffer_cell gives the buffer behind the ref_clk pin that
+# cell. It carries the 3G leg of the vclk mux and the pin's registers, not the divider, so its
+# rise minus fall delay moves the 3G phase of every vclk sink alike.
+if {[info exists ref_clk_buffer_cell]} {
+  set pin_buffers {}
+  foreach iterm [[[$block findBTerm ref_clk] getNet] getITerms] {
+    if {[regexp {__(clk)?buf_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} {
+      lappend pin_buffers [$iterm getInst]
+    }
+  }
+  if {[llength $pin_buffers] != 1} {
+    error "cts: [llength $pin_buffers] buffers behind the ref_clk pin, one expected"
+  }
+  set pin_buffer [lindex $pin_buffers 0]
+  $pin_buffer swapMaster [[ord::get_db] findMaster $ref_clk_buffer_cell]
+  set_dont_touch [$pin_buffer getName]
+  puts "cts: [$pin_buffer getName] behind the ref_clk pin made a [regsub {^sky130_fd_sc_hd__} $ref_clk_buffer_cell {}]"
+}
 
 # Size the leaves for the 3G duty cycle
 # It runs once the clock pins are buffered, since the bare nets from the pins shift every

@@ -29,18 +29,97 @@ set_dont_use $dont_use_cells
 # conb_1 next to some cells (o21ai_0, and3_1) breaks the poly rule npc.2.
 set_placement_padding -masters $padded_cells -left 1 -right 1
 
+# Thin out the cells at the SRAM port mouths
+# A layout whose settings give sram_port_keepouts gets a partial blockage in front of each
+# listed port on every SRAM, for global placement only. Each entry gives the pin patterns, the
+# depth and the margin in um and the highest cell density in percent. The blockage spans the
+# port's pins on the SRAM edge that holds most of them, widened by the margin on both sides.
+# The blockages are removed again before legal placement, whose check rejects the taps under them.
+proc add_port_keepouts {} {
+  global sram_port_keepouts sram_master
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set blockages {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach {patterns depth margin density} $sram_port_keepouts {
+      set pins [dict create south {} north {}]
+      foreach iterm [$inst getITerms] {
+        set name [[$iterm getMTerm] getName]
+        set listed 0
+        foreach pattern $patterns {
+          if {[string match $pattern $name]} {
+            set listed 1
+          }
+        }
+        if {!$listed} {
+          continue
+        }
+        set pin_box [$iterm getBBox]
+        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        if {abs($pin_y - [$box yMin]) < 2 * $dbu} {
+          dict lappend pins south $pin_x
+        } elseif {abs($pin_y - [$box yMax]) < 2 * $dbu} {
+          dict lappend pins north $pin_x
+        }
+      }
+      set edge south
+      if {[llength [dict get $pins north]] > [llength [dict get $pins south]]} {
+        set edge north
+      }
+      set xs [lsort -integer [dict get $pins $edge]]
+      if {[llength $xs] == 0} {
+        continue
+      }
+      set x0 [expr {max([$core xMin], [lindex $xs 0] - round($margin * $dbu))}]
+      set x1 [expr {min([$core xMax], [lindex $xs end] + round($margin * $dbu))}]
+      if {$edge eq "south"} {
+        set y0 [expr {max([$core yMin], [$box yMin] - round($depth * $dbu))}]
+        set y1 [$box yMin]
+      } else {
+        set y0 [$box yMax]
+        set y1 [expr {min([$core yMax], [$box yMax] + round($depth * $dbu))}]
+      }
+      set region [lmap value [list $x0 $y0 $x1 $y1] {expr {double($value) / $dbu}}]
+      lappend blockages [create_blockage -region $region -max_density $density]
+      puts [format "place: %s %s mouth %.2f %.2f %.2f %.2f at %s%%" [$inst getName] $edge {*}$region $density]
+    }
+  }
+  return $blockages
+}
+proc remove_port_keepouts {blockages} {
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # The global step runs before the scan chains are stitched, the detail step after.
 if {$step eq "global"} {
   # Buffer the ports
   buffer_ports
 
   # Place globally
+  set keepouts {}
+  if {[info exists sram_port_keepouts]} {
+    set keepouts [add_port_keepouts]
+  }
   global_placement -density $place_density
+  remove_port_keepouts $keepouts
   write_db $out_dir/4_global.odb
   write_def $out_dir/4_global.def
 } else {
   # Place again with the chains
+  set keepouts {}
+  if {[info exists sram_port_keepouts]} {
+    set keepouts [add_port_keepouts]
+  }
   global_placement -density $place_density -incremental
+  remove_port_keepouts $keepouts
 
   # Repair slew, load and fanout
   estimate_parasitics -placement

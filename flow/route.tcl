@@ -2,6 +2,7 @@
 
 set multi_corner 1
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] .. tools layout_hooks.tcl]
 set out_dir $::env(FLOW_OUT)
 set step $::env(ROUTE_STEP)
 
@@ -16,6 +17,25 @@ set block [ord::get_db_block]
 # Signals and clocks stay on met1 to met4, since met5 belongs to the grid.
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
+if {[info exists estimate_rules]} {
+  estimate_like_extraction $estimate_rules
+}
+
+# Keep the vclk trunk on its layers
+# The inverter levels' output nets are found again by their names, and any net that the tree
+# stage gave the rule vclk_trunk. The root net, a few microns from the mux to the top, is left
+# to the router here.
+if {[info exists vclk_trunk_layers]} {
+  set trunk_nets {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {($rule ne "NULL" && [$rule getName] eq "vclk_trunk") || [regexp {^vclk_level[0-9]+_[0-9]+_out$} [$net getName]]} {
+      lappend trunk_nets [$net getName]
+    }
+  }
+  keep_net_layers $trunk_nets $vclk_trunk_layers
+  puts "route: [llength $trunk_nets] vclk trunk nets kept on $vclk_trunk_layers"
+}
 set_dont_use $dont_use_cells
 set_placement_padding -masters $padded_cells -left 1 -right 1
 
@@ -72,6 +92,21 @@ if {$step eq "global"} {
 
   # Save the global routes
   write_db $out_dir/8_global.odb
+
+  # Write the estimates of each corner
+  # A layout whose settings give estimate_rules writes each corner's wires, estimated on the
+  # global routes with that corner's extraction rules, so that the clock checks can judge the
+  # tree before detailed routing.
+  if {[info exists estimate_rules]} {
+    write_def $out_dir/8_global.def
+    foreach {corner rules} [list $slow_corner $slow_rc_rules $fast_corner $fast_rc_rules \
+                              $typical_corner $typical_rc_rules] {
+      estimate_like_extraction $rules
+      estimate_parasitics -global_routing -spef_file $out_dir/estimate.spef
+      file rename -force $out_dir/estimate_$slow_corner.spef $out_dir/8_global_$corner.spef
+      file delete $out_dir/estimate_$fast_corner.spef
+    }
+  }
 } else {
   # Route in detail
   detailed_route -output_drc $out_dir/route_drc.rpt -verbose 1
