@@ -42,6 +42,11 @@ set vclk_phase_cells {
 set vclk_phase_delay 0.03
 set vclk_phase_slew 0.20
 
+# The buffers of the forwarded clock ports stand among the leaves and are sized for the phase
+# with them, since the ref_clk pin's buffer that centres the registers put tx_vclk's low phase
+# at ss 10 ps under 6.7 ns.
+set vclk_phase_ports 1
+
 # A leaf ahead of the latest may come later than that, up to the latest leaf output, so that
 # the gate copies whose phase is short at ss can take weaker cells.
 set vclk_phase_guard 0.0

@@ -854,7 +854,11 @@ if {[info exists ref_clk_buffer_cell]} {
 if {[info exists vclk_phase_cells]} {
   estimate_parasitics -placement
   set_propagated_clock [all_clocks]
-  size_leaves_for_phase [lmap load $loads_at_leaves {[lindex $load 3] getInst}] cts
+  set phase_leaves [lmap load $loads_at_leaves {[lindex $load 3] getInst}]
+  if {[info exists vclk_phase_ports] && $vclk_phase_ports} {
+    lappend phase_leaves {*}[lmap name [dict values $forwarded_clocks] {$block findInst $name}]
+  }
+  size_leaves_for_phase $phase_leaves cts
 }
 
 # Time with the tree in the modes

@@ -76,6 +76,9 @@ if {$step eq "global"} {
     estimate_parasitics -global_routing
     set leaves [lmap inst [$block getInsts] {expr {[regexp {^vclk_leaf_[0-9]+$} [$inst getName]]
       || [regexp {__sdlclkp_[0-9]+$} [[$inst getMaster] getName]] ? $inst : [continue]}}]
+    if {[info exists vclk_phase_ports] && $vclk_phase_ports} {
+      lappend leaves {*}[lmap name [dict values $forwarded_clocks] {$block findInst $name}]
+    }
     size_leaves_for_phase $leaves route
   }
   detailed_placement
