@@ -628,3 +628,110 @@ What each row led to:
 * D7: done. Both scripts take a row's height from the row pitch; the first
   placement reads 65.07% (the row's 65.06% was read on an earlier
   placement), and release 1.3.1's 45.09%.
+
+Compact derivative, release 2.1
+===============================
+
+The subsection *Release 2.1: causes and fixes* of the section Compact
+derivative of *Cowrie-AED specification* was read against the requirements
+by a reader who had no part in it, while the first trial of release 2.1 was
+at its clock tree stage and before any layout of the release was routed.
+The reader read the section, the release 2.0 run records and the flow
+settings, and ran no tools. The fix column gives the reader's proposal;
+what was done and which run covers each row follows the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D8
+     - Release 2.0's insertion budget (1.34 ns to the root, at most 2.16 ns
+       of routed tree) carries no derating but is set against the derated
+       3.5 ns. Release 2.0 met it (1.43 + 2.05 = 3.48 ns) and measured
+       3.625 ns. The new budget stood beside the old one, and its 4.2%
+       derating share was not explained (the constraints set a 1.05 late
+       derate on cells).
+     - high
+     - Give the budget once, at the derate of the constraints, and remove
+       the old one.
+     - the clock figures check on the routed and extracted layout
+       (``make own-clock-figures-compact``)
+   * - D9
+     - The 0.10 ns margin is below the 0.12 to 0.18 ns by which the tree
+       stage fell short of the extraction, and no limit is given for the
+       tree stage or the global routes.
+     - high
+     - Measure the new gap between the estimate and the extraction on the
+       first trial, and judge each trial against a limit that allows for it.
+     - the clock figures check on each trial's global-route estimates and
+       on its extracted layout
+   * - D10
+     - No fix aims at the phase spread across corners. Gate copies move from
+       30 ps below the leaf buffers at ss to 12 to 15 ps above them at tt
+       and ff, two thirds of the 68 ps window.
+     - high
+     - Size each leaf against its worst phase over the corners, or give the
+       phase a correction that moves the corners apart less.
+     - the clock edge check at ss, tt and ff on each trial's global-route
+       estimates and on the routed layout
+   * - D11
+     - The wide-wire arithmetic is wrong. A 0.6 um wire at 0.6 um spacing
+       blocks three tracks alone and two per net in a bundle, on met3 and on
+       met4. The spine's free met3 tracks already carry the delay-line word
+       and the de-embed read data, and the level-0 wire that moves onto met3
+       and met4 is not counted.
+     - high
+     - Correct the arithmetic and count the crossings on the global routes.
+     - global routing's overflow and congestion report on each trial
+   * - D12
+     - The hand-off model miss and the read-port overflow are listed but get
+       no cause and no fix in the subsection.
+     - high
+     - Add them, or say where they are dealt with.
+     - the hand-off model check; global routing's overflow
+   * - D13
+     - No pass criteria are given for the trial stages (insertion, skew,
+       phase at three corners, the rule on all 34 wide nets, zero overflow),
+       nor what follows when a trial fails.
+     - medium
+     - Give them.
+     - the trial table of the run record
+   * - D14
+     - Figures of the subsection name no run record, several sentences cite
+       files by name, and the release 2.0 text gives the wrong phase for two
+       corners.
+     - low
+     - Cite the run record, and correct the phases.
+     - reading
+
+What each row led to:
+
+* D8: done. Section *Release 2.1: causes and fixes* gives the budget once,
+  at the 1.05 late derate on cells, and the old budget table is gone.
+* D9: done. The estimates now use the slow extraction rules, and on the
+  trials they lay between 52 ps under and 21 ps over the extracted insertion;
+  a trial is taken forward at 3.45 ns on its global routes. Every trial was
+  also routed and extracted (run record *Compact derivative: release 2.1
+  trials*).
+* D10: in part. Sizing each leaf against its worst phase over ss and ff in
+  the tree stage's session was tried and dropped, because the script could
+  not read the fast corner's clock arrivals at a pin there (the path
+  iterator gave the slow corner's alone). The phase is corrected once at the ref_clk pin's buffer instead,
+  and the leaves may take weaker cells up to the latest leaf's arrival. The
+  spread at ss stays over the window (about 79 ps), so the 3G phase at ss
+  stays open in signoff/pending; tt and ff meet it.
+* D11: done differently. The wide rule was dropped after trials H and H2:
+  without it the latest sink came 81 ps earlier and global routing left 15
+  tracks of overflow against 25, so the subsection no longer plans wide
+  wires. Each trial's overflow is in the trial record.
+* D12: done. The subsection now gives the causes and fixes of the hand-off
+  model and of the overflow.
+* D13: done. The pass criteria stand in the subsection, and each trial's
+  figures in the trial record.
+* D14: done, apart from the two older citations of doc/clock_cells.txt,
+  which stand in release 2.0's text.

@@ -1583,12 +1583,15 @@ parts.
   placed area in release 1.3.1, 68.8k um2 in the west (front end, parser,
   BCH decoder and de-embed FIFOs) and 85.6k um2 in the east (embedder, embed
   FIFOs and TDM transmitter). That gives 211 and 262 um.
-* The north and south bands are set at 76 and 88 um, a little above the
-  60 um minimum, the south one larger for the AHB registers (about
-  20,000 um2) and the clock root. The script then moves each SRAM row's top
-  edge onto the 6.9 um grid, towards the spine, which makes them 82.18 and
-  90.88 um.
-* The spine takes the rest, 190.66 um, about half of the block's.
+* The north and south bands are set at 92 and 88 um, the south one for the
+  AHB registers (about 20,000 um2) and the clock root, the north one for
+  DL0's write bus, which runs along it through the resampler's banks. The
+  script then moves each SRAM row's top edge onto the 6.9 um grid, towards
+  the spine, which makes them 95.98 and 90.88 um. Release 2.0 set the north
+  band at 76 um (82.18 um), and its horizontal wires overflowed above DL0
+  (section `Release 2.1: causes and fixes`_).
+* The spine takes the rest, 176.86 um (190.66 um in release 2.0), under half
+  of the block's.
 
 .. list-table::
    :header-rows: 1
@@ -1620,12 +1623,12 @@ parts.
      - 69.4k (0.1k)
      - half the embedder, TDM transmitter, tx pins
    * - North band
-     - 82.18
+     - 95.98
      - 103.46
      - 59.5k (0.2k)
      - TDM pins, part of the resampler
    * - Spine
-     - 190.66
+     - 176.86
      - 397.66
      - 164.8k (362.8k)
      - read captures, front end, parser, FIFO logic, the rest of the
@@ -1636,7 +1639,7 @@ parts.
      - 32.1k (35.0k)
      - AHB registers, clock root, ref_clk and test pins
 
-The placed area is that of the derivative's placement, 376.0k um2 in all,
+The placed area is that of the derivative's placement in release 2.0 (north band at 82.18 um), 376.0k um2 in all,
 with release 1.3.1's routed layout (406.0k um2) in brackets. In the block
 nine tenths of the logic sat in the spine and the outer bands stayed nearly
 empty. In the derivative the spine holds less than half, and the BCH
@@ -1729,11 +1732,11 @@ met1 and met3 horizontal.
      - 415 / 207
    * - Spine, west to east
      - met1 / met3
-     - 560 / 280
+     - 520 / 260
      - 1,169 / 584
    * - North band, west to east
      - met1 / met3
-     - 241 / 120
+     - 282 / 141
      - 304 / 152
    * - South band, west to east
      - met1 / met3
@@ -1746,7 +1749,7 @@ to the met1 rails put a 1.6 x 0.48 um pad on met2 and met3 at the rails,
 which take about 9 met2 tracks under the pair and about half the met3
 tracks where the pair crosses them. The west column channel holds two pairs
 and the east channel one, which leaves about 134 met2 and 64 met4 tracks in
-the west channel and about 143 and 70 in the east. In the spine about 140
+the west channel and about 143 and 70 in the east. In the spine about 130
 met3 tracks run through from end to end, against about 290 in the block, and
 met1 is mostly taken by the cells in the rows. These are estimates.
 
@@ -1761,7 +1764,7 @@ The widest buses are these:
   channel the embed FIFOs' write buses. About 55 of some 200 tracks are
   needed in each segment.
 * In the spine, the 64-bit delay-line word runs from its captures beside
-  the read ports to the embedder, on 64 of the 140 met3 tracks, and the
+  the read ports to the embedder, on 64 of the 130 met3 tracks, and the
   de-embed read data (64 bits) runs to the resampler. The 40-bit video words
   enter and leave in the outer bands, at the spine's height.
 
@@ -1892,34 +1895,12 @@ in the block. In scan_shift the rx_data inputs reach the front end's first
 stage at the west band's far end from the root, and routing took up to
 0.19 ns of their hold margin at ff after the tree.
 
-The budget of the insertion delay in HD at ss, for the latest register:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 70 30
-
-   * - Item
-     - ns
-   * - Target from the ref_clk pin
-     - 3.50
-   * - Pin net, divider, mux leg, join and root NAND, beside the pin as in
-       the block (section `Clock tree and insertion delay`_)
-     - 1.34
-   * - Tree from the root to the latest register, routed
-     - at most 2.16
-   * - Routed layout over the tree stage's estimate at the latest sinks
-       (trials)
-     - 0.12 to 0.18
-   * - Tree from the root at the tree stage, on estimated wires
-     - at most about 1.98
-
-The tree stage must therefore report no more than about 3.32 ns from the
-pin in HD for the routed layout to meet 3.5 ns. The tree stage reports the
-insertion delay and skew on estimated wires, and the clock figures check
-(``make own-clock-figures-compact``) gives those of the routed and extracted
-layout at each corner. With these rules the routed layout meets the skew at
-ss, but not the insertion delay in HD at ss. That miss is a deviation from
-the requirements and an open item of release 2.0.
+The tree stage reports the insertion delay and skew on estimated wires, and
+the clock figures check (``make own-clock-figures-compact``) gives those of
+the routed and extracted layout at each corner. Release 2.0's budget for
+the insertion delay left out the constraints' 5% late derate on the cells,
+and its routed layout missed 3.5 ns in HD at ss. Section `Release 2.1:
+causes and fixes`_ gives the budget that replaces it.
 
 3G phase
 --------
@@ -1953,8 +1934,8 @@ clkinv_16.
 No phase stage follows routing. A stage that tried every leaf in each of
 its sizes on the routed layout, at ss, tt and ff, found no sizes that bring
 every phase up to 6.7 ns, so it was dropped. With these rules some
-registers stay short of 6.7 ns, in the low phase at ss and in the high
-phase at tt, and the 3G phase is the second open item of release 2.0.
+registers stayed short of 6.7 ns in release 2.0, in the high phase at ss and
+in the low phase at tt and ff.
 
 The clock edge check (``make own-clock-edges-compact``) measures the phases
 at each sink of the routed and extracted layout at each corner, and its
@@ -2068,3 +2049,181 @@ the SPEF design, so that a library can hold both releases (design review
 D3). The top module stays ``cowrie_aed`` for synthesis, equivalence and
 sign-off. The chip takes the derivative's LEF, since the pins move with the
 outline.
+
+Release 2.1: causes and fixes
+-----------------------------
+
+Release 2.0 missed the insertion delay in HD at ss (3.625 ns against
+3.5 ns) and the 3G phase at the registers (high phase 6.684 ns at ss, low
+phase 6.691 ns at tt and 6.692 ns at ff, against 6.7 ns). Its hand-off model
+of func_hd at ss read tx_valid 59.5 ps from the flat netlist, against 50 ps,
+and its global routing left 46 to 95 tracks of overflow. Release 2.1 keeps
+the RTL, constraints, limits and die, and changes the derivative's floorplan
+bands, placement, clock tree, routing settings and hand-off models. The run
+records *Compact derivative: causes of the clock misses* and *Compact
+derivative: release 2.1 trials* give the figures.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+``scripts/clock_path_stages.tcl`` follows the latest vclk register back to
+the ref_clk pin on the extracted layout and gives each cell's delay and the
+delay of the wire behind it. Its cell delays are nominal, and the clock
+figures check adds the constraints' 5% late derate on cells, so release
+2.0's path adds up to 3.48 ns of the 3.625 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Stage
+     - Release 2.0 (ns)
+     - Block (ns)
+     - Cause of the difference
+   * - Pin wire and divider
+     - 0.876
+     - 0.796
+     - a heavier ref_clk net and divider load
+   * - Mux legs, join and root NAND
+     - 0.553
+     - 0.563
+     - none
+   * - Level 3 (top) and its net
+     - 0.277
+     - 0.212
+     - five level-2 loads against three
+   * - Level 2 and its net
+     - 0.465
+     - 0.284
+     - seven level-1 loads over 814 um, driven from the root
+   * - Level 1 and its net
+     - 0.350
+     - 0.438
+     - lighter groups
+   * - Level 0 and its net
+     - 0.443
+     - 0.370
+     - 0.223 ns in the wire, which runs 790 um on met1 and met2
+   * - Leaf
+     - 0.515 (sdlclkp_2)
+     - 0.385 (clkbuf_16)
+     - a gate copy made weaker by the phase rule
+   * - Total
+     - 3.480
+     - 3.048
+     -
+
+The router keeps a clock net on met3 and met4 only where the net reaches no
+register or clock gate pin. Every level-0 net reaches gate copies, so in
+release 2.0 the tree's nets ran 2.0 mm on met1 and 5.1 mm on met2, at about
+0.9 ohm per um against 0.16 ohm per um on met3 and met4. The tree stage
+priced those nets on met3 and met4, which is most of the 0.12 to 0.18 ns by
+which its estimate fell short of the extraction. The long wire also slows
+the edge at the leaf, which lengthens the leaf's own delay.
+
+A second cause lay in legalization. The tree script places each inverter
+half way from its driver to its loads, and at 65% the legalizer then moved
+level-0 and level-1 inverters up to 217 um, most of them off points that lie
+over an SRAM.
+
+3G phase
+~~~~~~~~
+
+``scripts/clock_stages.tcl`` splits each sink's high-phase change into the
+stages from the pin, and ``scripts/clock_phase_by_leaf.py`` groups the sinks
+by leaf cell. In release 2.0 the mean lay within 11 ps of 6.734 ns at every
+corner, and the spread was 88 ps at ss, 82 ps at tt and 70 ps at ff against
+the window of 68 ps. The mux took 28 to 40 ps off the high phase of every
+sink, the inverter levels spread it by up to 25 ps, and the leaves most.
+Gate copies sat about 30 ps below the leaf buffers at ss and 12 to 15 ps
+above them at tt and ff. The leaves at either end of the spread could not be
+moved further, because the strongest cell was already in place or because a
+weaker one would have broken the slew limit or made the leaf the latest.
+
+Fixes
+~~~~~
+
+All of these are settings of flow/compact.tcl, and the block's layouts do
+not change.
+
+* Trunk layers. The root net and every inverter level's net stay on met3
+  and met4 (``vclk_trunk_layers``), apart from the way into a pin. The
+  routed tree then has 8 um of met1 and 161 um of met2 in the first trial.
+* Estimates. The tree and routing stages estimate wires with the slow
+  corner's extraction rules (``estimate_rules``), and the global routing
+  stage writes each corner's estimate as SPEF for the clock checks.
+* Held sites. Each inverter of the tree takes the free site nearest its
+  planned point within 100 um of rows and keeps it while the other cells are
+  legalized (``vclk_hold_sites``). This took 0.08 ns off the insertion delay
+  in the trials.
+* Phase centre. The buffer behind the ref_clk pin carries the 3G leg of the
+  mux alone, so its cell moves every sink's 3G phase alike without touching
+  HD. A buf_12 there (``ref_clk_buffer_cell``) centres the phases at ss.
+* Leaves. A leaf far ahead of the latest may take a weaker cell for the
+  phase up to the latest leaf's arrival (``vclk_phase_guard``), and a leaf
+  for which no cell meets the limits keeps its own.
+* Floorplan and routing. The north band is 92 um (95.98 um after the grid
+  snap), keep-outs of 40% over 40 um stand in front of the SRAM read ports
+  during global placement (``sram_port_keepouts``), and global routing keeps
+  less of each layer free (``routing_adjustments``); see `Global routing`_
+  below.
+
+The first trials also gave the 34 trunk nets above level 0 wires of twice
+the width at twice the spacing. On release 2.1's floorplan the trial without
+them came 81 ps earlier at the latest sink (3.446 against 3.527 ns,
+extracted) and left 15 tracks of overflow against 25, so no wider wire is
+used.
+
+Budgets and pass criteria
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the constraints' late derate of 1.05 on cells, 3.5 ns allows 3.33 ns of
+nominal delay. The pin, divider, mux and root NAND take 1.43 ns, which leaves
+1.90 ns for the tree from the root to the latest register, against 2.05 ns in
+release 2.0. On the trials' global routes the estimate lay between 52 ps
+below and 21 ps above the extracted figure at the latest sink, so a trial is
+taken forward when its global-route estimate of the HD insertion at ss is
+within 3.45 ns.
+
+Each trial is judged on its global routes by the clock figures check in
+func_hd at ss and the clock edge check in func_3g at ss, tt and ff, both on
+the estimated SPEF of each corner, and by the overflow of global routing. It
+passes with an HD insertion within 3.45 ns, a skew within 0.6 ns, every 3G
+phase at or above 6.7 ns at each corner and no overflow. The run record gives
+each trial's figures, and the same checks on the extracted layout after
+detailed routing.
+
+The phase budget is the window of 68 ps for the registers' spread at each
+corner. The trials reached spreads of 75 to 91 ps at ss, 50 to 54 ps at tt
+and 43 to 48 ps at ff, so tt and ff can meet 6.7 ns once the phases are
+centred, and ss cannot. At ss the best centring leaves the registers about
+6 ps short on both phases.
+
+Global routing
+~~~~~~~~~~~~~~
+
+In release 2.0 the overflow lay in the north band over DL0's write port (24
+tracks), in the south band at the east channel's mouth (9), and at the read
+ports of DE0, DL1 and DE1 (11). It was nearly all horizontal, on met1 and
+met3, and 242 of the 245 overflowing gcells in eight runs lay on or beside a
+met4 strap pair, whose via stacks down to the rails block met1 to met3 every
+40.48 um. At DE0's read port no read bus crossed the mouth. The
+interpolator's read logic stood there at 27 signal pins per 100 um2, twice
+the spine's mean.
+
+The fixes are the wider north band, the read-port keep-outs, which bring
+DE0's mouth to 14 pins per 100 um2, and a lower reserve of met1 to met4 in
+global routing. The run record gives the overflow of each trial, and the
+detailed router's violations after it.
+
+Hand-off model
+~~~~~~~~~~~~~~
+
+In func_hd the forwarded clocks leave through the divider, and the hand-off
+script measured their arcs from ref_clk once, with no slew on the pin. The
+divider's delay grows with the slew of its clock edge, and the constraints'
+driver gives the derivative's ref_clk net 0.105 ns at ss (the block's
+0.085 ns). The model's tx_vclk came 51 ps early, and tx_valid's hold slack
+read 59.5 ps away from the flat netlist. The arcs are now timed at seven
+slews and five loads and written as tables, and the largest difference on
+release 2.0's layout falls to 21.2 ps (the block's from 49 ps to 12.3 ps).

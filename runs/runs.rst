@@ -381,3 +381,15 @@ stage did not produce the figure.
      - -
      - -
      - -
+   * - :doc:`r31_compact_release_2_1_trials`
+     - d374e22
+     - the derivative's release 2.1 trials A to L, routed and extracted; trial L ships (the flow's own timing on L)
+     - +0.95
+     - 0.00
+     - +0.95
+     - +3.04
+     - +0.66 (ff +0.19)
+     - 0
+     - 0
+     - -
+     - 2683 x 1219

@@ -73,3 +73,18 @@ rate-switch-rtl-compact:
 
 rate-switch-netlist-compact:
 	$(MAKE) $(COMPACT_CHECK_ARGS) rate-switch-test SWITCH_NETLIST=$(COMPACT_NETLIST)
+
+# Congestion map of the global routes
+# The session takes the derivative's settings, so the map's free tracks follow its reserves.
+COMPACT_CONGESTION_DUMP := $(COMPACT_BUILD)/images/congestion
+COMPACT_GLOBAL_ODB := $(COMPACT_ROUTE_DIR)/8_global.odb
+
+.PHONY: compact-congestion-map
+compact-congestion-map: TOOL_THREADS = $(COMPACT_THREADS)
+compact-congestion-map:
+	@[ -s $(COMPACT_GLOBAL_ODB) ] || { echo "congestion_map: FAIL, no global routes $(COMPACT_GLOBAL_ODB)"; exit 1; }
+	env VIEWS_DIR=$(COMPACT_VIEWS_DIR) FLOW_OUT=$(COMPACT_CONGESTION_DUMP) FLOW_INPUT=$(COMPACT_GLOBAL_ODB) \
+	  FLOW_VARIANT=$(COMPACT_SETTINGS) $(PNR_RUN) scripts/congestion_map.tcl
+	$(PYTHON) scripts/congestion_map.py --dump $(COMPACT_CONGESTION_DUMP) \
+	  --report $(COMPACT_ROUTE_DIR)/congestion.rpt --route-log $(COMPACT_ROUTE_DIR)/global_route.log \
+	  --title "$(COMPACT_NAME), global routes" --output $(COMPACT_BUILD)/images/congestion.png
