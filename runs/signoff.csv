@@ -25,17 +25,17 @@ cowrie_aed_compact,cell_area_um2,418503
 cowrie_aed_compact,core_area_um2,3.18646e+06
 cowrie_aed_compact,die_area_um2,3.26906e+06
 cowrie_aed_compact,die_aspect_ratio,2.20155
-cowrie_aed_compact,excepted_endpoints,2490
+cowrie_aed_compact,excepted_endpoints,2496
 cowrie_aed_compact,exceptions,21
-cowrie_aed_compact,hold_slack_ns,0.19412
+cowrie_aed_compact,hold_slack_ns,0.170093
 cowrie_aed_compact,max_delays_ns,46
 cowrie_aed_compact,period_ns,13.468
 cowrie_aed_compact,power_mw,91.8445
 cowrie_aed_compact,resample_cycles_per_tap,16
-cowrie_aed_compact,setup_slack_ns,1.38916
+cowrie_aed_compact,setup_slack_ns,1.05349
 cowrie_aed_compact,synth_cells,26760
-cowrie_aed_compact,timed_endpoints,61973
-cowrie_aed_compact,wire_length_um,1.99153e+06
+cowrie_aed_compact,timed_endpoints,61986
+cowrie_aed_compact,wire_length_um,2.0356e+06
 cowrie_aed_eco1,bench_interp_taps,32
 cowrie_aed_eco1,bench_latency_cycles,400
 cowrie_aed_eco1,bench_resample_cycles,512
