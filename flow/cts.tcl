@@ -471,8 +471,8 @@ puts "cts: top of $level levels beside the root"
 # A layout whose settings give vclk_trunk_layers keeps the root net and every inverter level's
 # output net on those layers. The level-0 nets reach clock gate pins, so the router took them
 # as signal nets and ran hundreds of microns on met1 and met2, at up to 0.22 ns of wire delay.
-# The nets from the root down to level 1 also take the rule vclk_trunk_rule (wider wires at
-# wider spacing), which halves the resistance of the long nets between the levels.
+# Where the settings also give vclk_trunk_rule, the nets from the root down to level 1 take
+# that non-default rule (wider wires at wider spacing).
 if {[info exists vclk_trunk_layers]} {
   set trunk_nets [list $vclk_root]
   set wide_nets [list $vclk_root]
@@ -538,7 +538,8 @@ dict for {tree_level insts} $level_cells {
 
 # Hold the inverters at their planned sites
 # A layout whose settings give vclk_hold_sites puts each inverter of the tree on the free site
-# nearest its planned point and holds it there while the other cells are legalized.
+# nearest its planned point, on a row within 100 um of it, and holds it there while the other
+# cells are legalized. An inverter with no free site in reach is legalized with the others.
 if {[info exists vclk_hold_sites] && $vclk_hold_sites} {
   set taken [dict create]
   foreach inst [$block getInsts] {
