@@ -13,7 +13,7 @@ Views
 ``make handoff`` builds every view from the layout of release 1.3.1, the
 routed database of the frozen outline after ECO 2 (``build/eco2/``), into
 ``build/handoff/``. None of them is kept in the repository. The compact
-derivative of release 2.0 has views of its own (section Compact derivative).
+derivative has views of its own (section Compact derivative).
 
 .. list-table::
    :header-rows: 1
@@ -506,7 +506,7 @@ between the release of hresetn and that of vrst_n.
 Compact derivative
 ==================
 
-Release 2.0 adds ``cowrie_aed_compact``, the same block on a smaller die for
+Release 2.0 added ``cowrie_aed_compact``, the same block on a smaller die for
 a chip that cannot give it 4.7 mm2. Its function, registers, ports, clocks,
 modes and constraints are release 1.3.1's: the same RTL (the frozen RTL with
 ECO 2's patches), CONFIG.REVISION 1, the same SDC for each mode and the same
@@ -519,7 +519,7 @@ off at every target (section Open items).
    :widths: 30 35 35
 
    * - Item
-     - cowrie_aed_compact (release 2.0)
+     - cowrie_aed_compact (release 2.1)
      - cowrie_aed (release 1.3.1)
    * - Cell name in every view
      - ``cowrie_aed_compact`` (the top module inside stays ``cowrie_aed``)
@@ -528,10 +528,10 @@ off at every target (section Open items).
      - 2,682.72 x 1,218.56 um (3,269,055 um2)
      - 3,215.86 x 1,460.64 um (4,697,214 um2)
    * - rx pins (west edge)
-     - y = 517.1 to 575.6 um
+     - y = 496.7 to 555.2 um
      - mid-height
    * - tx pins (east edge)
-     - y = 594.7 to 653.1 um
+     - y = 571.5 to 630.0 um
      - mid-height
    * - TDM, aclk and arst_n pins (north edge)
      - x = 1,484.7 to 1,491.1 um
@@ -540,7 +540,7 @@ off at every target (section Open items).
      - x = 1,692.6 um, in line with the channel east of DL1
      - in line with the channel west of DL1
    * - Test pins and vrst_n (south edge, west of ref_clk)
-     - x = 1,280.4 to 1,297.9 um
+     - x = 1,237.2 to 1,254.7 um
      - west of ref_clk
    * - AHB-Lite pins and irq (south edge, east of ref_clk)
      - x = 1,712.8 to 1,793.8 um
@@ -549,8 +549,10 @@ off at every target (section Open items).
      - the met5 straps, as the LEF gives them
      - 53 met5 straps for each net
 
-The pins' positions are those of the routed layout of commit 0f00c7c; the
-LEF of ``make handoff-compact`` is the reference. ref_clk moved to the other
+The pins' positions are those of release 2.1's routed layout (commit
+d374e22); the LEF of ``make handoff-compact`` is the reference. The rx, tx
+and test pins moved by 20 to 43 um from release 2.0's, with the placement,
+within the same regions of their edges. ref_clk moved to the other
 side of DL1 because the vclk sinks' centre lies east of the die's middle in
 the derivative. The order along each edge is the block's.
 
@@ -566,9 +568,10 @@ session.
 Duty cycle of ref_clk
 ---------------------
 
-The derivative's layout tolerates no duty-cycle error of ref_clk at the pin
-in 3G. With a 50% ref_clk, ``make own-clock-edges-compact`` reads these
-shortest phases, in ns (run record *Compact derivative: clock tree*):
+Release 2.1's layout of the derivative tolerates no duty-cycle error of
+ref_clk at the pin in 3G at ss, and 10 ps at tt and 7 ps at ff. With a 50%
+ref_clk, ``make own-clock-edges-compact`` reads these shortest phases, in ns
+(run record *Release 2.1 sign-off*):
 
 .. list-table::
    :header-rows: 1
@@ -579,33 +582,35 @@ shortest phases, in ns (run record *Compact derivative: clock tree*):
      - tt_025C_1v80
      - ff_n40C_1v95
    * - rx_vclk, high / low
-     - 6.747 / 6.721
-     - 6.727 / 6.741
-     - 6.725 / 6.743
+     - 6.739 / 6.729
+     - 6.722 / 6.746
+     - 6.718 / 6.750
    * - tx_vclk, high / low
-     - 6.750 / 6.718
-     - 6.732 / 6.736
-     - 6.729 / 6.739
+     - 6.738 / 6.730
+     - 6.723 / 6.745
+     - 6.722 / 6.746
    * - SRAM clock pins, high / low
-     - 6.733 / 6.709
-     - 6.720 / 6.728
-     - 6.717 / 6.729
+     - 6.731 / 6.704
+     - 6.719 / 6.730
+     - 6.714 / 6.737
    * - Registers, high / low
-     - 6.684 / 6.696
-     - 6.695 / 6.691
-     - 6.707 / 6.692
+     - 6.695 / 6.697
+     - 6.710 / 6.715
+     - 6.707 / 6.724
    * - Duty-cycle error of ref_clk that every sink tolerates
-     - none (16 ps short)
-     - none (9 ps short)
-     - none (8 ps short)
+     - none (5 ps short)
+     - 10 ps
+     - 7 ps
 
 A duty-cycle error lengthens one phase at every sink and shortens the other
-by the same amount. At every corner both the registers' shortest high phase
-and their shortest low phase lie under 6.7 ns, so no duty cycle of ref_clk
-brings them to 6.7 ns. The ports alone tolerate 18 ps at ss, 27 ps at tt and
-25 ps at ff, and the SRAM clock pins 9, 20 and 17 ps. In HD every phase
-stays above 13.2 ns. Release 1.3.1's layout (section Duty cycle of ref_clk)
-is the one to use where the 3G phase must hold at 6.7 ns.
+by the same amount, so the tolerance at a corner is the smallest margin of
+either phase over 6.7 ns. At ss both the registers' shortest high phase and
+their shortest low phase lie under 6.7 ns, so no duty cycle of ref_clk brings
+them to 6.7 ns there; the ports alone tolerate 29 ps at ss and the SRAM
+clock pins 4 ps. In HD every phase stays above 13.2 ns. Release 1.3.1's
+layout (section Duty cycle of ref_clk) is the one to use where the 3G phase
+must hold at 6.7 ns at ss. Release 2.0's layout tolerated none at any corner
+(16, 9 and 8 ps short).
 
 Open items
 ==========
@@ -614,11 +619,12 @@ Release 1.3.1's layout is ECO 2's (release 1.3). The release runs of release
 1.3 and of release 1.3.1 (run records *Release 1.3 sign-off* and *Release
 1.3.1 sign-off*) gave SIGNOFF PASS on it, and the project's own checks and
 the rate switch test on its netlist passed in both; no item of it stands in
-``signoff/pending``. The compact derivative of release 2.0 misses two of the
-specification's clock targets, and both stand in ``signoff/pending``: the
-insertion delay from the ref_clk pin in HD (3.625 ns at ss against 3.5 ns)
-and the 3G high and low phase (16 ps short of 6.7 ns at some registers at ss,
-9 ps at tt and 8 ps at ff). Release 1.3.1 changes only the project's bench: the
-block, its hand-off views and its registers are release 1.3's, and CONFIG's
-REVISION stays 1. The duty-cycle tolerance of ref_clk at the pin (section Duty cycle of
+``signoff/pending``. The compact derivative of release 2.1 misses one of the
+specification's clock targets, which stands in ``signoff/pending``: the 3G
+high and low phase of its registers at ss (5 and 3 ps short of 6.7 ns). It
+meets it at tt and ff, and it meets the insertion delay (3.476 ns in HD at
+ss); release 2.0's layout missed both. Release 1.3.1 changes only the
+project's bench: the block and its registers are release 1.3's, and CONFIG's
+REVISION stays 1. Release 2.1 writes the func_hd models' forwarded clock arcs
+of both layouts as tables (section What each view assumes and leaves out). The duty-cycle tolerance of ref_clk at the pin (section Duty cycle of
 ref_clk) is a condition on the chip, not an open item of the block.

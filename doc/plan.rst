@@ -1683,11 +1683,11 @@ of ref_clk instead, at 1,712 um. The test pins take the edge from 100 um to
      - Block (um)
    * - West
      - rx_data, rx_valid, rx_format, rx_vclk
-     - y 517.1 to 575.6
+     - y 496.7 to 555.2
      - y 597.4 to 655.9
    * - East
      - tx_data, tx_valid, tx_format, tx_vclk
-     - y 594.7 to 653.1
+     - y 571.5 to 630.0
      - y 616.4 to 674.9
    * - North
      - aclk, arst_n and the TDM pins
@@ -1699,15 +1699,18 @@ of ref_clk instead, at 1,712 um. The test pins take the edge from 100 um to
      - x 1,170.93
    * - South
      - vrst_n and the test pins
-     - x 1,280.4 to 1,297.9
+     - x 1,237.2 to 1,254.7
      - x 1,129.5 to 1,147.0
    * - South
      - hclk, hresetn, the AHB-Lite pins and irq
      - x 1,712.8 to 1,793.8
      - x 1,417.5 to 1,498.5
 
-The derivative's positions are those that the floorplan script gives with
-the settings of flow/compact.tcl.
+The derivative's positions are those of release 2.1's routed layout. The
+floorplan script gives each group its region of the edge, and the pin placer
+sets each pin within it, so the positions move with the placement (release
+2.0 had rx at y 517.1 to 575.6, tx at y 594.7 to 653.1 and the test pins at
+x 1,280.4 to 1,297.9).
 
 Routing capacity
 ----------------

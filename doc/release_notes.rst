@@ -17,6 +17,70 @@ Each release below names the release run that signed it off. A release is
 signed off only on SIGNOFF PASS.
 
 
+Release 2.1
+===========
+
+Release 2.1 lays out the derivative cowrie_aed_compact again, on the same
+die and from the same synthesis, to close release 2.0's misses at their
+causes. The RTL, constraints, limits and die do not change, and neither do
+release 1.3.1's layouts: the base, ECO 1 and ECO 2 rebuild with their final
+DEFs.
+
+The causes were found on release 2.0's extracted layout (run record *Compact
+derivative: causes of the clock misses*): the vclk tree's level-0 nets ran
+up to 790 um on met1 and met2, legalization moved tree inverters up to
+217 um off their points, the tree stage's wire estimates fell 0.12 to
+0.18 ns short of the extraction, the func_hd models' forwarded clock arcs
+ignored the slew of ref_clk, and global routing overflowed beside the met4
+straps' via stacks in the north band and at the read ports. What changed,
+each rule off unless the derivative's settings name it:
+
+* the vclk tree's nets are kept on met3 and met4, and its inverters keep
+  their planned sites while the other cells are legalized;
+* the tree and routing stages estimate wires with the slow extraction rules,
+  and the global routing stage writes each corner's estimate for the clock
+  checks;
+* the buffer behind the ref_clk pin, which carries the 3G leg alone, is a
+  buf_12 that centres the 3G phase at ss, the forwarded clock buffers are
+  sized for the phase with the leaves, and a leaf may take a weaker cell up
+  to the latest leaf's arrival;
+* a north band of 92 um, keep-outs in front of the SRAM read ports during
+  global placement, and lower routing reserves;
+* for the block and the derivative, the func_hd models' forwarded clock arcs
+  are tables over the slew of ref_clk and the port's load.
+
+Thirteen trials (run record *Compact derivative: release 2.1 trials*) took
+the extracted func_hd insertion at ss from 3.625 to 3.476 ns, the 3G phase
+miss at ss from 16 to 5 ps with tt and ff met, and global routing's overflow
+from 48 tracks to none. The plan is in *Cowrie-AED specification*, section
+Compact derivative, subsection Release 2.1: causes and fixes, and its review
+in *Cowrie-AED design review*, rows D8 to D14.
+
+Open in release 2.1: the registers' 3G high and low phase at ss is 5 and 3 ps
+short of 6.7 ns (signoff/pending). The phases spread over about 79 ps at ss
+against the 68 ps window, so no centring meets it. The derivative tolerates
+a duty-cycle error of ref_clk of 10 ps at tt and 7 ps at ff, and none at ss.
+Release 2.1 is therefore not signed off at every target; release 1.3.1 stays
+signed off.
+
+Release run
+-----------
+
+The release run (run record *Release 2.1 sign-off*) is one ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean clone of commit d374e22, laid as release
+2.0's. It rebuilt the base, ECO 1 and ECO 2 with release 1.3.1's final DEFs
+and the derivative with trial L's DEF (95cbc7eb...), gave SIGNOFF PASS on
+cowrie_aed_eco2 with 32 checks, and release 1.3.1's own checks and the rate
+switch test on its netlist passed again. On cowrie_aed_compact every check of
+the layout passed, and the record check failed: the derivative's recorded
+figures were release 2.0's, and setup slack, wire length and excepted
+endpoints had moved beyond 2%. ``signoff run ... --only slack,routing,
+constrained,exceptions --record`` renewed them (commit 63c9dfd), and a second
+sign-off of the derivative's layout, on a clean clone of that commit,
+gave SIGNOFF PASS with 31 checks, the record check 21 of 21. The derivative's own checks passed except the 3G phase
+at ss.
+
+
 Release 2.0
 ===========
 
@@ -78,6 +142,91 @@ cowrie_aed_compact with 31 checks, and release 1.3.1's own checks and the
 rate switch test on its netlist passed again. The derivative's own checks
 miss the func_hd insertion delay, the 3G phase and one hand-off model
 tolerance, as listed in signoff/pending.
+
+
+Figures
+-------
+
+Release 2.0's figures of the derivative, from its record run on commit 0f00c7c and its
+release run on commit 98f9216 (run records *Compact derivative: clock tree* and *Release 2.0
+sign-off*):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 25 40
+
+   * - Target (specification)
+     - Limit
+     - Release 2.0 (compact)
+   * - Setup and recovery at ss_100C_1v60, func_3g / func_hd / scan_shift
+     - >= 0
+     - +1.389 / +1.586 / +2.942 ns
+   * - Hold and removal at ss / ff_n40C_1v95, all modes
+     - >= 0
+     - +0.637 / +0.194 ns
+   * - Setup and hold uncertainty
+     - 3% of each period, 50 ps
+     - in every SDC (the same SDCs)
+   * - Insertion, ref_clk pin to every vclk sink
+     - <= 3.5 ns
+     - 2.871 ns 3G, 3.625 ns HD (ss): missed
+   * - vclk skew, each mode
+     - <= 0.6 ns
+     - 0.591 ns (ss)
+   * - High and low phase of vclk, rx_vclk, tx_vclk
+     - >= 6.7 ns
+     - 6.684 ns (3G, registers, high, ss; 6.691 tt, 6.692 ff): missed
+   * - Rate switch under traffic
+     - no pulse < 6.7 ns, settled in 8 ref_clk cycles, latency 400 again
+     - 6.734 ns at all 7,931 clock pins, settled in 2.3 and 4.9 cycles
+   * - CTRL.RATE across hresetn alone
+     - running rate read from the first access
+     - the same RTL and bench; both runs pass
+   * - Latency port to port, every run and format
+     - exactly 400
+     - 400 in all 12 runs
+   * - Each reset from a random start and within a transfer
+     - tested
+     - the same RTL as release 1.3.1
+   * - Static IR drop per rail, SRAMs at 5 mW
+     - <= 3%
+     - 0.37% (6.65 mV)
+   * - Video words per cycle (workload)
+     - >= 1.0
+     - 1.0000
+   * - INTERP_TAPS
+     - 8 to 32
+     - 32
+   * - Resample cycles per 48 kHz period
+     - <= 773, <= 16 a tap
+     - 512, 16 a tap
+   * - Cells
+     - at most 62,000, 31,000 placed planned
+     - 26,760 synthesized, 32,855 placed
+   * - Outline (die, area, utilization at the first placement)
+     - 2.2:1, frozen at RTL freeze (2.0: at most 3,300,000 um2, width over height 2.15 to 2.25)
+     - 2682.72 x 1218.56 um, 3,269,055 um2, 2.202:1, 65.07%
+   * - Worst dout1 net capacitance
+     - at most 24 fF planned (dout1's limit 27.56 fF)
+     - 16.08 fF (own dout1 load)
+   * - DRC, LVS, antennas
+     - clean
+     - clean
+   * - Coverage
+     - 90% of lines and branches
+     - 99.552% / 98.132%
+   * - Mutants
+     - 85% of 30, 70% of 20 in control logic
+     - 90% (27 of 30), 80% (16 of 20)
+   * - ECO 2 frozen figures
+     - at most 166 nets routed again
+     - not applicable (new layout)
+   * - Hand-off views
+     - every view checked
+     - named cowrie_aed_compact; GDS, LEF, netlist and SDC pass; the func_hd model at ss is 59.5 ps off the flat netlist at tx_valid against 50 ps: missed
+   * - Power (workload, typical corner)
+     - not a limit
+     - 91.84 mW, 52.0 in the SRAMs
 
 
 Release 1.3.1

@@ -393,3 +393,15 @@ stage did not produce the figure.
      - 0
      - -
      - 2683 x 1219
+   * - :doc:`r32_release_2_1_signoff`
+     - d374e22
+     - release run of both layouts: SIGNOFF PASS on cowrie_aed_eco2 (32 checks); on cowrie_aed_compact every check of the layout passed and the record check failed on release 2.0's figures, renewed in 63c9dfd; the derivative's 3G phase at ss misses
+     - +1.053
+     - 0.00
+     - +1.053
+     - +3.106
+     - +0.586 (ff +0.170)
+     - 0
+     - 0
+     - 32,726
+     - 2683 x 1219
