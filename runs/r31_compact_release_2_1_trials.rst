@@ -4,7 +4,7 @@ Compact derivative: release 2.1 trials
 Trials of the derivative's clock tree, floorplan bands and routing settings
 after the causes of run record *Compact derivative: causes of the clock
 misses*, each a full ``make compact`` from the frozen synthesis with
-flow/compact.tcl changed as listed (commits 123b644 to c939f36 and the
+flow/compact.tcl changed as listed (commits 123b644 to dffbfc0 and the
 working copies between them). Each trial is judged on its global routes by
 the clock figures check (func_hd at ss) and the clock edge check (func_3g at
 ss, tt and ff) on the estimated SPEF that the global routing stage writes,
