@@ -134,4 +134,5 @@ CI
 --
 
 CI (``bash .ci/run``, CI=true, an empty HOME) passed on a clean clone of
-db18952 in 13.4 minutes, beside the release run.
+db18952 in 13.4 minutes, beside the release run, and on a clean clone of
+5c177d2 in 11.7 minutes.

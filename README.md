@@ -96,8 +96,9 @@ Open at release 1.3.1 (each is given in full in the release notes):
 The test command `.ci/run` runs `make -j 4 --output-sync=target ci`: sign-off's lock,
 design, bench, coverage and mutants checks on the RTL and bench that ship, the flow through
 global placement with its checks, equivalence with the frozen RTL, sign-off's early run,
-and the floorplan and scan targets, for the block and for the derivative. It passed on a
-clean clone of db18952 in 13.4 minutes (CI=true, an empty HOME), beside the release run. The
+and the floorplan and scan targets, for the block and for the derivative. It passed on
+clean clones of db18952 in 13.4 minutes, beside the release run, and of 5c177d2 in 11.7
+minutes (CI=true, an empty HOME). The
 release notes give the details and earlier CI times.
 
 | Command | What it does |
