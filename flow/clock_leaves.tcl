@@ -81,8 +81,10 @@ proc size_leaves_for_phase {insts stage} {
     }
     # Keep the cell it had where no cell meets the limits
     if {$best eq ""} {
-      set best [list $original 0.0]
+      $inst swapMaster [[ord::get_db] findMaster $original]
+      set_dont_touch [$inst getName]
       dict incr sized kept
+      continue
     }
     $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
     set_dont_touch [$inst getName]

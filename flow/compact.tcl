@@ -52,9 +52,9 @@ set vclk_phase_ports 1
 set vclk_phase_guard 0.0
 
 # vclk trunk
-# The root net and the inverter levels' nets stay on met3 and met4. The router takes a net that
-# reaches a clock gate pin as a signal net, so release 2.0's level-0 nets ran up to 790 um on
-# met1 and met2, and its latest sink lost 0.22 ns on one of them.
+# The inverter levels' nets stay on met3 and met4, and the short root net too at the tree
+# stage. The router takes a net that reaches a clock gate pin as a signal net, so release 2.0's
+# level-0 nets ran up to 790 um on met1 and met2, and its latest sink lost 0.22 ns on one.
 set vclk_trunk_layers met3-met4
 
 # Estimates of the tree and routing stages

@@ -471,28 +471,15 @@ puts "cts: top of $level levels beside the root"
 # A layout whose settings give vclk_trunk_layers keeps the root net and every inverter level's
 # output net on those layers. The level-0 nets reach clock gate pins, so the router took them
 # as signal nets and ran hundreds of microns on met1 and met2, at up to 0.22 ns of wire delay.
-# Where the settings also give vclk_trunk_rule, the nets from the root down to level 1 take
-# that non-default rule (wider wires at wider spacing).
 if {[info exists vclk_trunk_layers]} {
-  set trunk_nets [list $vclk_root]
-  set wide_nets [list $vclk_root]
+  set trunk_nets [list [$vclk_root getName]]
   dict for {trunk_level insts} $level_cells {
     foreach inst $insts {
-      lappend trunk_nets [[output_pin $inst] getNet]
-      if {$trunk_level > 0} {
-        lappend wide_nets [[output_pin $inst] getNet]
-      }
+      lappend trunk_nets [[[output_pin $inst] getNet] getName]
     }
   }
-  keep_net_layers [lmap net $trunk_nets {$net getName}] $vclk_trunk_layers
+  keep_net_layers $trunk_nets $vclk_trunk_layers
   puts "cts: [llength $trunk_nets] vclk trunk nets kept on $vclk_trunk_layers"
-  if {[info exists vclk_trunk_rule]} {
-    create_ndr -name vclk_trunk {*}$vclk_trunk_rule
-    foreach net $wide_nets {
-      assign_ndr -ndr vclk_trunk -net [$net getName]
-    }
-    puts "cts: [llength $wide_nets] vclk trunk nets given the rule vclk_trunk"
-  }
 }
 
 # Latest arrival of a rising clock edge at a pin, in ns

@@ -22,14 +22,12 @@ if {[info exists estimate_rules]} {
 }
 
 # Keep the vclk trunk on its layers
-# The inverter levels' output nets are found again by their names, and any net that the tree
-# stage gave the rule vclk_trunk. The root net, a few microns from the mux to the top, is left
-# to the router here.
+# The inverter levels' output nets are found again by their names. The root net, a few microns
+# from the mux to the top beside it, is left to the router here.
 if {[info exists vclk_trunk_layers]} {
   set trunk_nets {}
   foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {($rule ne "NULL" && [$rule getName] eq "vclk_trunk") || [regexp {^vclk_level[0-9]+_[0-9]+_out$} [$net getName]]} {
+    if {[regexp {^vclk_level[0-9]+_[0-9]+_out$} [$net getName]]} {
       lappend trunk_nets [$net getName]
     }
   }
