@@ -27,8 +27,9 @@ come from its release run, `make signoff SIGNOFF_FLAGS=--release` on a clean clo
 commit d374e22 (run record [Release 2.1 sign-off](runs/r32_release_2_1_signoff.rst)): sign-off
 on the derivative's layout and the derivative's own checks. That run rebuilt release
 1.3.1's base, ECO 1 and ECO 2 with their final DEFs. Commits after d374e22 renew the
-derivative's recorded sign-off figures (63c9dfd) and change documents and comments; make
-rebuilds every layout with the release run's DEF checksums. Slack is the worst over the
+derivative's recorded sign-off figures (63c9dfd), change documents and comments, and drop
+the unused trunk-rule option (e580320); make rebuilds every layout with the release run's DEF
+checksums (the derivative checked again on e580320). Slack is the worst over the
 mode's paths at the named corner. The SRAMs have a typical timing view only, so paths
 through them are estimates.
 
