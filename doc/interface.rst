@@ -473,7 +473,9 @@ CTRL
      - 1
      - 1 lets the decoder accept audio data packets. With 0 no packet is
        accepted, so every group goes absent and tdm_dout carries audio 0
-       with V = 1
+       with V = 1. The decoder still checks every packet and counts
+       ECC_CORRECTED, ECC_UNCORRECTABLE and CHECKSUM_ERR, while PACKETS_IN
+       counts nothing
    * - 7:4
      - OWN
      - 0
@@ -512,7 +514,11 @@ STATUS
      - the aclk domain is in reset
    * - 7:4
      - groups present
-     - bit g-1: group g had an accepted packet within the last 16 lines
+     - bit g-1: group g had an accepted packet within the last 16 lines.
+       Group g is lost at the 16th locked line start after its last
+       accepted packet (packets in lines N and N + 16 lose it, and the
+       second starts a new fresh count). Unlocked line starts do not count,
+       and 4096 vclk cycles without a locked line start count as one
    * - 11:8
      - resampler locked
      - bit g-1: the phase loop of group g is locked
@@ -521,8 +527,9 @@ Each bit is a synchronized copy of its source, a few hclk cycles late. Bits
 1 and 4 to 11 read 0 while the vclk domain is in reset. Bits 0, 2 and 3 are
 not cleared by hresetn. Bit 0 shows a change of the running rate after the
 second or third hclk edge that follows it, at all times, from the first
-access after hresetn's release too. Bit 2 reads 1 from vrst_n's assertion, at
-once, until the second or third hclk edge after the vclk domain leaves reset.
+access after hresetn's release too. Bits 2 and 3 read 1 from the assertion
+of vrst_n and of arst_n, at once, until the second or third hclk edge after
+their domain leaves reset.
 
 CONFIG
 ------
@@ -691,7 +698,9 @@ the next one. At power-up the rule of vrst_n applies.
    * - hresetn
      - EMBED_EN and OWN read 0, and the video path takes them within two
        lines. Every frame that ends from two lines after the reset until
-       your CTRL write that sets them again is discarded.
+       your CTRL write that sets them again is discarded. Frames still
+       waiting in the embed FIFO when the video path takes EMBED_EN = 0 are
+       discarded too.
      - Every frame that ends two lines or more after that write, in order.
        DBN counts on from the last packet before the reset. A frame that
        ends in the line before the reset, in the two lines after it or in

@@ -155,7 +155,9 @@ the last word of the previous line.
 
 The front end is locked when the last two EAVs were found exactly one line
 apart (with the phase allowed to alternate on odd-length lines) and rx_valid
-has stayed high since. A word with rx_valid low clears the lock.
+has stayed high since. A word with rx_valid low clears the lock. The lock is
+also lost in the cycle after the one in which the next EAV was due, if it has
+not arrived.
 
 Delay-line word
 ---------------
@@ -250,10 +252,14 @@ c[17:0] is sent as CR0 = {~c[8], c[8:0]} and CR1 = {~c[17], c[17:9]}.
 Both the check and the regeneration take two words of each stream per cycle
 and work in both TRS phases. In phase 1, LN1 and CR0 share a cycle, so the CRC
 that includes LN1 is needed within that same cycle. A mismatch gives one
-error event per stream and line (CRC_ERR_Y, CRC_ERR_C).
+error event per stream (CRC_ERR_Y, CRC_ERR_C) on each line whose EAV finds
+the front end locked, the line whose EAV completes the lock included, where
+rx_valid stayed high since the previous line's CRC words.
 
 While the front end is locked, the embedder replaces CR0 and CR1 of both
-streams with values computed over the outgoing words. Note that this also
+streams with values computed over the outgoing words, where every word that
+they cover passed while the front end was locked, so the CRC words of the
+line whose EAV completes the lock leave as they arrived. Note that this also
 corrects a line that arrived with a wrong CRC. Words with valid = 0, or of an
 unlocked line, leave unchanged.
 
@@ -301,11 +307,14 @@ b9 = ~b8.
      - either
 
 The parser searches both streams, in either slot and across cycle
-boundaries. A packet is complete when its last word lies before the SAV. The
-parser takes the SAV position from the previous line, since every line of a
-format has the same HANC. A packet whose header is found but which does not
-end before the SAV is truncated. It gives a TRUNCATED event and is never
-changed.
+boundaries. The parser takes a packet's length from its DC word as received,
+before the decoder's correction. A packet is complete when its last word lies
+before the SAV. The parser takes the SAV position from the previous line,
+since every line of a format has the same HANC. A packet whose header is
+found but which does not end before the SAV is truncated. It gives a
+TRUNCATED event and is never changed. It is not decoded. A data packet that
+rx_valid low cuts is decoded with whatever rx_data holds in those cycles, as
+if they were its words.
 
 Audio data packet layout
 ------------------------
@@ -367,7 +376,8 @@ the syndrome of a single error at one of the 30 positions is corrected at
 that position. Any other syndrome makes the packet uncorrectable, and it is
 dropped (ECC_UNCORRECTABLE). After correction the checksum over positions 3
 to 29 must match, or the packet is dropped (CHECKSUM_ERR). A packet whose DC
-is not 218h is dropped as well. A packet with at least one corrected plane counts once in
+is not 218h is dropped as well. Whether it also counts in ECC_UNCORRECTABLE is
+free. A packet with at least one corrected plane counts once in
 ECC_CORRECTED. Packets can follow each other every 16 cycles, so the
 decoder's packet buffer is double.
 
@@ -396,9 +406,8 @@ groups 3 and 4 to DE1, 64 samples per channel. Each entry is a sample word:
 For every group the FIFO keeps the next slot to be written, the time of the
 newest sample (the vclk count at its line's EAV plus CLK, or CLK/2 in HD) and
 a fresh count of samples written since reset or since the group was lost. A
-group is present while it has had an accepted packet within the last 16
-lines. After 16 lines without one it is lost, and its fresh count returns to
-0.
+group is present or lost by the rule of STATUS bits 7:4 (interface, section
+STATUS), and a lost group's fresh count returns to 0.
 
 The resampler runs one phase loop per group, time-shared, which compares the
 group's write slot and sample time with its own read position and steers an
@@ -414,7 +423,10 @@ block has about 31,000 placed cells, which is the planned size. No logic is
 added to reach the estimate.
 
 A channel whose group has fewer than INTERP_TAPS fresh samples is sent as
-audio 0 with V = 1. This holds at start-up, for a group that is absent, and
+audio 0 with V = 1. Its audio starts with the first frame in which every
+interpolator tap reads a fresh sample, when the group has about
+32 + INTERP_TAPS / 2 fresh samples (about 1 ms after its first sample at
+INTERP_TAPS = 32). This holds at start-up, for a group that is absent, and
 for INTERP_TAPS samples after a lost group comes back, so the interpolator
 never mixes old and new samples. The results go to a ping-pong buffer that
 the TDM transmitter reads in the next frame.
@@ -466,7 +478,9 @@ Each new packet carries:
 
 * CLK, the time from the EAV of the line in which the sample became visible
   to the moment it became visible, in 74.25 MHz clocks (twice the vclk count
-  in HD), saturating at 8191.
+  in HD), saturating at 8191. A sample that became visible three or more
+  lines before its packet's line, or that is sent while more than eight
+  frames of its group wait, goes out with mpf = 1 and CLK = 8191.
 * mpf = 1 when the packet goes out later than the line after that one.
 * DBN counting 1 to 255 per group and wrapping to 1.
 * ECC words from the encoder of section `ECC`_, and a checksum.
