@@ -113,7 +113,7 @@ def sample_fields(word):
 # Audio data packets
 
 def audio_user_words(samples, clock, mpf):
-    values = [clock & 0xFF, ((clock >> 8) & 0x1F) | (mpf << 5)]
+    values = [clock & 0xFF, ((clock >> 8) & 0xF) | (mpf << 4) | ((clock >> 12 & 1) << 5)]
     for word in samples:
         audio = word & 0xFFFFFF
         values.append(((audio & 0xF) << 4) | (word >> 28 & 1))
@@ -131,8 +131,8 @@ def build_audio_packet(group, dbn, samples, clock, mpf=0):
 
 def audio_fields(packet):
     udw = packet[6:24]
-    clock = (udw[0] & 0xFF) | ((udw[1] & 0x1F) << 8)
-    mpf = udw[1] >> 5 & 1
+    clock = (udw[0] & 0xFF) | ((udw[1] & 0xF) << 8) | ((udw[1] >> 5 & 1) << 12)
+    mpf = udw[1] >> 4 & 1
     samples = []
     for channel in range(4):
         w0, w1, w2, w3 = (word & 0xFF for word in udw[2 + 4 * channel:6 + 4 * channel])

@@ -15,7 +15,7 @@ import sdi
 import tdm
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-CASES = os.path.join(ROOT, "tests", "cases")
+CASES = os.path.join(ROOT, "tests", "cases_2_2")
 STATUS_CODE = {"clean": 0, "corrected": 1, "uncorrectable": 2, "checksum": 3, "dc": 4}
 
 

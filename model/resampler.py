@@ -99,7 +99,7 @@ class PhaseLoop:
         oldest_distance = (newest - (state.position >> FRACTION_BITS) + (self.taps - 1) // 2) & (HISTORY - 1)
         return GroupResult(
             read_position=state.position >> 15,
-            audible=usable and fresh > oldest_distance,
+            audible=usable and fresh > oldest_distance and oldest_distance >= self.taps - 1,
             locked=state.running and state.count == LOCK_COUNT,
             error=error,
             restart=restart,

@@ -24,6 +24,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", required=True, help="design description of the frozen RTL")
     parser.add_argument("--patch", action="append", default=[], help="patch for patch -p1, in order")
+    parser.add_argument("--bench-data", action="append", default=[],
+                        help="case folder that the patched bench reads, in place of the frozen bench's")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -57,6 +59,11 @@ def main():
     bench = design["bench"]
     bench["files"] = [moved(f) for f in bench["files"]]
     bench["inc"] = [moved(f) for f in bench.get("inc", [])]
+    if args.bench_data:
+        bench["data"] = args.bench_data
+    for path in bench.get("data", []):
+        if not Path(path).is_dir():
+            fail(f"no case folder {path}")
     for path in design["files"] + bench["files"]:
         if not Path(path).is_file():
             fail(f"the design description names {path}, which the copy lacks")
