@@ -3,7 +3,9 @@
 DESIGN := cowrie_aed
 BUILD ?= build
 PYTHON ?= python3
-RTL_FILES ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+# The RTL and bench that ship are patched copies of the frozen ones in $(SRC_DIR) (see below).
+SRC_DIR ?= $(BUILD)/src
+RTL_FILES ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(SRC_DIR)/design.json'))['files']))")
 SDC ?= constraints/func_3g.sdc
 CHECK_SDCS ?= constraints/func_3g.sdc constraints/func_hd.sdc constraints/scan_shift.sdc
 OPENROAD ?= openroad
@@ -27,9 +29,9 @@ FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR := $(BUILD)/place
 CTS_DIR := $(BUILD)/cts
 ROUTE_DIR := $(BUILD)/route
+ROUTED_DIR := $(ROUTE_DIR)/final
+PHASE_DIR := $(BUILD)/phase
 FINAL_DIR := $(BUILD)/final
-ECO_DIR := $(BUILD)/eco1
-ECO_FINAL_DIR := $(ECO_DIR)/final
 HANDOFF_DIR := $(BUILD)/handoff
 EQ_DIR := $(BUILD)/equivalence
 CHECK_DIR := $(BUILD)/checks
@@ -64,8 +66,22 @@ views:
 	  $(PYTHON) scripts/sram_views.py --lef $(SRAM_DIR)/lef/$(SRAM).lef \
 	  --lib $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib --out $(VIEWS_DIR)
 
+# RTL and bench that ship
+# The frozen RTL and bench take ECO 2's patches and release 2.2's, in order, in copies that a
+# design description of their own names. Release 2.2 lays the block out again from them.
+SHIP_PATCHES := eco/eco2_ctrl_rate/rtl.patch eco/eco2_ctrl_rate/bench.patch \
+  eco/rel22_port_faults/rtl.patch eco/rel22_port_faults/bench.patch
+.PHONY: src
+# Its bench reads the reference model's cases of release 2.2, since the clock phase word changed.
+SHIP_CASES := tests/cases_2_2
+src:
+	$(STAGE) src $(SRC_DIR) --input scripts/eco_source.py --input rtl --input tb --input design.json \
+	  $(addprefix --input ,$(SHIP_PATCHES)) --input $(SHIP_CASES) --output $(SRC_DIR)/design.json -- \
+	  $(PYTHON) scripts/eco_source.py --design design.json $(addprefix --patch ,$(SHIP_PATCHES)) \
+	  --bench-data $(SHIP_CASES) --out $(SRC_DIR)
+
 # Synthesis
-synth: views
+synth: views src
 	$(STAGE) synth $(SYNTH_DIR) --salt "$(SYNTH_VERSION)" --input tools/synth.tcl --input constraints \
 	  --input $(VIEWS_DIR) $(addprefix --input ,$(RTL_FILES)) --output $(SYNTH_DIR)/$(DESIGN).v -- \
 	  env VIEWS_DIR=$(VIEWS_DIR) $(SYNTH_RUN) $(SYNTH_DIR) $(SDC) $(RTL_FILES)
@@ -125,89 +141,39 @@ route: cts
 	  $(call LAYOUT_ENV,$(ROUTE_DIR),$(CTS_DIR)/7_cts.odb) ROUTE_STEP=global $(PNR_RUN) flow/route.tcl
 	$(STAGE) detail_route $(ROUTE_DIR) --salt "$(PNR_VERSION)" $(FLOW_COMMON) --input flow/route.tcl \
 	  --input tools/layout_hooks.tcl --input constraints --input $(ROUTE_DIR)/8_global.odb --output $(ROUTE_DIR)/9_routed.odb \
-	  --output $(FINAL_DIR)/$(DESIGN).def --output $(FINAL_DIR)/$(DESIGN).v -- \
-	  $(call LAYOUT_ENV,$(ROUTE_DIR),$(ROUTE_DIR)/8_global.odb) ROUTE_STEP=detail FINAL_DIR=$(FINAL_DIR) \
+	  --output $(ROUTED_DIR)/$(DESIGN).def --output $(ROUTED_DIR)/$(DESIGN).v -- \
+	  $(call LAYOUT_ENV,$(ROUTE_DIR),$(ROUTE_DIR)/8_global.odb) ROUTE_STEP=detail FINAL_DIR=$(ROUTED_DIR) \
 	  $(PNR_RUN) flow/route.tcl
 	$(STAGE) extract $(ROUTE_DIR) --salt "$(PNR_VERSION)" $(FLOW_COMMON) --input flow/extract.tcl \
 	  --input $(ROUTE_DIR)/9_routed.odb $(foreach corner,$(EXTRACT_CORNERS),--output $(ROUTE_DIR)/$(DESIGN)_$(corner).spef) -- \
 	  $(call LAYOUT_ENV,$(ROUTE_DIR),$(ROUTE_DIR)/9_routed.odb) $(PNR_RUN) flow/extract.tcl
 	$(call stage_timing,route,$(ROUTE_DIR),$(ROUTE_DIR)/9_routed.odb,FLOW_PARASITICS=spef FLOW_SPEF_DIR=$(ROUTE_DIR),--input $(ROUTE_DIR)/$(DESIGN)_ss_100C_1v60.spef)
 
-# Engineering change 1: the vclk duty cycle
-# The change list resizes cells of the routed base layout. Only the resized cells may move,
-# and only their nets are routed again.
-ECO_CHANGES := eco/eco1_vclk_duty/changes.txt
-.PHONY: eco base-gds eco1-gds
-eco: route
-	$(STAGE) eco $(ECO_DIR) --salt "$(PNR_VERSION)" $(FLOW_COMMON) --input flow/eco.tcl --input constraints \
-	  --input $(ECO_CHANGES) --input $(ROUTE_DIR)/9_routed.odb --input $(ROUTE_DIR)/$(DESIGN)_ss_100C_1v60.spef \
-	  --input $(ROUTE_DIR)/$(DESIGN)_ff_n40C_1v95.spef --output $(ECO_DIR)/10_eco.odb \
-	  --output $(ECO_FINAL_DIR)/$(DESIGN).def --output $(ECO_FINAL_DIR)/$(DESIGN).v -- \
-	  $(call LAYOUT_ENV,$(ECO_DIR),$(ROUTE_DIR)/9_routed.odb) ECO_CHANGES=$(ECO_CHANGES) FLOW_SPEF_DIR=$(ROUTE_DIR) \
-	  FINAL_DIR=$(ECO_FINAL_DIR) $(PNR_RUN) flow/eco.tcl
-	$(STAGE) eco_extract $(ECO_DIR) --salt "$(PNR_VERSION)" $(FLOW_COMMON) --input flow/extract.tcl \
-	  --input $(ECO_DIR)/10_eco.odb $(foreach corner,$(EXTRACT_CORNERS),--output $(ECO_DIR)/$(DESIGN)_$(corner).spef) -- \
-	  $(call LAYOUT_ENV,$(ECO_DIR),$(ECO_DIR)/10_eco.odb) $(PNR_RUN) flow/extract.tcl
-	$(call stage_timing,eco,$(ECO_DIR),$(ECO_DIR)/10_eco.odb,FLOW_PARASITICS=spef FLOW_SPEF_DIR=$(ECO_DIR),--input $(ECO_DIR)/$(DESIGN)_ss_100C_1v60.spef)
-
-# Engineering change 2: CTRL.RATE keeps the running rate across hresetn alone
-# The RTL and bench changes are patches that apply to copies of rtl/ and tb/, which a design
-# description of their own names. The copy is synthesized with the flow's script, and the
-# change list (generated from the two netlists and ECO 1's layout, and committed) edits ECO 1's
-# routed database: cells are added, removed and reconnected, the new cells are placed with every
-# other cell locked, and the touched nets are routed again.
-ECO2_PATCH_DIR := eco/eco2_ctrl_rate
-ECO2_PATCHES := $(ECO2_PATCH_DIR)/rtl.patch $(ECO2_PATCH_DIR)/bench.patch
-ECO2_DIR := $(BUILD)/eco2
-ECO2_FINAL_DIR := $(ECO2_DIR)/final
-ECO2_SRC := $(ECO2_DIR)/src
-ECO2_SYNTH_DIR := $(ECO2_DIR)/synth
-ECO2_CHANGES := $(ECO2_PATCH_DIR)/changes.txt
-ECO2_RTL_FILES = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO2_SRC)/design.json'))['files']))")
-ECO2_LIBS := $(SC_LIB) $(VIEWS_DIR)/$(SRAM)_TT_1p8V_25C.lib
-.PHONY: eco2-src eco2-synth eco2-changes eco2
-
-eco2-src:
-	$(STAGE) eco2_src $(ECO2_DIR) --input scripts/eco_source.py --input rtl --input tb --input design.json \
-	  $(addprefix --input ,$(ECO2_PATCHES)) --output $(ECO2_SRC)/design.json -- \
-	  $(PYTHON) scripts/eco_source.py --design design.json $(addprefix --patch ,$(ECO2_PATCHES)) --out $(ECO2_SRC)
-
-eco2-synth: eco2-src views
-	$(STAGE) eco2_synth $(ECO2_SYNTH_DIR) --salt "$(SYNTH_VERSION)" --input tools/synth.tcl --input constraints \
-	  --input $(VIEWS_DIR) --input $(ECO2_SRC)/rtl --output $(ECO2_SYNTH_DIR)/$(DESIGN).v -- \
-	  env VIEWS_DIR=$(VIEWS_DIR) $(SYNTH_RUN) $(ECO2_SYNTH_DIR) $(SDC) $(ECO2_RTL_FILES)
-
-# The committed change list must be what its generator gives now.
-eco2-changes: eco2-synth eco synth
-	$(STAGE) eco2_changes $(ECO2_DIR) --input scripts/eco_patch.py --input scripts/eco_netlist.py \
-	  --input scripts/liberty.py --input $(SYNTH_DIR)/$(DESIGN).v --input $(ECO2_SYNTH_DIR)/$(DESIGN).v \
-	  --input $(ECO_FINAL_DIR)/$(DESIGN).v --input $(ECO_FINAL_DIR)/$(DESIGN).def --input $(PLACE_DIR)/scan_chains.rpt \
-	  --output $(ECO2_DIR)/changes.txt -- \
-	  env PYTHONHASHSEED=0 $(PYTHON) scripts/eco_patch.py --frozen $(SYNTH_DIR)/$(DESIGN).v \
-	  --patched $(ECO2_SYNTH_DIR)/$(DESIGN).v --layout $(ECO_FINAL_DIR)/$(DESIGN).v --def $(ECO_FINAL_DIR)/$(DESIGN).def \
-	  --chains $(PLACE_DIR)/scan_chains.rpt $(addprefix --lib ,$(ECO2_LIBS)) \
-	  --title "ECO 2: CTRL.RATE keeps the running rate across hresetn alone, on ECO 1's routed layout" \
-	  --out $(ECO2_DIR)/changes.txt
-	@if cmp -s $(ECO2_DIR)/changes.txt $(ECO2_CHANGES); then echo "eco2-changes: $(ECO2_CHANGES) is up to date"; \
-	else diff $(ECO2_CHANGES) $(ECO2_DIR)/changes.txt | head -20; \
-	  echo "eco2-changes: FAIL, $(ECO2_CHANGES) differs from its generator's output $(ECO2_DIR)/changes.txt"; exit 1; fi
-
-eco2: eco eco2-changes
-	$(STAGE) eco $(ECO2_DIR) --salt "$(PNR_VERSION)" $(FLOW_COMMON) --input flow/eco.tcl --input constraints \
-	  --input $(ECO2_CHANGES) --input $(ECO_DIR)/10_eco.odb --input $(ECO_DIR)/$(DESIGN)_ss_100C_1v60.spef \
-	  --input $(ECO_DIR)/$(DESIGN)_ff_n40C_1v95.spef --input $(PLACE_DIR)/scan_chains.rpt --output $(ECO2_DIR)/10_eco.odb \
-	  --output $(ECO2_FINAL_DIR)/$(DESIGN).def --output $(ECO2_FINAL_DIR)/$(DESIGN).v --output $(ECO2_DIR)/scan_chains.rpt -- \
-	  $(call LAYOUT_ENV,$(ECO2_DIR),$(ECO_DIR)/10_eco.odb) ECO_CHANGES=$(ECO2_CHANGES) FLOW_SPEF_DIR=$(ECO_DIR) \
-	  FINAL_DIR=$(ECO2_FINAL_DIR) SCAN_CHAINS_IN=$(PLACE_DIR)/scan_chains.rpt $(PNR_RUN) flow/eco.tcl
-	$(STAGE) eco_extract $(ECO2_DIR) --salt "$(PNR_VERSION)" $(FLOW_COMMON) --input flow/extract.tcl \
-	  --input $(ECO2_DIR)/10_eco.odb $(foreach corner,$(EXTRACT_CORNERS),--output $(ECO2_DIR)/$(DESIGN)_$(corner).spef) -- \
-	  $(call LAYOUT_ENV,$(ECO2_DIR),$(ECO2_DIR)/10_eco.odb) $(PNR_RUN) flow/extract.tcl
-	$(call stage_timing,eco,$(ECO2_DIR),$(ECO2_DIR)/10_eco.odb,FLOW_PARASITICS=spef FLOW_SPEF_DIR=$(ECO2_DIR),--input $(ECO2_DIR)/$(DESIGN)_ss_100C_1v60.spef)
+# Leaves and the 3G clock path again on the extracted layout
+# A scripted change on the routed database: the change list is written from the slow corner's
+# extraction, the resized cells alone are legalized, and their nets are routed again.
+.PHONY: phase
+phase: route
+	$(STAGE) phase_changes $(PHASE_DIR) --salt "$(PNR_VERSION)" $(FLOW_COMMON) --input flow/phase_changes.tcl \
+	  --input flow/clock_leaves.tcl --input constraints --input $(ROUTE_DIR)/9_routed.odb \
+	  --input $(ROUTE_DIR)/$(DESIGN)_ss_100C_1v60.spef --output $(PHASE_DIR)/changes.txt -- \
+	  $(call LAYOUT_ENV,$(PHASE_DIR),$(ROUTE_DIR)/9_routed.odb) FLOW_SPEF_DIR=$(ROUTE_DIR) \
+	  PHASE_CHANGES=$(PHASE_DIR)/changes.txt $(PNR_RUN) flow/phase_changes.tcl
+	$(STAGE) phase_eco $(PHASE_DIR) --salt "$(PNR_VERSION)" $(FLOW_COMMON) --input flow/eco.tcl --input constraints \
+	  --input $(PHASE_DIR)/changes.txt --input $(ROUTE_DIR)/9_routed.odb --input $(ROUTE_DIR)/$(DESIGN)_ss_100C_1v60.spef \
+	  --input $(ROUTE_DIR)/$(DESIGN)_ff_n40C_1v95.spef --output $(PHASE_DIR)/10_eco.odb \
+	  --output $(FINAL_DIR)/$(DESIGN).def --output $(FINAL_DIR)/$(DESIGN).v -- \
+	  $(call LAYOUT_ENV,$(PHASE_DIR),$(ROUTE_DIR)/9_routed.odb) ECO_CHANGES=$(PHASE_DIR)/changes.txt \
+	  FLOW_SPEF_DIR=$(ROUTE_DIR) FINAL_DIR=$(FINAL_DIR) $(PNR_RUN) flow/eco.tcl
+	$(STAGE) phase_extract $(PHASE_DIR) --salt "$(PNR_VERSION)" $(FLOW_COMMON) --input flow/extract.tcl \
+	  --input $(PHASE_DIR)/10_eco.odb $(foreach corner,$(EXTRACT_CORNERS),--output $(PHASE_DIR)/$(DESIGN)_$(corner).spef) -- \
+	  $(call LAYOUT_ENV,$(PHASE_DIR),$(PHASE_DIR)/10_eco.odb) $(PNR_RUN) flow/extract.tcl
+	$(call stage_timing,phase,$(PHASE_DIR),$(PHASE_DIR)/10_eco.odb,FLOW_PARASITICS=spef FLOW_SPEF_DIR=$(PHASE_DIR),--input $(PHASE_DIR)/$(DESIGN)_ss_100C_1v60.spef)
 
 # Compact derivative cowrie_aed_compact
-# Release 1.3.1's function, ECO 2's patched RTL, laid out from its own synthesis with the same
-# flow scripts on an outline of its own: its settings are flow/compact.tcl and its build folder
-# $(COMPACT_BUILD). The stages are the block's, run by make with the derivative's variables.
+# The block's RTL, laid out from its own synthesis with the same flow scripts on an outline of
+# its own: its settings are flow/compact.tcl and its build folder $(COMPACT_BUILD). The stages
+# are the block's, run by make with the derivative's variables.
 COMPACT_NAME := $(DESIGN)_compact
 COMPACT_BUILD := $(BUILD)/compact
 COMPACT_SETTINGS := flow/compact.tcl
@@ -217,33 +183,33 @@ COMPACT_CONFIG := signoff/$(COMPACT_NAME).toml
 COMPACT_THREADS := 4
 COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD) FLOW_VARIANT=$(COMPACT_SETTINGS) \
   TOOL_THREADS=$(COMPACT_THREADS) \
-  RTL_FILES="$(ECO2_RTL_FILES)" SIGNOFF_CONFIG=$(COMPACT_CONFIG)
+  SRC_DIR=$(SRC_DIR) SIGNOFF_CONFIG=$(COMPACT_CONFIG)
 .PHONY: compact compact-floorplan compact-place-global compact-place compact-cts
-compact-floorplan: eco2-src
+compact-floorplan: src
 	$(COMPACT_MAKE) floorplan
-compact-place-global: eco2-src
+compact-place-global: src
 	$(COMPACT_MAKE) place-global
-compact-place: eco2-src
+compact-place: src
 	$(COMPACT_MAKE) place
-compact-cts: eco2-src
+compact-cts: src
 	$(COMPACT_MAKE) cts
-compact: eco2-src
-	$(COMPACT_MAKE) route
-compact-gds: eco2-src
-	$(COMPACT_MAKE) base-gds
+compact: src
+	$(COMPACT_MAKE) phase
+compact-gds: src
+	$(COMPACT_MAKE) gds
 
 # The derivative's flow through global placement with its checks, and sign-off's early run
 .PHONY: ci-compact compact-gds
-ci-compact: eco2-src
+ci-compact: src
 	$(COMPACT_MAKE) ci-flow ci-early
 	$(MAKE) --no-print-directory check-floorplan-compact
 
-# The shipped layout is ECO 2's
-SHIP_DIR := $(ECO2_DIR)
-SHIP_FINAL_DIR := $(ECO2_FINAL_DIR)
-SHIP_ODB := $(ECO2_DIR)/10_eco.odb
-SHIP_SRC := $(ECO2_SRC)
-SHIP_CHAINS := $(ECO2_DIR)/scan_chains.rpt
+# The shipped layout is the routed block after its phase change
+SHIP_DIR := $(PHASE_DIR)
+SHIP_FINAL_DIR := $(FINAL_DIR)
+SHIP_ODB := $(PHASE_DIR)/10_eco.odb
+SHIP_SRC := $(SRC_DIR)
+SHIP_CHAINS := $(PLACE_DIR)/scan_chains.rpt
 
 # GDS of a routed layout: $(call gds_stage,NAME,FOLDER)
 GDS_LAYOUTS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(SRAM_DIR)/gds/$(SRAM).gds
@@ -254,12 +220,8 @@ define gds_stage
 	  -rd top=$(DESIGN) -rd lyt=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
 	  -rd lefs="$(PLATFORM_LEFS) $(VIEWS_DIR)/$(SRAM).lef" -rd layouts="$(GDS_LAYOUTS)"
 endef
-gds: eco2
+gds: phase
 	$(call gds_stage,gds,$(SHIP_FINAL_DIR))
-eco1-gds: eco
-	$(call gds_stage,gds,$(ECO_FINAL_DIR))
-base-gds: route
-	$(call gds_stage,gds,$(FINAL_DIR))
 
 # Hand-off views
 # The netlist, parasitics and constraints are written from the final DEF, as sign-off reads the layout.
@@ -299,7 +261,7 @@ handoff: gds
 	ls -l $(HANDOFF_DIR)
 
 # Picture of the routed layout
-routed-image: eco2
+routed-image: phase
 	mkdir -p doc/images
 	env QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(SHIP_FINAL_DIR)/$(DESIGN).def \
 	  LAYOUT_LEFS="$(PLATFORM_LEFS) $(VIEWS_DIR)/$(SRAM).lef" LAYOUT_IMAGE=doc/images/routed.png \
@@ -350,16 +312,14 @@ layout-image: place
 # global placement with its checks, equivalence of that netlist, sign-off's
 # early run on the stitched layout, and the floorplan targets.
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-SHIP_NAME := $(DESIGN)_eco2
+SHIP_NAME := $(DESIGN)
 SHIP_CONFIG := signoff/$(SHIP_NAME).toml
-ECO1_CONFIG := signoff/$(DESIGN)_eco1.toml
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 CI_CORES ?= 8
 .PHONY: ci ci-signoff ci-early
 
-# Bench, coverage and mutants run on the RTL that ships, ECO 2's patched copy.
-ci-signoff: eco2-src
-	signoff validate $(ECO1_CONFIG)
+# Bench, coverage and mutants run on the RTL that ships, the patched copy.
+ci-signoff: src
 	signoff validate $(SHIP_CONFIG)
 	signoff validate $(COMPACT_CONFIG)
 	signoff run $(SHIP_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci -j $(CI_CORES)
@@ -374,41 +334,7 @@ include scripts/checks.mk
 include scripts/compact_checks.mk
 include scripts/handoff_compact.mk
 
-# Clock figures of an ECO's start layout, recorded beside the ECO's own
-# The base misses the 3G phase, so the verdicts are kept without failing the target, but
-# every session must finish and write its rows. ECO 2 starts from ECO 1's layout.
-ECO_START_NAME ?= eco2_start
-ECO_START_LAYOUT ?= $(ECO_FINAL_DIR)
-ECO_START_SPEF_DIR ?= $(ECO_DIR)
-ECO_START_DIR := $(CHECK_DIR)/$(ECO_START_NAME)
-.PHONY: eco-start-figures
-eco-start-figures: eco
-	@mkdir -p $(ECO_START_DIR)
-	@echo "eco_start: clock figures of $(ECO_START_LAYOUT)/$(DESIGN).def in $(ECO_START_DIR)"
-	@for target in own-clock-edges own-clock-figures; do \
-	  $(MAKE) --no-print-directory $$target OWN_DIR=$(ECO_START_DIR) \
-	    FINAL_DEF=$(ECO_START_LAYOUT)/$(DESIGN).def EDGE_SPEF_DIR=$(ECO_START_SPEF_DIR) \
-	    CLOCK_LAYOUT=$(ECO_START_LAYOUT)/$(DESIGN).def \
-	    CLOCK_SPEF=$(ECO_START_SPEF_DIR)/$(DESIGN)_CORNER.spef > $(ECO_START_DIR)/$$target.log 2>&1; \
-	  grep -h '^clock_edges: \(PASS\|FAIL\)$$\|^clock_figures: \(PASS\|FAIL\)$$' $(ECO_START_DIR)/$$target.log; \
-	done; \
-	status=0; for table in clock_edges.txt clock_figures.txt; do \
-	  [ -s $(ECO_START_DIR)/$$table ] || { echo "eco_start: FAIL, $(ECO_START_DIR)/$$table is missing"; status=1; }; \
-	done; \
-	if [ $$status -eq 0 ]; then \
-	  if grep -q 'did not finish\|lacks a section' $(ECO_START_DIR)/own-clock-*.log || \
-	     grep -q 'missing' $(ECO_START_DIR)/clock_edges.txt $(ECO_START_DIR)/clock_figures.txt || \
-	     [ "$$(grep -c ' \(PASS\|FAIL\)' $(ECO_START_DIR)/clock_edges.txt)" != 24 ]; then \
-	    echo "eco_start: FAIL, the base's clock figures are incomplete, see $(ECO_START_DIR)"; status=1; fi; \
-	fi; \
-	if [ $$status -eq 0 ]; then echo "eco_start: recorded"; fi; exit $$status
-
-# Release 1.2, ECO 1's layout, with its own sign-off configuration
-.PHONY: signoff-eco1
-signoff-eco1: eco1-gds
-	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)_eco1
-
-# Release 2.0, the compact derivative, with its own sign-off configuration and own checks
+# The compact derivative, with its own sign-off configuration and own checks
 COMPACT_SIGNOFF_DIR := $(BUILD)/signoff/$(COMPACT_NAME)
 .PHONY: signoff-compact
 # The block's hand-off abstract is built too, since the derivative's is read beside it.
@@ -419,10 +345,9 @@ signoff-compact: compact-gds handoff-compact handoff
 	exit $$status
 
 # Whole sign-off
-# Every stage to GDS and the hand-off views of both layouts: ECO 2's sign-off run, its start's
-# clock figures, the high phase by stage, the project's own checks and the rate switch test on
-# the shipped netlist, then the derivative's sign-off run and own checks. All run even if
-# one fails. The recipe calls make, so make -n runs it too, sign-off included.
+# Every stage to GDS and the hand-off views of both layouts: the block's sign-off run, the
+# project's own checks and the rate switch test on the shipped netlist, then the derivative's
+# sign-off run and own checks. All run even if one fails. The recipe calls make, so make -n runs it too, sign-off included.
 SIGNOFF_CORES ?= 10
 SIGNOFF_FLAGS ?=
 SWITCH_LOG := $(OWN_DIR)/rate_switch_netlist.log
@@ -431,9 +356,6 @@ SHIP_NETLIST := $(SHIP_FINAL_DIR)/$(DESIGN).v
 signoff: gds handoff compact-gds handoff-compact
 	@status=0; \
 	signoff run $(SHIP_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(SHIP_NAME) || status=1; \
-	$(MAKE) --no-print-directory eco-start-figures || status=1; \
-	$(MAKE) --no-print-directory clock-stages || status=1; \
-	$(MAKE) --no-print-directory eco2-changes || status=1; \
 	$(MAKE) --no-print-directory own-checks NETLIST=$(SHIP_NETLIST) SCAN_CHAINS=$(SHIP_CHAINS) || status=1; \
 	mkdir -p $(OWN_DIR); \
 	echo "rate_switch: testing $(SHIP_NETLIST), output in $(SWITCH_LOG)"; \

@@ -42,6 +42,11 @@ set vclk_phase_cells {
 set vclk_phase_delay 0.03
 set vclk_phase_slew 0.20
 
+# The level-0 inverters keep their cell over the gate copies. A clkinv_8 over 22 of them took
+# the derivative's skew to 0.605 ns and its HD insertion to 3.59 ns at ss after routing
+# (run record Release 2.2 layouts).
+unset -nocomplain vclk_gate_inverter_cell
+
 # The buffers of the forwarded clock ports stand among the leaves and are sized for the phase
 # with them, since the ref_clk pin's buffer that centres the registers put tx_vclk's low phase
 # at ss 10 ps under 6.7 ns.

@@ -632,6 +632,50 @@ foreach inst [dict get $level_cells $vclk_trim_level] {
 }
 puts "cts: $trimmed of [llength [dict get $level_cells $vclk_trim_level]] inverters at level $vclk_trim_level made weaker"
 
+# Weaken the level-0 inverters over clock gate copies
+# A layout whose settings give vclk_gate_inverter_cell gives that cell to each level-0 inverter
+# that still has the full cell and has at least vclk_gate_share of its sinks behind clock gate
+# copies, while its edge stays within vclk_gate_slew at ss and its leaves no later than the
+# tree's latest leaf. An sdlclkp's rise minus fall delay falls as its input edge slows, most at
+# ss, so the sharp edge of a clkinv_16 leaves the gate copies' 3G high phase short at ss alone.
+if {[info exists vclk_gate_inverter_cell]} {
+  set gate_weakened 0
+  foreach inst [dict get $level_cells 0] {
+    if {[[$inst getMaster] getName] ne $vclk_inverter_cell} {
+      continue
+    }
+    set gated 0
+    set sinks 0
+    foreach iterm [[[output_pin $inst] getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set leaf [$iterm getInst]
+      set count [llength [lsearch -all [lmap sink [[[output_pin $leaf] getNet] getITerms] {$sink isInputSignal}] 1]]
+      incr sinks $count
+      if {[string match *sdlclkp* [[$leaf getMaster] getName]]} {
+        incr gated $count
+      }
+    }
+    if {$sinks == 0 || $gated < $vclk_gate_share * $sinks} {
+      continue
+    }
+    set output [get_pins [$inst getName]/[[[output_pin $inst] getMTerm] getName]]
+    set kept [$inst getMaster]
+    $inst swapMaster [[ord::get_db] findMaster $vclk_gate_inverter_cell]
+    set slew [get_property $output slew_max]
+    set latest [tcl::mathfunc::max {*}[lmap pin [leaf_outputs $inst] {latest_arrival $pin}]]
+    if {$slew > $vclk_gate_slew || $latest > $target} {
+      $inst swapMaster $kept
+      puts [format "cts: %s kept, its edge would take %.3f ns and its latest leaf come at %.3f ns" \
+        [$inst getName] $slew $latest]
+      continue
+    }
+    incr gate_weakened
+  }
+  puts "cts: $gate_weakened level-0 inverters over clock gate copies made [regsub {^sky130_fd_sc_hd__} $vclk_gate_inverter_cell {}]"
+}
+
 set_dont_touch $tree_cells
 puts "cts: vclk tree of [llength $tree_cells] cells"
 

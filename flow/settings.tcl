@@ -104,6 +104,41 @@ set vclk_trim_cells {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4}
 set vclk_trim_guard 0.10
 set vclk_trim_slew 0.26
 
+# Level-0 inverters and leaves for the 3G phase
+# ECO 1's lesson, that the 3G phase is set by the edges at the leaves, as rules of the tree. A
+# level-0 inverter with half or more of its sinks behind clock gate copies takes a clkinv_8, whose
+# slower edge lengthens the gate copies' high phase at ss, while its edge stays within 0.40 ns
+# there. Each leaf buffer and gate copy then takes the cell that centres its own 3G high phase at
+# ss, at the tree stage and again on the global routes, unless that would make it more than 30 ps
+# later or its edge at ss slower than 0.20 ns.
+set vclk_gate_inverter_cell sky130_fd_sc_hd__clkinv_8
+set vclk_gate_share 0.5
+set vclk_gate_slew 0.40
+set vclk_phase_cells {
+  sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
+  sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1
+}
+set vclk_phase_delay 0.03
+set vclk_phase_slew 0.20
+
+# The buffers of the forwarded clock ports stand among the leaves and are sized with them.
+set vclk_phase_ports 1
+
+# Leaves and the 3G clock path on the extracted layout
+# The routing stage sizes the leaves on its global routes, whose estimate was up to 50 ps off the
+# extraction, and a layout's whole phase distribution can still lie 10 ps off centre. After
+# routing, the leaves are sized again on the slow corner's extraction, and each cell of the 3G
+# clock path below takes the cell of its list that leaves the shortest phase at a register
+# longest: the buffer behind the ref_clk pin and the vclk mux's ref_clk leg.
+set vclk_centre_cells {
+  ref_clk_pin {
+    sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__clkbuf_8
+  }
+  u_clock_reset.u_vclk_mux.u_leg_a {
+    sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nand2_1 sky130_fd_sc_hd__nand2_4 sky130_fd_sc_hd__nand2_8
+  }
+}
+
 # Registers on the bare nets ahead of the roots, behind one clkbuf_4 for each group of this load in fF
 set register_group_load 40
 

@@ -7,7 +7,7 @@ OWN_CHECKS := own-scan-shift own-reset-fourstate own-random-start own-arst-in-fr
   own-rate-after-hresetn own-dout1-load
 OWN_DIR ?= $(CHECK_DIR)
 
-# The RTL and bench that ship: ECO 2's patched copies and the design description that names them
+# The RTL and bench that ship: the patched copies and the design description that names them
 CHECK_SRC ?= $(SHIP_SRC)
 CHECK_DESIGN := $(CHECK_SRC)/design.json
 CHECK_TB := $(CHECK_SRC)/tb
@@ -36,7 +36,7 @@ own-scan-shift:
 # Four-state reset simulation of the RTL
 FOURSTATE_RTL_DIR ?= $(CHECK_SRC)/rtl
 FOURSTATE_LOG := $(OWN_DIR)/reset_fourstate.log
-own-reset-fourstate: eco2-src
+own-reset-fourstate: src
 	@mkdir -p $(OWN_DIR)
 	@echo "reset_fourstate: simulating $(FOURSTATE_RTL_DIR) from an unknown state, log in $(FOURSTATE_LOG)"
 	@$(call fourstate_sim,reset_fourstate_tb,$(CELL_MODELS) $(patsubst $(CHECK_SRC)/rtl/%,$(FOURSTATE_RTL_DIR)/%,$(CHECK_RTL_FILES)) \
@@ -59,7 +59,7 @@ endef
 RANDOM_START_RUNS := resets reset_min rate_switch scan_power workload rate_after_hresetn rate_reset_meet
 RANDOM_START_SEEDS := 1 2
 RANDOM_START_DIR := $(OWN_DIR)/random_start
-own-random-start: eco2-src
+own-random-start: src
 	@mkdir -p $(RANDOM_START_DIR)
 	@status=0; for run in $(RANDOM_START_RUNS); do for seed in $(RANDOM_START_SEEDS); do \
 	  $(call bench_run,$(call bench_sim_random,$$seed),$$run,$$seed,$(RANDOM_START_DIR)/$${run}_$$seed.log,random_start); \
@@ -69,7 +69,7 @@ own-random-start: eco2-src
 # arst_n in each aclk cycle of a TDM frame, in 3G and in HD
 # Sign-off's bench takes twelve runs and 40 s in all, and each of these simulates 27 ms, so they run here.
 ARST_IN_FRAME_RUNS := arst_in_frame arst_in_frame_hd
-own-arst-in-frame: eco2-src
+own-arst-in-frame: src
 	@mkdir -p $(OWN_DIR)
 	@status=0; for run in $(ARST_IN_FRAME_RUNS); do \
 	  $(call bench_run,$(BENCH_SIM),$$run,1,$(OWN_DIR)/$$run.log,arst_in_frame); \
@@ -80,7 +80,7 @@ own-arst-in-frame: eco2-src
 # The rate after hresetn, each run alone
 # Sign-off's bench takes twelve runs at most, so its resets run goes on into both of these.
 RATE_HRESETN_RUNS := rate_after_hresetn rate_reset_meet
-own-rate-after-hresetn: eco2-src
+own-rate-after-hresetn: src
 	@mkdir -p $(OWN_DIR)
 	@status=0; for run in $(RATE_HRESETN_RUNS); do \
 	  $(call bench_run,$(BENCH_SIM),$$run,1,$(OWN_DIR)/$$run.log,rate_after_hresetn); \
@@ -92,7 +92,7 @@ own-rate-after-hresetn: eco2-src
 # in the simulator and in Verilator, as sign-off's bench does.
 SATURATION_DIR := $(OWN_DIR)/counter_saturation
 SATURATION_FILES := $(addprefix $(CHECK_SRC)/,rtl/cowrie_pkg.sv rtl/synchronizer.sv rtl/ahb_registers.sv tb/counter_saturation_tb.sv)
-own-counter-saturation: eco2-src
+own-counter-saturation: src
 	@mkdir -p $(SATURATION_DIR)
 	@echo "counter_saturation: simulator and Verilator, logs in $(SATURATION_DIR)"
 	@status=0; \
@@ -195,41 +195,6 @@ own-clock-edges:
 	cat $(CLOCK_EDGE_TABLE); \
 	if [ $$status -ne 0 ]; then echo "clock_edges: FAIL"; exit 1; fi; echo "clock_edges: PASS"
 
-# High phase of vclk by stage at each corner
-# Three layouts: the base, the base with the ECO's resizes on its own wires (the ECO's expected
-# figures), and the ECO's routed and extracted layout.
-CLOCK_STAGE_DIR := $(OWN_DIR)/clock_stages
-CLOCK_STAGE_RUNS := base:$(FINAL_DIR):$(ROUTE_DIR): expected:$(FINAL_DIR):$(ROUTE_DIR):$(ECO_CHANGES) \
-  eco:$(SHIP_FINAL_DIR):$(SHIP_DIR):
-.PHONY: clock-stages
-clock-stages: eco
-	@mkdir -p $(CLOCK_STAGE_DIR)
-	@status=0; rows=""; for corner in $(CLOCK_CORNERS); do for run in $(CLOCK_STAGE_RUNS); do \
-	  set -- $$(echo "$$run" | tr ':' ' '); label=$$1; layout_dir=$$2; spef_dir=$$3; changes=$$4; \
-	  out=$(CLOCK_STAGE_DIR)/$${label}_$$corner.txt; rm -f $$out; \
-	  env VIEWS_DIR=$(VIEWS_DIR) CLOCK_CORNER=$$corner CLOCK_LAYOUT=$$layout_dir/$(DESIGN).def \
-	    CLOCK_SPEF=$$spef_dir/$(DESIGN)_$$corner.spef CLOCK_CHANGES=$$changes CLOCK_OUT=$$out \
-	    $(OPENROAD) -no_init -threads 4 -exit scripts/clock_stages.tcl > $(CLOCK_STAGE_DIR)/$${label}_$$corner.log 2>&1 \
-	    || status=1; \
-	  grep '^clock_stages: ' $(CLOCK_STAGE_DIR)/$${label}_$$corner.log | tail -1; \
-	  rows="$$rows $$label:$$corner:$$out"; \
-	done; done; \
-	$(PYTHON) scripts/clock_stage_table.py $$rows --out $(OWN_DIR)/clock_stages.txt || status=1; \
-	exit $$status
-
-# Each resize's share of the ECO's high-phase change, on the base's wires at each corner
-.PHONY: clock-trials
-clock-trials: route
-	@mkdir -p $(CLOCK_STAGE_DIR)
-	@status=0; for corner in $(CLOCK_CORNERS); do \
-	  env VIEWS_DIR=$(VIEWS_DIR) CLOCK_CORNER=$$corner CLOCK_LAYOUT=$(FINAL_DIR)/$(DESIGN).def \
-	    CLOCK_SPEF=$(ROUTE_DIR)/$(DESIGN)_$$corner.spef CLOCK_CHANGES=$(ECO_CHANGES) \
-	    CLOCK_OUT=$(CLOCK_STAGE_DIR)/trials_$$corner.txt \
-	    $(OPENROAD) -no_init -threads 4 -exit scripts/clock_trials.tcl > $(CLOCK_STAGE_DIR)/trials_$$corner.log 2>&1 \
-	    || status=1; \
-	  grep '^clock_trials: ' $(CLOCK_STAGE_DIR)/trials_$$corner.log | tail -1; \
-	done; exit $$status
-
 # Hand-off views
 # Each view is checked against the final DEF or against sign-off's inputs and its own run on
 # the same layout.
@@ -279,7 +244,7 @@ handoff-liberty:
 # the command line, with a monitor on the ports and on every register and macro clock pin.
 # The own checks run it on the RTL, and make signoff runs it on the final netlist as well.
 RATE_SWITCH_NETLIST = $(SWITCH_NETLIST)
-rate-switch-test: eco2-src
+rate-switch-test: src
 	$(PYTHON) scripts/rate_switch_test.py --design $(CHECK_DESIGN) $(addprefix --netlist ,$(RATE_SWITCH_NETLIST)) \
 	  --models $(CELL_MODELS) $(addprefix --lib ,$(SC_LIB) $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib) \
 	  --monitor $(CHECK_TB)/rate_switch_monitor.sv --simulator "$(if $(RATE_SWITCH_NETLIST),$(BENCH_SIM_NETLIST),$(BENCH_SIM))" \

@@ -4,7 +4,7 @@
 # Every hand-off view names the cell cowrie_aed_compact, so that a library can hold it beside the
 # block's. The layout's top module stays cowrie_aed for synthesis, equivalence and sign-off.
 COMPACT_LAYOUT_DIR := $(COMPACT_BUILD)/final
-COMPACT_LAYOUT_ODB := $(COMPACT_BUILD)/route/9_routed.odb
+COMPACT_LAYOUT_ODB := $(COMPACT_BUILD)/phase/10_eco.odb
 COMPACT_DEF = $(COMPACT_LAYOUT_DIR)/$(DESIGN).def
 COMPACT_HANDOFF_DIR := $(COMPACT_BUILD)/handoff
 COMPACT_HANDOFF_WORK := $(COMPACT_BUILD)/handoff_work
@@ -13,8 +13,7 @@ COMPACT_HANDOFF_VIEWS = $(COMPACT_HANDOFF_WORK)/views
 
 # Views of the routed layout
 # The block's recipe writes the views under the design's name to the work folder. Its gds
-# prerequisite is taken as made (-o gds), because that target would run the block's ECOs, and
-# compact-gds makes the derivative's GDS instead. The abstract and the models are then completed
+# prerequisite is taken as made (-o gds), because compact-gds has made the derivative's GDS. The abstract and the models are then completed
 # again under the cell name, and the other views are copied with their name line changed.
 handoff-compact: compact-gds
 	$(COMPACT_MAKE) -o gds handoff SHIP_FINAL_DIR=$(COMPACT_LAYOUT_DIR) SHIP_ODB=$(COMPACT_LAYOUT_ODB) \

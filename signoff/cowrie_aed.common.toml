@@ -84,7 +84,7 @@ reason = "a domain's synchronized reset clears the far side of each crossing it 
 scheme = "qualified"
 from = ["u_audio_resampler.banks[*].words[*].word"]
 to = ["u_audio_resampler.pp_rd_data"]
-reason = "aclk reads the ping-pong bank that the synchronized bank-done toggle names, while vclk writes the other bank"
+reason = "aclk reads the ping-pong bank that the synchronized bank-done toggle names, while vclk writes the other bank; the words have no reset, so no vclk reset changes a word under the read, and aclk takes the vclk reset only through its own synchronizer, sending silence from that copy"
 
 [[crossing]]
 scheme = "qualified"
