@@ -735,3 +735,115 @@ What each row led to:
   figures in the trial record.
 * D14: done, apart from the two older citations of doc/clock_cells.txt,
   which stand in release 2.0's text.
+
+Release 2.2
+===========
+
+The sections of *Cowrie-AED specification* and *Cowrie-AED interface* that
+release 2.2 changed were read against the requirements by a reader who had
+no part in them, after the mends were written and before the layouts were
+signed off. The reader read the changed text and the rest of both documents,
+not the RTL or the bench, and ran no tools. The fix column gives the
+reader's proposal; what was done follows the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D15
+     - The new parser text said that a packet is counted or decoded only
+       once the line's own SAV has arrived, so eight packets of a 1080i50
+       HANC would wait for the SAV with a decoder buffer of two.
+     - high
+     - Judge each packet at its own last word.
+     - reading
+   * - D16
+     - A sample with CLK = 8191 (time lost) is dated EAV + 8191 clocks, so
+       the gap fill can count a gap of four or five samples where none was
+       lost, and the next samples of that line give a gap below zero.
+     - high
+     - Judge no gap from a sample with CLK = 8191, and take a gap below
+       zero as none.
+     - none
+   * - D17
+     - After vrst_n, frames that end between a relock and a second loss of
+       lock got three outcomes: leave, discarded, and wait.
+     - medium
+     - Choose one rule and name the vrst_n exception.
+     - relock_drain (reset_min)
+   * - D18
+     - "Embedded" was undefined for lines that are not planned. With no EAV
+       for 100 ms, EMBED_EN and OWN are never taken, so hresetn does not
+       reach the video path, frames wait and are counted in DROPPED. The
+       first line of a new format passes the source's packets of owned
+       groups.
+     - medium
+     - Define an embedded group by the values last taken, take them at the
+       4096-cycle tick too, and delete owned packets on a line left
+       unchanged.
+     - none
+   * - D19
+     - A long loss of video fills the FIFO after 61 to 63 frames, not 64,
+       floods DROPPED and splices up to 1.33 ms of old audio ahead of live
+       audio at the relock.
+     - medium
+     - Keep waiting frames only for a short loss, and correct the figure.
+     - reading
+   * - D20
+     - After arst_n, a frame change can take bank 0 of the ping-pong buffer
+       before vclk has filled it again, so one frame of audio from before
+       the reset plays.
+     - medium
+     - Send silence until bank 0 has been written since the release.
+     - none
+   * - D21
+     - The interface promised a hold for every gap of up to seven samples,
+       while the specification restarts the fresh count at a second gap
+       during a fill.
+     - medium
+     - State the restart in the interface, or queue the fills.
+     - reading
+   * - D22
+     - A gap of 64 samples or more would wrap the FIFO if it were filled.
+     - medium
+     - Fill only gaps under eight, and start the group again above.
+     - reading
+   * - D23
+     - The relock line's count min(waiting, 3) per group does not fit a
+       1080i HANC with four groups.
+     - low
+     - Add "as far as the HANC holds them".
+     - reading
+   * - D24
+     - The time to silence after a group stops is about 32 - INTERP_TAPS / 2
+       sample periods, not INTERP_TAPS / 2, and the 391 cycles to the
+       settings' sampling point did not add up.
+     - low
+     - Correct both.
+     - reading
+
+What each row led to:
+
+* D15: done in the text. The parser drops only a packet that is still being
+  decoded when the SAV arrives and decodes no header after it, which the
+  specification now says. new_format_sav (replace) runs both cases.
+* D16: open. The gap fill judges the gap from each sample's time whatever its
+  CLK, and no bench run sends a sample with CLK = 8191 into the de-embedder.
+* D17: done in the text. The specification and the interface give the vrst_n
+  exception once, in section Embedding after a reset, which relock_drain
+  runs.
+* D18: in part. The interface names the last planned line; the case without
+  EAVs and the owned packets on a line left unchanged are open, and the
+  second is how the specification mends the first line of a new format.
+* D19: in part. The figure is corrected; frames keep waiting across any loss
+  of lock, as the specification asks for release 2.2.
+* D20: open. It was seen by reasoning only, and it is one frame of whole
+  words after arst_n.
+* D21: done in the text.
+* D22: done in the text; gaps of eight or more are not filled.
+* D23 and D24: done in the text.

@@ -335,7 +335,7 @@ ignore writes.
      - RO
      - none
      - 0x0190_0120
-     - [7:0] INTERP_TAPS (32), [15:8] REVISION (1), [24:16] latency in cycles (400)
+     - [7:0] INTERP_TAPS (32), [15:8] REVISION (2), [24:16] latency in cycles (400)
    * - 0x008
      - CTRL
      - RW
@@ -487,7 +487,9 @@ CTRL
 
 The fields that the video path uses (EMBED_EN, DEEMBED_EN, OWN, CTL_LINE)
 are passed to vclk through synchronizers. The first line that uses a new
-value is not specified, so allow two lines after the write. Within a line,
+value is not specified, so allow two lines after the write. EMBED_EN and OWN
+are taken once per line, when that line's EAV enters the delay line, and
+every packet of the line follows those values. Within a line,
 each packet is left alone, replaced or marked deleted as a whole.
 
 STATUS
@@ -539,8 +541,15 @@ ports and registers. Bits 15:8 read 0 in release 1.2 and every earlier
 release, where hresetn sets CTRL.RATE to 1. They read 1 from release 1.3,
 where hresetn alone leaves CTRL.RATE at the running rate (section
 `Rate changes`_), and every later value keeps that rule. Software that serves
-both tests REVISION >= 1. ID and the other CONFIG fields are the same in
-both.
+both tests REVISION >= 1. They read 2 from release 2.2, which writes and reads
+UDW1 of the audio data packet as SMPTE 299-1 lays it out (b4 mpf, b5 CLK bit
+12) and dates a received sample with mpf 1 from the line before its packet's
+line. Release 2.2 also keeps the frames that wait in the embed FIFO across a
+loss of lock, leaves the first line of a new format unchanged, takes
+EMBED_EN and OWN once per line, holds the lost samples of a present group,
+silences a group whose samples run out, and steps tdm_dout to silence
+cleanly at vrst_n. ID and the other CONFIG fields are the same in every
+release.
 
 LINE and RESAMPLE
 -----------------
@@ -608,7 +617,7 @@ its start and end points.
 hresetn and RATE
 ----------------
 
-This part holds for REVISION 1 (section `CONFIG`_). Edges are counted on
+This part holds for REVISION 1 and later (section `CONFIG`_). Edges are counted on
 hclk: A1 is the first rising edge that samples hresetn low, and E1 the first
 that samples it high again, so an access whose address phase is at E1 is the
 first after the release. hresetn clears the ref_clk side of the CTRL write
@@ -682,7 +691,8 @@ the next one. At power-up the rule of vrst_n applies.
        that arrives on rx_data after the release (rx_valid high
        throughout), and that EAV leaves 400 cycles later. With video present
        this is two to three lines and 400 cycles after the release, so at
-       least one frame is always lost.
+       least one frame is always lost. If that line loses lock in its HANC,
+       frames are discarded until the next line that is planned.
      - Every frame that ends after that EAV leaves, in order. The first
        packet of each group has DBN 1. A frame that ends within 0.5 us of
        the EAV may be embedded or discarded.
@@ -845,8 +855,8 @@ When requests meet
        vclk in the same cycle, or still passing the synchronizer, does not
        save the frame.
    * - A full FIFO of a group that is not owned
-     - Never drops a frame. Samples of groups that are not embedded are
-       discarded as they reach the head of the FIFO.
+     - Never drops a frame. Samples of groups that the last planned line
+       does not embed are discarded as they reach the head of the FIFO.
    * - TDM frames during vrst_n
      - Discarded, not counted as dropped.
    * - arst_n while the embedder reads the samples of a line's packets
@@ -857,7 +867,17 @@ When requests meet
        packets have passed
      - The front end loses lock. That line and the next leave as they
        arrived, the front end locks again on the second EAV after the loss,
-       and that line is planned from its own packets alone.
+       and that line is planned from its own packets alone. Frames that end
+       meanwhile wait in the embed FIFO. The line locked again sends up to
+       min(waiting, 3) of them per owned group, as far as its HANC holds
+       them, with mpf = 1 and CLK = 8191, and every frame leaves once, in
+       order. After vrst_n the rule of section `Embedding after a reset`_
+       applies instead.
+   * - The first line of a new format, locked because its EAV comes one
+       old line after the last old EAV, with its SAV at another word
+     - Left as it arrived, with no packet replaced, deleted or appended.
+       Where both SAVs lie at word 728 or later, the line is embedded as
+       usual. TRUNCATED and de-embedding on that line follow its own SAV.
    * - A packet that is both truncated and owned
      - Left exactly as it arrived, counted in TRUNCATED, and its space is
        not free.
@@ -879,5 +899,12 @@ When requests meet
      - The order is free. The group either stays present or is lost and
        starts a new fresh count with this packet. Either way its channels
        are silent with V = 1 until INTERP_TAPS fresh samples exist.
-   * - De-embedded audio while a group is absent or not yet fresh
+   * - De-embedded audio while a group is absent, not yet fresh, or out of
+       new samples
      - Audio 0 with V = 1 on its four channels.
+   * - Up to seven samples of a present group lost in a row (uncorrectable
+       packets, bad checksums, a pause of the source)
+     - The sample before them is played in their place, and the de-embed
+       delay stays as it was. A longer gap, or a second gap while the first
+       is still being filled, silences the group with V = 1 until its taps
+       hold fresh samples again.

@@ -309,9 +309,13 @@ b9 = ~b8.
 The parser searches both streams, in either slot and across cycle
 boundaries. The parser takes a packet's length from its DC word as received,
 before the decoder's correction. A packet is complete when its last word lies
-before the SAV. The parser takes the SAV position from the previous line,
-since every line of a format has the same HANC. A packet whose header is
-found but which does not end before the SAV is truncated. It gives a
+before the SAV. The embedding is planned with the SAV position of the previous
+line, since every line of a format has the same HANC, and a line whose own
+SAV lies elsewhere is left unchanged (section `Packet placement`_).
+Truncation and decoding follow the line's own SAV, which the parser finds in
+the stream. A packet whose header is found but which does not end before that
+SAV is truncated. A data packet that is still being decoded when the SAV
+arrives is dropped, and no header after the SAV is decoded. It gives a
 TRUNCATED event and is never changed. It is not decoded. A data packet that
 rx_valid low cuts is decoded with whatever rx_data holds in those cycles, as
 if they were its words.
@@ -332,7 +336,7 @@ words (UDW0 to UDW17), six ECC words and the checksum.
    * - UDW0
      - clock phase word CLK bits 7:0
    * - UDW1
-     - b4:0 CLK bits 12:8, b5 mpf, b7:6 = 0
+     - b3:0 CLK bits 11:8, b4 mpf, b5 CLK bit 12, b7:6 = 0
    * - UDW 2+4(n-1)
      - channel n: b0 Z, b3:1 = 0, b7:4 aud[3:0]
    * - UDW 3+4(n-1)
@@ -404,8 +408,15 @@ groups 3 and 4 to DE1, 64 samples per channel. Each entry is a sample word:
      - 0
 
 For every group the FIFO keeps the next slot to be written, the time of the
-newest sample (the vclk count at its line's EAV plus CLK, or CLK/2 in HD) and
-a fresh count of samples written since reset or since the group was lost. A
+newest sample (the vclk count at the EAV of the line that carries its packet,
+or of the line before that when mpf is 1, plus CLK, or CLK/2 in HD) and
+a fresh count of samples written since reset, since the group was lost or
+since a gap of eight samples or more. A sample that arrives k sample periods
+after the next slot's time is written k slots further on, so that the slot
+index keeps to the sample time, and the skipped slots are then filled with
+copies of the sample before the gap, with Z cleared, so that the lost samples
+are held. A gap of eight samples or more, or one that arrives while the
+group's last gap is still being filled, starts the fresh count again. A
 group is present or lost by the rule of STATUS bits 7:4 (interface, section
 STATUS), and a lost group's fresh count returns to 0.
 
@@ -428,7 +439,10 @@ interpolator tap reads a fresh sample, when the group has about
 32 + INTERP_TAPS / 2 fresh samples (about 1 ms after its first sample at
 INTERP_TAPS = 32). This holds at start-up, for a group that is absent, and
 for INTERP_TAPS samples after a lost group comes back, so the interpolator
-never mixes old and new samples. The results go to a ping-pong buffer that
+never mixes old and new samples. A channel is also sent as audio 0 with V = 1
+while its newest tap lies past the group's newest sample, from about
+32 - INTERP_TAPS / 2 sample periods after the group's packets stop, so the taps
+never read the previous pass of the FIFO. The results go to a ping-pong buffer that
 the TDM transmitter reads in the next frame.
 
 
@@ -438,15 +452,22 @@ Embedding
 TDM frames arriving on tdm_din are written to the embed FIFOs (channels 0 to
 7 in EM0, 8 to 15 in EM1), one shared write slot for all 16 channels of a
 frame. A frame is written whole or not at all. When any group that is being
-embedded has no free slot, the frame is dropped and counted in DROPPED. Each
-group has its own read pointer, and the time at which each sample became
-visible to vclk is kept with it.
+embedded has no free slot, the frame is dropped and counted in DROPPED.
+Frames of embedded groups keep waiting while the front end is unlocked, so
+video that stays unlocked fills the FIFO once 64 frames wait, at most 1.33 ms
+after the loss, and the later frames are dropped and counted. After vrst_n the
+frames that end before the first line planned after the release are
+discarded instead (interface, section Embedding after a reset). Each group has its own read
+pointer, and the time at which each sample became visible to vclk is kept
+with it.
 
 Packet placement
 ----------------
 
-The embedder works line by line from the parser's records of that line. A
-packet is *replaceable* when all of these hold:
+The embedder works line by line from the parser's records of that line. It
+takes CTRL.EMBED_EN and OWN once per line, when the line's EAV enters the
+delay line, and records, plans, drains, builds and merges the whole line under
+those values. A packet is *replaceable* when all of these hold:
 
 * CTRL.EMBED_EN is 1 and the line is locked.
 * the packet is complete and wholly inside the HANC, starting at word 8 or
@@ -462,7 +483,8 @@ reused. Up to 15 replaceable packets per stream and line are recorded, and
 any further packet is treated as occupied. Every other packet, including
 packets of groups that you don't own, truncated packets and packets beyond
 word 727, is left exactly as it arrived. A line that loses lock before its
-summary gets no new packets, and its records are dropped when its EAV reaches
+summary, or whose own SAV does not end the HANC where the previous line's
+did, gets no new packets, and its records are dropped when its EAV reaches
 the merge, so that a later line is never planned with them.
 
 On each line, every owned group sends min(waiting samples, 3) samples,
@@ -479,7 +501,8 @@ Each new packet carries:
 * CLK, the time from the EAV of the line in which the sample became visible
   to the moment it became visible, in 74.25 MHz clocks (twice the vclk count
   in HD), saturating at 8191. A sample that became visible three or more
-  lines before its packet's line, or that is sent while more than eight
+  lines before its packet's line, or before the EAV of the first locked line
+  after the front end was unlocked, or that is sent while more than eight
   frames of its group wait, goes out with mpf = 1 and CLK = 8191.
 * mpf = 1 when the packet goes out later than the line after that one.
 * DBN counting 1 to 255 per group and wrapping to 1.
@@ -579,7 +602,7 @@ Units
      - vclk
      - 3,500
    * - deembed_fifo
-     - DE0 and DE1 writes, per-group slots, times and fresh counts
+     - DE0 and DE1 writes, per-group slots, times, fresh counts and gap fills
      - vclk
      - 1,500
    * - audio_resampler
@@ -975,8 +998,8 @@ value from it: after hresetn alone it carries RATE, which is the running rate,
 and a write event that the reset's asynchronous clear of the toggle side may
 make loads that level, the running rate or a value whose write was in flight.
 hresetn with vrst_n gives 3G through the first row, which the running rate
-follows during vrst_n. CONFIG bits 15:8 (REVISION) read 1 in the design with
-this rule and 0 before it. The interface, sections Rate changes and When
+follows during vrst_n. CONFIG bits 15:8 (REVISION) read 1 or more in the
+design with this rule and 0 before it. The interface, sections Rate changes and When
 requests meet, gives the windows around the resets' edges, counted in edges.
 
 A switch starts at the first ref_clk edge at which a write event has brought
@@ -1031,7 +1054,9 @@ In test_mode every reset is held inactive.
 
 A FIFO or handshake between two domains is cleared on both sides when either
 side is reset, and the other side sees it as empty or idle until both are
-out of reset. While a domain is in reset, no port accepts a transfer for the
+out of reset. The ping-pong buffer is not cleared, since aclk reads it
+without a synchronizer. Its aclk side sends silence after either reset until
+a frame change takes bank 0, the first bank filled after the release. While a domain is in reset, no port accepts a transfer for the
 logic behind it.
 
 Each reset alone
@@ -1050,15 +1075,19 @@ Each reset alone
        keep running. In HD they stop low two to three ref_clk cycles after the
        assertion, while the divider is held, and start again after the release
        has passed the ref_clk synchronizer, with no short phase either way. The
-       running rate follows CTRL.RATE. The embed FIFOs and the ping-pong buffer
-       are cleared on both sides, so TDM frames arriving meanwhile are
-       discarded (not counted as dropped) and tdm_dout carries silence, audio 0
-       with V = 1. The TDM clocks keep running. Registers of the vclk domain
+       running rate follows CTRL.RATE. The embed FIFOs are cleared on both
+       sides, so TDM frames arriving meanwhile are discarded (not counted as
+       dropped). The aclk side of the ping-pong buffer takes vrst_n through a
+       synchronizer of its own, so a slot that starts within 8 aclk cycles of
+       the assertion can still carry its samples, each word whole, and every
+       later slot carries silence, audio 0 with V = 1. The TDM clocks keep
+       running. Registers of the vclk domain
        read their reset values, and COUNT_CLEAR answers ERROR.
    * - arst_n
-     - tdm_bclk, tdm_fsync and tdm_dout are held at 0. The embed FIFOs and
-       the ping-pong buffer are cleared on both sides, so no new packets
-       are built and replaceable slots of owned groups are marked deleted.
+     - tdm_bclk, tdm_fsync and tdm_dout are held at 0. The embed FIFOs are
+       cleared on both sides, so no new packets are built and replaceable
+       slots of owned groups are marked deleted. After the release, tdm_dout
+       carries silence until the first or second frame change takes bank 0.
        Video passes with its 400-cycle latency, and de-embedding goes on.
        DROPPED reads 0 and DROP_CLEAR answers ERROR.
    * - hresetn
