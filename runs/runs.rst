@@ -405,3 +405,39 @@ stage did not produce the figure.
      - 0
      - 32,726
      - 2683 x 1219
+   * - :doc:`r33_release_2_2_port_faults`
+     - 2977525
+     - the bench's twelve runs on release 2.2's RTL, and each new run on release 2.1's RTL, where it fails
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 29,265 synthesized
+     - -
+   * - :doc:`r34_release_2_2_layouts`
+     - 46de3b0
+     - release run of the block: SIGNOFF PASS on cowrie_aed (31 checks); own checks fail on the vclk skew at ss (0.698 ns) and the rx_data hand-off models at ss
+     - +1.762
+     - 0.00
+     - +1.857
+     - +3.945
+     - +0.436 (ff +0.095)
+     - 12
+     - 0
+     - 33,131
+     - 3216 x 1461
+   * - :doc:`r34_release_2_2_layouts`
+     - 46de3b0
+     - release run of the derivative: SIGNOFF PASS on cowrie_aed_compact (31 checks); own checks fail on the registers' 3G phase at ss and ff
+     - +1.140
+     - 0.00
+     - +1.208
+     - +3.054
+     - +0.590 (ff +0.167)
+     - 10
+     - 0
+     - 35,898
+     - 2683 x 1219
