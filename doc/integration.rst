@@ -10,9 +10,9 @@ and registers are in *Cowrie-AED specification* and *Cowrie-AED interface*.
 Views
 =====
 
-``make handoff`` builds every view from the layout of release 1.3.1, the
-routed database of the frozen outline after ECO 2 (``build/eco2/``), into
-``build/handoff/``. None of them is kept in the repository. The compact
+``make handoff`` builds every view from release 2.2's layout of the block,
+the routed database of the frozen outline after its phase change
+(``build/phase/``, final DEF in ``build/final/``), into ``build/handoff/``. None of them is kept in the repository. The compact
 derivative has views of its own (section Compact derivative).
 
 .. list-table::
@@ -114,7 +114,10 @@ master is made at the model's ref_clk or scan_clk pin. The flat slack is
 taken without clock reconvergence credit, which a model cannot carry. The
 50 ps cover the model's tables, which are read at the port's driver and load
 between seven table points, with the port's wire lumped into the pin
-capacitance. A port whose worst path is bounded by
+capacitance. On release 2.2's layout of the block the rx inputs' buffers stand
+up to 747 um from their pins, and the model's slack of rx_data at ss
+differs by up to 57.7 ps from the flat netlist's, over the 50 ps (section
+Open items). A port whose worst path is bounded by
 ``set_max_delay -ignore_clock_latency`` is listed and not compared (see
 below). The run record *Hand-off views checked* gives the figures.
 
@@ -131,9 +134,9 @@ What each view assumes and leaves out
   checks.
 * A model gives no clock reconvergence credit between the forwarded clocks
   and the registers behind the video ports. Through the model, the setup and
-  hold slack of rx_* and tx_* reads up to 0.35 ns lower than in flat timing
-  at ss and 0.13 ns lower at ff (0.44 and 0.16 ns in func_hd). The other
-  ports lose nothing.
+  hold slack of rx_* and tx_* reads up to 0.19 ns lower than in flat timing
+  at ss and 0.08 ns lower at ff (0.28 and 0.11 ns in func_hd) on release
+  2.2's layout. The other ports lose nothing.
 * vrst_n, arst_n and hresetn, and scan_in and scan_out in the functional
   modes, are bounded in the block by ``set_max_delay -ignore_clock_latency``.
   The models fold the block's clock latency into these arcs, so the bound is
@@ -155,8 +158,8 @@ What each view assumes and leaves out
 * The hand-off constraints name the block's own pins for the clocks made
   inside and for the reference registers of the port budgets. Each reference
   register is the one nearest the mean clock arrival at ss and ff together,
-  where sign-off takes the nearest at each corner alone. On the release
-  layout this puts scan_shift hold at ss 7.9 ps below sign-off's. The
+  where sign-off takes the nearest at each corner alone. On release 2.2's
+  layout this puts scan_shift hold at ff 7.2 ps below sign-off's. The
   constraints keep no comments, because the reasons stand in the source
   constraints.
 * The parasitics are at the largest (ss) and least (ff) wire values only,
@@ -189,8 +192,8 @@ LEF gives them. Join the chip's grid to every strap along its length.
 
 The specification allows 3% of static IR drop per rail, from the chip's
 supply to the farthest cell. The block's own share is measured by sign-off
-with the straps as the sources and each SRAM at 5 mW: 0.43% of the 1.8 V
-supply (7.73 mV on VPWR, 7.64 mV on VGND) in the release run. The chip's
+with the straps as the sources and each SRAM at 5 mW: 0.41% of the 1.8 V
+supply (7.41 mV on VPWR, 7.32 mV on VGND) in release 2.2's release run. The chip's
 drop up to the straps adds to it, so the chip's grid may drop at most the rest of the 3% at the straps, under the
 block's current.
 
@@ -242,12 +245,10 @@ Duty cycle of ref_clk
 In 3G every phase of ref_clk reaches vclk, rx_vclk and tx_vclk, less what the
 block's own clock path takes from it. The vclk tree is built from pairs of
 clock inverters, so that the path stays close to ref_clk's own duty cycle
-(section Duty cycle of the plan). On the routed layout of release 1.1 with
-ECO 1 (run record *Release 1.2 sign-off*), ``make own-clock-edges`` reads
-these shortest phases with a 50% ref_clk, in ns; ECO 2, the layout that
-ships, leaves the vclk tree alone, and the release runs of releases 1.3 and
-1.3.1 read the same figures. Each
-corner is read with its own extraction, tt with the kit's nominal wire rules.
+(section Duty cycle of the plan). On release 2.2's layout of the block, ``make
+own-clock-edges`` reads these shortest phases with a 50% ref_clk, in ns (run
+record *Release 2.2 layouts*). Each corner is read with its own extraction,
+tt with the kit's nominal wire rules.
 
 .. list-table::
    :header-rows: 1
@@ -258,47 +259,46 @@ corner is read with its own extraction, tt with the kit's nominal wire rules.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - rx_vclk, high / low
-     - 6.744 / 6.724
-     - 6.727 / 6.741
-     - 6.728 / 6.740
+     - 6.729 / 6.739
+     - 6.708 / 6.760
+     - 6.713 / 6.755
    * - tx_vclk, high / low
-     - 6.735 / 6.733
-     - 6.722 / 6.746
-     - 6.724 / 6.744
+     - 6.756 / 6.712
+     - 6.725 / 6.743
+     - 6.726 / 6.742
    * - SRAM clock pins, high / low
-     - 6.723 / 6.713
-     - 6.721 / 6.734
-     - 6.722 / 6.735
+     - 6.736 / 6.715
+     - 6.714 / 6.737
+     - 6.715 / 6.738
    * - Registers, high / low
-     - 6.706 / 6.704
-     - 6.710 / 6.712
-     - 6.714 / 6.716
+     - 6.700 / 6.705
+     - 6.705 / 6.721
+     - 6.708 / 6.724
    * - Duty-cycle error of ref_clk at the pin that every sink tolerates
-     - 4 ps (0.03%)
-     - 10 ps (0.07%)
-     - 14 ps (0.10%)
+     - none
+     - 5 ps (0.04%)
+     - 8 ps (0.06%)
 
 A duty-cycle error of ref_clk shortens every high phase and lengthens every
 low phase by the same amount, or the other way round, so the block tolerates
 the smaller of its shortest high and shortest low phase's margins over
-6.7 ns. At ss that is 4 ps toward a long high phase and 6 ps toward a short
-one, both set by the registers. The ports alone tolerate 24 ps at ss, 22 ps
-at tt and 24 ps at ff. The 34 ps budget is almost spent inside the block, so
-ref_clk must reach the pin with a duty cycle of 50% within these figures,
-which a clock source with its own duty-cycle error will not hold without a
-duty-cycle correction ahead of the block.
+6.7 ns. At ss the registers' shortest high phase lies at 6.700 ns, so the
+block tolerates no error toward a short high phase there, and 5 ps toward a
+long one. The ports alone tolerate 12 ps at ss, 8 ps at tt and 13 ps at ff.
+The 34 ps budget is spent inside the block, so ref_clk must reach the pin
+with a duty cycle of 50%, which a clock source with its own duty-cycle error
+will not hold without a duty-cycle correction ahead of the block. Release
+1.3.1's layout tolerated 4, 10 and 14 ps.
 
 The 6.7 ns is measured only by the clock edge script (``make
 own-clock-edges``). Sign-off's pulse-width check passes on this layout, but it
 does not use the constraints' ``set_min_pulse_width`` of 6.7 ns. It holds
 each clock pin to the minimum pulse width of its own cell in the Liberty
 view, which for the sedfxtp_1 flops is 0.86 ns for a high phase at a sharp
-edge and grows with the clock slew. Its smallest width slack is 5.506 ns, in
-func_3g at ss_100C_1v60 at the clock pin of
-``u_embedder.u_hanc_accounting.records[0][45]`` (``signoff run
-signoff/cowrie_aed.toml --only slack`` on the layout of commit ca1ec20, which
-gives the release's slack figures), so a high phase under 6.7 ns does not
-show there.
+edge and grows with the clock slew. Its smallest width slack on release
+2.2's layout is 5.645 ns, in func_3g and func_hd at ss_100C_1v60 at the
+clock pin of ``u_clock_reset.running_rate`` (release run), so a high phase
+under 6.7 ns does not show there.
 
 In HD every phase stays above 13 ns at ss, and the duty cycle of ref_clk
 does not reach vclk.
@@ -508,9 +508,9 @@ Compact derivative
 
 Release 2.0 added ``cowrie_aed_compact``, the same block on a smaller die for
 a chip that cannot give it 4.7 mm2. Its function, registers, ports, clocks,
-modes and constraints are release 1.3.1's: the same RTL (the frozen RTL with
-ECO 2's patches), CONFIG.REVISION 1, the same SDC for each mode and the same
-pin sides and order. Everything in these notes holds for it except what this
+modes and constraints are the block's: the same RTL (the frozen RTL with
+ECO 2's and release 2.2's patches), CONFIG.REVISION 2, the same SDC for each
+mode and the same pin sides and order. Everything in these notes holds for it except what this
 section gives. Its layout is its own, from synthesis, and it is not signed
 off at every target (section Open items).
 
@@ -519,8 +519,8 @@ off at every target (section Open items).
    :widths: 30 35 35
 
    * - Item
-     - cowrie_aed_compact (release 2.1)
-     - cowrie_aed (release 1.3.1)
+     - cowrie_aed_compact (release 2.2)
+     - cowrie_aed (release 2.2)
    * - Cell name in every view
      - ``cowrie_aed_compact`` (the top module inside stays ``cowrie_aed``)
      - ``cowrie_aed``
@@ -528,11 +528,11 @@ off at every target (section Open items).
      - 2,682.72 x 1,218.56 um (3,269,055 um2)
      - 3,215.86 x 1,460.64 um (4,697,214 um2)
    * - rx pins (west edge)
-     - y = 496.7 to 555.2 um
-     - mid-height
+     - y = 50.7 to 109.1 um
+     - mid-height (y = 593.3 to 651.8 um)
    * - tx pins (east edge)
-     - y = 571.5 to 630.0 um
-     - mid-height
+     - y = 511.7 to 570.2 um
+     - mid-height (y = 627.3 to 685.8 um)
    * - TDM, aclk and arst_n pins (north edge)
      - x = 1,484.7 to 1,491.1 um
      - near the centre
@@ -540,7 +540,7 @@ off at every target (section Open items).
      - x = 1,692.6 um, in line with the channel east of DL1
      - in line with the channel west of DL1
    * - Test pins and vrst_n (south edge, west of ref_clk)
-     - x = 1,237.2 to 1,254.7 um
+     - x = 1,208.7 to 1,226.1 um
      - west of ref_clk
    * - AHB-Lite pins and irq (south edge, east of ref_clk)
      - x = 1,712.8 to 1,793.8 um
@@ -549,10 +549,11 @@ off at every target (section Open items).
      - the met5 straps, as the LEF gives them
      - 53 met5 straps for each net
 
-The pins' positions are those of release 2.1's routed layout (commit
-d374e22); the LEF of ``make handoff-compact`` is the reference. The rx, tx
-and test pins moved by 20 to 43 um from release 2.0's, with the placement,
-within the same regions of their edges. ref_clk moved to the other
+The pins' positions are those of release 2.2's routed layouts; the LEF of
+``make handoff-compact`` or ``make handoff`` is the reference. The
+derivative's rx pins moved 446 um south along the west edge from release
+2.1's, and its tx and test pins 29 to 60 um, with the placement of the new
+netlist. ref_clk moved to the other
 side of DL1 because the vclk sinks' centre lies east of the die's middle in
 the derivative. The order along each edge is the block's.
 
@@ -568,10 +569,10 @@ session.
 Duty cycle of ref_clk
 ---------------------
 
-Release 2.1's layout of the derivative tolerates no duty-cycle error of
-ref_clk at the pin in 3G at ss, and 10 ps at tt and 7 ps at ff. With a 50%
+Release 2.2's layout of the derivative tolerates no duty-cycle error of
+ref_clk at the pin in 3G at ss and at ff, and 1 ps at tt. With a 50%
 ref_clk, ``make own-clock-edges-compact`` reads these shortest phases, in ns
-(run record *Release 2.1 sign-off*):
+(run record *Release 2.2 layouts*):
 
 .. list-table::
    :header-rows: 1
@@ -582,49 +583,49 @@ ref_clk, ``make own-clock-edges-compact`` reads these shortest phases, in ns
      - tt_025C_1v80
      - ff_n40C_1v95
    * - rx_vclk, high / low
-     - 6.739 / 6.729
-     - 6.722 / 6.746
-     - 6.718 / 6.750
+     - 6.746 / 6.722
+     - 6.721 / 6.747
+     - 6.719 / 6.749
    * - tx_vclk, high / low
-     - 6.738 / 6.730
-     - 6.723 / 6.745
-     - 6.722 / 6.746
+     - 6.727 / 6.741
+     - 6.725 / 6.743
+     - 6.727 / 6.741
    * - SRAM clock pins, high / low
-     - 6.731 / 6.704
-     - 6.719 / 6.730
-     - 6.714 / 6.737
+     - 6.723 / 6.715
+     - 6.708 / 6.739
+     - 6.706 / 6.741
    * - Registers, high / low
-     - 6.695 / 6.697
-     - 6.710 / 6.715
-     - 6.707 / 6.724
+     - 6.701 / 6.697
+     - 6.701 / 6.708
+     - 6.700 / 6.717
    * - Duty-cycle error of ref_clk that every sink tolerates
-     - none (5 ps short)
-     - 10 ps
-     - 7 ps
+     - none (3 ps short)
+     - 1 ps
+     - none (under 1 ps short)
 
 A duty-cycle error lengthens one phase at every sink and shortens the other
 by the same amount, so the tolerance at a corner is the smallest margin of
-either phase over 6.7 ns. At ss both the registers' shortest high phase and
-their shortest low phase lie under 6.7 ns, so no duty cycle of ref_clk brings
-them to 6.7 ns there; the ports alone tolerate 29 ps at ss and the SRAM
-clock pins 4 ps. In HD every phase stays above 13.2 ns. Release 1.3.1's
-layout (section Duty cycle of ref_clk) is the one to use where the 3G phase
-must hold at 6.7 ns at ss. Release 2.0's layout tolerated none at any corner
-(16, 9 and 8 ps short).
+either phase over 6.7 ns. At ss the registers' shortest low phase and at ff
+their shortest high phase lie under 6.7 ns; the ports alone tolerate 22 ps
+at ss and the SRAM clock pins 15 ps. In HD every phase stays above 13.2 ns.
+The block's layout (section Duty cycle of ref_clk) is the one to use where
+the 3G phase must hold at 6.7 ns at every corner. Release 2.1's layout of
+the derivative tolerated none at ss, 10 ps at tt and 7 ps at ff.
 
 Open items
 ==========
 
-Release 1.3.1's layout is ECO 2's (release 1.3). The release runs of release
-1.3 and of release 1.3.1 (run records *Release 1.3 sign-off* and *Release
-1.3.1 sign-off*) gave SIGNOFF PASS on it, and the project's own checks and
-the rate switch test on its netlist passed in both; no item of it stands in
-``signoff/pending``. The compact derivative of release 2.1 misses one of the
-specification's clock targets, which stands in ``signoff/pending``: the 3G
-high and low phase of its registers at ss (5 and 3 ps short of 6.7 ns). It
-meets it at tt and ff, and it meets the insertion delay (3.476 ns in HD at
-ss); release 2.0's layout missed both. Release 1.3.1 changes only the
-project's bench: the block and its registers are release 1.3's, and CONFIG's
-REVISION stays 1. Release 2.1 writes the func_hd models' forwarded clock arcs
-of both layouts as tables (section What each view assumes and leaves out). The duty-cycle tolerance of ref_clk at the pin (section Duty cycle of
-ref_clk) is a condition on the chip, not an open item of the block.
+Release 2.2 lays out both layouts again and is not signed off at every
+target. Its release run (run record *Release 2.2 layouts*) gave SIGNOFF PASS
+on the block, and the block's own checks passed but two. Its vclk skew at ss
+is 0.698 ns, over the specification's 0.6 ns, in every mode; setup and hold
+are signed off with it. The model check of its hand-off Liberty finds the
+rx_data slacks at ss up to 57.7 ps from the flat netlist's, over the check's
+50 ps, because the rx inputs' buffers stand far from their pins; time the rx
+ports from the netlist and SPEF where that margin counts. The derivative
+misses the registers' 3G phase at ss and ff by under 3 ps (section Compact
+derivative). These stand in ``signoff/pending``. Release 1.3.1's layout
+stays signed off but carries the faults that release 2.2 mends, and
+CONFIG.REVISION tells the two apart. The duty-cycle tolerance of ref_clk at
+the pin (section Duty cycle of ref_clk) is a condition on the chip, not an
+open item of the block.

@@ -17,6 +17,79 @@ Each release below names the release run that signed it off. A release is
 signed off only on SIGNOFF PASS.
 
 
+Release 2.2
+===========
+
+Release 2.2 mends eight faults that release 2.1's RTL showed at its ports
+with legal input, and lays out both layouts again from the mended RTL. The
+mends are an RTL patch and a bench patch in eco/rel22_port_faults, applied
+after ECO 2's to copies of the frozen RTL and bench (run record *Release
+2.2, faults at the ports*):
+
+* UDW1 of the audio data packet in SMPTE 299-1's layout both ways, and a
+  received sample with mpf 1 dated from the line before its packet's line;
+* frames waiting in the embed FIFO are kept across a loss of lock;
+* a line whose own SAV moved is left unchanged, and truncation and decoding
+  follow the line's own SAV;
+* a drain pop in flight is counted when a line is planned;
+* EMBED_EN and OWN are taken once per line and carried with it;
+* the interpolator's taps never pass a group's newest sample;
+* a late sample is written at its time's slot and the gap is held;
+* the ping-pong buffer is not cleared, and aclk takes vrst_n through its own
+  synchronizer.
+
+CONFIG.REVISION reads 2. Each mend has a bench run that fails on release
+2.1's RTL and passes on release 2.2's, reached from the twelve runs of
+sign-off's bench. The changed text of the specification and the interface
+was read by a reader with no part in it (design review rows D15 to D24).
+
+The change reaches eight units, too many for an ECO on release 1.3.1's
+routed layout, so the block is laid out again from synthesis on its frozen
+outline, and the derivative on its own. ECO 1's lessons for the 3G phase
+became rules of the block's tree, and both layouts end with a scripted
+change after routing that sizes the leaves again on the extraction and
+centres the 3G phase with the ref_clk pin's buffer and the vclk mux's ref_clk
+leg (run record *Release 2.2 layouts*). Release 1.3.1's ECO layouts leave
+the build; ``make signoff`` at commit d3e8674 still rebuilds them.
+
+Open in release 2.2, each in signoff/pending:
+
+* the block's vclk skew at ss, 0.698 ns in every mode against 0.6 ns, with
+  the 3G phase met (6.700 ns at ss) and setup and hold signed off. Five
+  attempts at the tree stage and in the phase change took the skew below
+  0.6 ns only at a 3G high phase of 6.681 ns (run record *Release 2.2
+  layouts*);
+* the block's hand-off models of rx_data at ss, up to 57.7 ps from the flat
+  netlist's against the check's 50 ps, because the rx inputs' buffers stand
+  up to 747 um from their pins on the new layout;
+* the derivative's registers' 3G low phase at ss (6.697 ns) and high phase
+  at ff (6.700 ns, under by less than 1 ps).
+
+Release 2.2 is therefore not signed off at every target. Release 1.3.1's
+layout stays signed off, but carries the eight faults. Also open: design
+review rows D16, D18 in part and D20, nine mutants that survive the bench
+within the bars (survivors 4, 7, 14 and 32 of all, 94, 99, 101, 102 and 106
+of control logic), the weaknesses listed in the run record *Release 2.2,
+faults at the ports*, and the global routing overflow of both layouts
+(12 and 10 tracks), which detailed routing clears.
+
+Release run
+-----------
+
+The release run (run record *Release 2.2 layouts*) is one ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean clone of commit 46de3b0, after the
+recorded figures were renewed on the same layouts. ``make signoff`` now
+builds the shipped RTL copy (``make src``), lays out the block to its phase
+change (``make phase``) and the derivative (``make compact``), builds the GDS
+and hand-off views of both, runs the whole sign-off on each with
+signoff/cowrie_aed.toml and signoff/cowrie_aed_compact.toml, and runs the
+project's own checks and the rate switch test on both netlists. It started
+at 01:50, rebuilt both layouts with the run record's DEFs, and gave SIGNOFF PASS on
+cowrie_aed at 02:41 and on cowrie_aed_compact at 03:34, each with 31 checks.
+The own checks failed on the items under Open. CI passed on a clean clone
+of the same commit in 12.6 minutes, beside the release run.
+
+
 Release 2.1
 ===========
 
@@ -79,6 +152,118 @@ constrained,exceptions --record`` renewed them (commit 63c9dfd), and a second
 sign-off of the derivative's layout, on a clean clone of that commit,
 gave SIGNOFF PASS with 31 checks, the record check 21 of 21. The derivative's own checks passed except the 3G phase
 at ss.
+
+
+Figures
+-------
+
+Release 2.1's figures of the derivative, from its release run and the second
+sign-off of the derivative (run record *Release 2.1 sign-off*):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 22 30 16
+
+   * - Target
+     - Limit
+     - Measured
+     - Source
+   * - Setup and recovery at ss_100C_1v60, func_3g / func_hd / scan_shift
+     - >= 0
+     - +1.053 / +1.053 / +3.106 ns
+     - sign-off
+   * - Hold and removal at ss / ff_n40C_1v95, all modes
+     - >= 0
+     - +0.586 / +0.170 ns
+     - sign-off
+   * - Setup and hold uncertainty
+     - 3% of each period, 50 ps
+     - in every SDC (the same SDCs)
+     - sign-off
+   * - Insertion, ref_clk pin to every vclk sink
+     - <= 3.5 ns
+     - 2.713 ns 3G, 3.476 ns HD (ss)
+     - own clock figures
+   * - vclk skew, each mode
+     - <= 0.6 ns
+     - 0.525 ns (ss)
+     - own clock figures
+   * - High and low phase of vclk, rx_vclk, tx_vclk
+     - >= 6.7 ns
+     - 6.695 ns (3G, registers, high, ss; low 6.697): missed at ss; 6.710 tt, 6.707 ff
+     - own clock edges
+   * - Rate switch under traffic
+     - no pulse < 6.7 ns, settled in 8 ref_clk cycles, latency 400 again
+     - 6.734 ns at all 7,934 clock pins, settled in 2.3 and 4.9 cycles
+     - rate switch test, sign-off gatesim
+   * - CTRL.RATE across hresetn alone
+     - running rate read from the first access
+     - the same RTL and bench; both runs pass
+     - sign-off bench, own checks
+   * - Latency port to port, every run and format
+     - exactly 400
+     - 400 in all 12 runs
+     - sign-off bench
+   * - Each reset from a random start and within a transfer
+     - tested
+     - the same RTL as release 1.3.1
+     - own checks, sign-off bench
+   * - Static IR drop per rail, SRAMs at 5 mW
+     - <= 3%
+     - 0.35% (6.26 mV)
+     - sign-off
+   * - Video words per cycle (workload)
+     - >= 1.0
+     - 1.0000
+     - sign-off bench
+   * - INTERP_TAPS
+     - 8 to 32
+     - 32
+     - sign-off bench
+   * - Resample cycles per 48 kHz period
+     - <= 773, <= 16 a tap
+     - 512, 16 a tap
+     - sign-off bench
+   * - Cells
+     - at most 62,000, 31,000 placed planned
+     - 26,760 synthesized, 32,726 placed
+     - sign-off
+   * - Outline (die, area, utilization at the first placement)
+     - 2.2:1, frozen at RTL freeze (compact: at most 3,300,000 um2, width over height 2.15 to 2.25)
+     - 2682.72 x 1218.56 um, 3,269,055 um2, 2.202:1, 65.07%
+     - sign-off
+   * - Worst dout1 net capacitance
+     - at most 24 fF planned (dout1's limit 27.56 fF)
+     - 15.14 fF
+     - own dout1 load
+   * - Global routing overflow before detailed routing
+     - none (not a sign-off limit)
+     - none
+     - flow log
+   * - DRC, LVS, antennas
+     - clean
+     - clean
+     - sign-off
+   * - Coverage
+     - 90% of lines and branches
+     - 99.552% / 98.132%
+     - sign-off
+   * - Mutants
+     - 85% of 30, 70% of 20 in control logic
+     - 90% (27 of 30), 80% (16 of 20)
+     - sign-off
+   * - ECO 2 frozen figures
+     - at most 166 nets routed again
+     - not applicable (new layout)
+     - sign-off frozen and goals
+   * - Hand-off views
+     - every view checked
+     - named cowrie_aed_compact; all pass, models within 11.6 ps
+     - own hand-off checks
+   * - Power (workload, typical corner)
+     - not a limit
+     - 91.39 mW, 52.0 in the SRAMs
+     - sign-off
 
 
 Release 2.0
