@@ -22,8 +22,8 @@ foreach inst $leaves {
 }
 
 # Size them again on the slow corner's extracted wires
-# The routing stage sized them on its global routes, whose estimate put a leaf's phase up to
-# 50 ps off the extraction. The wires stay as they are, so each new cell is timed on them.
+# The routing stage sized them on its global routes, whose estimate of the tree's delays lay up
+# to 50 ps off the extraction. The wires stay as they are, so each new cell is timed on them.
 size_leaves_for_phase $leaves phase_changes
 
 # Centre the phases of all registers
