@@ -92,3 +92,15 @@ proc size_leaves_for_phase {insts stage} {
   }
   puts "$stage: leaves sized for the 3G phase: $sized"
 }
+
+# Leaf buffers and clock gate copies of the vclk tree, and the forwarded clock buffers where
+# the settings size them with the leaves
+proc phase_leaves {block} {
+  global vclk_phase_ports forwarded_clocks
+  set leaves [lmap inst [$block getInsts] {expr {[regexp {^vclk_leaf_[0-9]+$} [$inst getName]]
+    || [regexp {__sdlclkp_[0-9]+$} [[$inst getMaster] getName]] ? $inst : [continue]}}]
+  if {[info exists vclk_phase_ports] && $vclk_phase_ports} {
+    lappend leaves {*}[lmap name [dict values $forwarded_clocks] {$block findInst $name}]
+  }
+  return $leaves
+}

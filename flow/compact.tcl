@@ -30,30 +30,18 @@ set sram_band_south 88.0
 set ref_clk_channel east
 
 # vclk tree
-# ECO 1's lesson, that the 3G phase is set by the edges at the leaves, as a rule of the tree:
-# every leaf buffer and gate copy takes the size that centres its own 3G high phase at ss, at
-# the tree stage and again on the global routes. A smaller gate copy's edge at its registers
-# broke sign-off's clock slew limit of 150 ps at tt, so a leaf keeps its edge within 0.20 ns at ss.
+# The leaves and the forwarded clock buffers take the block's phase sizes, with no sizes by load
+# ahead of them. The forwarded clock buffers need it here, since the ref_clk pin's buffer that
+# centres the registers put tx_vclk's low phase at ss 10 ps under 6.7 ns.
 set vclk_leaf_sizes {}
-set vclk_phase_cells {
-  sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
-  sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1
-}
-set vclk_phase_delay 0.03
-set vclk_phase_slew 0.20
 
 # The level-0 inverters keep their cell over the gate copies. A clkinv_8 over 22 of them took
 # the derivative's skew to 0.605 ns and its HD insertion to 3.59 ns at ss after routing
 # (run record Release 2.2 layouts).
 unset -nocomplain vclk_gate_inverter_cell
 
-# The buffers of the forwarded clock ports stand among the leaves and are sized for the phase
-# with them, since the ref_clk pin's buffer that centres the registers put tx_vclk's low phase
-# at ss 10 ps under 6.7 ns.
-set vclk_phase_ports 1
-
-# A leaf ahead of the latest may come later than that, up to the latest leaf output, so that
-# the gate copies whose phase is short at ss can take weaker cells.
+# A leaf ahead of the latest may come more than the block's 30 ps later, up to the latest leaf
+# output, so that the gate copies whose phase is short at ss can take weaker cells.
 set vclk_phase_guard 0.0
 
 # vclk trunk

@@ -660,18 +660,10 @@ if {[info exists vclk_gate_inverter_cell]} {
     if {$sinks == 0 || $gated < $vclk_gate_share * $sinks} {
       continue
     }
-    set output [get_pins [$inst getName]/[[[output_pin $inst] getMTerm] getName]]
-    set kept [$inst getMaster]
-    $inst swapMaster [[ord::get_db] findMaster $vclk_gate_inverter_cell]
-    set slew [get_property $output slew_max]
-    set latest [tcl::mathfunc::max {*}[lmap pin [leaf_outputs $inst] {latest_arrival $pin}]]
-    if {$slew > $vclk_gate_slew || $latest > $target} {
-      $inst swapMaster $kept
-      puts [format "cts: %s kept, its edge would take %.3f ns and its latest leaf come at %.3f ns" \
-        [$inst getName] $slew $latest]
-      continue
+    weaken $inst [list $vclk_gate_inverter_cell] [leaf_outputs $inst] $target $vclk_gate_slew
+    if {[[$inst getMaster] getName] eq $vclk_gate_inverter_cell} {
+      incr gate_weakened
     }
-    incr gate_weakened
   }
   puts "cts: $gate_weakened level-0 inverters over clock gate copies made [regsub {^sky130_fd_sc_hd__} $vclk_gate_inverter_cell {}]"
 }

@@ -11,11 +11,7 @@ read_spef $::env(FLOW_SPEF_DIR)/${design}_$slow_corner.spef
 set block [ord::get_db_block]
 
 # Find the leaves and the forwarded clock buffers
-set leaves [lmap inst [$block getInsts] {expr {[regexp {^vclk_leaf_[0-9]+$} [$inst getName]]
-  || [regexp {__sdlclkp_[0-9]+$} [[$inst getMaster] getName]] ? $inst : [continue]}}]
-if {[info exists vclk_phase_ports] && $vclk_phase_ports} {
-  lappend leaves {*}[lmap name [dict values $forwarded_clocks] {$block findInst $name}]
-}
+set leaves [phase_leaves $block]
 set before [dict create]
 foreach inst $leaves {
   dict set before [$inst getName] [[$inst getMaster] getName]

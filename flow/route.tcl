@@ -72,12 +72,7 @@ if {$step eq "global"} {
   if {[info exists vclk_phase_cells]} {
     source [file join [file dirname [info script]] clock_leaves.tcl]
     estimate_parasitics -global_routing
-    set leaves [lmap inst [$block getInsts] {expr {[regexp {^vclk_leaf_[0-9]+$} [$inst getName]]
-      || [regexp {__sdlclkp_[0-9]+$} [[$inst getMaster] getName]] ? $inst : [continue]}}]
-    if {[info exists vclk_phase_ports] && $vclk_phase_ports} {
-      lappend leaves {*}[lmap name [dict values $forwarded_clocks] {$block findInst $name}]
-    }
-    size_leaves_for_phase $leaves route
+    size_leaves_for_phase [phase_leaves $block] route
   }
   detailed_placement
   global_route -end_incremental
