@@ -244,6 +244,10 @@ CI, ``.ci/run`` on a clean clone of 46de3b0 with CI=true and an empty HOME,
 passed in 754 s beside the release run; its mutants check caught 26 of 30
 and 15 of 20, the same draw as the release run's.
 
+doc/images/routed.png is the block's routed layout of this run (``make
+routed-image``). The band of rx input wires from the west pins to their
+buffers, about 700 um east, is the cause of the model check's misses above.
+
 Not run: the hand-off checks were not run again with the port buffers held at
 their pins, and no trial of the derivative's phase beyond the phase change
 was made in this release.
