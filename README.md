@@ -81,7 +81,7 @@ design, bench, coverage and mutants checks on the RTL and bench that ship, the f
 global placement with its checks, equivalence of that netlist with the shipped RTL,
 sign-off's early run, and the floorplan and scan targets, for the block and for the
 derivative. It passed on a clean clone of 46de3b0 in 12.6 minutes (CI=true, an empty HOME),
-beside the release run, and on a clean clone of 143e7f9 in 13.4 minutes. Later commits change
+beside the release run, on a clean clone of 143e7f9 in 13.4 minutes, and on eebed30 in 15.9 minutes. Commits after 46de3b0 change
 documents, run records, signoff/pending and the block's picture (doc/images/routed.png), a
 comment of flow/phase_changes.tcl, and the clock tree scripts' structure (eebed30), after
 which make rebuilt both layouts with the release run's DEF checksums.
