@@ -509,7 +509,7 @@ Compact derivative
 Release 2.0 added ``cowrie_aed_compact``, the same block on a smaller die for
 a chip that cannot give it 4.7 mm2. Its function, registers, ports, clocks,
 modes and constraints are the block's: the same RTL (the frozen RTL with
-ECO 2's and release 2.2's patches), CONFIG.REVISION 2, the same SDC for each
+ECO 2's, release 2.2's and release 2.3's patches), CONFIG.REVISION 3, the same SDC for each
 mode and the same pin sides and order. Everything in these notes holds for it except what this
 section gives. Its layout is its own, from synthesis, and it is not signed
 off at every target (section Open items).

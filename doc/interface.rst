@@ -335,7 +335,7 @@ ignore writes.
      - RO
      - none
      - 0x0190_0120
-     - [7:0] INTERP_TAPS (32), [15:8] REVISION (2), [24:16] latency in cycles (400)
+     - [7:0] INTERP_TAPS (32), [15:8] REVISION (3), [24:16] latency in cycles (400)
    * - 0x008
      - CTRL
      - RW
@@ -548,8 +548,10 @@ line. Release 2.2 also keeps the frames that wait in the embed FIFO across a
 loss of lock, leaves the first line of a new format unchanged, takes
 EMBED_EN and OWN once per line, holds the lost samples of a present group,
 silences a group whose samples run out, and steps tdm_dout to silence
-cleanly at vrst_n. ID and the other CONFIG fields are the same in every
-release.
+cleanly at vrst_n. They read 3 from release 2.3, which keeps a group whose
+samples run out silent until a new sample is written, and plays a received
+sample with CLK = 8191 in its place without judging a gap from it. ID and the
+other CONFIG fields are the same in every release.
 
 LINE and RESAMPLE
 -----------------
@@ -901,7 +903,14 @@ When requests meet
        are silent with V = 1 until INTERP_TAPS fresh samples exist.
    * - De-embedded audio while a group is absent, not yet fresh, or out of
        new samples
-     - Audio 0 with V = 1 on its four channels.
+     - Audio 0 with V = 1 on its four channels. A group is out of new
+       samples from the frame in which its newest tap passes its newest
+       sample until a new sample is written, and never plays a sample older
+       than one it has played.
+   * - A received sample with CLK = 8191 (its time not known)
+     - It is played in its place in the group's order, one sample period
+       after the sample before it, and no gap is judged from it. A sample
+       dated before the group's newest sample judges no gap either.
    * - Up to seven samples of a present group lost in a row (uncorrectable
        packets, bad checksums, a pause of the source)
      - The sample before them is played in their place, and the de-embed

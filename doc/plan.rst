@@ -417,8 +417,13 @@ index keeps to the sample time, and the skipped slots are then filled with
 copies of the sample before the gap, with Z cleared, so that the lost samples
 are held. A gap of eight samples or more, or one that arrives while the
 group's last gap is still being filled, starts the fresh count again. A
-group is present or lost by the rule of STATUS bits 7:4 (interface, section
-STATUS), and a lost group's fresh count returns to 0.
+sample with CLK = 8191 has no known time. It is dated one sample period
+(1547 vclk cycles in 3G, 773 in HD) after its group's newest sample, or at
+its line's EAV when the group has no fresh sample, and no gap is judged from
+it. A sample dated up to 8192 vclk cycles before its group's newest sample
+judges no gap either. A group is present or lost by the rule of STATUS bits
+7:4 (interface, section STATUS), and a lost group's fresh count returns to
+0.
 
 The resampler runs one phase loop per group, time-shared, which compares the
 group's write slot and sample time with its own read position and steers an
@@ -440,9 +445,12 @@ interpolator tap reads a fresh sample, when the group has about
 INTERP_TAPS = 32). This holds at start-up, for a group that is absent, and
 for INTERP_TAPS samples after a lost group comes back, so the interpolator
 never mixes old and new samples. A channel is also sent as audio 0 with V = 1
-while its newest tap lies past the group's newest sample, from about
-32 - INTERP_TAPS / 2 sample periods after the group's packets stop, so the taps
-never read the previous pass of the FIFO. The results go to a ping-pong buffer that
+once its newest tap has passed the group's newest sample, from about
+32 - INTERP_TAPS / 2 sample periods after the group's packets stop, until a
+new sample is written or the group is lost, so the taps never read the
+previous pass of the FIFO. With fewer than 22 taps in 3G and no line starts,
+the silence starts earlier, when the age of the newest sample reaches 32768
+vclk cycles (21 sample periods). The results go to a ping-pong buffer that
 the TDM transmitter reads in the next frame.
 
 
