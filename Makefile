@@ -151,15 +151,30 @@ route: cts
 	$(call stage_timing,route,$(ROUTE_DIR),$(ROUTE_DIR)/9_routed.odb,FLOW_PARASITICS=spef FLOW_SPEF_DIR=$(ROUTE_DIR),--input $(ROUTE_DIR)/$(DESIGN)_ss_100C_1v60.spef)
 
 # Leaves and the 3G clock path again on the extracted layout
-# A scripted change on the routed database: the change list is written from the slow corner's
-# extraction, the resized cells alone are legalized, and their nets are routed again.
+# A scripted change on the routed database: the leaves are sized on the slow corner's extraction,
+# each branch and the 3G clock path are timed at every corner in a session of its own, the
+# change list is chosen from those tables, the changed and added cells alone are legalized, and
+# their nets are routed again.
+PHASE_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 .PHONY: phase
 phase: route
 	$(STAGE) phase_changes $(PHASE_DIR) --salt "$(PNR_VERSION)" $(FLOW_COMMON) --input flow/phase_changes.tcl \
 	  --input flow/clock_leaves.tcl --input constraints --input $(ROUTE_DIR)/9_routed.odb \
-	  --input $(ROUTE_DIR)/$(DESIGN)_ss_100C_1v60.spef --output $(PHASE_DIR)/changes.txt -- \
+	  --input $(ROUTE_DIR)/$(DESIGN)_ss_100C_1v60.spef --output $(PHASE_DIR)/changes_base.txt -- \
 	  $(call LAYOUT_ENV,$(PHASE_DIR),$(ROUTE_DIR)/9_routed.odb) FLOW_SPEF_DIR=$(ROUTE_DIR) \
-	  PHASE_CHANGES=$(PHASE_DIR)/changes.txt $(PNR_RUN) flow/phase_changes.tcl
+	  PHASE_CHANGES=$(PHASE_DIR)/changes_base.txt $(PNR_RUN) flow/phase_changes.tcl
+	$(foreach corner,$(PHASE_CORNERS),$(STAGE) phase_corner_$(corner) $(PHASE_DIR) --salt "$(PNR_VERSION)" $(FLOW_COMMON) \
+	  --input flow/phase_corner.tcl --input flow/clock_leaves.tcl --input constraints --input $(ROUTE_DIR)/9_routed.odb \
+	  --input $(ROUTE_DIR)/$(DESIGN)_$(corner).spef --input $(PHASE_DIR)/changes_base.txt \
+	  --output $(PHASE_DIR)/phases_$(corner).txt -- \
+	  $(call LAYOUT_ENV,$(PHASE_DIR),$(ROUTE_DIR)/9_routed.odb) FLOW_SPEF_DIR=$(ROUTE_DIR) PHASE_CORNER=$(corner) \
+	  PHASE_CHANGES=$(PHASE_DIR)/changes_base.txt PHASE_TABLE=$(PHASE_DIR)/phases_$(corner).txt $(PNR_RUN) flow/phase_corner.tcl;)
+	$(STAGE) phase_choice $(PHASE_DIR) $(FLOW_COMMON) --input flow/phase_choice.tcl --input $(PHASE_DIR)/changes_base.txt \
+	  $(foreach corner,$(PHASE_CORNERS),--input $(PHASE_DIR)/phases_$(corner).txt) --output $(PHASE_DIR)/changes.txt -- \
+	  $(call LAYOUT_ENV,$(PHASE_DIR),$(PHASE_DIR)/changes_base.txt) PHASE_CHANGES=$(PHASE_DIR)/changes_base.txt \
+	  PHASE_CHOICE=$(PHASE_DIR)/changes.txt \
+	  PHASE_TABLES="$(foreach corner,$(PHASE_CORNERS),$(corner)=$(PHASE_DIR)/phases_$(corner).txt)" \
+	  $(PNR_RUN) flow/phase_choice.tcl
 	$(STAGE) phase_eco $(PHASE_DIR) --salt "$(PNR_VERSION)" $(FLOW_COMMON) --input flow/eco.tcl --input constraints \
 	  --input $(PHASE_DIR)/changes.txt --input $(ROUTE_DIR)/9_routed.odb --input $(ROUTE_DIR)/$(DESIGN)_ss_100C_1v60.spef \
 	  --input $(ROUTE_DIR)/$(DESIGN)_ff_n40C_1v95.spef --output $(PHASE_DIR)/10_eco.odb \

@@ -7,8 +7,8 @@ read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
 # A stage after placement sets multi_corner first, and then gets the fast corner
-# for hold beside the slow one, or view_corner for one corner alone. The SRAM's
-# typical view serves in every corner.
+# for hold beside the slow one, or view_corner for one corner alone, the typical
+# one included. The SRAM's typical view serves in every corner.
 if {[info exists multi_corner] && $multi_corner} {
   define_corners $slow_corner $fast_corner
   read_liberty -corner $slow_corner $slow_lib
@@ -17,6 +17,9 @@ if {[info exists multi_corner] && $multi_corner} {
   read_liberty -corner $fast_corner $sram_lib
 } elseif {[info exists view_corner] && $view_corner eq $fast_corner} {
   read_liberty $fast_lib
+  read_liberty $sram_lib
+} elseif {[info exists view_corner] && $view_corner eq $typical_corner} {
+  read_liberty $typical_lib
   read_liberty $sram_lib
 } else {
   read_liberty $slow_lib

@@ -80,12 +80,6 @@ set vclk_load_scale {1.5 0.75}
 set vclk_trim_level 1
 set vclk_trim_slew 0.50
 
-# One inverter takes the whole level below it as the top, once that gives the leaves the
-# clock's own polarity and its estimated load is within vclk_top_load fF, so that the tree keeps
-# the block's four inverter levels across the wider spread of the outer bands. The estimate takes the wire to the loads where they were built, but
-# the level below the top then stands beside it at the root, so the top's own net stays short.
-set vclk_top_load 3000
-
 # The spine's middle lies east of the ref_clk pin, so placement draws the vclk mux away from
 # the divider at the pin. The mux stands at the pin instead, as the plan has it.
 set vclk_root_pin ref_clk
@@ -94,17 +88,6 @@ set vclk_root_pin ref_clk
 # In scan shift the rx_data inputs reach the front end's first stage, at the west band's far end
 # from the root, and routing took up to 0.19 ns of their fast-corner hold margin after the tree.
 set hold_margin 0.25
-
-# Cells of the clock path
-# The divider and the vclk mux's ref_div2 leg and join carry only the HD and scan clocks, whose
-# phases lie far above 6.7 ns, so they are sized for speed: the HD leg took 1.53 ns from the
-# ref_clk pin to the mux's output, against 1.35 ns in the block.
-set clock_path_sizes {
-  u_clock_reset.u_divider sky130_fd_sc_hd__dfxtp_4
-  u_clock_reset.u_vclk_mux.u_leg_b sky130_fd_sc_hd__nand2_4
-  u_clock_reset.u_vclk_mux.u_join sky130_fd_sc_hd__nand2_4
-  u_clock_reset.u_vclk_mux.u_join_inv sky130_fd_sc_hd__clkinv_4
-}
 
 # The buffer behind the ref_clk pin carries the 3G leg alone, so its cell moves the 3G phase of
 # every sink alike and leaves HD as it is. A buf_12 there adds about 19 ps to the high phase at
@@ -119,10 +102,21 @@ set sram_port_keepouts {
   {dout1* addr1* clk1} 40.0 40.0 40
 }
 
+# Thin bands
+# The host interface's registers pack against their pins on the south edge, and the
+# interpolator's logic at the north band's west end, above DE0. Global routing left single
+# horizontal tracks short in both, 25 um into the core and at DE0's north-west corner, so
+# global placement holds the cells of each to 50%.
+set place_keepouts {
+  {1550.0 10.0 1850.0 60.0 50}
+  {180.0 1080.0 270.0 1150.0 50}
+}
+
 # Routing
-# Global routing keeps less of each layer free than the block's flow does: a quarter of met1
-# rather than 45%, a fifth of met2 and little of met3 and met4. The horizontal wires cross the
-# via stacks of the met4 straps every 40.48 um, where nearly all of the overflow lay, and the
-# last tracks short were vertical ones beside EM0's south-east corner. The detailed router
-# still routes it without a violation.
-set routing_adjustments {met1 0.25 met2 0.20 met3 0.05 met4 0.0}
+# Global routing keeps less of each layer free than the block's flow does: a fifth of met1 and
+# of met2 rather than 45%, and little of met3 and met4. The horizontal wires cross the via
+# stacks of the met4 straps every 40.48 um, where nearly all of the overflow lay. With a quarter
+# of met1 kept, single horizontal tracks were still short over the AHB registers and at the
+# north band's west end, each where the router reported free tracks. The detailed router still
+# routes it without a violation.
+set routing_adjustments {met1 0.20 met2 0.20 met3 0.05 met4 0.0}

@@ -885,6 +885,13 @@ if {[info exists vclk_phase_cells]} {
   size_leaves_for_phase $phase_leaves cts
 }
 
+# Delay the early branches
+# The hold repair below then sees the branches' new edges.
+if {[info exists vclk_skew_goal]} {
+  delay_early_branches $block cts
+  detailed_placement
+}
+
 # Time with the tree in the modes
 # The rates give vclk different latencies from the ref_clk pin, and in shift every tree
 # carries scan_clk, so paths between the vclk, aclk and hclk trees get hold checks there
@@ -1060,7 +1067,8 @@ check_placement -verbose
 
 # Check the depth of the vclk tree
 # Every sink, gated or free, and both forwarded clock ports must lie the same number of cells
-# below the root, also once the repairs have run.
+# below the root, also once the repairs have run. The pairs of equal inverters ahead of early
+# branches are not counted.
 set depths {}
 set queue [list [list [output_pin [$block findInst [dict get $clock_roots vclk]]] 0]]
 while {[llength $queue] > 0} {
@@ -1075,7 +1083,9 @@ while {[llength $queue] > 0} {
       continue
     }
     set inst [$iterm getInst]
-    if {[clock_through_pin $inst] eq [[$iterm getMTerm] getName]} {
+    if {[regexp {^vclk_delay_[0-9]+_[ab]$} [$inst getName]]} {
+      lappend queue [list [output_pin $inst] $depth]
+    } elseif {[clock_through_pin $inst] eq [[$iterm getMTerm] getName]} {
       lappend queue [list [output_pin $inst] [expr {$depth + 1}]]
     } else {
       dict lappend depths $depth [$inst getName]/[[$iterm getMTerm] getName]

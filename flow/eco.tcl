@@ -166,12 +166,15 @@ foreach connection $connections {
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block $net_name]
   }
+  set dont_touch [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   set old_net [$iterm getNet]
   if {$old_net ne "NULL"} {
     dict set touched_nets [$old_net getName] 1
     $iterm disconnect
   }
   $iterm connect $net
+  $inst setDoNotTouch $dont_touch
   dict set touched_nets $net_name 1
 }
 foreach name [dict keys $touched_nets] {

@@ -22,78 +22,49 @@ foreach inst $leaves {
 # to 50 ps off the extraction. The wires stay as they are, so each new cell is timed on them.
 size_leaves_for_phase $leaves phase_changes
 
-# Centre the phases of all registers
-# The buffer behind the ref_clk pin and the vclk mux's ref_clk leg carry the 3G clock alone, so
-# their cells move the 3G phase of every vclk sink alike and leave HD as it is. Each cell of
-# vclk_centre_cells is timed on the extracted wires, one clock path cell after the other, and
-# the one that leaves the shortest high or low phase at a register longest is kept.
-proc register_phases {pins} {
-  set period [get_property [get_clocks vclk] period]
-  set shortest_high 1e9
-  set shortest_low 1e9
-  set earliest 1e9
+# Give the full inverter back where routing made a trimmed branch the latest
+# The tree stage made inverters weaker where its estimate left their leaves early. One whose
+# latest sink now comes within vclk_untrim_margin of the tree's latest at ss takes the full cell
+# again, where that makes its sinks earlier, so that the func_hd insertion does not grow.
+set restored {}
+if {[info exists vclk_untrim_margin]} {
+  set half_period [expr {[get_property [get_clocks vclk] period] / 2.0}]
+  set window [list [expr {$half_period - $vclk_phase_window}] [expr {$half_period + $vclk_phase_window}]]
+  set branches [lmap inst [$block getInsts] {expr {[regexp {^vclk_level0_[0-9]+$} [$inst getName]] ? $inst : [continue]}}]
   set latest -1e9
-  foreach pin $pins {
-    set rise [edge_arrival $pin rise ^]
-    set fall [edge_arrival $pin fall v]
-    if {$rise eq "" || $fall eq ""} {
+  foreach branch $branches {
+    set latest [expr {max($latest, [lindex [branch_figures $branch $window] 1])}]
+  }
+  set full [[ord::get_db] findMaster $vclk_inverter_cell]
+  foreach inst [$block getInsts] {
+    if {![regexp "^vclk_level${vclk_trim_level}_\[0-9\]+\$" [$inst getName]] || [$inst getMaster] eq $full} {
       continue
     }
-    set high [expr {$fall - $rise}]
-    set shortest_high [expr {min($shortest_high, $high)}]
-    set shortest_low [expr {min($shortest_low, $period - $high)}]
-    set earliest [expr {min($earliest, $rise)}]
-    set latest [expr {max($latest, $rise)}]
+    set last [tcl::mathfunc::max {*}[lmap edge [sink_edges $inst] {lindex $edge 0}]]
+    if {$last < $latest - $vclk_untrim_margin} {
+      continue
+    }
+    set trimmed [$inst getMaster]
+    set dont_touch [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster $full
+    set now [tcl::mathfunc::max {*}[lmap edge [sink_edges $inst] {lindex $edge 0}]]
+    if {$now >= $last} {
+      $inst swapMaster $trimmed
+    } else {
+      lappend restored "resize [$inst getName] [regsub {^sky130_fd_sc_hd__} [$trimmed getName] {}] [regsub {^sky130_fd_sc_hd__} $vclk_inverter_cell {}]"
+      puts [format "phase_changes: %s back to %s, latest sink from %.3f to %.3f ns, tree's latest %.3f ns" [$inst getName] \
+        [regsub {^sky130_fd_sc_hd__} $vclk_inverter_cell {}] $last $now $latest]
+    }
+    $inst setDoNotTouch $dont_touch
   }
-  return [list $shortest_high $shortest_low [expr {$latest - $earliest}]]
 }
 
-if {[info exists vclk_centre_cells]} {
-  set register_pins {}
-  foreach inst $leaves {
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal]} {
-        continue
-      }
-      foreach sink [[$iterm getNet] getITerms] {
-        if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
-          lappend register_pins [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
-        }
-      }
-    }
-  }
-  foreach {name cells} $vclk_centre_cells {
-    # The buffer behind the ref_clk pin has the name that buffering the ports gave it
-    set inst ""
-    if {$name eq "ref_clk_pin"} {
-      foreach iterm [[[$block findBTerm ref_clk] getNet] getITerms] {
-        if {[regexp {__(clk)?buf_[0-9]+$} [[[$iterm getInst] getMaster] getName]]} {
-          set inst [$iterm getInst]
-        }
-      }
-    } else {
-      set inst [$block findInst $name]
-    }
-    if {$inst eq "" || $inst eq "NULL"} {
-      error "phase_changes: no clock path cell $name"
-    }
-    set original [[$inst getMaster] getName]
-    set best ""
-    unset_dont_touch [$inst getName]
-    foreach cell $cells {
-      $inst swapMaster [[ord::get_db] findMaster $cell]
-      lassign [register_phases $register_pins] high low skew
-      puts [format "phase_changes: %s as %s: shortest high %.3f ns, low %.3f ns, skew %.3f ns at %d register pins" \
-        [$inst getName] [regsub {^sky130_fd_sc_hd__} $cell {}] $high $low $skew [llength $register_pins]]
-      if {$best eq "" || min($high, $low) > [lindex $best 1]} {
-        set best [list $cell [expr {min($high, $low)}]]
-      }
-    }
-    $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
-    set_dont_touch [$inst getName]
-    dict set before [$inst getName] $original
-    lappend leaves $inst
-  }
+# Delay the early branches again on the extracted wires
+# The tree stage put its pairs in on estimated wires. Only a branch left without one is looked at.
+set additions {}
+if {[info exists vclk_skew_goal]} {
+  set additions [delay_early_branches $block phase_changes]
 }
 
 # Write the change list
@@ -107,6 +78,9 @@ foreach inst $leaves {
     puts $stream "resize [$inst getName] [regsub {^sky130_fd_sc_hd__} $old {}] [regsub {^sky130_fd_sc_hd__} $new {}]"
     incr count
   }
+}
+foreach line [concat $restored $additions] {
+  puts $stream $line
 }
 close $stream
 puts "phase_changes: $count of [llength $leaves] leaves resized, change list in $out_file"

@@ -92,6 +92,21 @@ proc add_port_keepouts {} {
   }
   return $blockages
 }
+# Thin out the cells in listed regions
+# A layout whose settings give place_keepouts gets a partial blockage over each region
+# {x0 y0 x1 y1 density}, in um and percent, for global placement only.
+proc add_region_keepouts {} {
+  global place_keepouts
+  set blockages {}
+  if {[info exists place_keepouts]} {
+    foreach region $place_keepouts {
+      lassign $region x0 y0 x1 y1 density
+      lappend blockages [create_blockage -region [list $x0 $y0 $x1 $y1] -max_density $density]
+      puts "place: region $x0 $y0 $x1 $y1 at $density%"
+    }
+  }
+  return $blockages
+}
 proc remove_port_keepouts {blockages} {
   foreach blockage $blockages {
     odb::dbBlockage_destroy $blockage
@@ -104,9 +119,9 @@ if {$step eq "global"} {
   buffer_ports
 
   # Place globally
-  set keepouts {}
+  set keepouts [add_region_keepouts]
   if {[info exists sram_port_keepouts]} {
-    set keepouts [add_port_keepouts]
+    lappend keepouts {*}[add_port_keepouts]
   }
   global_placement -density $place_density
   remove_port_keepouts $keepouts
@@ -114,12 +129,50 @@ if {$step eq "global"} {
   write_def $out_dir/4_global.def
 } else {
   # Place again with the chains
-  set keepouts {}
+  set keepouts [add_region_keepouts]
   if {[info exists sram_port_keepouts]} {
-    set keepouts [add_port_keepouts]
+    lappend keepouts {*}[add_port_keepouts]
   }
   global_placement -density $place_density -incremental
   remove_port_keepouts $keepouts
+
+  # Stand the input port buffers at their pins
+  # Global placement pulls a port's buffer towards its loads, and the hand-off models then carry
+  # that wire as the pin's load. The buffers of the ports that input_buffers_at_pins names go
+  # back to their pins, and the repair below drives the wire to the loads from them.
+  if {[info exists input_buffers_at_pins]} {
+    set block [ord::get_db_block]
+    set moved 0
+    set farthest 0.0
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} {
+        continue
+      }
+      set listed 0
+      foreach pattern $input_buffers_at_pins {
+        if {[string match $pattern [$bterm getName]]} {
+          set listed 1
+        }
+      }
+      if {!$listed} {
+        continue
+      }
+      set loads [[$bterm getNet] getITerms]
+      if {[llength $loads] != 1 || ![regexp {__buf_[0-9]+$} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        continue
+      }
+      set buffer [[lindex $loads 0] getInst]
+      set pin_box [$bterm getBBox]
+      set core [$block getCoreArea]
+      set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+      set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+      lassign [$buffer getLocation] old_x old_y
+      set farthest [expr {max($farthest, (abs($old_x - $x) + abs($old_y - $y)) / double([[ord::get_db_tech] getDbUnitsPerMicron]))}]
+      $buffer setLocation $x $y
+      incr moved
+    }
+    puts [format "place: %d input port buffers put back at their pins, the farthest from %.0f um" $moved $farthest]
+  }
 
   # Repair slew, load and fanout
   estimate_parasitics -placement

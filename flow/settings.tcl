@@ -47,6 +47,12 @@ set dont_use_cells {
   sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*
 }
 
+# Input port buffers
+# The buffer of each input port that matches input_buffers_at_pins stands at its pin after
+# placement, so that the hand-off models take no wire of the core into the pin's load. The rx
+# inputs' buffers otherwise stand up to 750 um into the core, among the front end's registers.
+set input_buffers_at_pins {rx_*}
+
 # Timing corners after placement
 # Setup is repaired at the slow corner and hold at both. The SRAMs have a typical view only.
 set slow_corner ss_100C_1v60
@@ -58,6 +64,7 @@ set fast_rc_rules $rc_rules_dir/rules.openrcx.sky130A.min.calibre
 # Typical corner of the clock figures
 # It is extracted on the kit's nominal rules and is not repaired.
 set typical_corner tt_025C_1v80
+set typical_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 set typical_rc_rules $rc_rules_dir/rules.openrcx.sky130A.nom.calibre
 
 # Clock tree
@@ -98,6 +105,14 @@ set vclk_inverter_cell sky130_fd_sc_hd__clkinv_16
 set vclk_level0_load 340
 set vclk_inverter_load 420
 set vclk_top_cell sky130_fd_sc_hd__clkbuf_16
+
+# One inverter takes the whole level below it as the top, once that gives the leaves the clock's
+# own polarity and its estimated load is within vclk_top_load fF, so that the tree keeps four
+# inverter levels. Without it, a level of two inverters needs a clock buffer above it, a stage
+# of about 0.15 ns that the func_hd insertion target cannot take.
+# The estimate takes the wire to the loads where they were built, but the level below the top
+# then stands beside it at the root, so the top's own net stays short.
+set vclk_top_load 3000
 set vclk_level_pull {0.0 0.3 0.5}
 set vclk_trim_level 0
 set vclk_trim_cells {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4}
@@ -127,9 +142,14 @@ set vclk_phase_ports 1
 # Leaves and the 3G clock path on the extracted layout
 # The routing stage sizes the leaves on its global routes, whose estimate was up to 50 ps off the
 # extraction, and a layout's whole phase distribution can still lie 10 ps off centre. After
-# routing, the leaves are sized again on the slow corner's extraction, and each cell of the 3G
-# clock path below takes the cell of its list that leaves the shortest phase at a register
-# longest: the buffer behind the ref_clk pin and the vclk mux's ref_clk leg.
+# routing, the leaves are sized again on the slow corner's extraction. Then each branch and the
+# 3G clock path below are timed at ss, tt and ff, one corner a session: a branch takes the pair
+# of vclk_centre_pairs or the level-0 inverter of vclk_branch_cells that widens its smallest
+# phase margin over the corners by more than vclk_pair_gain, and the buffer behind the ref_clk
+# pin and the vclk mux's ref_clk leg take the cells of their lists that meet 6.7 ns with
+# vclk_phase_margin at the most corners, with the longest shortest phase. A pair's unequal edges move its branch's high phase
+# by -50 to +75 ps at ss and by less at tt and ff, a weaker level-0 inverter lengthens the high
+# phase of the clock gate copies below it, and the clock path cells move every sink alike.
 set vclk_centre_cells {
   ref_clk_pin {
     sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__clkbuf_8
@@ -137,6 +157,55 @@ set vclk_centre_cells {
   u_clock_reset.u_vclk_mux.u_leg_a {
     sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nand2_1 sky130_fd_sc_hd__nand2_4 sky130_fd_sc_hd__nand2_8
   }
+}
+set vclk_centre_pairs {
+  sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_8
+  sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16
+  sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_4
+  sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_2
+  sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_2
+  sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4
+  sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8
+  sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_8
+  sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_4
+}
+set vclk_branch_cells {
+  sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_2
+}
+set vclk_pair_gain 0.003
+set vclk_phase_margin 0.002
+
+# Early branches
+# The block's branches beside the root come up to 0.7 ns ahead of the phase loop's gate copies
+# at the far end. At the tree stage, and again after routing for a branch left without one,
+# each level-0 inverter whose sinks come more than vclk_skew_goal ahead of the tree's latest at
+# ss takes a pair of equal inverters of vclk_delay_pairs at its input, which delays both edges
+# alike. No pair may take a branch's latest sink closer than vclk_delay_guard to the tree's
+# latest. The phase margin that picks a pair is taken within vclk_phase_window of half the
+# period at ss.
+set vclk_skew_goal 0.50
+set vclk_delay_pairs {
+  sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_8
+  sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_16
+  sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_4
+}
+set vclk_delay_guard 0.02
+
+# Trimmed inverters after routing
+# An inverter that the tree stage made weaker and whose latest sink after routing comes within
+# vclk_untrim_margin of the tree's latest at ss takes the full cell again.
+set vclk_untrim_margin 0.05
+set vclk_phase_window 0.034
+
+# Cells of the clock path
+# The divider and the vclk mux's ref_div2 leg and join carry only the HD and scan clocks, whose
+# phases lie far above 6.7 ns, so they are sized for speed, which the func_hd insertion target
+# needs.
+set clock_path_sizes {
+  u_clock_reset.u_divider sky130_fd_sc_hd__dfxtp_4
+  u_clock_reset.u_vclk_mux.u_leg_b sky130_fd_sc_hd__nand2_4
+  u_clock_reset.u_vclk_mux.u_join sky130_fd_sc_hd__nand2_4
+  u_clock_reset.u_vclk_mux.u_join_inv sky130_fd_sc_hd__clkinv_4
 }
 
 # Registers on the bare nets ahead of the roots, behind one clkbuf_4 for each group of this load in fF
