@@ -102,21 +102,17 @@ set sram_port_keepouts {
   {dout1* addr1* clk1} 40.0 40.0 40
 }
 
-# Thin bands
-# The host interface's registers pack against their pins on the south edge, and the
-# interpolator's logic at the north band's west end, above DE0. Global routing left single
-# horizontal tracks short in both, 25 um into the core and at DE0's north-west corner, so
-# global placement holds the cells of each to 50%.
+# South band over the AHB registers
+# The host interface's registers pack against their pins on the south edge, where global
+# routing left single horizontal tracks short 25 um into the core. Global placement holds the
+# cells of that band to 50%.
 set place_keepouts {
   {1550.0 10.0 1850.0 60.0 50}
-  {180.0 1080.0 270.0 1150.0 50}
 }
 
 # Routing
-# Global routing keeps less of each layer free than the block's flow does: a fifth of met1 and
-# of met2 rather than 45%, and little of met3 and met4. The horizontal wires cross the via
-# stacks of the met4 straps every 40.48 um, where nearly all of the overflow lay. With a quarter
-# of met1 kept, single horizontal tracks were still short over the AHB registers and at the
-# north band's west end, each where the router reported free tracks. The detailed router still
-# routes it without a violation.
-set routing_adjustments {met1 0.20 met2 0.20 met3 0.05 met4 0.0}
+# Global routing keeps less of each layer free than the block's flow does: a quarter of met1
+# rather than 45%, a fifth of met2 and little of met3 and met4. The horizontal wires cross the
+# via stacks of the met4 straps every 40.48 um, where nearly all of the overflow lay. The
+# detailed router still routes it without a violation.
+set routing_adjustments {met1 0.25 met2 0.20 met3 0.05 met4 0.0}
