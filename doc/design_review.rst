@@ -769,7 +769,7 @@ reader's proposal; what was done follows the table.
      - high
      - Judge no gap from a sample with CLK = 8191, and take a gap below
        zero as none.
-     - none
+     - CLK 8191 check (absent_groups)
    * - D17
      - After vrst_n, frames that end between a relock and a second loss of
        lock got three outcomes: leave, discarded, and wait.
@@ -832,8 +832,11 @@ What each row led to:
 * D15: done in the text. The parser drops only a packet that is still being
   decoded when the SAV arrives and decodes no header after it, which the
   specification now says. new_format_sav (replace) runs both cases.
-* D16: open. The gap fill judges the gap from each sample's time whatever its
-  CLK, and no bench run sends a sample with CLK = 8191 into the de-embedder.
+* D16: done in release 2.3. A sample with CLK = 8191 is dated one sample
+  period after its group's newest and judges no gap, and an elapsed time
+  below zero judges none (specification, section De-embedding).
+  absent_groups sends such samples around a held relock and checks that
+  every sample plays once and in order at the old delay.
 * D17: done in the text. The specification and the interface give the vrst_n
   exception once, in section Embedding after a reset, which relock_drain
   runs.
