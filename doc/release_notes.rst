@@ -17,6 +17,48 @@ Each release below names the release run that signed it off. A release is
 signed off only on SIGNOFF PASS.
 
 
+Release 2.3
+===========
+
+Release 2.3 mends two faults of the de-embedder that release 2.2 showed at
+its ports, and lays out both layouts again from the mended RTL with changes
+to the clock tree, the phase change and the placement of the rx input
+buffers. The mends are an RTL patch and a bench patch in eco/rel23_deembed,
+applied after release 2.2's (run record *Release 2.3, de-embedder mends*):
+
+* a group whose samples run out stays silent from the frame in which its
+  newest tap passes its newest sample until a new sample is written, and
+  never replays the previous pass of its FIFO;
+* a received sample with CLK = 8191 is dated one sample period after its
+  group's newest and judges no gap, and a sample dated before the newest
+  judges none either (design review row D16).
+
+CONFIG.REVISION reads 3. absent_groups and hd_720p24 carry the new checks,
+which fail on release 2.2's RTL and pass on release 2.3's.
+
+The layouts (run record *Release 2.3 layouts*):
+
+* early branches of the vclk tree take a pair of equal inverters at the
+  tree stage, so the block's skew at ss falls from 0.698 to about 0.53 ns;
+* one inverter takes the top of the tree, and the HD leg of the vclk mux
+  takes faster cells, which the func_hd insertion target needs;
+* the phase change times each branch and the 3G clock path cells at ss, tt
+  and ff, one corner a session, and chooses pairs, level-0 inverters and
+  clock path cells from those tables;
+* the rx input buffers stand at their pins, so the hand-off models of the rx
+  inputs hold within the check's 50 ps;
+* the derivative thins global placement over the host interface's
+  registers, where most of its overflow lay.
+
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone
+of commit 32f495c, started at 08:50 and rebuilt both layouts with the DEFs of
+the trials (9bbe5391 block, 58dbca31 derivative). It gave SIGNOFF PASS on
+cowrie_aed and on cowrie_aed_compact, each with 31 checks. The block's own
+checks passed. The derivative's own checks failed on the registers' 3G low
+phase at ss (6.695 ns) and on the rate switch test on its netlist, whose
+simulator exited 1 without a verdict; that test was not run again. Release
+2.3 is therefore not signed off at every target.
+
 Release 2.2
 ===========
 

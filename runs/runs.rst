@@ -441,3 +441,27 @@ stage did not produce the figure.
      - 0
      - 35,898
      - 2683 x 1219
+   * - :doc:`r35_release_2_3_deembed`
+     - b6c3bc0
+     - bench and sign-off coverage and mutants on release 2.3's RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 28,322 synthesized
+     - -
+   * - :doc:`r36_release_2_3_layouts`
+     - 32f495c
+     - release run: SIGNOFF PASS on both layouts (31 checks each); the derivative's own checks fail on the 3G low phase at ss and the rate switch on its netlist
+     - +1.018
+     - 0.00
+     - +1.851
+     - +4.060
+     - +0.309 (ff +0.045)
+     - 14
+     - 0
+     - 31,986
+     - 3216 x 1461

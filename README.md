@@ -56,23 +56,37 @@ release 2.1's figures are in the release notes.
 
 ## Status
 
-Release 2.2 is not signed off at every target. Its release run gave SIGNOFF PASS on both layouts, cowrie_aed and
-cowrie_aed_compact, each with 31 checks (the record check 20 of 20 and 21 of 21). The rate
-switch test passed on both netlists, and the project's own checks passed but these: the
-block's vclk skew at ss (0.698 ns against 0.6 ns) and its hand-off models of rx_data at ss
-(57.7 ps from the flat netlist's against the check's 50 ps), and the derivative's 3G phase
-at the registers at ss and ff (6.697 and 6.700 ns against 6.7 ns). Each stands in
-signoff/pending. Release 1.3.1's layout stays signed off (release notes) but carries the
-eight faults that release 2.2 mends; CONFIG.REVISION reads 1 there and 2 here.
+Release 2.3 (RTL patches in eco/rel23_deembed, CONFIG.REVISION 3) keeps a
+group whose samples run out silent until a new sample comes, and plays a
+received sample with CLK = 8191 without judging a gap from it. Both layouts
+were made again from synthesis. Its release run, `make signoff
+SIGNOFF_FLAGS=--release` on a clean clone of commit 32f495c (run record
+[Release 2.3 layouts](runs/r36_release_2_3_layouts.rst)), gave SIGNOFF PASS
+on cowrie_aed and on cowrie_aed_compact, each with 31 checks (record 20 of 20
+and 21 of 21). The block's own checks all passed: vclk skew 0.532 ns at ss,
+the registers' 3G phase 6.707 / 6.712 ns at ss (met at tt and ff), func_hd
+insertion 3.381 ns, hand-off models within 28.8 ps of the flat netlist.
+Setup at ss is +1.018 / +1.851 / +4.060 ns (func_3g / func_hd / scan_shift)
+and hold +0.309 ns at ss and +0.045 ns at ff; 31,986 placed cells, IR drop
+0.419%, 91.82 mW. The derivative: setup +0.579 / +1.372 / +3.166 ns, hold
++0.099 ns, 34,859 placed cells, IR drop 0.354%, 93.01 mW. CI passed on a
+clean clone of 32f495c in 12.8 minutes; later commits change documents only.
+The targets table above still gives release 2.2's figures where this
+paragraph does not replace them.
 
-Open at release 2.2:
-- The block's vclk skew at ss (signoff/pending). Trimming the tree on the extraction met it only at a 3G high phase of 6.681 ns.
-- The block's hand-off models of rx_data at ss (signoff/pending). The rx inputs' buffers stand up to 747 um from their pins, and the model lumps that wire into the pin.
-- The derivative's registers' 3G phase at ss and ff (signoff/pending). Their high phase spreads over about 70 ps at ss against the 68 ps window.
-- Design review rows D16 (the gap fill judged from a sample with CLK 8191), D18 in part and D20 (one frame of old audio after arst_n).
-- Nine mutants survive the bench within the bars (survivors 4, 7, 14, 32, 94, 99, 101, 102 and 106 of sign-off's draw).
-- The weaknesses that the run record *Release 2.2, faults at the ports* lists, among them runs not made for writes of EMBED_EN alone or hresetn near an EAV.
-- Global routing leaves 12 tracks of overflow in the block and 10 in the derivative, which detailed routing clears.
+Open at release 2.3:
+- The derivative's registers' 3G low phase at ss, 6.695 ns (high 6.706 ns),
+  against 6.7 ns (signoff/pending); met at tt (6.703 ns) and ff (6.705 ns).
+- The rate switch test on the derivative's netlist failed in the release run:
+  the simulator exited 1 without a bench verdict in its log. It was not run
+  again; the RTL run and the block's netlist run passed.
+- The derivative's global routing leaves 3 tracks of overflow and the block's
+  14, which detailed routing clears.
+- Design review rows D18 in part and D20; nine mutants survive within the bars
+  (4, 7, 14, 32 of all, 94, 99, 101, 102, 107 of control logic).
+- The weaknesses listed in the run records Release 2.3, de-embedder mends and
+  Release 2.2, faults at the ports. The bench's twelve runs took 47 s in
+  sign-off's bench check on a loaded machine, where sign-off notes 40 s.
 
 ## Build and test
 
@@ -80,7 +94,7 @@ The test command `.ci/run` runs `make -j 4 --output-sync=target ci`: sign-off's 
 design, bench, coverage and mutants checks on the RTL and bench that ship, the flow through
 global placement with its checks, equivalence of that netlist with the shipped RTL,
 sign-off's early run, and the floorplan and scan targets, for the block and for the
-derivative. It passed on a clean clone of 46de3b0 in 12.6 minutes (CI=true, an empty HOME),
+derivative. It passed on a clean clone of 32f495c in 12.8 minutes (CI=true, an empty HOME), and earlier on a clean clone of 46de3b0 in 12.6 minutes,
 beside the release run, on a clean clone of 143e7f9 in 13.4 minutes, and on eebed30 in 15.9 minutes. Commits after 46de3b0 change
 documents, run records, signoff/pending and the block's picture (doc/images/routed.png), a
 comment of flow/phase_changes.tcl, and the clock tree scripts' structure (eebed30), after
