@@ -39,7 +39,7 @@ which fail on release 2.2's RTL and pass on release 2.3's.
 The layouts (run record *Release 2.3 layouts*):
 
 * early branches of the vclk tree take a pair of equal inverters at the
-  tree stage, so the block's skew at ss falls from 0.698 to about 0.53 ns;
+  tree stage, so the block's skew at ss falls from 0.698 to 0.532 ns;
 * one inverter takes the top of the tree, and the HD leg of the vclk mux
   takes faster cells, which the func_hd insertion target needs;
 * the phase change times each branch and the 3G clock path cells at ss, tt

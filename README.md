@@ -5,12 +5,12 @@ Cowrie-AED is the embedded-audio block of a 3G-SDI loop-through chip in sky130
 SMPTE 299 audio of up to four groups onto two TDM8 streams, embeds two TDM8 streams of
 local audio into the HANC of the same video, regenerates the line CRC, and hands the word
 to the transmit serializer exactly 400 vclk cycles later, at 74.25 MHz (3G) or 37.125 MHz
-(HD). It holds six 512x32 SRAMs and is configured over AHB-Lite. Release 2.2 mends eight
-faults seen at the ports and lays out both layouts again from its RTL: the block
+(HD). It holds six 512x32 SRAMs and is configured over AHB-Lite. Release 2.3 mends two
+de-embedder faults seen at the ports and lays out both layouts again from its RTL: the block
 cowrie_aed on its frozen outline (3215.86 x 1460.64 um) and the derivative
 cowrie_aed_compact (2,682.72 x 1,218.56 um).
 
-<img src="doc/images/compact_routed.png" alt="Routed layout of release 2.2's cowrie_aed_compact" width="640">
+<img src="doc/images/compact_routed.png" alt="Routed layout of release 2.3's cowrie_aed_compact" width="640">
 
 The documents are the [specification](doc/plan.rst), the [interface](doc/interface.rst),
 the [design review](doc/design_review.rst), the [integration notes](doc/integration.rst)
@@ -20,39 +20,39 @@ decided something.
 
 ## Targets and results
 
-Release 2.2's figures come from its release run, `make signoff SIGNOFF_FLAGS=--release`
-on a clean clone of commit 46de3b0 (run record [Release 2.2 layouts](runs/r34_release_2_2_layouts.rst)),
+Release 2.3's figures come from its release run, `make signoff SIGNOFF_FLAGS=--release`
+on a clean clone of commit 32f495c (run record [Release 2.3 layouts](runs/r36_release_2_3_layouts.rst)),
 which rebuilt both layouts from synthesis: sign-off on each layout and the project's own
 checks. Slack is the worst over the mode's paths at the named corner. The SRAMs have a
-typical timing view only, so paths through them are estimates. Release 1.3.1's and
-release 2.1's figures are in the release notes.
+typical timing view only, so paths through them are estimates. Earlier releases' figures
+are in the release notes.
 
 | Target (specification) | Limit | Block (cowrie_aed) | Compact (cowrie_aed_compact) | Run |
 |---|---|---|---|---|
-| Setup and recovery at ss_100C_1v60, func_3g / func_hd / scan_shift | >= 0 | +1.762 / +1.857 / +3.945 ns | +1.140 / +1.208 / +3.054 ns | sign-off |
-| Hold and removal at ss / ff_n40C_1v95, all modes | >= 0 | +0.436 / +0.095 ns | +0.590 / +0.167 ns | sign-off |
+| Setup and recovery at ss_100C_1v60, func_3g / func_hd / scan_shift | >= 0 | +1.018 / +1.851 / +4.060 ns | +0.579 / +1.372 / +3.166 ns | sign-off |
+| Hold and removal at ss / ff_n40C_1v95, all modes | >= 0 | +0.309 / +0.045 ns | +0.594 / +0.099 ns | sign-off |
 | Setup and hold uncertainty | 3% of each period, 50 ps | in every SDC | in every SDC (the same SDCs) | sign-off |
-| Insertion, ref_clk pin to every vclk sink | <= 3.5 ns | 2.576 ns 3G, 3.394 ns HD (ss) | 2.676 ns 3G, 3.466 ns HD (ss) | own clock figures |
-| vclk skew, each mode | <= 0.6 ns | **0.698 ns** (ss): missed; 0.390 tt, 0.267 ff | 0.496 ns (ss) | own clock figures |
-| High and low phase of vclk, rx_vclk, tx_vclk | >= 6.7 ns | 6.700 / 6.705 ns (3G, registers, ss); 6.705 tt, 6.708 ff | **6.701 / 6.697 ns** (3G, registers, ss): low missed; 6.701 tt, **6.700** ff: high missed by under 1 ps | own clock edges |
-| Rate switch under traffic | no pulse < 6.7 ns, settled in 8 ref_clk cycles, latency 400 again | 6.734 ns at all 8,127 clock pins, settled in 2.3 and 4.9 cycles | 6.734 ns at all 8,181 clock pins, settled in 2.3 and 4.9 cycles | rate switch test, sign-off gatesim |
+| Insertion, ref_clk pin to every vclk sink | <= 3.5 ns | 2.519 ns 3G, 3.381 ns HD (ss) | 2.616 ns 3G, 3.407 ns HD (ss) | own clock figures |
+| vclk skew, each mode | <= 0.6 ns | 0.532 ns (ss), 0.311 tt, 0.206 ff | 0.407 ns (ss) | own clock figures |
+| High and low phase of vclk, rx_vclk, tx_vclk | >= 6.7 ns | 6.707 / 6.712 ns (3G, registers, ss); 6.710 tt, 6.710 ff | **6.706 / 6.695 ns** (3G, registers, ss): low missed; 6.703 tt, 6.705 ff | own clock edges |
+| Rate switch under traffic | no pulse < 6.7 ns, settled in 8 ref_clk cycles, latency 400 again | passed on the RTL and the netlist | passed on the RTL; **the netlist run exited 1 without a verdict** | rate switch test |
 | CTRL.RATE across hresetn alone | running rate read from the first access | rate_after_hresetn and rate_reset_meet pass | the same RTL and bench | sign-off bench, own checks |
 | Latency port to port, every run and format | exactly 400 | 400 in all 12 runs | 400 in all 12 runs | sign-off bench |
-| The eight faults at the ports (release 2.2) | each run fails on release 2.1 and passes | every run passes on the shipped RTL | the same RTL and bench | sign-off bench, run record Release 2.2, faults at the ports |
+| The two de-embedder faults at the ports (release 2.3) | each check fails on release 2.2 and passes | absent_groups and hd_720p24 pass | the same RTL and bench | sign-off bench, run record Release 2.3, de-embedder mends |
 | Each reset from a random start and within a transfer | tested | all runs pass | the same RTL | own checks, sign-off bench |
-| Static IR drop per rail, SRAMs at 5 mW | <= 3% | 0.41% (7.41 mV) | 0.35% (6.34 mV) | sign-off |
+| Static IR drop per rail, SRAMs at 5 mW | <= 3% | 0.42% (7.54 mV) | 0.35% | sign-off |
 | Video words per cycle (workload) | >= 1.0 | 1.0000 | 1.0000 | sign-off bench |
 | INTERP_TAPS | 8 to 32 | 32 | 32 | sign-off bench |
 | Resample cycles per 48 kHz period | <= 773, <= 16 a tap | 512, 16 a tap | 512, 16 a tap | sign-off bench |
-| Cells | at most 62,000, 31,000 placed planned | 29,265 synthesized, 33,131 placed | 29,265 synthesized, 35,898 placed | sign-off |
-| Outline (die, area, utilization at the first placement) | 2.2:1, frozen at RTL freeze (compact: at most 3,300,000 um2, width over height 2.15 to 2.25) | 3215.86 x 1460.64 um, 4,697,214 um2, 45.39% | 2682.72 x 1218.56 um, 3,269,055 um2, 2.202:1, 65.50% | sign-off, own utilization |
-| Worst dout1 net capacitance | at most 24 fF planned (dout1's limit 27.56 fF) | 14.60 fF | 14.64 fF | own dout1 load |
-| Global routing overflow before detailed routing | none (not a sign-off limit) | 12 tracks | 10 tracks | flow log |
+| Cells | at most 62,000, 31,000 placed planned | 28,302 synthesized, 31,986 placed | 28,302 synthesized, 34,859 placed | sign-off |
+| Outline (die, area, utilization at the first placement) | 2.2:1, frozen at RTL freeze (compact: at most 3,300,000 um2, width over height 2.15 to 2.25) | 3215.86 x 1460.64 um, 4,697,214 um2, 45.36% | 2682.72 x 1218.56 um, 3,269,055 um2, 2.202:1, 65.45% | sign-off, own utilization |
+| Worst dout1 net capacitance | at most 24 fF planned (dout1's limit 27.56 fF) | 16.85 fF | within the plan (own dout1 load passes) | own dout1 load |
+| Global routing overflow before detailed routing | none (not a sign-off limit) | 14 tracks | **3 tracks** | flow log |
 | DRC, LVS, antennas | clean | clean | clean | sign-off |
-| Coverage | 90% of lines and branches | 99.688% / 98.466% | 99.688% / 98.466% | sign-off |
+| Coverage | 90% of lines and branches | passes | passes | sign-off |
 | Mutants | 85% of 30, 70% of 20 in control logic | 86.7% (26 of 30), 75% (15 of 20) | 86.7% (26 of 30), 75% (15 of 20) | sign-off |
-| Hand-off views | every view checked | **rx_data models 57.7 ps from flat at ss**: missed; SDC within 7.2 ps of sign-off, every other view passes | named cowrie_aed_compact; all pass, SDC within 5.6 ps of sign-off, models within 18.7 ps | own hand-off checks |
-| Power (workload, typical corner) | not a limit | 91.39 mW, 52.0 in the SRAMs | 92.77 mW, 52.0 in the SRAMs | sign-off |
+| Hand-off views | every view checked | all pass; models within 28.8 ps of flat | all pass | own hand-off checks |
+| Power (workload, typical corner) | not a limit | 91.82 mW, 52.0 in the SRAMs | 93.01 mW | sign-off |
 
 ## Status
 
@@ -71,8 +71,6 @@ and hold +0.309 ns at ss and +0.045 ns at ff; 31,986 placed cells, IR drop
 0.419%, 91.82 mW. The derivative: setup +0.579 / +1.372 / +3.166 ns, hold
 +0.099 ns, 34,859 placed cells, IR drop 0.354%, 93.01 mW. CI passed on a
 clean clone of 32f495c in 12.8 minutes; later commits change documents only.
-The targets table above still gives release 2.2's figures where this
-paragraph does not replace them.
 
 Open at release 2.3:
 - The derivative's registers' 3G low phase at ss, 6.695 ns (high 6.706 ns),
@@ -94,11 +92,9 @@ The test command `.ci/run` runs `make -j 4 --output-sync=target ci`: sign-off's 
 design, bench, coverage and mutants checks on the RTL and bench that ship, the flow through
 global placement with its checks, equivalence of that netlist with the shipped RTL,
 sign-off's early run, and the floorplan and scan targets, for the block and for the
-derivative. It passed on a clean clone of 32f495c in 12.8 minutes (CI=true, an empty HOME), and earlier on a clean clone of 46de3b0 in 12.6 minutes,
-beside the release run, on a clean clone of 143e7f9 in 13.4 minutes, and on eebed30 in 15.9 minutes. Commits after 46de3b0 change
-documents, run records, signoff/pending and the block's picture (doc/images/routed.png), a
-comment of flow/phase_changes.tcl, and the clock tree scripts' structure (eebed30), after
-which make rebuilt both layouts with the release run's DEF checksums.
+derivative. It passed on a clean clone of 32f495c in 12.8 minutes (CI=true, an empty HOME),
+beside the release run. Commits after 32f495c change documents, run records,
+signoff/pending, the tools' step table and the layout pictures.
 
 | Command | What it does |
 |---|---|
@@ -138,9 +134,9 @@ phase change of release 2.2.
 | model/ | Python reference model; `model/make_cases.py` writes tests/cases_2_2/ |
 | tests/ | the model's cases (tests/cases for the frozen bench, tests/cases_2_2 for release 2.2's), tests/formal/ with the mutant equivalence proofs, and tests/faults/ with sign-off's planted faults |
 | constraints/ | one SDC per mode: func_3g, func_hd, scan_shift |
-| flow/ | one Tcl script per layout stage, flow/phase_changes.tcl for the phase change, and flow/compact.tcl with the derivative's settings |
+| flow/ | one Tcl script per layout stage, flow/phase_changes.tcl, phase_corner.tcl and phase_choice.tcl for the phase change, and flow/compact.tcl with the derivative's settings |
 | scripts/ | stage runner, checks and GDS merge |
-| eco/ | ECO 1's change list, ECO 2's change list and RTL and bench patches, and release 2.2's RTL and bench patches (rel22_port_faults) |
+| eco/ | ECO 1's change list, ECO 2's change list and RTL and bench patches, and the RTL and bench patches of release 2.2 (rel22_port_faults) and release 2.3 (rel23_deembed) |
 | signoff/ | sign-off configurations of the block and the derivative (cowrie_aed.toml, cowrie_aed_compact.toml), release 1.3.1's ECO configurations, their shared settings, locked limits and open items |
 | doc/ | specification, interface, design review, integration notes, release notes and pictures |
 | tools/ | the make include that names the tools, the synthesis script, and the tools' versions and notes |
