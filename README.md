@@ -99,7 +99,7 @@ signoff/pending, the tools' step table and the layout pictures.
 | Command | What it does |
 |---|---|
 | `make signoff` | rebuilds both layouts, signs off both, and runs the project's own checks and the rate switch test on the shipped netlist |
-| `make src` | patches copies of the frozen RTL and bench with ECO 2's and release 2.2's patches into build/src |
+| `make src` | patches copies of the frozen RTL and bench with ECO 2's, release 2.2's and release 2.3's patches into build/src |
 | `make phase` | lays out the block to its phase change after routing (build/final) |
 | `make compact` | lays out cowrie_aed_compact in build/compact (`make compact-image` draws its picture, `make compact-congestion-map` its global routes' congestion) |
 | `make signoff-compact` | signs off the derivative with signoff/cowrie_aed_compact.toml and runs its own checks (`make own-checks-compact`) |
