@@ -46,6 +46,16 @@ def instantiated(files):
     return counts
 
 
+def packages(files):
+    """Design files that hold packages and no module"""
+    found = []
+    for path in files:
+        text = Path(path).read_text()
+        if re.search(r"^\s*package\s+\w+", text, re.M) and not re.search(r"^\s*module\b", text, re.M):
+            found.append(path)
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", required=True, help="design.json")
@@ -66,7 +76,8 @@ def main():
             print(f"rate_switch: no netlist {args.netlist}")
             print("rate_switch: FAIL")
             sys.exit(1)
-        sources = [args.netlist]
+        # The bench reads the design's packages for its constants, so they go ahead of the netlist.
+        sources = [*packages(design["files"]), args.netlist]
     else:
         sources = design["files"]
     bench = design["bench"]
