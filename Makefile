@@ -67,11 +67,12 @@ views:
 	  --lib $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib --out $(VIEWS_DIR)
 
 # RTL and bench that ship
-# The frozen RTL and bench take ECO 2's patches, release 2.2's and release 2.3's, in order, in
-# copies that a design description of their own names. Both layouts are made from them.
+# The frozen RTL and bench take ECO 2's patches and those of releases 2.2, 2.3 and 2.4, in order,
+# in copies that a design description of their own names. Both layouts are made from them.
 SHIP_PATCHES := eco/eco2_ctrl_rate/rtl.patch eco/eco2_ctrl_rate/bench.patch \
   eco/rel22_port_faults/rtl.patch eco/rel22_port_faults/bench.patch \
-  eco/rel23_deembed/rtl.patch eco/rel23_deembed/bench.patch
+  eco/rel23_deembed/rtl.patch eco/rel23_deembed/bench.patch \
+  eco/rel24_long_stop/rtl.patch eco/rel24_long_stop/bench.patch
 .PHONY: src
 # Its bench reads the reference model's cases of release 2.2, since the clock phase word changed.
 SHIP_CASES := tests/cases_2_2

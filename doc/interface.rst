@@ -335,7 +335,7 @@ ignore writes.
      - RO
      - none
      - 0x0190_0120
-     - [7:0] INTERP_TAPS (32), [15:8] REVISION (3), [24:16] latency in cycles (400)
+     - [7:0] INTERP_TAPS (32), [15:8] REVISION (4), [24:16] latency in cycles (400)
    * - 0x008
      - CTRL
      - RW
@@ -550,8 +550,11 @@ EMBED_EN and OWN once per line, holds the lost samples of a present group,
 silences a group whose samples run out, and steps tdm_dout to silence
 cleanly at vrst_n. They read 3 from release 2.3, which keeps a group whose
 samples run out silent until a new sample is written, and plays a received
-sample with CLK = 8191 in its place without judging a gap from it. ID and the
-other CONFIG fields are the same in every release.
+sample with CLK = 8191 in its place without judging a gap from it. They read
+4 from release 2.4, which keeps such a group silent after a stop of any
+length, judges a stop of any length as a gap, and counts no TRUNCATED event
+for a line in which the front end lost lock before the SAV. ID and the other CONFIG
+fields are the same in every release.
 
 LINE and RESAMPLE
 -----------------
@@ -867,7 +870,9 @@ When requests meet
        are withdrawn, as section `Embedding after a reset`_ describes.
    * - rx_valid low inside a line's HANC, after some of its replaceable
        packets have passed
-     - The front end loses lock. That line and the next leave as they
+     - The front end loses lock. No packet of that line counts in
+       TRUNCATED, since its SAV did not come while the front end was
+       locked. That line and the next leave as they
        arrived, the front end locks again on the second EAV after the loss,
        and that line is planned from its own packets alone. Frames that end
        meanwhile wait in the embed FIFO. The line locked again sends up to
@@ -905,8 +910,10 @@ When requests meet
        new samples
      - Audio 0 with V = 1 on its four channels. A group is out of new
        samples from the frame in which its newest tap passes its newest
-       sample until a new sample is written, and never plays a sample older
-       than one it has played.
+       sample until its newest tap is at or before its newest sample again,
+       and never plays a sample older than one it has played. A sample
+       written next to a newest sample that the taps have passed, such as
+       one with CLK = 8191 after a long stop, leaves the group silent.
    * - A received sample with CLK = 8191 (its time not known)
      - It is played in its place in the group's order, one sample period
        after the sample before it, and no gap is judged from it. A sample

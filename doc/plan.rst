@@ -420,8 +420,11 @@ group's last gap is still being filled, starts the fresh count again. A
 sample with CLK = 8191 has no known time. It is dated one sample period
 (1547 vclk cycles in 3G, 773 in HD) after its group's newest sample, or at
 its line's EAV when the group has no fresh sample, and no gap is judged from
-it. A sample dated up to 8192 vclk cycles before its group's newest sample
-judges no gap either. A group is present or lost by the rule of STATUS bits
+it. A sample dated before its group's newest sample judges no gap either.
+The FIFO keeps the age of each group's newest sample in vclk cycles, signed
+and 18 bits wide, and holds it at 131,071 cycles, which is longer than a
+group stays present. Gaps are judged from that age, so a stop of any length
+reads as a gap and never as a sample dated before the newest. A group is present or lost by the rule of STATUS bits
 7:4 (interface, section STATUS), and a lost group's fresh count returns to
 0.
 
@@ -446,11 +449,14 @@ INTERP_TAPS = 32). This holds at start-up, for a group that is absent, and
 for INTERP_TAPS samples after a lost group comes back, so the interpolator
 never mixes old and new samples. A channel is also sent as audio 0 with V = 1
 once its newest tap has passed the group's newest sample, from about
-32 - INTERP_TAPS / 2 sample periods after the group's packets stop, until a
-new sample is written or the group is lost, so the taps never read the
-previous pass of the FIFO. With fewer than 22 taps in 3G and no line starts,
-the silence starts earlier, when the age of the newest sample reaches 32768
-vclk cycles (21 sample periods). The results go to a ping-pong buffer that
+32 - INTERP_TAPS / 2 sample periods after the group's packets stop, until its
+newest tap is at or before its newest sample again or the group is lost, so
+the taps never read the previous pass of the FIFO. The phase loop takes the
+pass from the ring distance while the newest tap is up to 40 slots ahead
+(28 at 8 taps), and from the newest sample's age once that age reaches
+24 sample periods (36 at 8 taps), where no loop error can leave the tap
+behind. A sample dated next to an old newest sample therefore leaves the
+group silent. The results go to a ping-pong buffer that
 the TDM transmitter reads in the next frame.
 
 
