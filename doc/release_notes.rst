@@ -27,8 +27,9 @@ buffers. The mends are an RTL patch and a bench patch in eco/rel23_deembed,
 applied after release 2.2's (run record *Release 2.3, de-embedder mends*):
 
 * a group whose samples run out stays silent from the frame in which its
-  newest tap passes its newest sample until a new sample is written, and
-  never replays the previous pass of its FIFO;
+  newest tap passes its newest sample until a new sample is written, while
+  its newest sample is less than 57,344 vclk cycles old (release 2.4 mends
+  longer stops);
 * a received sample with CLK = 8191 is dated one sample period after its
   group's newest and judges no gap, and a sample dated before the newest
   judges none either (design review row D16).
@@ -55,9 +56,10 @@ of commit 32f495c, started at 08:50 and rebuilt both layouts with the DEFs of
 the trials (9bbe5391 block, 58dbca31 derivative). It gave SIGNOFF PASS on
 cowrie_aed and on cowrie_aed_compact, each with 31 checks. The block's own
 checks passed. The derivative's own checks failed on the registers' 3G low
-phase at ss (6.695 ns) and on the rate switch test on its netlist, whose
-simulator exited 1 without a verdict; that test was not run again. Release
-2.3 is therefore not signed off at every target.
+phase at ss (6.695 ns). The rate switch test failed on both netlists, since
+release 2.3's bench reads a constant from the design package, which the
+netlist runs did not compile, so the simulator exited 1 without a verdict.
+Release 2.3 is therefore not signed off at every target.
 
 Release 2.2
 ===========

@@ -164,4 +164,7 @@ Block at ss: setup +1.018 / +1.851 / +4.060 ns, hold +0.309 ns (ff +0.045 ns),
 31,986 placed cells, IR drop 0.419%, 91.82 mW. Derivative: setup +0.579 /
 +1.372 / +3.166 ns, hold +0.099 ns, 34,859 placed cells, IR drop 0.354%,
 93.01 mW. The derivative's rate switch failure was found after the run and
-not investigated; its log holds only the simulator's warnings.
+not investigated; its log holds only the simulator's warnings. The block's
+netlist run failed the same way in the same run (rate_switch: FAIL, 2
+misses), which this record first missed. Run record *Release 2.4 layouts*
+gives the cause.

@@ -455,7 +455,7 @@ stage did not produce the figure.
      - -
    * - :doc:`r36_release_2_3_layouts`
      - 32f495c
-     - release run: SIGNOFF PASS on both layouts (31 checks each); the derivative's own checks fail on the 3G low phase at ss and the rate switch on its netlist
+     - release run: SIGNOFF PASS on both layouts (31 checks each); the derivative's own checks fail on the 3G low phase at ss, and the rate switch test on both netlists
      - +1.018
      - 0.00
      - +1.851
