@@ -17,6 +17,49 @@ Each release below names the release run that signed it off. A release is
 signed off only on SIGNOFF PASS.
 
 
+Release 2.4
+===========
+
+Release 2.4 mends three faults that release 2.3 showed when rx_valid went
+low just after a line's last audio packet, and lays out both layouts again
+from the mended RTL. The mends are an RTL patch and a bench patch in
+eco/rel24_long_stop, applied after release 2.3's (run record *Release 2.4,
+long stops of the video*):
+
+* a group's newest sample is aged in an 18-bit vclk count that is held at
+  131,071 cycles, so a stop of any length reads as a gap and never as a
+  sample dated before the newest;
+* a group whose newest sample is 24 sample periods old or more (36 at 8
+  taps) counts as passed by its newest tap and is silent, so a sample
+  written next to an old newest one, such as one with CLK = 8191 after a
+  long stop, no longer brings back the previous pass of the FIFO;
+* a line in which the front end lost lock before its SAV counts no
+  TRUNCATED event.
+
+CONFIG.REVISION reads 4. hd_720p24, absent_groups and hd_1080i carry the
+new checks, which fail on release 2.3's RTL and pass on release 2.4's.
+
+The rate switch test compiles the design package ahead of a netlist again.
+Release 2.3's bench reads INTERP_TAPS from it, so the test had stopped at
+elaboration on both netlists. The phase change now chooses the branches'
+pairs at the clock path cells' shift and keeps the cells whose worst corner
+is longest (run record *Release 2.4 layouts*). On the block the choice is
+unchanged.
+
+The derivative was laid out with bands of placement in front of DE0's ports
+against its global routing overflow. The best reached 1 track and a 3G
+phase of 6.705 / 6.700 ns at ss, but took the func_hd insertion to about
+3.55 ns, so the derivative keeps release 2.3's placement settings.
+
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone
+of commit 074a3aa, started at 19:58 and rebuilt both layouts with the DEFs of
+the trials (f39e89ff block, f47062a6 derivative). It gave SIGNOFF PASS on
+cowrie_aed and on cowrie_aed_compact, each with 31 checks. The block's own
+checks passed, and the rate switch test passed on both netlists. The
+derivative's own checks failed on the registers' 3G low phase at ss
+(6.693 ns, high 6.700 ns). Its global routing overflows by 11 tracks before
+detailed routing. Release 2.4 is therefore not signed off at every target.
+
 Release 2.3
 ===========
 

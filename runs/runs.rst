@@ -465,3 +465,27 @@ stage did not produce the figure.
      - 0
      - 31,986
      - 3216 x 1461
+   * - :doc:`r37_release_2_4_long_stop`
+     - 49a5057
+     - bench and sign-off bench, coverage and mutants on release 2.4's RTL; the three new checks fail on release 2.3's RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 29,183 synthesized
+     - -
+   * - :doc:`r38_release_2_4_layouts`
+     - 074a3aa
+     - release run: SIGNOFF PASS on both layouts (31 checks each); the rate switch test passes on both netlists; the derivative's own checks fail on the 3G low phase at ss (6.693 ns)
+     - +0.696
+     - 0.00
+     - +1.527
+     - +4.026
+     - +0.493 (ff +0.038)
+     - 16
+     - 0
+     - 33,078
+     - 3216 x 1461

@@ -5,12 +5,13 @@ Cowrie-AED is the embedded-audio block of a 3G-SDI loop-through chip in sky130
 SMPTE 299 audio of up to four groups onto two TDM8 streams, embeds two TDM8 streams of
 local audio into the HANC of the same video, regenerates the line CRC, and hands the word
 to the transmit serializer exactly 400 vclk cycles later, at 74.25 MHz (3G) or 37.125 MHz
-(HD). It holds six 512x32 SRAMs and is configured over AHB-Lite. Release 2.3 mends two
-de-embedder faults seen at the ports and lays out both layouts again from its RTL: the block
+(HD). It holds six 512x32 SRAMs and is configured over AHB-Lite. Release 2.4 mends three
+faults seen at the ports after long stops of the video and lays out both layouts again from
+its RTL: the block
 cowrie_aed on its frozen outline (3215.86 x 1460.64 um) and the derivative
 cowrie_aed_compact (2,682.72 x 1,218.56 um).
 
-<img src="doc/images/compact_routed.png" alt="Routed layout of release 2.3's cowrie_aed_compact" width="640">
+<img src="doc/images/compact_routed.png" alt="Routed layout of release 2.4's cowrie_aed_compact" width="640">
 
 The documents are the [specification](doc/plan.rst), the [interface](doc/interface.rst),
 the [design review](doc/design_review.rst), the [integration notes](doc/integration.rst)
@@ -20,8 +21,8 @@ decided something.
 
 ## Targets and results
 
-Release 2.3's figures come from its release run, `make signoff SIGNOFF_FLAGS=--release`
-on a clean clone of commit 32f495c (run record [Release 2.3 layouts](runs/r36_release_2_3_layouts.rst)),
+Release 2.4's figures come from its release run, `make signoff SIGNOFF_FLAGS=--release`
+on a clean clone of commit 074a3aa (run record [Release 2.4 layouts](runs/r38_release_2_4_layouts.rst)),
 which rebuilt both layouts from synthesis: sign-off on each layout and the project's own
 checks. Slack is the worst over the mode's paths at the named corner. The SRAMs have a
 typical timing view only, so paths through them are estimates. Earlier releases' figures
@@ -29,62 +30,65 @@ are in the release notes.
 
 | Target (specification) | Limit | Block (cowrie_aed) | Compact (cowrie_aed_compact) | Run |
 |---|---|---|---|---|
-| Setup and recovery at ss_100C_1v60, func_3g / func_hd / scan_shift | >= 0 | +1.018 / +1.851 / +4.060 ns | +0.579 / +1.372 / +3.166 ns | sign-off |
-| Hold and removal at ss / ff_n40C_1v95, all modes | >= 0 | +0.309 / +0.045 ns | +0.594 / +0.099 ns | sign-off |
+| Setup and recovery at ss_100C_1v60, func_3g / func_hd / scan_shift | >= 0 | +0.696 / +1.527 / +4.026 ns | +0.319 / +1.161 / +3.700 ns | sign-off |
+| Hold and removal at ss / ff_n40C_1v95, all modes | >= 0 | +0.493 / +0.038 ns | +0.673 / +0.167 ns | sign-off |
 | Setup and hold uncertainty | 3% of each period, 50 ps | in every SDC | in every SDC (the same SDCs) | sign-off |
-| Insertion, ref_clk pin to every vclk sink | <= 3.5 ns | 2.519 ns 3G, 3.381 ns HD (ss) | 2.616 ns 3G, 3.407 ns HD (ss) | own clock figures |
-| vclk skew, each mode | <= 0.6 ns | 0.532 ns (ss), 0.311 tt, 0.206 ff | 0.407 ns (ss) | own clock figures |
-| High and low phase of vclk, rx_vclk, tx_vclk | >= 6.7 ns | 6.707 / 6.712 ns (3G, registers, ss); 6.710 tt, 6.710 ff | **6.706 / 6.695 ns** (3G, registers, ss): low missed; 6.703 tt, 6.705 ff | own clock edges |
-| Rate switch under traffic | no pulse < 6.7 ns, settled in 8 ref_clk cycles, latency 400 again | passed on the RTL and the netlist | passed on the RTL; **the netlist run exited 1 without a verdict** | rate switch test |
+| Insertion, ref_clk pin to every vclk sink | <= 3.5 ns | 2.485 ns 3G, 3.297 ns HD (ss) | 2.729 ns 3G, 3.434 ns HD (ss) | own clock figures |
+| vclk skew, each mode | <= 0.6 ns | 0.539 ns (ss), 0.320 tt, 0.218 ff | 0.436 ns (ss) | own clock figures |
+| High and low phase of vclk, rx_vclk, tx_vclk | >= 6.7 ns | 6.701 / 6.702 ns (3G, registers, ss); 6.710 tt, 6.714 ff | **6.700 / 6.693 ns** (3G, registers, ss): low missed; 6.703 tt, 6.709 ff | own clock edges |
+| Rate switch under traffic | no pulse < 6.7 ns, settled in 8 ref_clk cycles, latency 400 again | passed on the RTL and the netlist (8,271 clock pins, 6.734 ns) | passed on the RTL and the netlist | rate switch test |
 | CTRL.RATE across hresetn alone | running rate read from the first access | rate_after_hresetn and rate_reset_meet pass | the same RTL and bench | sign-off bench, own checks |
 | Latency port to port, every run and format | exactly 400 | 400 in all 12 runs | 400 in all 12 runs | sign-off bench |
-| The two de-embedder faults at the ports (release 2.3) | each check fails on release 2.2 and passes | absent_groups and hd_720p24 pass | the same RTL and bench | sign-off bench, run record Release 2.3, de-embedder mends |
+| The three faults after long stops of the video (release 2.4) | each check fails on release 2.3 and passes | hd_720p24, absent_groups and hd_1080i pass | the same RTL and bench | sign-off bench, run record Release 2.4, long stops of the video |
 | Each reset from a random start and within a transfer | tested | all runs pass | the same RTL | own checks, sign-off bench |
-| Static IR drop per rail, SRAMs at 5 mW | <= 3% | 0.42% (7.54 mV) | 0.35% | sign-off |
+| Static IR drop per rail, SRAMs at 5 mW | <= 3% | 0.42% (7.55 mV) | 0.39% (6.97 mV) | sign-off |
 | Video words per cycle (workload) | >= 1.0 | 1.0000 | 1.0000 | sign-off bench |
 | INTERP_TAPS | 8 to 32 | 32 | 32 | sign-off bench |
 | Resample cycles per 48 kHz period | <= 773, <= 16 a tap | 512, 16 a tap | 512, 16 a tap | sign-off bench |
-| Cells | at most 62,000, 31,000 placed planned | 28,302 synthesized, 31,986 placed | 28,302 synthesized, 34,859 placed | sign-off |
-| Outline (die, area, utilization at the first placement) | 2.2:1, frozen at RTL freeze (compact: at most 3,300,000 um2, width over height 2.15 to 2.25) | 3215.86 x 1460.64 um, 4,697,214 um2, 45.36% | 2682.72 x 1218.56 um, 3,269,055 um2, 2.202:1, 65.45% | sign-off, own utilization |
-| Worst dout1 net capacitance | at most 24 fF planned (dout1's limit 27.56 fF) | 16.85 fF | within the plan (own dout1 load passes) | own dout1 load |
-| Global routing overflow before detailed routing | none (not a sign-off limit) | 14 tracks | **3 tracks** | flow log |
+| Cells | at most 62,000, 31,000 placed planned | 29,183 synthesized, 33,078 placed | 29,183 synthesized, 35,868 placed | sign-off |
+| Outline (die, area, utilization at the first placement) | 2.2:1, frozen at RTL freeze (compact: at most 3,300,000 um2, width over height 2.15 to 2.25) | 3215.86 x 1460.64 um, 4,697,214 um2, 45.52% | 2682.72 x 1218.56 um, 3,269,055 um2, 2.202:1, 65.69% | sign-off, own utilization |
+| Worst dout1 net capacitance | at most 24 fF planned (dout1's limit 27.56 fF) | 16.38 fF | within the plan (own dout1 load passes) | own dout1 load |
+| Global routing overflow before detailed routing | none (not a sign-off limit) | 16 tracks | **11 tracks** | flow log |
 | DRC, LVS, antennas | clean | clean | clean | sign-off |
 | Coverage | 90% of lines and branches | passes | passes | sign-off |
 | Mutants | 85% of 30, 70% of 20 in control logic | 86.7% (26 of 30), 75% (15 of 20) | 86.7% (26 of 30), 75% (15 of 20) | sign-off |
-| Hand-off views | every view checked | all pass; models within 28.8 ps of flat | all pass | own hand-off checks |
-| Power (workload, typical corner) | not a limit | 91.82 mW, 52.0 in the SRAMs | 93.01 mW | sign-off |
+| Hand-off views | every view checked | all pass; models within 47.0 ps of flat | all pass | own hand-off checks |
+| Power (workload, typical corner) | not a limit | 92.27 mW, 52.0 in the SRAMs | 93.61 mW | sign-off |
 
 ## Status
 
-Release 2.3 (RTL patches in eco/rel23_deembed, CONFIG.REVISION 3) keeps a
-group whose samples run out silent until a new sample comes, and plays a
-received sample with CLK = 8191 without judging a gap from it. Both layouts
-were made again from synthesis. Its release run, `make signoff
-SIGNOFF_FLAGS=--release` on a clean clone of commit 32f495c (run record
-[Release 2.3 layouts](runs/r36_release_2_3_layouts.rst)), gave SIGNOFF PASS
-on cowrie_aed and on cowrie_aed_compact, each with 31 checks (record 20 of 20
-and 21 of 21). The block's own checks all passed: vclk skew 0.532 ns at ss,
-the registers' 3G phase 6.707 / 6.712 ns at ss (met at tt and ff), func_hd
-insertion 3.381 ns, hand-off models within 28.8 ps of the flat netlist.
-Setup at ss is +1.018 / +1.851 / +4.060 ns (func_3g / func_hd / scan_shift)
-and hold +0.309 ns at ss and +0.045 ns at ff; 31,986 placed cells, IR drop
-0.419%, 91.82 mW. The derivative: setup +0.579 / +1.372 / +3.166 ns, hold
-+0.099 ns, 34,859 placed cells, IR drop 0.354%, 93.01 mW. CI passed on a
-clean clone of 32f495c in 12.8 minutes; later commits change documents only.
+Release 2.4 (RTL patches in eco/rel24_long_stop, CONFIG.REVISION 4) keeps a
+group silent after a stop of the video of any length until its taps hold new
+samples, judges such a stop as a gap, and counts no TRUNCATED event for a line
+in which the front end lost lock before the SAV. Both layouts were made again
+from synthesis. Its release run, `make signoff SIGNOFF_FLAGS=--release` on a
+clean clone of commit 074a3aa (run record
+[Release 2.4 layouts](runs/r38_release_2_4_layouts.rst)), gave SIGNOFF PASS on
+cowrie_aed and on cowrie_aed_compact, each with 31 checks (record 20 of 20 and
+21 of 21).
+The block's own checks all passed: vclk skew 0.539 ns at ss, the registers' 3G
+phase 6.701 / 6.702 ns at ss (met at tt and ff), func_hd insertion 3.297 ns,
+hand-off models within 47.0 ps of the flat netlist, and the rate switch test on
+its netlist (8,271 clock pins, shortest phase 6.734 ns). Setup at ss is
++0.696 / +1.527 / +4.026 ns (func_3g / func_hd / scan_shift) and hold +0.493 ns
+at ss and +0.038 ns at ff; 33,078 placed cells, IR drop 0.419%, 92.27 mW.
+The derivative: setup
++0.319 / +1.161 / +3.700 ns, hold +0.167 ns, 35,868 placed cells, IR drop
+0.387%, 93.61 mW; its own checks fail on the 3G low phase at ss (below). CI passed on a clean clone of 074a3aa in 15.8 minutes.
 
-Open at release 2.3:
-- The derivative's registers' 3G low phase at ss, 6.695 ns (high 6.706 ns),
-  against 6.7 ns (signoff/pending); met at tt (6.703 ns) and ff (6.705 ns).
-- The rate switch test on the derivative's netlist failed in the release run:
-  the simulator exited 1 without a bench verdict in its log. It was not run
-  again; the RTL run and the block's netlist run passed.
-- The derivative's global routing leaves 3 tracks of overflow and the block's
-  14, which detailed routing clears.
+Open at release 2.4:
+- The derivative's registers' 3G low phase at ss, 6.693 ns (high 6.700 ns),
+  against 6.7 ns (signoff/pending); met at tt (6.703 ns) and ff (6.709 ns).
+  Release 2.1 and 2.2 listed 6.697 ns. Placement bands that met the phase at
+  ss took the func_hd insertion over 3.5 ns (run record Release 2.4 layouts).
+- The derivative's global routing leaves 11 tracks of overflow and the
+  block's 16, which detailed routing clears.
 - Design review rows D18 in part and D20; nine mutants survive within the bars
   (4, 7, 14, 32 of all, 94, 99, 101, 102, 107 of control logic).
-- The weaknesses listed in the run records Release 2.3, de-embedder mends and
-  Release 2.2, faults at the ports. The bench's twelve runs took 47 s in
-  sign-off's bench check on a loaded machine, where sign-off notes 40 s.
+- The weaknesses listed in the run records Release 2.4, long stops of the
+  video, Release 2.3, de-embedder mends and Release 2.2, faults at the ports.
+  The bench's twelve runs took 55 s in sign-off's bench check on a loaded
+  machine, where sign-off notes 40 s.
 
 ## Build and test
 
@@ -92,14 +96,14 @@ The test command `.ci/run` runs `make -j 4 --output-sync=target ci`: sign-off's 
 design, bench, coverage and mutants checks on the RTL and bench that ship, the flow through
 global placement with its checks, equivalence of that netlist with the shipped RTL,
 sign-off's early run, and the floorplan and scan targets, for the block and for the
-derivative. It passed on a clean clone of 32f495c in 12.8 minutes (CI=true, an empty HOME),
-beside the release run. Commits after 32f495c change documents, run records,
-signoff/pending, the tools' step table and the layout pictures.
+derivative. It passed on a clean clone of 074a3aa in 15.8 minutes (CI=true, an empty HOME),
+beside the release run. Commits after 074a3aa change documents, run records and the layout
+pictures.
 
 | Command | What it does |
 |---|---|
 | `make signoff` | rebuilds both layouts, signs off both, and runs the project's own checks and the rate switch test on the shipped netlist |
-| `make src` | patches copies of the frozen RTL and bench with ECO 2's, release 2.2's and release 2.3's patches into build/src |
+| `make src` | patches copies of the frozen RTL and bench with ECO 2's patches and those of releases 2.2, 2.3 and 2.4 into build/src |
 | `make phase` | lays out the block to its phase change after routing (build/final) |
 | `make compact` | lays out cowrie_aed_compact in build/compact (`make compact-image` draws its picture, `make compact-congestion-map` its global routes' congestion) |
 | `make signoff-compact` | signs off the derivative with signoff/cowrie_aed_compact.toml and runs its own checks (`make own-checks-compact`) |
@@ -136,7 +140,7 @@ phase change of release 2.2.
 | constraints/ | one SDC per mode: func_3g, func_hd, scan_shift |
 | flow/ | one Tcl script per layout stage, flow/phase_changes.tcl, phase_corner.tcl and phase_choice.tcl for the phase change, and flow/compact.tcl with the derivative's settings |
 | scripts/ | stage runner, checks and GDS merge |
-| eco/ | ECO 1's change list, ECO 2's change list and RTL and bench patches, and the RTL and bench patches of release 2.2 (rel22_port_faults) and release 2.3 (rel23_deembed) |
+| eco/ | ECO 1's change list, ECO 2's change list and RTL and bench patches, and the RTL and bench patches of release 2.2 (rel22_port_faults), release 2.3 (rel23_deembed) and release 2.4 (rel24_long_stop) |
 | signoff/ | sign-off configurations of the block and the derivative (cowrie_aed.toml, cowrie_aed_compact.toml), release 1.3.1's ECO configurations, their shared settings, locked limits and open items |
 | doc/ | specification, interface, design review, integration notes, release notes and pictures |
 | tools/ | the make include that names the tools, the synthesis script, and the tools' versions and notes |
