@@ -116,7 +116,7 @@ Release run
 -----------
 
 ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=10`` on a clean clone of
-commit 074a3aa, started at 19:58. Both DEFs match the trials' (block
+commit 074a3aa, started at 19:58, 134.1 minutes. Both DEFs match the trials' (block
 f39e89ff, derivative f47062a6).
 
 .. code-block:: text
@@ -138,5 +138,6 @@ Block at ss: setup +0.696 / +1.527 / +4.026 ns, hold +0.493 ns (ff +0.038 ns
 in scan_shift), 33,078 placed cells, IR drop 0.419%, 92.27 mW. Derivative: setup +0.319 /
 +1.161 / +3.700 ns, hold +0.673 ns at ss (ff +0.167 ns), 35,868 placed cells,
 IR drop 0.387%, 93.61 mW, global routing overflow 11 tracks. Its own checks
-fail on the registers' 3G low phase at ss alone. CI passed on a clean clone
+fail on the registers' 3G low phase at ss alone (own-checks-compact: FAIL:
+own-clock-edges-compact); its hand-off checks pass. CI passed on a clean clone
 of 074a3aa in 15.8 minutes, beside the release run.

@@ -79,8 +79,9 @@ The derivative: setup
 Open at release 2.4:
 - The derivative's registers' 3G low phase at ss, 6.693 ns (high 6.700 ns),
   against 6.7 ns (signoff/pending); met at tt (6.703 ns) and ff (6.709 ns).
-  Release 2.1 and 2.2 listed 6.697 ns. Placement bands that met the phase at
-  ss took the func_hd insertion over 3.5 ns (run record Release 2.4 layouts).
+  Release 2.1 and 2.2 listed 6.697 ns. Placement bands that raised it to
+  6.700 ns took the func_hd insertion over 3.5 ns (run record Release 2.4
+  layouts).
 - The derivative's global routing leaves 11 tracks of overflow and the
   block's 16, which detailed routing clears.
 - Design review rows D18 in part and D20; nine mutants survive within the bars
