@@ -98,8 +98,8 @@ design, bench, coverage and mutants checks on the RTL and bench that ship, the f
 global placement with its checks, equivalence of that netlist with the shipped RTL,
 sign-off's early run, and the floorplan and scan targets, for the block and for the
 derivative. It passed on a clean clone of 074a3aa in 15.8 minutes (CI=true, an empty HOME),
-beside the release run. Commits after 074a3aa change documents, run records and the layout
-pictures.
+beside the release run. Commits after 074a3aa change documents, run records, the wording of
+signoff/pending and the layout pictures.
 
 | Command | What it does |
 |---|---|
