@@ -48,10 +48,13 @@ proc margin {figures offsets} {
   return $margin
 }
 
+# What each branch has now, and the tree's latest sink at ss
 set slow [lindex $corners 0]
+set current_choices [dict create]
 set latest -1e9
 dict for {branch candidates} $branches {
   set current [expr {[dict exists $candidates kept] ? "kept" : "none"}]
+  dict set current_choices $branch $current
   set latest [expr {max($latest, [lindex [dict get $candidates $current $slow] 1])}]
 }
 set base [open $::env(PHASE_CHANGES)]
@@ -68,10 +71,10 @@ set originals [lrange $path $cell_count end]
 # the tree's latest, or no later than it was, and a branch that was delayed for the skew no
 # earlier than it was or within vclk_skew_goal.
 proc choose_branches {offsets} {
-  global branches slow latest added_pairs resized vclk_pair_gain vclk_delay_guard vclk_skew_goal
+  global branches current_choices slow latest added_pairs resized vclk_pair_gain vclk_delay_guard vclk_skew_goal
   set chosen [dict create]
   dict for {branch candidates} $branches {
-    set current [expr {[dict exists $candidates kept] ? "kept" : "none"}]
+    set current [dict get $current_choices $branch]
     regexp {_([0-9]+)$} $branch -> index
     if {"add vclk_delay_${index}_a" in $added_pairs} {
       dict set chosen $branch $current
@@ -149,11 +152,7 @@ proc choose_centre {chosen} {
 # Choose the cells and the branches in turn
 # The cells are first chosen for the branches as they are, then the branches for the phases
 # that those cells give, and so on, three rounds in all.
-set chosen [dict create]
-dict for {branch candidates} $branches {
-  dict set chosen $branch [expr {[dict exists $candidates kept] ? "kept" : "none"}]
-}
-set centre [choose_centre $chosen]
+set centre [choose_centre $current_choices]
 for {set round 1} {$round <= 3} {incr round} {
   set chosen [choose_branches [lindex $centre 4]]
   set centre [choose_centre $chosen]
@@ -170,7 +169,7 @@ foreach corner $corners {
 }
 dict for {branch best} $chosen {
   set candidates [dict get $branches $branch]
-  set current [expr {[dict exists $candidates kept] ? "kept" : "none"}]
+  set current [dict get $current_choices $branch]
   if {$best eq $current} {
     continue
   }

@@ -113,7 +113,7 @@ index ae14b47..7a9e5d1 100644
    typedef struct packed {
      logic [5:0]  spare;
 diff --git a/rtl/deembed_fifo.sv b/rtl/deembed_fifo.sv
-index d5907c6..df78bf6 100644
+index d5907c6..656fb0f 100644
 --- a/rtl/deembed_fifo.sv
 +++ b/rtl/deembed_fifo.sv
 @@ -1,6 +1,6 @@
@@ -184,7 +184,7 @@ index d5907c6..df78bf6 100644
 +    end else if (wr_age[hold_group] == AGE_MAX) begin
 +      written_age = AGE_MAX;
 +    end else begin
-+      written_age = wr_age[hold_group] + 18'sd1 - (rate_3g ? 18'sd1547 : 18'sd773);
++      written_age = wr_age[hold_group] + 18'sd1 - AGE_BITS'(rate_3g ? PERIOD_3G : PERIOD_HD);
 +    end
 +  end
 +
