@@ -99,7 +99,8 @@ global placement with its checks, equivalence of that netlist with the shipped R
 sign-off's early run, and the floorplan and scan targets, for the block and for the
 derivative. It passed on a clean clone of 074a3aa in 15.8 minutes (CI=true, an empty HOME),
 beside the release run. Commits after 074a3aa change documents, run records, the wording of
-signoff/pending and the layout pictures.
+signoff/pending and the layout pictures, and 6180325 rewrites two constants of the de-embed
+FIFO's patch and one step of the phase choice with the same netlist, change lists and DEFs.
 
 | Command | What it does |
 |---|---|
