@@ -72,7 +72,8 @@ views:
 SHIP_PATCHES := eco/eco2_ctrl_rate/rtl.patch eco/eco2_ctrl_rate/bench.patch \
   eco/rel22_port_faults/rtl.patch eco/rel22_port_faults/bench.patch \
   eco/rel23_deembed/rtl.patch eco/rel23_deembed/bench.patch \
-  eco/rel24_long_stop/rtl.patch eco/rel24_long_stop/bench.patch
+  eco/rel24_long_stop/rtl.patch eco/rel24_long_stop/bench.patch \
+  eco/rel25_mpf_dating/rtl.patch eco/rel25_mpf_dating/bench.patch
 .PHONY: src
 # Its bench reads the reference model's cases of release 2.2, since the clock phase word changed.
 SHIP_CASES := tests/cases_2_2

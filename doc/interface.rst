@@ -334,8 +334,8 @@ ignore writes.
      - CONFIG
      - RO
      - none
-     - 0x0190_0120
-     - [7:0] INTERP_TAPS (32), [15:8] REVISION (4), [24:16] latency in cycles (400)
+     - 0x0190_0520
+     - [7:0] INTERP_TAPS (32), [15:8] REVISION (5), [24:16] latency in cycles (400)
    * - 0x008
      - CTRL
      - RW
@@ -553,8 +553,11 @@ samples run out silent until a new sample is written, and plays a received
 sample with CLK = 8191 in its place without judging a gap from it. They read
 4 from release 2.4, which keeps such a group silent after a stop of any
 length, judges a stop of any length as a gap, and counts no TRUNCATED event
-for a line in which the front end lost lock before the SAV. ID and the other CONFIG
-fields are the same in every release.
+for a line in which the front end lost lock before the SAV. They read 5 from
+release 2.5, which takes the EAV of the line before a packet's line as found,
+whether or not the front end was locked at it, so that a sample with mpf 1 in
+the first line locked again after a loss of lock is dated from the line before.
+ID and the other CONFIG fields are the same in every release.
 
 LINE and RESAMPLE
 -----------------

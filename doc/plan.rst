@@ -409,7 +409,8 @@ groups 3 and 4 to DE1, 64 samples per channel. Each entry is a sample word:
 
 For every group the FIFO keeps the next slot to be written, the time of the
 newest sample (the vclk count at the EAV of the line that carries its packet,
-or of the line before that when mpf is 1, plus CLK, or CLK/2 in HD) and
+or of the line before that when mpf is 1, plus CLK, or CLK/2 in HD; every EAV
+found in valid words counts, locked or not) and
 a fresh count of samples written since reset, since the group was lost or
 since a gap of eight samples or more. A sample that arrives k sample periods
 after the next slot's time is written k slots further on, so that the slot
