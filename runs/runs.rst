@@ -489,3 +489,15 @@ stage did not produce the figure.
      - 0
      - 33,078
      - 3216 x 1461
+   * - :doc:`r39_release_2_5_mpf_dating`
+     - dda5595
+     - bench and sign-off's lock, design, bench, coverage and mutants checks on release 2.5's RTL (PASS); the new check fails on release 2.4's RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 28,797 synthesized
+     - -

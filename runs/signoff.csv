@@ -3,39 +3,39 @@ cowrie_aed,bench_interp_taps,32
 cowrie_aed,bench_latency_cycles,400
 cowrie_aed,bench_resample_cycles,512
 cowrie_aed,bench_video_words_per_cycle,1
-cowrie_aed,cell_area_um2,426102
+cowrie_aed,cell_area_um2,427013
 cowrie_aed,core_area_um2,4.59811e+06
 cowrie_aed,die_area_um2,4.69721e+06
 cowrie_aed,excepted_endpoints,2494
 cowrie_aed,exceptions,21
-cowrie_aed,hold_slack_ns,0.037622
+cowrie_aed,hold_slack_ns,0.049658
 cowrie_aed,max_delays_ns,46
 cowrie_aed,period_ns,13.468
-cowrie_aed,power_mw,92.267
+cowrie_aed,power_mw,92.8676
 cowrie_aed,resample_cycles_per_tap,16
-cowrie_aed,setup_slack_ns,0.696229
-cowrie_aed,synth_cells,29183
-cowrie_aed,timed_endpoints,63008
-cowrie_aed,wire_length_um,1.92637e+06
+cowrie_aed,setup_slack_ns,1.31272
+cowrie_aed,synth_cells,28811
+cowrie_aed,timed_endpoints,62993
+cowrie_aed,wire_length_um,1.91126e+06
 cowrie_aed_compact,bench_interp_taps,32
 cowrie_aed_compact,bench_latency_cycles,400
 cowrie_aed_compact,bench_resample_cycles,512
 cowrie_aed_compact,bench_video_words_per_cycle,1
-cowrie_aed_compact,cell_area_um2,439819
+cowrie_aed_compact,cell_area_um2,440341
 cowrie_aed_compact,core_area_um2,3.18646e+06
 cowrie_aed_compact,die_area_um2,3.26906e+06
 cowrie_aed_compact,die_aspect_ratio,2.20155
 cowrie_aed_compact,excepted_endpoints,2498
 cowrie_aed_compact,exceptions,21
-cowrie_aed_compact,hold_slack_ns,0.167141
+cowrie_aed_compact,hold_slack_ns,0.155547
 cowrie_aed_compact,max_delays_ns,46
 cowrie_aed_compact,period_ns,13.468
-cowrie_aed_compact,power_mw,93.6079
+cowrie_aed_compact,power_mw,93.5801
 cowrie_aed_compact,resample_cycles_per_tap,16
-cowrie_aed_compact,setup_slack_ns,0.318688
-cowrie_aed_compact,synth_cells,29183
-cowrie_aed_compact,timed_endpoints,63052
-cowrie_aed_compact,wire_length_um,2.16986e+06
+cowrie_aed_compact,setup_slack_ns,0.180105
+cowrie_aed_compact,synth_cells,28811
+cowrie_aed_compact,timed_endpoints,63031
+cowrie_aed_compact,wire_length_um,2.20616e+06
 cowrie_aed_eco1,bench_interp_taps,32
 cowrie_aed_eco1,bench_latency_cycles,400
 cowrie_aed_eco1,bench_resample_cycles,512
