@@ -67,7 +67,7 @@ views:
 	  --lib $(SRAM_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib --out $(VIEWS_DIR)
 
 # RTL and bench that ship
-# The frozen RTL and bench take ECO 2's patches and those of releases 2.2, 2.3 and 2.4, in order,
+# The frozen RTL and bench take ECO 2's patches and those of releases 2.2 to 2.5, in order,
 # in copies that a design description of their own names. Both layouts are made from them.
 SHIP_PATCHES := eco/eco2_ctrl_rate/rtl.patch eco/eco2_ctrl_rate/bench.patch \
   eco/rel22_port_faults/rtl.patch eco/rel22_port_faults/bench.patch \

@@ -56,6 +56,22 @@ def packages(files):
     return found
 
 
+def bench_modules(design, netlist):
+    """Design files of modules that the bench instantiates and the netlist does not define"""
+    bench = design["bench"]
+    bench_files = [Path(path) for path in bench["files"]]
+    for folder in bench.get("inc", []):
+        bench_files += sorted(Path(folder).glob("*.sv*"))
+    used = set(instantiated(bench_files))
+    defined = set(re.findall(r"^\s*module\s+(\w+)", Path(netlist).read_text(), re.M))
+    found = []
+    for path in design["files"]:
+        names = set(re.findall(r"^\s*module\s+(\w+)", Path(path).read_text(), re.M))
+        if names & used and not names & defined:
+            found.append(path)
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", required=True, help="design.json")
@@ -76,8 +92,9 @@ def main():
             print(f"rate_switch: no netlist {args.netlist}")
             print("rate_switch: FAIL")
             sys.exit(1)
-        # The bench reads the design's packages for its constants, so they go ahead of the netlist.
-        sources = [*packages(design["files"]), args.netlist]
+        # The bench reads the design's packages for its constants, so they go ahead of the netlist,
+        # and the modules that it instantiates itself, such as the coefficient table, follow it.
+        sources = [*packages(design["files"]), args.netlist, *bench_modules(design, args.netlist)]
     else:
         sources = design["files"]
     bench = design["bench"]
