@@ -17,6 +17,45 @@ Each release below names the release run that signed it off. A release is
 signed off only on SIGNOFF PASS.
 
 
+Release 2.5
+===========
+
+Release 2.5 mends the dating of received samples with mpf 1 after a loss of
+lock, and lays out both layouts again from the mended RTL. The mend is an
+RTL patch and a bench patch in eco/rel25_mpf_dating, applied after release
+2.4's (run record *Release 2.5, mpf 1 after a loss of lock*). The parser
+takes its line stamps at every EAV that the front end finds in valid words,
+locked or not, so the first line locked again after a loss of lock dates its
+samples with mpf 1 from the EAV of the line before it. Release 2.4 dated
+them from the last locked line's EAV, one line or more early, and played
+them up to 3.5 sample periods before their time.
+
+CONFIG.REVISION reads 5. The hd_720p run now goes on into 720p25 with every
+sample sent with mpf 1 and two stops of rx_valid among a line's packets. It
+fails on release 2.4's RTL and passes on release 2.5's.
+
+The derivative takes a placement band of 30% over the north band's west
+end, which keeps the resampler's banks beside the TDM pins (run record
+*Release 2.5 layouts*). Without it the new netlist's placement took the
+func_hd insertion to 3.68 ns at ss. The block keeps release 2.4's settings.
+
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone
+of commit c622ba9, started at 17:42 (105.9 minutes) and rebuilt both layouts
+with the DEFs of the trials (28b47a01 block, 402bdf60 derivative). It gave
+SIGNOFF PASS on cowrie_aed and on cowrie_aed_compact, each with 31 checks.
+The block's own checks failed on one hand-off check: the scan_shift SDC's
+hold at ff reads 0.0677 ns against sign-off's 0.0497 ns (tolerance 10 ps),
+since the one SDC per mode takes its input budgets from the register nearest
+the mean clock arrival at both corners, and sign-off takes the register
+nearest the fast corner's mean. The derivative's own checks failed on the
+registers' 3G low phase at ss (6.696 ns, high 6.708 ns) and on the func_hd
+insertion at ss (3.512 ns). The rate switch test failed on both netlists,
+because the bench now instantiates the coefficient table and the test gave
+the simulator only the netlist. Commit c77c339 adds the design files of the
+modules that the bench instantiates, and the test then passed on both of the
+release run's netlists (8,266 and 8,278 clock pins, shortest phase
+6.734 ns). Release 2.5 is therefore not signed off at every target.
+
 Release 2.4
 ===========
 

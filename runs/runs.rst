@@ -499,5 +499,17 @@ stage did not produce the figure.
      - -
      - -
      - -
-     - 28,797 synthesized
+     - 28,811 synthesized
      - -
+   * - :doc:`r40_release_2_5_layouts`
+     - c622ba9
+     - release run: SIGNOFF PASS on both layouts (31 checks each); the block's scan_shift hand-off SDC misses its hold tolerance at ff; the derivative's own checks fail on the 3G low phase (6.696 ns) and the func_hd insertion (3.512 ns) at ss; the rate switch test passes on both netlists after c77c339
+     - +1.313
+     - 0.00
+     - +1.313
+     - +4.023
+     - +0.465 (ff +0.050)
+     - 6
+     - 0
+     - 32,971
+     - 3216 x 1461
