@@ -106,10 +106,10 @@ set sram_port_keepouts {
 # The host interface's registers pack against their pins on the south edge, where global
 # routing left single horizontal tracks short 25 um into the core. Global placement holds the
 # cells of that band to 50%.
-# Release 2.5's netlist placed the resampler's banks, whose word gates are vclk sinks, in the
-# north band's west end, up to 2,900 um from the root, and the tree built for them took the
-# func_hd insertion to 3.68 ns at ss. Global placement holds the band's west end, over DE0, to
-# 30%, which leaves the banks in the band beside the TDM pins as the floorplan plans them.
+# The north band's west end, over DE0, is held to 30%, so that the resampler's banks, whose
+# word gates are vclk sinks, stay in the band's middle beside the TDM pins. In the west end they
+# stand up to 2,900 um from the root, and the tree built for them took the func_hd insertion to
+# 3.68 ns at ss.
 set place_keepouts {
   {1550.0 10.0 1850.0 60.0 50}
   {10.0 1110.0 700.0 1208.0 30}

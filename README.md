@@ -108,7 +108,7 @@ global placement with its checks, equivalence of that netlist with the shipped R
 sign-off's early run, and the floorplan and scan targets, for the block and for the
 derivative. It passed on a clean clone of c622ba9 in 12.7 minutes (CI=true, an empty HOME),
 beside the release run. Commits after c622ba9 change documents, run records, the layout
-pictures, a comment of the Makefile, and, in c77c339, the rate switch test, which is not part
+pictures, comments of the Makefile and flow/compact.tcl, and, in c77c339, the rate switch test, which is not part
 of CI.
 
 | Command | What it does |
