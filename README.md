@@ -110,8 +110,8 @@ derivative. It passed on a clean clone of c622ba9 in 12.7 minutes (CI=true, an e
 beside the release run. Commits after c622ba9 change documents, run records, the layout
 pictures, comments of the Makefile and flow/compact.tcl, and, in c77c339, the rate switch test, which is not part
 of CI. The comment changes the derivative's stage inputs, so `make` lays it out again. CI
-passed on 0792219 in 10.9 minutes and repeated its flow through global placement. The routed
-DEF was not rebuilt at that commit.
+passed on 0792219 in 10.9 minutes, and `make compact` at 716a3e8 rebuilt the derivative's
+routed DEF with the release run's checksum (402bdf60).
 
 | Command | What it does |
 |---|---|
